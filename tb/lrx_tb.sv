@@ -151,9 +151,12 @@ module lrx_tb;
     logic                   beat_valid;
     logic [4*DATA_BITS-1:0] beat_data;
 
+    // Hide phy_train from the far end while lrst_n is low. Until reset acts the
+    // pin means nothing, and an epoch started on it sends parity errors that
+    // the block, still in reset, never counts.
     tb_far_end #(.LINK(link)) u_far_end (
       .rxclk      (rxclk[link]),
-      .train      (phy_train[link]),
+      .train      (phy_train[link] & lrst_n),
       .seed       (seed),
       .rxd        (phy_rxd[link]),
       .word_valid (word_valid),
