@@ -6,7 +6,8 @@ JOBS ?= 8
 
 export PROJECT_ROOT := $(CURDIR)
 
-.PHONY: all test model bench bench-link bench-top mutants clkphase fourstate check-floorplan early-link early-top clock-report flat-timing clean
+.PHONY: all test model bench bench-link bench-top mutants clkphase fourstate check-floorplan early-link early-top clock-report flat-timing \
+        scan-final scan-final-link scan-final-top level-report level-report-test signoff clean
 
 all: test
 
@@ -56,6 +57,42 @@ clock-report: link-final top-final
 # flat setup and hold across both levels
 flat-timing: link-final top-final
 	bash scripts/flat_sta.sh flat_timing build/flat_timing
+
+# scan shift through every chain of the final netlists
+scan-final: scan-final-link scan-final-top
+
+scan-final-link: link-final
+	NETLIST=build/lrx_link/final/6_final.v SCAN_SIM_DIR=build/scan_final/lrx_link bash tests/scan/run.sh lrx_link
+
+scan-final-top: link-final top-final
+	NETLIST=build/lrx_top/final/6_final.v LINK_NETLIST=build/lrx_link/final/6_final.v \
+	  SCAN_SIM_DIR=build/scan_final/lrx_top bash tests/scan/run.sh lrx_top
+
+# Vt mix, utilization, channels and IR drop of each level, IR from the
+# whole sign-off runs
+level-report: link-final top-final
+	mkdir -p build/level_report
+	openroad -exit -no_init -no_splash -python scripts/level_report.py --level lrx_link \
+	  --odb build/lrx_link/final/6_final.odb --signoff-report build/signoff/lrx_link/report.json \
+	  --out build/level_report/lrx_link.txt
+	openroad -exit -no_init -no_splash -python scripts/level_report.py --level lrx_top \
+	  --odb build/lrx_top/final/6_final.odb --signoff-report build/signoff/lrx_top/report.json \
+	  --out build/level_report/lrx_top.txt
+
+# the level report on bad inputs, and on the final layouts
+level-report-test:
+	bash tests/cases/level_report/run.sh
+
+# Whole sign-off of both levels and the project's own checks on the final
+# layouts. Every step runs, and the target fails if any did.
+signoff:
+	@failed=""; \
+	for step in link-signoff top-signoff flat-timing clock-report fourstate clkphase scan-final level-report level-report-test; do \
+	  echo "=== signoff step $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
+	echo "signoff steps passed"
 
 # what CI runs
 test:

@@ -43,8 +43,8 @@ step model python3 -m pytest -q tests/model
 step bench_top signoff_step build/ci/top_bench signoff/lrx_top.toml --only lock,design,bench
 step bench_link signoff_step build/ci/link_bench signoff/lrx_link.toml --only lock,design,bench
 
-# mutants of the bench
-step mutants signoff_step build/ci/top_mutants signoff/lrx_top.toml --only mutants
+# mutants and line and branch coverage of the bench
+step mutants signoff_step build/ci/top_mutants signoff/lrx_top.toml --only mutants,coverage
 
 # clock-phase simulation
 step clkphase bash tests/clkphase/run.sh

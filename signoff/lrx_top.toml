@@ -14,6 +14,9 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "lrx_link"
+lef = "build/lrx_link/views/lrx_link.lef"
+gds = "build/lrx_link/final/6_final.gds"
+lib = { slow = "build/lrx_link/views/lrx_link_slow.lib", typical = "build/lrx_link/views/lrx_link_typical.lib", fast = "build/lrx_link/views/lrx_link_fast.lib" }
 
 [[mode]]
 name = "func"

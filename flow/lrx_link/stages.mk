@@ -132,9 +132,10 @@ link-views: link-final
 	@$(LINK_RERUN) --stage link-views --stamp $(LINK_BUILD)/views/inputs.sha256 \
 	  --output $(LINK_BUILD)/views/lrx_link.lef \
 	  --output $(LINK_BUILD)/views/lrx_link_slow.lib --output $(LINK_BUILD)/views/lrx_link_fast.lib \
+	  --output $(LINK_BUILD)/views/lrx_link_typical.lib \
 	  --input "$(LINK_BUILD)/final/6_final.odb $(LINK_BUILD)/final/6_final.spef $(LINK_FUNC_SDC) $(LINK_FLOW_SDC) \
 	           $(LINK_SETTINGS) $(LINK_SCRIPTS)/common.tcl $(LINK_SCRIPTS)/abstract.tcl" \
-	  -- sh -c 'for view in lef slow fast; do \
+	  -- sh -c 'for view in lef slow fast typical; do \
 	              ABSTRACT_VIEW=$$view ABSTRACT_SOURCE=final ABSTRACT_DIR=$(LINK_BUILD)/views \
 	                $(LINK_OPENROAD) -log $(LINK_BUILD)/views/$$view.log $(LINK_SCRIPTS)/abstract.tcl || exit 1; \
 	            done'

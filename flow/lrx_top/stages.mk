@@ -120,16 +120,24 @@ endef
 TOP_BACKEND := $(TOP_ROOT)/flow/lrx_top/backend.tcl $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) $(TOP_SCRIPTS)/top_backend.tcl \
                $(foreach view,lrx_link.lef lrx_link_slow.lib lrx_link_fast.lib,$(TOP_LINK_BACKEND)/$(view))
 
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-cts-hold top-groute top-groute-hold top-route top-final
 
+# Each stage loads one corner: the tree and setup repair at the slow corner,
+# hold repair at the fast one.
 top-cts: top-scan-place
 	$(call top_backend_stage,cts,$(TOP_BUILD)/scan_place/scan_place.odb)
 
-top-groute: top-cts
-	$(call top_backend_stage,groute,$(TOP_BUILD)/cts/cts.odb)
+top-cts-hold: top-cts
+	$(call top_backend_stage,cts_hold,$(TOP_BUILD)/cts/cts.odb)
 
-top-route: top-groute
-	$(call top_backend_stage,route,$(TOP_BUILD)/groute/groute.odb)
+top-groute: top-cts-hold
+	$(call top_backend_stage,groute,$(TOP_BUILD)/cts_hold/cts_hold.odb)
+
+top-groute-hold: top-groute
+	$(call top_backend_stage,groute_hold,$(TOP_BUILD)/groute/groute.odb)
+
+top-route: top-groute-hold
+	$(call top_backend_stage,route,$(TOP_BUILD)/groute_hold/groute_hold.odb)
 
 # fill, netlist, DEF, SPEF, GDS and picture
 TOP_LINK_GDS ?= $(TOP_ROOT)/build/lrx_link/final/6_final.gds
@@ -167,3 +175,8 @@ top-report-%:
 	  REPORT_STAGE=$* REPORT_CORNER=$$corner $(TOP_BACKEND_OPENROAD) \
 	    -log $(TOP_BUILD)/$*/report_$$corner.log $(TOP_SCRIPTS)/top_report.tcl || exit 1; \
 	done
+
+# whole sign-off of the top on the routed partition's views
+.PHONY: top-signoff
+top-signoff: top-final link-views
+	cd $(TOP_ROOT) && signoff run signoff/lrx_top.toml --out build/signoff/lrx_top -j $(TOP_THREADS)

@@ -26,7 +26,19 @@ if { $view eq "lef" } {
 
 # Load one corner only. With two loaded, the fast view takes the slow
 # clock-to-output, which hides hold misses at the top.
-read_libraries [list $view]
+if { $view eq "typical" } {
+  global platform_dir vt_list
+  source $platform_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  define_corners typical
+  foreach vt $vt_list {
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_TT_nldm_*.lib*] {
+      read_liberty -corner typical $file
+    }
+  }
+} else {
+  read_libraries [list $view]
+}
 read_source
 
 # Read the constraints without set_driving_cell, because write_timing_model

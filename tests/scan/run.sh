@@ -10,6 +10,7 @@ esac
 
 STITCH=${STITCH_DIR:-build/$LEVEL/scan_stitch}
 LINK_STITCH=${LINK_STITCH_DIR:-build/lrx_link/scan_stitch}
+LINK_NETLIST=${LINK_NETLIST:-$LINK_STITCH/lrx_link.v}
 WORK=${SCAN_SIM_DIR:-build/$LEVEL/scan_sim}
 NETLIST=${NETLIST:-$STITCH/$LEVEL.v}
 LIBERTY=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -37,7 +38,7 @@ yosys -q -p "$reads write_verilog -noattr $WORK/cells.v" > "$WORK/cells.log" 2>&
 # Write the chain table and the DUT instance
 sources=("$WORK/cells.v" tests/scan/models/*.v)
 if [ "$LEVEL" = lrx_top ]; then
-  for file in "$LINK_STITCH/lrx_link.v" "$LINK_STITCH/chains.txt"; do
+  for file in "$LINK_NETLIST" "$LINK_STITCH/chains.txt"; do
     if [ ! -f "$file" ]; then
       echo "scan: $file not found" >&2
       exit 1
@@ -45,7 +46,7 @@ if [ "$LEVEL" = lrx_top ]; then
   done
   python3 tests/scan/scan_bench.py --level "$LEVEL" --netlist "$NETLIST" --chains "$STITCH/chains.txt" \
     --link-chains "$LINK_STITCH/chains.txt" --out "$WORK"
-  sources+=("$LINK_STITCH/lrx_link.v" rtl/macro/fakeregfile_64x64.sv)
+  sources+=("$LINK_NETLIST" rtl/macro/fakeregfile_64x64.sv)
 else
   python3 tests/scan/scan_bench.py --level "$LEVEL" --netlist "$NETLIST" --chains "$STITCH/chains.txt" \
     --out "$WORK"
