@@ -1,5 +1,15 @@
 # lrx_top back-end setup and reports
 
+# Load the cell and macro views of one corner. Every back-end session loads a
+# single corner, as sign-off does: with two loaded, OpenSTA gives the divided
+# and forwarded clocks the slow latency up to the divider at the fast corner
+# too, which shows false hold misses and hides real ones.
+proc load_corner { corner } {
+  read_libraries [list $corner]
+  read_macro_libraries [list $corner]
+  set ::loaded_corner $corner
+}
+
 # Read the flow constraints with the clock tree built. Sign-off holds scan_en
 # constant in both modes, so its own paths to the scan flops are never judged
 # there. Drop them here, or repair puts thousands of buffers on the scan enable.
@@ -7,12 +17,25 @@ proc read_flow_constraints { } {
   set ::clock_tree_built 1
   read_constraints $::env(FLOW_SDC)
   set_false_path -from [get_ports scan_en]
-  # With both corners loaded, OpenSTA gives the forwarded switch clocks their
-  # slow latency at the fast corner too, about 400 ps late, so every switch
-  # output read as a hold miss. Sign-off times one corner a session, so drop
-  # hold to these outputs in the flow only.
-  set_false_path -hold -to [get_ports {sw*_valid sw*_data* sw*_flush}]
   set_propagated_clock [all_clocks]
+
+  # Reading constraints sources the platform's RC, which takes clock wires
+  # at about 51 ohm/um. The trunks are balanced on M5's figure, so set it again.
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Set up routing and route globally. The router stops on any overflow left
+# after its iterations.
+proc route_globally { congestion_file } {
+  global signal_layers clock_layers routing_adjustment clock_wire_layer dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+  pin_access
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion_file
+  estimate_parasitics -global_routing
+  stage_log "global route done"
 }
 
 # Return worst slack, total negative slack and failing endpoints per clock.
@@ -92,30 +115,27 @@ proc report_clock_insertion { file_name } {
   close $out
 }
 
-# Write the stage's timing per clock, setup at SS and hold at FF, and the clock insertion.
+# Write the stage's timing per clock at the loaded corner, setup and hold, and
+# the clock insertion.
 proc report_stage { stage parasitics } {
   global build_dir
+  set corner $::loaded_corner
   set report_dir $build_dir/$stage
   file mkdir $report_dir
-  set out [open $report_dir/timing.txt w]
-  puts $out "$stage, $parasitics parasitics, flow constraints, both corners in one session"
+  set out [open $report_dir/timing_$corner.txt w]
+  puts $out "$stage, $parasitics parasitics, flow constraints, $corner corner alone"
   puts $out [format "%-5s %-4s %-9s %9s %11s %7s" check corner clock wns_ps tns_ps failing]
-  foreach line [clock_slack_table max slow] {
-    puts $out $line
-  }
-  foreach line [clock_slack_table min fast] {
-    puts $out $line
-  }
-  foreach line [clock_slack_table min slow] {
-    puts $out $line
+  foreach delay {max min} {
+    foreach line [clock_slack_table $delay $corner] {
+      puts $out $line
+    }
   }
   close $out
-  stage_log "timing per clock:\n[exec cat $report_dir/timing.txt]"
-  report_clock_insertion $report_dir/clock_tree.txt
-  stage_log "clock insertion:\n[exec cat $report_dir/clock_tree.txt]"
-  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/setup_paths.txt
-  report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/hold_paths.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+  stage_log "timing per clock:\n[exec cat $report_dir/timing_$corner.txt]"
+  report_clock_insertion $report_dir/clock_tree_$corner.txt
+  stage_log "clock insertion:\n[exec cat $report_dir/clock_tree_$corner.txt]"
+  set delay [expr { $corner eq "slow" ? "max" : "min" }]
+  report_checks -path_delay $delay -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/paths_$corner.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_$corner.txt
 }

@@ -3,8 +3,9 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
-read_libraries {slow fast}
-read_macro_libraries {slow fast}
+# The tree is built and balanced at the slow corner alone; hold is repaired
+# in a fast-corner session of its own (top_cts_hold.tcl).
+load_corner slow
 read_top_stage scan_place
 read_constraints $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -266,17 +267,26 @@ foreach clock $clocks trunk_row $trunk_y {
   set west_x [expr { ([lindex $xs 0] + [lindex $xs 1]) / 2 }]
   set east_x [expr { ([lindex $xs 2] + [lindex $xs 3]) / 2 }]
 
-  # partition pins and column group roots on the two halves
+  # partition pins and column group roots on the two halves. Each partition
+  # pin gets a driver of its own beside it: driven straight from the half
+  # buffer through about 66 um of wire, the 15 fF lclk pin saw a 250 ps slew,
+  # and the pin next to the column's group root came 30 ps late.
   set half_loads(west) {}
   set half_loads(east) {}
   foreach column {0 1 2 3} link $links x $xs {
     set side [expr { $column < 2 ? "west" : "east" }]
-    lappend half_loads($side) [$link findITerm $clock]
+    set pin_driver [add_clock_buffer ctrunk_${clock}_pin$column $clock_buffer $x $trunk_row \
+      $root_net($clock) [list [$link findITerm $clock]]]
+    lappend half_loads($side) [$pin_driver findITerm A]
+    # The tree builder moves a column root to its registers, up to 140 um
+    # from the trunk, so a tap on the trunk row drives the way there.
     if { [llength $column_loads($clock,$column)] > 0 } {
       set group [add_clock_buffer ${clock}_col$column $clock_buffer [expr { $x + 3.0 }] $trunk_row \
         $root_net($clock) $column_loads($clock,$column)]
       set column_root($clock,$column) $group
-      lappend half_loads($side) [$group findITerm A]
+      set tap [add_clock_buffer ctrunk_${clock}_tap$column $clock_buffer [expr { $x + 3.0 }] $trunk_row \
+        $root_net($clock) [list [$group findITerm A]]]
+      lappend half_loads($side) [$tap findITerm A]
     }
   }
   set west [add_clock_buffer ctrunk_${clock}_west $clock_buffer $west_x $trunk_row $root_net($clock) $half_loads(west)]
@@ -343,11 +353,13 @@ foreach iterm $sram_pins {
   dict lappend srams [[$iterm getInst] getName] $iterm
 }
 set sram_count 0
+set sram_buffers {}
 dict for {name pins} $srams {
   lassign [center_um [[lindex $pins 0] getBBox]] x y
   set column [column_of $x]
   set root_output [[$column_root(lclk_d2,$column) findITerm Y] getNet]
-  add_clock_buffer lclk_d2_sram$sram_count $clock_buffer $x [expr { $y - 1.0 }] $root_output $pins
+  set buffer [add_clock_buffer lclk_d2_sram$sram_count $clock_buffer $x [expr { $y - 1.0 }] $root_output $pins]
+  lappend sram_buffers [list $buffer $column [lindex $pins 0]]
   incr sram_count
 }
 stage_log "$sram_count SRAMs clocked from their own buffers on the lclk_d2 column roots"
@@ -407,6 +419,45 @@ foreach clock $clocks {
 }
 stage_log "column trees balanced to the partitions' leaf latency"
 
+# Delay each SRAM's clock to the mean of its column's lclk_d2 registers. Off
+# the column root it came 170 ps early, and read data into the lclk_d4 switch
+# registers missed hold by 61 ps at SS. A chained buffer adds about 22 ps.
+set sram_step 22.0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrivals [dict get [::clock_arrival::latencies] lclk_d2]
+foreach column {0 1 2 3} {
+  set wanted [dict create]
+  foreach name [registers_below [[$column_root(lclk_d2,$column) findITerm Y] getNet]] {
+    dict set wanted $name 1
+  }
+  set times {}
+  dict for {pin corners} $arrivals {
+    if { [dict exists $wanted [[sta::sta_to_db_inst [$pin instance]] getName]] } {
+      lappend times [expr { [dict get $corners slow] * 1e12 }]
+    }
+  }
+  if { [llength $times] == 0 } {
+    fail "no lclk_d2 registers below column $column"
+  }
+  set register_mean($column) [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+set sram_delays 0
+foreach entry $sram_buffers {
+  lassign $entry buffer column pin
+  set vertex [lindex [[get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] vertices] 0]
+  set now [expr { [dict get [::clock_arrival::at_vertex $vertex rise] lclk_d2 slow] * 1e12 }]
+  set count [expr { max(0, int(round(($register_mean($column) - $now) / $sram_step))) }]
+  set load [$buffer findITerm A]
+  lassign [center_um [$buffer getBBox]] x y
+  for { set index 0 } { $index < $count } { incr index } {
+    set delay [add_clock_buffer [$buffer getName]_delay_$index $clock_buffer $x $y [$load getNet] [list $load]]
+    set load [$delay findITerm A]
+  }
+  incr sram_delays $count
+}
+stage_log "SRAM clocks delayed by $sram_delays buffers toward their columns' register means"
+
 # Legalize the tree and report it before repair
 detailed_placement
 estimate_parasitics -placement
@@ -416,14 +467,16 @@ stage_log "clock insertion at SS:\n[exec cat $report_dir/clock_tree.txt]"
 write_db $report_dir/tree.odb
 
 # Time the ports from the built tree, buffer the nets that the functional
-# placement held constant, and repair setup, then hold at both corners
+# placement held constant, and repair setup at the slow corner
 read_flow_constraints
 estimate_parasitics -placement
 repair_design
 stage_log "design repaired on the flow constraints"
 report_worst_slack -max
-report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Repair hold at SS here, where setup is seen. The skew between the divided
+# and lclk trees grows with delay, so some hold misses are worst at SS.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -max_buffer_percent $hold_buffer_percent

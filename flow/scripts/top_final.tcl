@@ -3,8 +3,7 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
-read_libraries {slow fast}
-read_macro_libraries {slow fast}
+load_corner slow
 read_top_stage route
 set final_dir $build_dir/final
 file mkdir $final_dir

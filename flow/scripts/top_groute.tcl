@@ -1,30 +1,17 @@
-# lrx_top global routing
+# lrx_top global routing and repair, slow corner alone
 
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
-read_libraries {slow fast}
-read_macro_libraries {slow fast}
-read_top_stage cts
-
+load_corner slow
+read_top_stage cts_hold
 read_flow_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
 set report_dir $build_dir/groute
 file mkdir $report_dir
-
-# Route globally. The router stops on any overflow left after its iterations.
-pin_access
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $report_dir/congestion.rpt
-estimate_parasitics -global_routing
-stage_log "global route done"
+route_globally $report_dir/congestion.rpt
 report_worst_slack -max
-report_worst_slack -min
 
-# Repair on global-route parasitics and route the changed nets again
+# Repair setup and hold on global-route parasitics and route the changed nets again
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -38,10 +25,6 @@ global_connect
 check_placement -verbose
 check_supplies 1
 
-# Check antennas on the global routes
-check_antennas -report_file $report_dir/antennas.txt
-
 estimate_parasitics -global_routing
-write_guides $report_dir/groute.guide
 write_top_stage groute
 report_stage groute global-route

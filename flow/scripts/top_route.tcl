@@ -3,9 +3,8 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
-read_libraries {slow fast}
-read_macro_libraries {slow fast}
-read_top_stage groute
+load_corner slow
+read_top_stage groute_hold
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $build_dir/route
 file mkdir $report_dir
