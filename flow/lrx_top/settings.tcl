@@ -24,11 +24,14 @@ set link_channel  10.368
 set strip_height  40.5
 
 # macro placement
-set sram_orient      R90
+# Pins face west on M4 along each SRAM's edge. Turned R90 they lay 96 nm
+# apart on a horizontal layer, and detailed routing left about 3,150 spacing
+# markers on M4, one at every pin.
+set sram_orient      R0
 set sram_pitch       28.608
-# puts the R90 pin centres on M5 tracks
-set sram_x_offset    0.008
-set sram_row_offset  12.96
+# puts the pin centres on M4 and M5 tracks
+set sram_x_offset    0.0
+set sram_row_offset  8.64
 set macro_halo_x     1.08
 set macro_halo_y     1.62
 set row_min_width    14.0
@@ -66,9 +69,9 @@ set m8_offset    4.0
 set m9_width     1.6
 set m9_pitch     40.0
 set m9_offset    10.0
-set sram_m6_width  0.288
-set sram_m6_pitch  2.7
-set sram_m6_offset 1.35
+set sram_m5_width  0.12
+set sram_m5_pitch  2.7
+set sram_m5_offset 1.35
 set link_m7_width  0.544
 set link_m7_pitch  10.0
 set link_m7_offset 2.5

@@ -136,8 +136,14 @@ top-groute: top-cts-hold
 top-groute-hold: top-groute
 	$(call top_backend_stage,groute_hold,$(TOP_BUILD)/groute/groute.odb)
 
+# detailed routing runs at 8 threads, the rest at 4
 top-route: top-groute-hold
-	$(call top_backend_stage,route,$(TOP_BUILD)/groute_hold/groute_hold.odb)
+	@mkdir -p $(TOP_BUILD)/route
+	@$(TOP_RERUN) --stage top-route --stamp $(TOP_BUILD)/route/inputs.sha256 \
+	  --output $(TOP_BUILD)/route/route.odb \
+	  --input "$(TOP_BUILD)/groute_hold/groute_hold.odb $(TOP_COMMON) $(TOP_BACKEND) $(TOP_SCRIPTS)/top_route.tcl" \
+	  -- $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	    -log $(TOP_BUILD)/route/route.log $(TOP_SCRIPTS)/top_route.tcl
 
 # fill, netlist, DEF, SPEF, GDS and picture
 TOP_LINK_GDS ?= $(TOP_ROOT)/build/lrx_link/final/6_final.gds

@@ -17,11 +17,113 @@ proc read_flow_constraints { } {
   set ::clock_tree_built 1
   read_constraints $::env(FLOW_SDC)
   set_false_path -from [get_ports scan_en]
+
+  # The scan input of a chain's flop is timed only in shift, at 100 MHz. With
+  # scan_en free it would be held to the functional period here, and a chain
+  # that passes from the reset controller's leaf registers to the synchronizer
+  # on the lclk pin would then fail setup by about 160 ps.
+  set_false_path -setup -to [get_pins -hierarchical */SI]
   set_propagated_clock [all_clocks]
 
   # Reading constraints sources the platform's RC, which takes clock wires
   # at about 51 ohm/um. The trunks are balanced on M5's figure, so set it again.
   set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Repair hold with the input cones of the divider and its hold registers kept
+# untouched. They share the synchronized reset with the leaf registers of the
+# reset controller, and a fast-corner session, which sees no slow setup, put
+# hold delay ahead of them when they were clocked early.
+proc repair_hold { } {
+  global hold_margin hold_buffer_percent hold_delay_cells setup_margin
+  set block [ord::get_db_block]
+  set kept {}
+  set pending {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isSequential] && [regexp {^(u_clkgen/|u_reset/u_sync/|u_reset/hold_)} [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE} && [$iterm getNet] ne "NULL" } {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    if { [dict exists $kept [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    dict set kept [$net getName] $net
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] } {
+      continue
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  # Give the other loads of each kept net a buffer of their own, so that
+  # their hold delay goes behind it
+  set cone [dict create]
+  dict for {name net} $kept {
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" } {
+      dict set cone [[$driver getInst] getName] 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isSequential] && [regexp {^(u_clkgen/|u_reset/u_sync/|u_reset/hold_)} [$inst getName]] } {
+        dict set cone [$inst getName] 1
+      }
+    }
+  }
+  set split 0
+  dict for {name net} $kept {
+    set others {}
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if { [$iterm isInputSignal] && ![dict exists $cone $inst_name] && ![string match hold_split_* $inst_name] } {
+        lappend others $iterm
+      }
+    }
+    if { [llength $others] == 0 || [$net getFirstOutput] eq "NULL" } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] hold_split_$split]
+    set output [odb::dbNet_create $block hold_split_$split]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set box [[$net getFirstOutput] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  if { $split > 0 } {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  dict for {name net} $kept {
+    $net setDoNotTouch 1
+  }
+  stage_log "[dict size $kept] nets ahead of the registers on the lclk pin kept from hold repair, $split split"
+
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_delay_cells
+
+  dict for {name net} $kept {
+    $net setDoNotTouch 0
+  }
 }
 
 # Set up routing and route globally. The router stops on any overflow left

@@ -68,9 +68,16 @@ proc check_top_macros {} {
       if {($center - $track_offset) % $track_pitch} {
         incr off_track
       }
+      # SRAM pins lie on M4 and are reached along its horizontal tracks
+      if {[[$inst getMaster] getName] eq $::sram_master} {
+        set center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {($center - $track_offset) % $track_pitch} {
+          incr off_track
+        }
+      }
     }
     if {$off_track} {
-      puts "macro $name has $off_track signal pins off the M5 tracks"
+      puts "macro $name has $off_track signal pins off the M4 or M5 tracks"
       incr errors
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||

@@ -228,9 +228,15 @@ foreach iterm [input_loads $root_net(lclk_d2)] {
 stage_log "[llength $sram_pins] SRAM clock pins taken off lclk_d2"
 
 # Sort each clock's sinks into partition pins, column groups and the root.
-# Only the divider and the clock mux inputs stay on the lclk pin. The reset
-# controller goes with the columns, so that the top's lclk registers are
-# clocked at the partitions' leaf latency.
+# Only the divider and the clock mux inputs stay on the lclk pin. The
+# divider's hold registers go on the lclk trunk's root, after its delay, and
+# the rest of the reset controller with the columns, so that the top's lclk
+# registers are clocked at the partitions' leaf latency. Clocked at the leaf
+# latency, the hold register reached the divider flops 106 ps late at SS on
+# global routes. On the pin with the synchronizer, nine of the top's 18 lclk
+# registers sat at 25 ps, and the mean arrival that times the PHY outputs
+# fell between the two groups.
+set hold_loads {}
 foreach clock $clocks {
   for { set column 0 } { $column < 4 } { incr column } {
     set column_loads($clock,$column) {}
@@ -242,6 +248,10 @@ foreach clock $clocks {
       continue
     }
     if { $clock eq "lclk" && [string match u_clkgen/* [$inst getName]] } {
+      continue
+    }
+    if { $clock eq "lclk" && [string match u_reset/hold_* [$inst getName]] } {
+      lappend hold_loads $iterm
       continue
     }
     set column [column_of [lindex [center_um [$inst getBBox]] 0]]
@@ -391,6 +401,12 @@ dict for {column buffer} $port_buffers {
 set divided_start [pin_arrival [$trunk_root(lclk_d2) getName]/A]
 delay_to_target ctrunk_lclk_root [$trunk_root(lclk) findITerm A] \
   [list pin_arrival [$trunk_root(lclk) getName]/A] [expr { $divided_start - $lclk_root_lead }]
+set trunk_input [[$trunk_root(lclk) findITerm A] getNet]
+foreach iterm $hold_loads {
+  $iterm disconnect
+  $iterm connect $trunk_input
+}
+stage_log "[llength $hold_loads] divider hold registers on the lclk trunk's root"
 set_dont_touch [get_cells ctrunk_*]
 foreach clock $clocks {
   set times {}
@@ -477,10 +493,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Repair hold at SS here, where setup is seen. The skew between the divided
 # and lclk trees grows with delay, so some hold misses are worst at SS.
-unset_dont_use $hold_delay_cells
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
+repair_hold
 detailed_placement
 optimize_mirroring
 global_connect

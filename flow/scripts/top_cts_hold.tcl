@@ -14,9 +14,7 @@ report_worst_slack -min
 
 # Setup is not seen in this session; the global-route stage checks and repairs
 # it again at the slow corner.
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
+repair_hold
 detailed_placement
 global_connect
 check_placement -verbose

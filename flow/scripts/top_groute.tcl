@@ -15,10 +15,7 @@ report_worst_slack -max
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $hold_delay_cells
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 global_connect

@@ -14,9 +14,7 @@ route_globally $report_dir/congestion.rpt
 report_worst_slack -min
 
 global_route -start_incremental
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 global_connect

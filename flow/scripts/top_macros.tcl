@@ -33,13 +33,16 @@ for {set n 0} {$n < 3} {incr n} {
 }
 
 # place each link's four SRAMs in a row above it, pins facing south
-# R90 swaps the SRAM's width and height.
+# R90 and R270 swap the SRAM's width and height.
 set sram [[ord::get_db] findMaster $sram_master]
-set sram_width [ord::dbu_to_microns [$sram getHeight]]
-set sram_height [ord::dbu_to_microns [$sram getWidth]]
+set sram_width [ord::dbu_to_microns [$sram getWidth]]
+set sram_height [ord::dbu_to_microns [$sram getHeight]]
+if {$sram_orient in {R90 R270 MXR90 MYR90}} {
+  lassign [list $sram_height $sram_width] sram_width sram_height
+}
 set sram_row_width [expr {3 * $sram_pitch + $sram_width}]
 set sram_inset [expr {floor(($link_width - $sram_row_width) / 2 / 0.048) * 0.048 + $sram_x_offset}]
-set sram_y [expr {$link_top + $sram_row_offset}]
+set sram_y [snap_up [expr {$link_top + $sram_row_offset}] 0.048]
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {

@@ -35,13 +35,12 @@ add_pdn_stripe -grid link -layer M7 -width $link_m7_width -pitch $link_m7_pitch 
 add_pdn_connect -grid link -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid link -layers {M7 M8}
 
-# Cross the SRAMs' M4 rails with M6 straps. R90 turns the rails upright,
-# so M5 would run along them.
+# Cross the SRAMs' M4 rails with M5 straps
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-add_pdn_stripe -grid sram -layer M6 -width $sram_m6_width -pitch $sram_m6_pitch -offset $sram_m6_offset
-add_pdn_connect -grid sram -layers {M4 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $sram_m5_offset
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 stage_log "power grid built"
