@@ -21,6 +21,18 @@ check_placement -verbose
 global_connect
 check_supplies 1
 
+# Rename nets that share an instance's name. The tree's own buffers drive
+# nets of their names, which a Verilog netlist can't declare twice.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+stage_log "$renamed nets renamed apart from instances"
+
 # Write the database, DEF and netlist ahead of extraction
 write_db $final_dir/6_final.odb
 write_def $final_dir/6_final.def
