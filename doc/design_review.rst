@@ -13,8 +13,9 @@ sign-off bench, ``tests/model`` is the pytest of the reference model and
 ``tests/clkphase`` the clock-phase simulation. Timing means the sign-off
 timing of a level in ``func`` at the corners named. Every bench run and the
 model's tests pass (runs/003-bench-skew.rst). The partition's timing and clock
-figures come from its first whole sign-off run (runs/006); the top's timing
-and the project's clock script on final layouts are not run yet.
+figures come from its whole sign-off runs (runs/006, runs/009), and the top's
+from its first whole sign-off run and the project's flat timing and clock
+script on the final layouts of both levels (runs/010).
 
 .. list-table::
    :header-rows: 1
@@ -210,5 +211,5 @@ and the project's clock script on final layouts are not run yet.
        write side at 180 to 250 ps, and the data delay on the PHY inputs
        lengthened to match.
      - partition timing at SS and FF and its clock report (runs/006: capture
-       band 186 to 194 ps, write side 240 to 255 ps, rxclk window 69 ps);
-       the project's clock script on the final layouts is not run yet
+       band 186 to 194 ps, write side 240 to 255 ps, rxclk window 69 ps),
+       and the project's clock script on the final layouts (runs/010)

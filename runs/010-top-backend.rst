@@ -70,3 +70,88 @@ the horizontal M4 tracks came 12 nm from the next pin. The run was stopped.
 The SRAMs now stand R0 with their pins facing west, each pin on an M4 and an
 M5 track, 8.64 um above the partitions, and M5 straps cross their M4 rails.
 The top was placed again from the floorplan.
+
+Clock-tree fixes found on global routes
+---------------------------------------
+
+- On global routes the leaves came about 130 ps later than at placement, and
+  the synchronizer's path into the hold registers on the trunk's root missed
+  setup by 79 ps. The global-route stage moves the four hold registers to the
+  tap of column 0 (about 350 ps later), which left no setup miss at SS.
+- A setup repair on global routes stopped with ODB-0440 on a buffer that it
+  had just inserted. That repair now runs without buffering moves.
+- The tree's own buffers drive nets of their names, which Icarus rejects in
+  the final netlist. The final stage renames those 170 nets.
+
+Routed result
+-------------
+
+Detailed routing (8 threads) converged from 6,450 markers to none in five
+iterations, with no antenna violation. After global routing the flow read no
+setup miss at SS (+29.5 ps) and hold at least +11.4 ps at SS and +12.5 ps at
+FF. The final layout holds 29,896 standard cells of the top's own (RVT 82.6%,
+LVT 5.5%, SLVT 11.8%) at 70% utilization of the core.
+
+The first whole ``signoff run signoff/lrx_top.toml`` (12 threads) gave::
+
+    FAIL  macros       10 of 11 items passed, 218 s
+            fail lef/lrx_link: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    FAIL  electrical   0 of 13 items passed, 284 s
+            fail slew/func/SS: 104 pins over; worst hold7457/Y 1.476 ns (at most 0.32), ...
+            fail capacitance/func/SS: 40 pins over; worst hold7457/Y 59.99 fF (at most 23.04), ...
+    FAIL  slack        27 of 36 items passed, 286 s
+            fail output_setup/func/SS: -1.2329 ns (at least 0), u_link2/phy_lane_off[16] to phy2_lane_off[16]; 92 of 2165 endpoints miss
+            fail hold/func/SS: -0.14588 ns (at least 0), scan_in[2] to u_link0/scan_in[2]; 13 of 13697 endpoints miss
+            fail hold/shift/FF: -0.058155 ns (at least 0), u_reset/d4_toggle$_SDFF_PP0_/QN to u_reset/toggle_seen_q$_DFF_P_/D; 237 of 13693 endpoints miss
+    FAIL  crossings    7 of 9 items passed, 290 s
+            fail unlisted/func: 68 crossings with no [[crossing]] entry: phy0_rst_n (asynchronous) to u_link0.phy_rst_n ...
+    PASS  gatesim      24 of 24 items passed, 348 s
+    PASS  lvs          7 of 7 items passed, 480 s
+    FAIL  ir           0 of 2 items passed, 522 s
+            fail drop/VDD: 7.4313 % (at most 2), 52 mV at ctrunk_lclk_tap0 (83.106, 65.07)
+    FAIL  clocks       12 of 16 items passed, 838 s
+            fail tree/func: lclk: drives 2 registers with no tree between
+            fail slew/func/TT: 65.54 ps (at most 60), u_reset/hold_count[1]$_SDFFE_PP0P_/CLK; 4 of 5373 pins over
+
+Diagnosis of each miss, for the next run:
+
+- macros: the top was placed on the placed partition's abstract
+  (``build/lrx_link/abstract``) and routed on the routed one, while the
+  configuration names the routed LEF. The top must be floorplanned on the
+  routed partition's views.
+- electrical and output setup: the fast-corner hold stage put HB4 delay cells
+  straight on the PHY control outputs (``phy<n>_lane_off``, ``phy<n>_train``)
+  to meet their 0 ns minimum budget, and at SS they drive the 10 fF port load
+  with up to 1.48 ns of slew. These outputs need a buffer at the port and hold
+  delay ahead of it, repaired with setup seen.
+- func hold on ``scan_in``: the scan inputs into the partitions' ``rxclk``
+  chains meet hold at FF in the flow but miss by up to 146 ps at SS, where no
+  hold stage looked at the flow's func constraints with those port delays.
+- shift hold: in shift every domain runs on ``lclk``, and the divided trees'
+  extra latency over the ``lclk`` tree shows on lclk_d4 to lclk paths such as
+  ``d4_toggle`` to ``toggle_seen_q``. The flow repairs hold in func only.
+- crossings: the scan inputs and the PHY resets that pass straight into the
+  partitions need entries of their own, and the ``other`` entry for the resets
+  in shift matches nothing.
+- ir: 7.4% VDD drop against 2.0%, worst at the west end of the trunk row.
+  Not diagnosed in this run.
+- clocks: the divider flops sit on the ``lclk`` pin with no buffer, which
+  sign-off counts as no tree, and the four hold registers on the column tap
+  net reach 65.5 ps of slew at TT.
+
+Flat timing across both levels
+------------------------------
+
+The project's flat timing (``scripts/flat_sta.sh flat_timing``, one session
+a mode and corner, both levels' sign-off netlists and SPEF) in shift::
+
+    shift  SS      hold   lclk      -38.3   -115.4  36       FAIL    46711 endpoints, worst at u_reset/toggle_seen_q$_DFF_P_/D
+    shift  FF      hold   lclk      -58.2   -4012.5  611     FAIL    46711 endpoints, worst at u_reset/toggle_seen_q$_DFF_P_/D
+    shift  SS      hold   phy0_rxd  274.6   0.0     0        pass    176 endpoints from rxclk0
+
+Flat timing reads 611 shift hold misses at FF against the 237 that the top's
+own run reads, since it also sees the partitions' flops behind the divided
+clock pins. Setup in shift and the ``phy<n>_rxd`` checks from the partition
+pins pass. The func sessions and the clock report (insertion, skew, lclk
+against the divided clocks, clock slew) had not finished when this record was
+written, so their figures are not given here.

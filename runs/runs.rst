@@ -99,5 +99,35 @@ routed partition's row comes from sign-off's own extraction.
      - not run
      - not kept
      - 007-top-clock-tree.rst
+   * - third sign-off, same layout
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +4.2 (rxclk)
+     - 0
+     - +2.9 (func), +15.4 (shift)
+     - 0
+     - 0 judged markers
+     - 4,487
+     - 009-link-signoff-pass.rst
+   * - first route, SRAMs R90
+     - lrx_top
+     - detailed route, stopped
+     - +29.5 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - about 15,900 router markers after 4 iterations
+     - not kept
+     - 010-top-backend.rst
+   * - routed, SRAMs R0
+     - lrx_top
+     - GDS, whole sign-off
+     - -1232.9 (PHY control outputs)
+     - -44,000 (92 endpoints)
+     - -145.9 (func SS), -58.2 (shift FF)
+     - 0
+     - 0 router markers, 0 antenna
+     - 4,312
+     - 010-top-backend.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.

@@ -11,46 +11,55 @@ the top (`lrx_top`), which holds the receive buffers on 16 two-port SRAMs, the
 switch ports, the training sequencers, the register-ring node and the clock
 divider.
 
-![The placed top: four link partitions along the south edge, each link's four
-SRAMs in the strip above them, the divider and reset controller at the west
-end](runs/lrx_top_place.png)
+![The routed top: four link partitions along the south edge, each link's four
+SRAMs standing in the strip above them, the divider and reset controller at
+the west end](runs/lrx_top_final.png)
 
 ## Targets and results
 
-Figures come from the runs at commit 6472f85 and later (RTL unchanged since
-50b05d4). The partition figures marked runs/008 come from its second whole
-sign-off run on its routed layout. Top slacks are at placement with ideal
-clocks and 5% OCV on the partition's placed abstract, and the SRAM has a
-typical-only view, so top figures are estimates.
+Figures come from the runs at commit 3695ada and later. The RTL has not
+changed since 50b05d4. Partition figures marked runs/009 come from its whole
+sign-off run on the routed layout, which says SIGNOFF PASS. Top figures
+marked runs/010 come from the top's whole sign-off run on its routed layout,
+timed on the partition's routed timing views. The SRAM has a typical-only
+view, so every top figure that passes through an SRAM is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, four links | 512 bits per lclk cycle | 512 | bench `workload` |
 | Latency, PHY pin to switch port, less fill and deskew | at most 24 lclk cycles | 21 (workload), 22 worst over every beat phase | bench `workload`, `skew` |
-| Bench runs | all pass | 12 of 12 | `make bench` |
+| Bench runs | all pass | 12 of 12 on RTL, 24 of 24 gate-level runs of the partition | `make bench`, runs/009 |
 | Mutants caught, top draw | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | `make mutants`, runs/004 |
-| Mutants caught, partition draw | the same | passed | runs/004 |
-| Coverage, lines and branches | 90% | passed | `signoff --only coverage` |
+| Mutants caught, partition draw | the same | passed | runs/009 |
+| Coverage, lines and branches | 90% | passed at both levels | runs/009, CI step `mutants` |
 | Partition cells | about 24,000 | 24,116 placed (DESKEW_DEPTH 4) | runs/001, runs/002 |
-| Top cells of its own | about 16,000 | 25,062 synthesized, 23,736 placed | runs/005 |
-| Partition outline and utilization | 2:1, 54% start | 122.58 x 61.29 um, 54.2% | runs/002 |
+| Top cells of its own | about 16,000 | 25,062 synthesized | runs/005 |
+| Partition outline and utilization | 2:1, 54% start | 122.58 x 61.29 um, 54.2% placed, 63.0% final | runs/002, `make level-report` |
 | Top outline | partitions in a row, channels at most 12 um | 542.48 x 106.11 um, 10.48 um channels | runs/005 |
-| Partition setup at SS, lclk | 0 (placement target -44 ps) | +67.7 ps placed | runs/002 (estimate) |
-| Partition setup, routed, func SS | 0 | +4.2 ps (rxclk capture) | runs/008 |
-| Partition hold, routed, func FF / shift SS | 0 | +2.9 ps / +15.4 ps | runs/008 |
-| Partition insertion and skew, routed, SS | rxclk 350 ps, skew 100 ps (rxclk 80 ps) | 241.7 ps latest domain mean, 69.0 ps | runs/006 |
-| Partition static IR drop | 1.0% | 0.43% | runs/008 |
-| Partition DRC and LVS | no class beyond a stock block's, clean | passed | runs/008 |
-| Partition power at the workload | | 16.39 mW | runs/008 |
-| Partition whole sign-off | SIGNOFF PASS | FAIL: 21 passed, gatesim and record open | runs/008 |
-| Top clock tree, SS setup / FF hold | 0 | +28.3 ps / -44.4 ps (rxclk0), placement parasitics | runs/007 (estimate) |
-| Top setup at SS, lclk | 0 | +96.7 ps, all clocks met | runs/005 (estimate) |
-| SLVT share | at most 32% | 26.8% partition, 15.7% top (placed) | runs/002, runs/005 |
-| Scan chains | within one domain, about 400 flops | 16 partition chains of 181 to 402, 80 at the top | `scan-sim-link`, `scan-sim-top` |
+| Partition setup, routed, func SS | 0 | +4.2 ps (rxclk capture) | runs/009 |
+| Partition hold, routed, func FF / shift SS | 0 | +2.9 ps / +15.4 ps | runs/009 |
+| Partition insertion and skew, routed | rxclk 350 ps, skew 100 ps (rxclk 80 ps) | 242 ps latency, 68.6 ps skew | runs/009 |
+| Partition static IR drop | 1.0% | 0.43% | runs/009 |
+| Partition DRC and LVS | clean | passed | runs/009 |
+| Partition power at the workload | | 16.39 mW | runs/009 |
+| Partition SLVT share | at most 32% | 21.8% of cells (final) | `make level-report` |
+| Partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/009 |
+| Top setup, func SS / TT / FF | 0 | -1232.9 / -793.8 / -557.5 ps (PHY control outputs behind hold cells) | runs/010 |
+| Top hold, func SS / shift FF | 0 | -145.9 ps (scan inputs) / -58.2 ps (lclk_d4 to lclk in shift) | runs/010 |
+| Top setup, shift SS | 0 | +713.9 ps | runs/010 |
+| Top electrical (slew, capacitance) | within Liberty and SDC | 104 pins over at SS, worst 1.48 ns on a hold cell at a PHY output | runs/010 |
+| Top clock tree | a built tree, clock-pin slew 60 ps at TT | FAIL: divider flops on the lclk pin, 65.5 ps on the hold registers | runs/010 |
+| Top static IR drop | 2.0% | 7.43% VDD, 2.28% VSS | runs/010 |
+| Top DRC and LVS | clean | passed | runs/010 |
+| Top gate-level runs | all pass | 24 of 24 | runs/010 |
+| Top SLVT share and utilization | at most 32% | 11.8% of cells, 69.8% (sign-off figure) | runs/010, `make level-report` |
+| Top channels | links at most 12 um, SRAMs about 22 um | 10.48 um between links, 20.25 to 38.87 um between SRAMs | `make level-report` |
+| Top power at the workload, partitions and SRAMs included | | 122.2 mW (typical-only SRAM view, estimate) | runs/010 |
+| Top whole sign-off | SIGNOFF PASS | FAIL: 23 passed; crossings, macros, ir, slack, clocks, electrical and record fail | runs/010 |
+| Flat timing and clock figures across both levels | see doc/plan.rst | shift: setup met, phy_rxd hold +274.6 ps, hold -38.3 ps at SS and -58.2 ps at FF (lclk, worst at u_reset/toggle_seen_q); func sessions and the clock report were still running when these figures were written | `make flat-timing`, `make clock-report` |
+| Scan chains | within one domain, about 400 flops | 16 partition chains of 181 to 402, 80 at the top | `make scan-final` |
 | Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges | 52 of 52 checks | `make clkphase` |
 | No unknown control output after reset | none | 73 of 73 checks | `make fourstate` |
-| Early sign-off, both levels, both modes | sdc, constrained, exceptions | PARTIAL, all passing | `make early-link early-top` |
-| Top routing, IR drop, DRC, LVS, flat timing | see doc/plan.rst | not run yet | |
 
 ## State
 
@@ -58,19 +67,26 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
 with DR-01 to DR-17 and the second reading's SR-1 to SR-5
 (doc/design_review.rst), the reference model and its 106 tests, the full RTL
 of both levels, the sign-off bench with all twelve runs passing, mutants and
-coverage, the constraints of both modes at both levels, and both levels placed
-at full size on the designed floorplan with scan stitched and setup met at
-placement.
+coverage (both in CI), the constraints of both modes at both levels, and the
+partition from RTL to GDS with SIGNOFF PASS (runs/009).
 
-Open: the top's detailed routing and GDS (its clock tree is built and its
-first global route had no overflow), flat timing and the project's clock
-measurement on final layouts, and a whole `signoff run` of the top. The
-partition's second whole run passes 21 checks, with gatesim and record
-listed in `signoff/pending`. RTL freeze is not declared. The rxclk skew budget of the second plan
-reading (SR-5) is settled in doc/plan.rst and not yet measured by the
-project's own script on a final layout. The design is not signed off.
-The top's own logic is 57% over its cell estimate (runs/005).
-The mutant survivors are listed in runs/004-mutants.rst.
+Open: the top. It is routed to GDS with no router marker, and its first
+whole sign-off run fails seven checks (runs/010): output setup on the PHY
+control outputs and electrical limits, both from hold cells that the
+fast-corner hold stage put straight on those ports; func hold on the scan
+inputs into the partitions at SS; shift-mode hold between the divided and
+lclk trees; two missing crossing entries; the partition LEF that the top was
+floorplanned with (the placed abstract, not the routed view); 7.4% IR drop;
+the unbuffered divider flops on the lclk pin; and no row of the top in
+runs/signoff.csv yet. The divided clocks lag lclk by about 100 to 140 ps at
+the partition pins on global routes, over DR-13's 100 ps. The top's own logic
+is 57% over its cell estimate (runs/005). The mutant survivors are listed in
+runs/004-mutants.rst and in the sign-off reports. The design is not signed
+off.
+
+RTL freeze: the RTL is frozen at 50b05d4. A later change to rtl/ needs a
+reason from a sign-off report, a review finding or a failing test, named in
+its commit message.
 
 ## Layout of the repository
 
@@ -105,4 +121,22 @@ simulation, and `signoff run --early` on both levels,
 and ends with a line `N passed, N failed`.
 
 Other targets: `make link-place`, `make top-place` (each level to placement),
-`make bench`, `make clkphase`, `make fourstate`.
+`make link-final`, `make top-final` (each level to GDS), `make bench`,
+`make clkphase`, `make fourstate`.
+
+The sign-off target is:
+
+    make signoff
+
+It runs the whole `signoff run` of the partition and then of the top (on the
+partition's routed views), then the project's own checks on the final
+layouts: flat timing across both levels in both modes at SS and FF
+(`make flat-timing`, including the `phy<n>_rxd` hold check from the
+partition pin), the clock insertion, skew, divided-clock and clock-slew
+measurement at every corner (`make clock-report`), the four-state and
+clock-phase simulations, scan shift through every chain of both final
+netlists (`make scan-final`), and the level report of threshold-voltage
+share, utilization, channels and IR drop (`make level-report`, with its own
+test on bad inputs). Every step runs, and the target fails if any failed.
+Only SIGNOFF PASS from the `signoff` command is signed off; the project's own
+checks stand beside it and are not part of it.
