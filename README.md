@@ -78,7 +78,8 @@ inputs into the partitions at SS; shift-mode hold between the divided and
 lclk trees; two missing crossing entries; the partition LEF that the top was
 floorplanned with (the placed abstract, not the routed view); 7.4% IR drop;
 the unbuffered divider flops on the lclk pin; and no row of the top in
-runs/signoff.csv yet. The divided clocks lag lclk by about 100 to 140 ps at
+runs/signoff.csv yet. Each failing check of the top is a row of
+`signoff/pending` with its figure. The divided clocks lag lclk by about 100 to 140 ps at
 the partition pins on global routes, over DR-13's 100 ps. The top's own logic
 is 57% over its cell estimate (runs/005). The mutant survivors are listed in
 runs/004-mutants.rst and in the sign-off reports. The design is not signed
