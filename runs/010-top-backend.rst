@@ -152,6 +152,65 @@ a mode and corner, both levels' sign-off netlists and SPEF) in shift::
 Flat timing reads 611 shift hold misses at FF against the 237 that the top's
 own run reads, since it also sees the partitions' flops behind the divided
 clock pins. Setup in shift and the ``phy<n>_rxd`` checks from the partition
-pins pass. The func sessions and the clock report (insertion, skew, lclk
-against the divided clocks, clock slew) had not finished when this record was
-written, so their figures are not given here.
+pins pass. In func::
+
+    func  SS      hold   lclk_d2   -178.1   -153988.9  1032     FAIL    5581 endpoints, worst at u_link2/u_gear/lnk_data[194]$_DFF_P_/D
+    func  SS      hold   lclk_d4   -126.7   -51801.9   713      FAIL    9366 endpoints, worst at u_link2/u_csr/lnk_train_ok$_SDFF_PN0_/D
+    func  SS      setup  lclk      -1072.2  -32938.5   42       FAIL    32409 endpoints, worst at phy2_lane_off[16]
+    func  FF      hold   lclk_d2   -91.2    -73689.5   1032     FAIL    5581 endpoints, worst at u_link2/u_gear/lnk_data[65]$_DFF_P_/D
+
+The hold misses inside the partitions are DR-13's hazard: the partition was
+closed with its clock pins aligned, and the top delivers the divided clocks
+later than ``lclk``. The project's clock script (func, every corner) shows
+it directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit (ps)
+     - SS
+     - TT
+     - FF
+   * - ``lclk`` insertion
+     - 595
+     - 852.0
+     - 645.7
+     - 523.1
+   * - ``lclk_d2`` / ``lclk_d4`` insertion
+     - 714
+     - 986.3 / 979.5
+     - 721.9 / 710.9
+     - 569.8 / 556.5
+   * - ``lclk`` skew
+     - 100
+     - 222.1
+     - 158.7
+     - 121.2
+   * - ``lclk_d2`` / ``lclk_d4`` skew
+     - 100
+     - 161.1 / 160.4
+     - 120.3 / 120.3
+     - 97.6 / 96.9
+   * - ``rxclk`` insertion / skew
+     - 350 / 80
+     - 281.0 / 79.1
+     - 196.2 / 57.7
+     - 150.2 / 46.6
+   * - ``lclk`` to ``lclk_d2`` pairs
+     - 100
+     - 163.2
+     - 105.0
+     - 72.5
+   * - ``lclk`` to ``lclk_d4`` pairs
+     - 100
+     - 188.6
+     - 121.2
+     - 84.1
+
+The ``lclk`` skew comes from the top's reset-controller registers at 852 ps
+against partition flops from 630 ps. Shift mode was not run through the
+clock script in this session. The next run should shorten the trunks (about
+350 ps to the partition pins against the plan's 250), give the divided trunks
+a smaller lag or the partition a matching hold margin, and repair hold in
+shift.

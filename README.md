@@ -56,7 +56,11 @@ view, so every top figure that passes through an SRAM is an estimate.
 | Top channels | links at most 12 um, SRAMs about 22 um | 10.48 um between links, 20.25 to 38.87 um between SRAMs | `make level-report` |
 | Top power at the workload, partitions and SRAMs included | | 122.2 mW (typical-only SRAM view, estimate) | runs/010 |
 | Top whole sign-off | SIGNOFF PASS | FAIL: 23 passed; crossings, macros, ir, slack, clocks, electrical and record fail | runs/010 |
-| Flat timing and clock figures across both levels | see doc/plan.rst | shift: setup met, phy_rxd hold +274.6 ps, hold -38.3 ps at SS and -58.2 ps at FF (lclk, worst at u_reset/toggle_seen_q); func sessions and the clock report were still running when these figures were written | `make flat-timing`, `make clock-report` |
+| Flat timing, func SS / FF | 0 | setup -1072.2 ps (PHY outputs), hold -178.1 / -91.2 ps inside the partitions (lclk to lclk_d2) | runs/010, `make flat-timing` |
+| Flat timing, shift SS / FF | 0 | setup met, hold -38.3 / -58.2 ps; phy_rxd hold from the partition pin +274.6 ps | runs/010 |
+| Clock insertion at SS, lclk / divided | 595 / 714 ps | 852.0 / 986.3 ps (TT 645.7 / 721.9, FF 523.1 / 569.8) | runs/010, `make clock-report` |
+| Clock skew at SS, lclk / divided / rxclk | 100 / 100 / 80 ps | 222.1 / 161.1 / 79.1 ps | runs/010 |
+| lclk against lclk_d2 and lclk_d4 at flops that exchange data, SS | 100 ps | 163.2 and 188.6 ps (FF 72.5 and 84.1) | runs/010 |
 | Scan chains | within one domain, about 400 flops | 16 partition chains of 181 to 402, 80 at the top | `make scan-final` |
 | Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges | 52 of 52 checks | `make clkphase` |
 | No unknown control output after reset | none | 73 of 73 checks | `make fourstate` |
@@ -79,8 +83,11 @@ lclk trees; two missing crossing entries; the partition LEF that the top was
 floorplanned with (the placed abstract, not the routed view); 7.4% IR drop;
 the unbuffered divider flops on the lclk pin; and no row of the top in
 runs/signoff.csv yet. Each failing check of the top is a row of
-`signoff/pending` with its figure. The divided clocks lag lclk by about 100 to 140 ps at
-the partition pins on global routes, over DR-13's 100 ps. The top's own logic
+`signoff/pending` with its figure. The project's clock script on both final layouts
+measures lclk against the divided clocks at 163 to 189 ps at SS (DR-13's
+limit is 100 ps), and flat timing shows the resulting hold misses inside the
+partitions (-178.1 ps at SS); insertion and skew are over the plan's figures
+at SS (runs/010). The top's own logic
 is 57% over its cell estimate (runs/005). The mutant survivors are listed in
 runs/004-mutants.rst and in the sign-off reports. The design is not signed
 off.
