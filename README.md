@@ -55,7 +55,7 @@ view, so every top figure that passes through an SRAM is an estimate.
 | Top SLVT share and utilization | at most 32% | 11.8% of cells, 69.8% (sign-off figure) | runs/010, `make level-report` |
 | Top channels | links at most 12 um, SRAMs about 22 um | 10.48 um between links, 20.25 to 38.87 um between SRAMs | `make level-report` |
 | Top power at the workload, partitions and SRAMs included | | 122.2 mW (typical-only SRAM view, estimate) | runs/010 |
-| Top whole sign-off | SIGNOFF PASS | FAIL: 23 passed; crossings, macros, ir, slack, clocks, electrical and record fail | runs/010 |
+| Top whole sign-off | SIGNOFF PASS | FAIL: 23 passed; crossings, macros, ir, slack, clocks and electrical fail, each listed in signoff/pending | runs/010 |
 | Flat timing, func SS / FF | 0 | setup -1072.2 ps (PHY outputs), hold -178.1 / -91.2 ps inside the partitions (lclk to lclk_d2) | runs/010, `make flat-timing` |
 | Flat timing, shift SS / FF | 0 | setup met, hold -38.3 / -58.2 ps; phy_rxd hold from the partition pin +274.6 ps | runs/010 |
 | Clock insertion at SS, lclk / divided | 595 / 714 ps | 852.0 / 986.3 ps (TT 645.7 / 721.9, FF 523.1 / 569.8) | runs/010, `make clock-report` |
@@ -75,14 +75,14 @@ coverage (both in CI), the constraints of both modes at both levels, and the
 partition from RTL to GDS with SIGNOFF PASS (runs/009).
 
 Open: the top. It is routed to GDS with no router marker, and its first
-whole sign-off run fails seven checks (runs/010): output setup on the PHY
+whole sign-off run fails six checks (runs/010): output setup on the PHY
 control outputs and electrical limits, both from hold cells that the
 fast-corner hold stage put straight on those ports; func hold on the scan
 inputs into the partitions at SS; shift-mode hold between the divided and
 lclk trees; two missing crossing entries; the partition LEF that the top was
 floorplanned with (the placed abstract, not the routed view); 7.4% IR drop;
-the unbuffered divider flops on the lclk pin; and no row of the top in
-runs/signoff.csv yet. Each failing check of the top is a row of
+and the unbuffered divider flops on the lclk pin. A second whole run with
+`--record` wrote the top's figures to runs/signoff.csv. Each failing check of the top is a row of
 `signoff/pending` with its figure. The project's clock script on both final layouts
 measures lclk against the divided clocks at 163 to 189 ps at SS (DR-13's
 limit is 100 ps), and flat timing shows the resulting hold misses inside the
