@@ -209,8 +209,11 @@ it directly:
      - 84.1
 
 The ``lclk`` skew comes from the top's reset-controller registers at 852 ps
-against partition flops from 630 ps. Shift mode was not run through the
-clock script in this session. The next run should shorten the trunks (about
+against partition flops from 630 ps. In shift the script
+reads the same ``lclk`` figures, and the divided trees, now on ``lclk``
+through the test mux, lag it at the reset controller's outputs by 177.7 ps
+(``lclk_d2``) and 139.6 ps (``lclk_d4``) at SS and 118.3 and 95.9 ps at FF.
+The SDC sets no clock-path slew limit, so the script reads no clock slew. The next run should shorten the trunks (about
 350 ps to the partition pins against the plan's 250), give the divided trunks
 a smaller lag or the partition a matching hold margin, and repair hold in
 shift.
