@@ -79,3 +79,8 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# outline frozen at RTL freeze: 2:1 at 54% starting utilization of the placed cells
+[[goal]]
+figure = "die_area_um2"
+max = 7520

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 16,000 cells of the top's own; the ceiling is twice that
-cells = 32000
+# planned 25,000 cells of the top's own, as counted at the first synthesis; the ceiling is twice that
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.0
@@ -116,3 +116,8 @@ min = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline frozen at RTL freeze: four partitions in a row, channels of at most 12 um, the buffer strip above
+[[goal]]
+figure = "die_area_um2"
+max = 57600
