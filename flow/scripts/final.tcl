@@ -4,6 +4,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage_summary.tcl
+source [file dirname [info script]]/extract.tcl
 read_libraries {slow fast}
 read_stage route
 set final_dir $build_dir/final
@@ -73,15 +74,9 @@ puts "final: image [file size $final_dir/layout.png] bytes"
 
 # Extract and report
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/6_final.spef
-
-# Read the parasitics for each corner, since one read annotates only the first
-foreach corner {slow fast} {
-  read_spef -corner $corner $final_dir/6_final.spef
+extract_routed $final_dir/6_final.spef {
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
 }
 write_sdc -no_timestamp $final_dir/6_final.sdc
 find_capture_flops

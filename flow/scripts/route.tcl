@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/stage_summary.tcl
+source [file dirname [info script]]/extract.tcl
 read_libraries {slow fast}
 read_stage groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,13 +28,9 @@ write_stage route
 
 # Report on extracted parasitics
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route/route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route/route.spef
+extract_routed $build_dir/route/route.spef {
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
 }
 find_capture_flops
 write_summary route {slow fast}

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
+source [file dirname [info script]]/extract.tcl
 load_corner slow
 read_top_stage route
 set final_dir $build_dir/final
@@ -66,13 +67,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells [lsort -unique $physical_only] $final_dir/6_final.v
 stage_log "wrote 6_final.odb, DEF and netlist"
 
-# Extract with M8 and M9 given the extraction rules' resistance, which the
-# platform leaves at zero.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-read_flow_constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/6_final.spef
+# Extract as sign-off does, and time on the SPEF read back
+extract_routed $final_dir/6_final.spef read_flow_constraints
 write_sdc -no_timestamp $final_dir/6_final.sdc
 report_stage final extracted
 

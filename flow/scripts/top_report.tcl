@@ -3,6 +3,7 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
+source [file dirname [info script]]/extract.tcl
 set stage $::env(REPORT_STAGE)
 set corner $::env(REPORT_CORNER)
 
@@ -12,13 +13,16 @@ read_libraries [list $corner]
 read_macro_libraries [list $corner]
 read_db $build_dir/$stage/[expr { $stage eq "final" ? "6_final" : $stage }].odb
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $clock_wire_layer
+proc read_func_constraints { } {
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
 if { $stage in {route final} } {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed $build_dir/$stage/report_$corner.spef read_func_constraints
   set parasitics extracted
 } else {
+  read_func_constraints
   estimate_parasitics -placement
   set parasitics placement
 }

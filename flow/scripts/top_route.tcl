@@ -3,6 +3,7 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
+source [file dirname [info script]]/extract.tcl
 load_corner slow
 read_top_stage groute_hold
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -23,8 +24,7 @@ set antennas [check_antennas -report_file $report_dir/antennas.txt]
 stage_log "$antennas antenna violations"
 
 # report on extracted parasitics
-read_flow_constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $report_dir/route.spef read_flow_constraints
 report_stage route extracted
 
 if { $markers > 0 || $antennas > 0 } {
