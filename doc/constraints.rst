@@ -161,10 +161,11 @@ Port budgets
      -
      - derived below
    * - ``scan_in``, ``scan_out``
-     - ``lclk``, mean arrival
+     - the chain's clock, mean arrival
      - 444
      - 444
-     - half an ``lclk`` period, since scan ports carry nothing in ``func``
+     - none: setup is dropped in ``func`` (see Exceptions), so only the hold
+       check at 0 counts
 
 Every minimum delay is 0. The receive data counts from the ``rxclk`` pin with
 no reference register, because the PHY sends it with its own clock. The 578 ps
@@ -270,22 +271,33 @@ Exceptions
      - top, both modes
      - asynchronous reset of both sides of the ring node
    * - ``set_false_path -setup`` from ``scan_in*`` and to ``scan_out*``
-     - top, ``func`` and flow
+     - both, ``func`` and flow
      - with ``scan_en`` low these ports carry only the state of a chain's
        first or last flop, which the tester reads in ``shift`` alone, where
        they are timed at 5 ns; hold stays checked
 
-The scan-port false path is the only one inside a clock. It holds because the
-integration notes restrict the scan ports to shift mode: no logic outside the
-block samples ``scan_out`` or drives ``scan_in`` with functional data, and
-the scan shift simulation times nothing, so the shift constraints carry the
-only setup check these ports need.
+The scan-port false paths are the only ones inside a clock. They hold
+because the integration notes restrict the scan ports to shift mode: no logic
+outside the block samples ``scan_out`` or drives ``scan_in`` with functional
+data, and the scan shift simulation times nothing, so the shift constraints
+carry the only setup check these ports need.
 
 Each bound is the period of the capturing side, or of ``lclk_d4`` for the
 ring, and no bound exceeds the specification's longest allowed maximum delay.
 No clock groups are used, because they would remove these bounds. The
 crossings themselves are listed with their schemes in the sign-off
 configurations.
+
+The top's sign-off report gives ``max_delays_ns`` as 4.4445, above the limit
+``max_delay_ns = 3.5556``, and its ``sdc`` check still passes, because the two
+are different figures. The limit is held against the longest single
+``set_max_delay``, which is 3555.6 ps (the ring crossing and ``ring_rst_n``)
+and equals it. ``max_delays_ns`` is the sum of the distinct ``set_max_delay``
+values of both modes, 3.5556 + 0.8889 (the ``lclk`` bound on ``lrst_n`` and
+``phy<n>_rst_n``). The check ``record`` compares it with ``runs/signoff.csv``
+to catch a bound that changes. No limit applies to the sum, so no constraint
+needs a change. The partition has only the 888.9 ps bound, so there both
+figures are 0.8889.
 
 Scan shift
 ----------

@@ -1,70 +1,113 @@
 #!/usr/bin/env bash
 # Project test run
+#
+# The steps run in four lanes side by side. Each lane runs its steps one after
+# another, and no two lanes share a build folder:
+#   link     the partition's flow through placement and the checks on it
+#            (build/lrx_link, build/signoff_early/lrx_link)
+#   top      the top's synthesis and early sign-off, then the sign-off bench
+#            (build/lrx_top/synth, build/signoff_early/lrx_top,
+#            build/ci/top_bench, build/ci/link_bench)
+#   mutants  mutants and coverage (build/ci/top_mutants)
+#   sim      the model's tests, the clock-phase and four-state simulations
+#            (build/clkphase, build/fourstate)
+# Thread counts are pinned so that the lanes together stay near the machine's
+# 15 cores: the partition's flow keeps its own 8 threads, the top lane's
+# sign-off runs take TOP_JOBS, mutants MUTANT_JOBS, and the partition's early
+# sign-off, which comes last, LINK_JOBS.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+ci=build/ci
+mkdir -p "$ci"
+rm -f "$ci"/*.status
+top_jobs=${TOP_JOBS:-3}
+mutant_jobs=${MUTANT_JOBS:-5}
+link_jobs=${LINK_JOBS:-6}
+
+# print a block of lines without mixing it with another lane's
+say() {
+    flock "$ci/.print.lock" cat
+}
 
 step() {
     local name=$1
     shift
-    local log=build/ci/$name.log
-    echo "=== $name: $*"
+    local log=$ci/$name.log
+    echo "=== $name: $*" | say
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name passed in $((SECONDS - start)) s"
+        echo pass >"$ci/$name.status"
+        echo "--- $name passed in $((SECONDS - start)) s" | say
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $log:"
-        tail -n 25 "$log"
+        echo fail >"$ci/$name.status"
+        { echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $log:"; tail -n 25 "$log"; } | say
     fi
 }
 
 # require a SIGNOFF verdict that is not FAIL or ERROR
 signoff_step() {
-    local out=$1
-    shift
-    signoff run "$@" --out "$out" -j "${JOBS:-8}" || return 1
+    local out=$1 jobs=$2
+    shift 2
+    signoff run "$@" --out "$out" -j "$jobs" || return 1
     local verdict
     verdict=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" "$out/report.json") || return 1
     echo "verdict: $verdict"
     [[ $verdict == PASS || $verdict == PARTIAL || $verdict == OPEN ]]
 }
 
-# reference model
-step model python3 -m pytest -q tests/model
+link_lane() {
+    # partition through global placement
+    step link_flow make link-ci
+    # floorplan and scan targets on the placed partition
+    step link_floorplan make check-floorplan
+    # scan shift through every chain of the placed partition
+    step scan_link make scan-sim-link
+    # early sign-off of the partition
+    step early_link make early-link JOBS="$link_jobs"
+}
 
-# sign-off bench on RTL
-step bench_top signoff_step build/ci/top_bench signoff/lrx_top.toml --only lock,design,bench
-step bench_link signoff_step build/ci/link_bench signoff/lrx_link.toml --only lock,design,bench
+top_lane() {
+    # early sign-off of the top
+    step early_top make early-top JOBS="$top_jobs"
+    # sign-off bench on RTL
+    step bench_top signoff_step $ci/top_bench "$top_jobs" signoff/lrx_top.toml --only lock,design,bench
+    step bench_link signoff_step $ci/link_bench "$top_jobs" signoff/lrx_link.toml --only lock,design,bench
+}
 
-# mutants and line and branch coverage of the bench
-step mutants signoff_step build/ci/top_mutants signoff/lrx_top.toml --only mutants,coverage
+mutant_lane() {
+    # mutants and line and branch coverage of the bench
+    step mutants signoff_step $ci/top_mutants "$mutant_jobs" signoff/lrx_top.toml --only mutants,coverage
+}
 
-# clock-phase simulation
-step clkphase bash tests/clkphase/run.sh
+sim_lane() {
+    # reference model
+    step model python3 -m pytest -q tests/model
+    # clock-phase simulation
+    step clkphase bash tests/clkphase/run.sh
+    # four-state reset simulation
+    step fourstate bash tests/fourstate/run.sh
+}
 
-# four-state reset simulation
-step fourstate bash tests/fourstate/run.sh
+start=$SECONDS
+link_lane &
+top_lane &
+mutant_lane &
+sim_lane &
+wait
 
-# partition through global placement
-step link_flow make link-ci
-
-# floorplan and scan targets on the placed partition
-step link_floorplan make check-floorplan
-
-# scan shift through every chain of the placed partition
-step scan_link make scan-sim-link
-
-# early sign-off on both levels
-step early_link make early-link
-step early_top make early-top
-
+passed=0
+failed=0
+failures=()
+for name in model bench_top bench_link mutants clkphase fourstate link_flow link_floorplan scan_link early_link early_top; do
+    if [[ $(cat "$ci/$name.status" 2>/dev/null) == pass ]]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
+echo "all steps in $((SECONDS - start)) s"
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -82,16 +82,16 @@ reason = "the partition's lclk reset, retimed once in lclk, enters the rxclk wri
 name = ["u_capture/cap_data*"]
 reason = "capture flops on their own rxclk spine for pin timing of phy_rxd"
 
-# Scan ports carry nothing in functional mode, so they only get half an lclk
-# period there to stay timed. Their 5 ns budget applies in shift.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so scan_out is tied low and scan_in unread in the RTL"
+
+# Bench runs beyond the twelve of designs/lrx_link.json: test mode (the clock
+# muxes' select), and the all-reset sweep from two more random start states.
+[[extra_bench]]
+top = "lrx_tb"
+files = ["rtl/lrx_clkmux.sv", "rtl/macro/fakeregfile_64x64.sv", "rtl/lrx_ram_64x64.sv", "rtl/lrx_clkgen.sv", "rtl/top_reset.sv", "rtl/top_ring.sv", "rtl/top_cfg.sv", "rtl/top_seq.sv", "rtl/top_rxbuf.sv", "rtl/top_swport.sv", "rtl/lrx_top.sv", "tb/lrx_tb_pkg.sv", "tb/tb_far_end.sv", "tb/tb_switch.sv", "tb/tb_score.sv", "tb/tb_ring_host.sv", "tb/lrx_tb.sv"]
+plusargs = ["+test=test_mode +seed=13", "+test=reset_all +seed=21", "+test=reset_all +seed=22"]
+timescale = "1ns/1ps"

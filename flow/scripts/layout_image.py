@@ -7,7 +7,15 @@ import klayout.db as db
 import klayout.lay as lay
 
 COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
-           0xe377c2, 0x7f7f7f, 0xbcbd22, 0x17becf, 0x393b79, 0xad494a]
+           0xe377c2, 0x7b4173, 0xbcbd22, 0x17becf, 0x393b79, 0xad494a]
+
+
+def unit_name(name):
+    """The legend's name of a unit. The clock tree's buffers carry the escaped
+    name of the net they drive, such as clkbuf_4_0__f_u_ebuf\\/..., and are
+    drawn as one unit."""
+    name = name.rstrip("\\")
+    return "clock tree" if name.startswith(("clkbuf_", "clkload")) else name
 
 
 def main():
@@ -35,25 +43,32 @@ def main():
     with open(units_file) as handle:
         for line in handle:
             unit, x0, y0, x1, y1 = line.split()
+            unit = unit_name(unit)
             if unit not in layers:
                 layers[unit] = layout.layer(db.LayerInfo(100 + len(layers), 0, unit))
             box = db.Box(int(float(x0) / dbu), int(float(y0) / dbu),
                          int(float(x1) / dbu), int(float(y1) / dbu))
             top.shapes(layers[unit]).insert(box)
 
-    # outline the die and add a legend under it, in two lines
+    # outline the die and add a legend under it: a swatch in the unit's colour
+    # and its name in black, placed by the width of each name and wrapped at
+    # the die's width, so that no two labels overlap
     die = top.bbox()
     outline = layout.layer(db.LayerInfo(99, 0, "die"))
     top.shapes(outline).insert(db.Box(die))
-    per_line = (len(layers) + 1) // 2
-    step = die.width() // max(per_line, 1)
-    size = die.height() // 30
-    for number, unit in enumerate(sorted(layers)):
-        x = die.left + (number % per_line) * step
-        y = die.bottom - (3 + 3 * (number // per_line)) * size
+    text_layer = layout.layer(db.LayerInfo(98, 0, "legend"))
+    size = die.height() // 20
+    generator = db.TextGenerator.default_generator()
+    x, row = die.left, 0
+    for unit in sorted(layers):
+        label = generator.text(unit, dbu, size * dbu)
+        width = 3 * size // 2 + label.bbox().width()
+        if x > die.left and x + width > die.right:
+            x, row = die.left, row + 1
+        y = die.bottom - (2 + 2 * row) * size
         top.shapes(layers[unit]).insert(db.Box(x, y, x + size, y + size))
-        label = db.TextGenerator.default_generator().text(unit, dbu, size * dbu)
-        top.shapes(layers[unit]).insert(label.moved(x + 2 * size, y))
+        top.shapes(text_layer).insert(label.moved(x + 3 * size // 2, y))
+        x += width + 2 * size
 
     # show units, M5 and M6 straps and the pins only
     view.clear_layers()
@@ -65,7 +80,7 @@ def main():
         properties.frame_color = COLOURS[number % len(COLOURS)]
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
-    for source, colour, pattern in (("99/0", 0x000000, 1), ("22/0", 0xb0b0b0, 1),
+    for source, colour, pattern in (("99/0", 0x000000, 1), ("98/0", 0x000000, 0), ("22/0", 0xb0b0b0, 1),
                                     ("20/0", 0xd0d0d0, 1), ("20/2", 0x000000, 0)):
         properties = lay.LayerProperties()
         properties.source = source + "@1"
