@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export PROJECT_ROOT := $(CURDIR)
 
-.PHONY: all test model bench bench-link bench-top mutants clkphase fourstate check-floorplan early-link early-top clock-report flat-timing \
+.PHONY: all test model bench bench-link bench-top mutants clkphase clkphase-netlist fourstate check-floorplan early-link early-top clock-report flat-timing \
         scan-final scan-final-link scan-final-top level-report level-report-test signoff clean
 
 all: test
@@ -32,6 +32,10 @@ mutants:
 clkphase:
 	bash tests/clkphase/run.sh
 
+# the same on the final netlists of both levels with SDF at SS and FF
+clkphase-netlist:
+	bash tests/clkphase/run_netlist.sh
+
 # four-state reset simulation
 fourstate:
 	bash tests/fourstate/run.sh
@@ -39,6 +43,7 @@ fourstate:
 # flow stages of each level
 -include flow/lrx_link/stages.mk
 -include flow/lrx_top/stages.mk
+include flow/handoff.mk
 
 # floorplan and scan targets of the placed partition
 check-floorplan: link-check
@@ -87,7 +92,7 @@ level-report-test:
 # layouts. Every step runs, and the target fails if any did.
 signoff:
 	@failed=""; \
-	for step in link-signoff top-signoff flat-timing clock-report fourstate clkphase scan-final level-report level-report-test; do \
+	for step in link-signoff top-signoff flat-timing clock-report fourstate clkphase scan-final level-report handoff level-report-test; do \
 	  echo "=== signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -138,6 +138,12 @@ Other targets: `make link-place`, `make top-place` (each level to placement),
 `make link-final`, `make top-final` (each level to GDS), `make bench`,
 `make clkphase`, `make fourstate`.
 
+`make handoff` (also a step of `make signoff`, after the level report)
+builds the hand-off set of both levels into `build/handoff/` (`HANDOFF_DIR`)
+from the final databases, the partition's views and sign-off's SPEF: the GDS,
+LEF, Liberty at SS, TT and FF, netlists, SPEF, flat SDC of both modes, pin and
+budget tables and a manifest, failing on any missing input.
+
 The sign-off target is:
 
     make signoff
