@@ -500,7 +500,9 @@ Clock and reset behaviour
 The lengths cover the three-stage reset synchronizers, the divider restart
 (4 ``lclk`` cycles held, then at least two ``lclk_d4`` cycles running) and
 one full ring handshake round trip. A reset shorter than its minimum may leave
-some logic unreset.
+some logic unreset, and an ``lrst_n`` pulse shorter than 4 ``lclk`` cycles may
+give one ``lclk_d4`` period (and ``sw<n>_clk`` period) of only 2 or 3 ``lclk``
+cycles.
 
 ``lrst_n`` alone
   The divider is held for 4 ``lclk`` cycles and then runs, so the divided
@@ -527,6 +529,69 @@ After each reset an access in its first cycle is answered as the description
 above says: a ring frame in the first ``ring_clk`` cycle after ``ring_rst_n``
 rises is passed or answered normally, with status NOT_READY if the
 ``lclk_d4`` side is still in reset.
+
+Release timing
+~~~~~~~~~~~~~~
+
+Edges are counted from the release of the pin: edge 1 of a clock is its first
+rising edge after the pin rises.
+
+``lrst_n``
+  Let D1 be the first ``sw<n>_clk`` rising edge at or after the fifth ``lclk``
+  rising edge after ``lrst_n`` rises, and D2, D3 and so on the ``sw<n>_clk``
+  edges after it (the same edges on every link). ``sw<n>_flush`` is high after
+  each of D1 to D10 and falls after D11, so it is high for the 8 cycles
+  (``SW_FLUSH_CYC``) from D4 on; ``sw<n>_valid`` is low after D1 to D11 and may
+  rise after D12 at the earliest. The ring node's ``lclk_d4`` side is ready
+  from D4: a frame for this node whose word 2 arrives on or before the second
+  ``ring_clk`` rising edge after D4 is answered NOT_READY, and one whose word 2
+  arrives on the fourth or a later one is answered normally. The third is left
+  to the ``ring_clk`` synchronizer and may give either.
+
+``ring_rst_n``
+  A frame for this node whose word 0 arrives on ``ring_clk`` edge 1, 2 or 3
+  after the release is answered NOT_READY (the node's ``ring_clk`` side is
+  still synchronizing its own release). From edge 4 the node answers
+  normally, provided ``lrst_n`` has kept its ``lclk_d4`` side out of reset
+  (that side leaves the ring reset within four ``lclk_d4`` cycles, before edge
+  4 comes). Frames that are passed on are passed normally from edge 1.
+
+``phy<n>_rst_n``
+  The write side of link *n*'s elastic buffer leaves reset on ``rxclk<n>``
+  edge 3 after the release and stores as its first word the one captured on
+  edge 4; the read side leaves reset on ``lclk`` edge 3 and starts reading at
+  its start fill as after any start. ``lnk_ebuf_err`` (STATUS.EBUF_ERR) is set
+  in every ``lclk`` cycle while the read side holds the PHY reset (from about
+  the third ``lclk`` edge after the pin falls to the third after it rises), so
+  a CLEAR in that time leaves EBUF_ERR set. A
+  PHY reset that lasts longer than three training attempts (about 0.7 us)
+  leaves the sequencer in FAIL with LOCK_ERR, and the host starts it again
+  with ``CTRL.TRAIN``.
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` changes only while ``lclk`` is stopped low; ``lclk`` may be
+stopped low for that, and in functional mode a stop ends the run state with a
+buffer error. With ``test_mode`` high and ``scan_en`` low every register of
+the block is clocked by ``lclk``: ``lclk_d2`` and ``lclk_d4`` follow ``lclk``
+through the clock muxes, the divider is held, and the reset synchronizers are
+bypassed, so each reset acts from its pin. Every register takes one step on
+each ``lclk`` rising edge from the first one after ``test_mode`` rises,
+whatever the divider's state when ``lclk`` stopped. At the ports:
+
+- ``sw<n>_clk`` follows ``lclk`` from that first edge;
+- within 4 ``lclk`` cycles of ``lrst_n`` falling, ``sw<n>_flush`` is 1 and
+  ``sw<n>_valid`` is 0;
+- the ring node answers, and a register write answered OK has taken effect
+  by the time word 0 of its response leaves, as in functional mode. This
+  holds for a write whose effect is under way when ``lclk`` stops for the
+  entry into test mode: a CLEAR, for instance, has set DROPPED and
+  RXBUF_OVF to 0.
+
+Nothing else is specified in test mode: the data path, the switch port's
+beats and the sequencer's timing are not. After leaving test mode the ports
+are specified again once ``lrst_n`` has been asserted for its minimum length.
 
 Training sequencer
 ------------------
@@ -683,7 +748,8 @@ Where requests meet
   the staged map as it was before the write.
 - A ring CLEAR and an error in the same cycle: the counter reads 0 after it,
   and the error is lost. The same holds for ``lnk_ebuf_err``, which is set
-  again in every cycle while the buffer's ``rxclk`` side is in reset, so a
+  again in every ``lclk`` cycle while ``phy<n>_rst_n`` is asserted (from the
+  third ``lclk`` edge after it falls to the third after it rises), so a
   clear during a PHY reset has no lasting effect.
 - A ring read of ID behind another request in flight is answered BUSY like
   any other register, since every register access goes through the node's
@@ -695,6 +761,18 @@ Where requests meet
   it.
 - A credit returned in the cycle of a transfer: both count, the count is
   unchanged.
+- A credit returned in the ``sw<n>_clk`` cycle in which ``sw<n>_flush``
+  rises, or in any cycle in which it is sampled high, including the last, is
+  ignored; one returned in the first cycle after it falls counts against the
+  16 that the block holds, so the count stays at 16. Either way the port
+  offers exactly 16 beats after a flush until the switch returns a credit
+  for them.
+- A ring write in flight when ``ring_rst_n`` comes: if it has not reached
+  the ``lclk_d4`` side it has no effect; if it has, it may have taken effect.
+  No response is sent for it, and a read after the reset returns the old or
+  the new value.
+- A ring write of a register and ``lclk`` stopping for test mode: the write
+  takes effect as if ``lclk`` had run on (see Test mode).
 
 Latency and throughput
 ----------------------
@@ -704,3 +782,101 @@ per ``lclk`` cycle for the four links. The latency from a word at the PHY pins
 to the beat that carries it at the switch port is at most 24 ``lclk`` cycles
 plus the word's elastic-buffer fill and deskew delay, with the receive buffer
 empty and the switch ready.
+
+Exact latency, for each beat phase. With the receive buffer empty, the
+switch ready and credits in hand, take word 0 of a beat and the logical lane
+whose delay at the far end is the largest in whole words (the lane that the
+deskew delays by 0). Let *t* be the first ``lclk`` rising edge after the
+``rxclk<n>`` rising edge that captures the word's first bit on that lane, and
+let the beat phase *q* (0 to 3) be the number of ``lclk`` cycles from the
+last ``sw<n>_clk`` rising edge at or before *t* to *t*. The beat is then
+transferred on the first ``sw<n>_clk`` rising edge at or after
+*t* + 19 + *F*, where *F* (3 to 5, ``EBUF_START`` plus the synchronizer's
+lag) is the true fill at which the elastic buffer started, the same for
+every beat until the buffer starts again. With *F* = 4, as at every
+``rxclk`` phase in a simulation without delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat phase *q*
+     - 0
+     - 1
+     - 2
+     - 3
+   * - ``lclk`` cycles from *t* to the transfer
+     - 24
+     - 23
+     - 26
+     - 25
+
+Every beat of one training has the same phase and latency, and the four
+phases cover 19 + *F* to 19 + *F* + 3 cycles. The bound above is this figure
+less the fill, rounded to the ``rxclk`` phase.
+
+Verification of resets and meeting requests
+-------------------------------------------
+
+The sign-off bench (``tb/``) checks the cases below. Runs 1 to 12 are those
+of ``designs/*.json``; ``test_mode`` and the two further ``reset_all`` seeds
+are ``[[extra_bench]]`` runs in ``signoff/*.toml``, which count for mutants and
+coverage but not for the ``bench`` check. The ``lrst_n`` release timing
+(D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
+run, and the exact latency in ``workload`` and ``skew``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - Every reset at its minimum length, all together, from time zero
+     - every run (power-up)
+   * - All resets together from a random state (random PHY data, switch
+       inputs and ring words before the reset)
+     - ``reset_all`` seeds 9, 21, 22
+   * - ``lrst_n`` alone in mid-traffic, at a random moment
+     - ``reset_lclk``
+   * - ``lrst_n``: state 24 ``lclk`` cycles in, ring frames during the reset,
+       release timing, ring frames back to back from the first cycle after
+       it, credits returned in every flush cycle
+     - ``reset_lclk``
+   * - ``lrst_n`` in each ``lclk`` phase of ``lclk_d4``, with a ring read in
+       flight
+     - ``reset_all``
+   * - ``phy<n>_rst_n`` alone in mid-traffic; other links carry on
+     - ``reset_phy``
+   * - ``phy<n>_rst_n`` with ``CTRL.AUTO`` clear
+     - ``reset_phy``
+   * - ``phy<n>_rst_n`` and a CLEAR during it, on every link
+     - ``reset_phy``
+   * - ``phy<n>_rst_n`` in each ``lclk`` cycle of two beats (the elastic
+       buffer's crossing), at a random point in the cycle
+     - ``reset_all``
+   * - ``ring_rst_n`` alone with a write in flight; a passing frame in its
+       first cycle after
+     - ``reset_ring``
+   * - ``ring_rst_n``: frames with word 0 on ``ring_clk`` edges 1 to 5 after
+       the release
+     - ``reset_ring``
+   * - ``ring_rst_n`` in each ``ring_clk`` cycle of a write's handshake
+     - ``reset_all``
+   * - Test mode: ``sw<n>_clk`` follows ``lclk``, ``lrst_n`` from its pin, a
+       CLEAR under way at each ``lclk_d4`` edge of its handshake as ``lclk``
+       stops for test mode, on every link
+     - ``test_mode``
+   * - A credit returned in the cycles where ``sw<n>_flush`` is high,
+       including the last; exactly 16 beats after the flush
+     - ``reset_lclk``
+   * - A credit returned in the cycle of a transfer
+     - ``stall``
+   * - A ring write in flight at ``ring_rst_n``
+     - ``reset_ring``, ``reset_all``
+   * - Requests behind a request in flight (BUSY, ID, bad address)
+     - ``ring``
+
+Not yet tried by the bench, though specified above: a ring write of CTRL or
+MAP\ *i* in the very ``lclk_d4`` cycle of a sequencer step or COMMIT, a
+counter read or CLEAR in the cycle in which the counter counts, ``lrst_n`` in
+each cycle of the ring handshake (only four phases with one read in flight),
+and the first word that the elastic buffer stores after a PHY reset, which
+shows at no port on its own.

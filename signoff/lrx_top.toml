@@ -26,14 +26,6 @@ sdc = ["flow/constraints/lrx_top.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lrx_top.shift.sdc"]
 
-# Scan ports carry nothing in functional mode, so they only get half an lclk
-# period there to stay timed. Their 5 ns budget applies in shift.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -102,3 +94,11 @@ from = ["scan_in"]
 to = ["u_link*.scan_in"]
 modes = ["func"]
 reason = "scan_en is held low in the functional mode, so no flop takes data from a scan input, and in shift each chain runs on the clock of its own domain"
+
+# Bench runs beyond the twelve of designs/lrx_top.json: test mode (the clock
+# muxes' select), and the all-reset sweep from two more random start states.
+[[extra_bench]]
+top = "lrx_tb"
+files = ["tb/lrx_tb_pkg.sv", "tb/tb_far_end.sv", "tb/tb_switch.sv", "tb/tb_score.sv", "tb/tb_ring_host.sv", "tb/lrx_tb.sv"]
+plusargs = ["+test=test_mode +seed=13", "+test=reset_all +seed=21", "+test=reset_all +seed=22"]
+timescale = "1ns/1ps"

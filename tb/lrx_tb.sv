@@ -47,6 +47,7 @@ module lrx_tb;
   localparam int ALL_LINKS = 4'hF;
   localparam int FILL_WORDS = 4;
   localparam real RING_PERIOD = 10.0;
+  localparam real RING_FIRST_RISE = 7.7;
 
   // ports of the block
   logic                            lclk = 1'b0;
@@ -147,6 +148,7 @@ module lrx_tb;
   for (genvar link = 0; link < LINKS; link++) begin : gen_link
     logic                   word_valid;
     logic                   word_first;
+    int                     word_lead;
     logic [DATA_BITS-1:0]   word_data;
     logic                   beat_valid;
     logic [4*DATA_BITS-1:0] beat_data;
@@ -161,6 +163,7 @@ module lrx_tb;
       .rxd        (phy_rxd[link]),
       .word_valid (word_valid),
       .word_first (word_first),
+      .word_lead  (word_lead),
       .word_data  (word_data)
     );
 
@@ -181,6 +184,7 @@ module lrx_tb;
       .rxclk      (rxclk[link]),
       .word_valid (word_valid),
       .word_first (word_first),
+      .word_lead  (word_lead),
       .word_data  (word_data),
       .sw_clk     (sw_clk[link]),
       .beat_valid (beat_valid),
@@ -199,13 +203,18 @@ module lrx_tb;
 
   // clocks
 
+  // lclk_hold stops lclk low on its grid, for a change of test_mode
+  logic lclk_hold = 1'b0;
+
   task automatic run_lclk();
     real next_edge;
     next_edge = 0.0;
     forever begin
       next_edge += lclk_period / 2.0;
       #(next_edge - $realtime);
-      lclk = ~lclk;
+      if (lclk || !lclk_hold) begin
+        lclk = ~lclk;
+      end
     end
   endtask
 
@@ -226,6 +235,146 @@ module lrx_tb;
       #(RING_PERIOD / 2.0);
       ring_clk = ~ring_clk;
     end
+  endtask
+
+  // Release of lrst_n at the ports. D1 is the first sw_clk rising edge at or
+  // after the fifth lclk rising edge after lrst_n rises. sw_flush is high
+  // after D1 to D10 and falls after D11, sw_valid stays low through D11, and
+  // the ring node's lclk_d4 side is ready from D4.
+  real  lrst_fall_time = 0.0;
+  real  d4_ready_time = -1.0;
+  int   lrst_releases = 0;
+
+  always @(negedge lrst_n) begin
+    lrst_fall_time = $realtime;
+  end
+
+  always @(posedge lrst_n) begin
+    if ($realtime - lrst_fall_time >= 200.0 * lclk_period - 0.5 && test_mode === 1'b0) begin
+      check_lrst_release();
+    end
+  end
+
+  task automatic check_lrst_release();
+    real released;
+    released = $realtime;
+    d4_ready_time = -1.0;
+    wait_lclk(5);
+    #0.05;
+    if (sw_clk[0] !== 1'b1) begin
+      @(posedge sw_clk[0]);
+      #0.05;
+    end
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      if (lrst_n !== 1'b1) begin
+        return;
+      end
+      if (edge_number == 4) begin
+        d4_ready_time = $realtime;
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        if (edge_number <= 10 && sw_flush[link] !== 1'b1) begin
+          report_error($sformatf("link %0d: sw_flush low after edge D%0d of the lrst_n release", link, edge_number));
+        end
+        if (edge_number >= 11 && sw_flush[link] !== 1'b0) begin
+          report_error($sformatf("link %0d: sw_flush still high after edge D%0d of the lrst_n release", link, edge_number));
+        end
+        if (edge_number <= 11 && sw_valid[link] !== 1'b0) begin
+          report_error($sformatf("link %0d: sw_valid high after edge D%0d of the lrst_n release", link, edge_number));
+        end
+      end
+      @(posedge sw_clk[0]);
+      #0.05;
+    end
+    lrst_releases++;
+    note($sformatf("lrst_n release: D1 %0.1f ns after the pin, sw_flush fell after D11 on every link", d4_ready_time - 3.0 * 4.0 * lclk_period - released));
+  endtask
+
+  // Back-to-back ID reads from the ring_clk edge after now. A frame whose word 2
+  // comes on or before the second ring_clk edge after ready_time is answered
+  // NOT_READY, one from the fourth on is answered normally (OK, or BUSY behind
+  // an earlier OK); the third edge is left to the synchronizer.
+  task automatic ring_ready_sweep(int frames, string what);
+    real         ready_time;
+    logic [7:0]  tags [$];
+    real         word2 [$];
+    logic [1:0]  status;
+    logic [15:0] data;
+    logic        seen;
+    logic        open_seen;
+    real         second_edge;
+    @(negedge ring_clk);
+    #0.2;
+    for (int frame = 0; frame < frames; frame++) begin
+      logic [15:0] words [$];
+      tags.push_back(u_ring.take_tag());
+      words = '{frame_head(1'b0, 1'b0, 0, tags[frame]), ID_ADDRESS, 16'h0000};
+      u_ring.send(words);
+    end
+    // word 0 of frame f leaves at the (3f+1)th falling edge and is taken on the rising edge after it
+    for (int frame = 0; frame < frames; frame++) begin
+      repeat (3) begin
+        @(negedge ring_clk);
+      end
+      @(posedge ring_clk);
+      word2.push_back($realtime);
+    end
+    ready_time = d4_ready_time;
+    if (ready_time < 0.0) begin
+      report_error($sformatf("ring: %s: no lclk_d4 ready time measured", what));
+      return;
+    end
+    // second ring_clk rising edge after ready_time
+    // ring_clk rises at RING_FIRST_RISE and every RING_PERIOD after it
+    second_edge = RING_FIRST_RISE + RING_PERIOD * ($ceil((ready_time - RING_FIRST_RISE) / RING_PERIOD + 1.0e-6) + 1.0);
+    open_seen = 1'b0;
+    for (int frame = 0; frame < frames; frame++) begin
+      u_ring.wait_answer(tags[frame], status, data, seen);
+      if (!seen) begin
+        report_error($sformatf("ring: %s: frame %0d unanswered", what, frame));
+        continue;
+      end
+      if (word2[frame] <= second_edge + 0.01 && status !== NOT_READY) begin
+        report_error($sformatf("ring: %s: frame with word 2 at %0.1f ns, before the lclk_d4 side's ready at %0.1f ns reached the ring side, answered %0d", what, word2[frame], ready_time, status));
+      end
+      if (word2[frame] > second_edge + RING_PERIOD + 0.01 && status === NOT_READY) begin
+        report_error($sformatf("ring: %s: frame with word 2 at %0.1f ns answered NOT_READY, the lclk_d4 side ready from %0.1f ns", what, word2[frame], ready_time));
+      end
+      if (status === OK && data !== ID_VALUE) begin
+        report_error($sformatf("ring: %s: ID read %h", what, data));
+      end
+      if (status === OK) begin
+        open_seen = 1'b1;
+      end
+      if (status === BUSY && !open_seen) begin
+        report_error($sformatf("ring: %s: BUSY with no request in flight", what));
+      end
+    end
+  endtask
+
+  // In test mode sw_clk follows lclk from the first lclk edge after test_mode rises
+  always @(lclk) begin
+    if (test_mode === 1'b1 && tb_test_mode) begin
+      #0.05;
+      for (int link = 0; link < LINKS; link++) begin
+        if (sw_clk[link] !== lclk) begin
+          report_error($sformatf("link %0d: sw_clk is %b with lclk %b in test mode", link, sw_clk[link], lclk));
+        end
+      end
+    end
+  end
+
+  // stop lclk low, change test_mode, and start lclk again
+  task automatic set_test_mode(logic value);
+    lclk_hold = 1'b1;
+    if (lclk) begin
+      @(negedge lclk);
+    end
+    #(lclk_period * 0.25);
+    test_mode = value;
+    tb_test_mode = value;
+    #(lclk_period * 0.5);
+    lclk_hold = 1'b0;
   endtask
 
   // common tasks
@@ -374,7 +523,17 @@ module lrx_tb;
 
   // resets
 
+  // a new elastic-buffer start for the exact latency check
+  function automatic void new_session(int mask);
+    for (int link = 0; link < LINKS; link++) begin
+      if (mask[link]) begin
+        score_session[link]++;
+      end
+    end
+  endfunction
+
   task automatic hold_lrst();
+    new_session(ALL_LINKS);
     lrst_n = 1'b0;
     wait_lclk(200);
     #0.1;
@@ -382,6 +541,7 @@ module lrx_tb;
   endtask
 
   task automatic hold_phy_reset(int link);
+    new_session(1 << link);
     phy_rst_n[link] = 1'b0;
     fork
       wait_lclk(32);
@@ -431,7 +591,8 @@ module lrx_tb;
 
   function automatic void random_clocks();
     for (int link = 0; link < LINKS; link++) begin
-      rx_phase[link] = lclk_period * (0.05 + 0.9 * real'(draw(1000)) / 1000.0);
+      // rxclk rises 5% to 95% of a period after an lclk rising edge, never on it
+      rx_phase[link] = lclk_period * (0.55 + 0.9 * real'(draw(1000)) / 1000.0);
       switch_credit_delay[link] = 1 + draw(4);
     end
   endfunction
@@ -505,6 +666,24 @@ module lrx_tb;
     write_reg(link, CTRL, CTRL_TRAIN | CTRL_AUTO);
   endtask
 
+  // the exact latency of each beat phase seen, and the fill it implies
+  task automatic report_phases(logic need_all);
+    for (int link = 0; link < LINKS; link++) begin
+      int seen;
+      seen = 0;
+      for (int phase = 0; phase < 4; phase++) begin
+        if (score_phase_cycles[link][phase] >= 0) begin
+          seen++;
+          note($sformatf("link %0d: beat phase %0d: transferred %0d lclk cycles after the first-bit edge", link, phase, score_phase_cycles[link][phase]));
+        end
+      end
+      note($sformatf("link %0d: %0d beat phases seen, base plus fill %0d to %0d (fill %0d to %0d)", link, seen, score_k_low[link], score_k_high[link], score_k_low[link] - LATENCY_BASE, score_k_high[link] - LATENCY_BASE));
+      if (need_all && (seen != 4 || score_k_low[link] != score_k_high[link])) begin
+        report_error($sformatf("link %0d: the trainings showed %0d of the 4 beat phases", link, seen));
+      end
+    end
+  endtask
+
   // workload
 
   task automatic run_workload();
@@ -516,6 +695,7 @@ module lrx_tb;
 
     for (int link = 0; link < LINKS; link++) begin
       random_delays(link, DESKEW_DEPTH);
+      score_exact[link] = 1'b1;
     end
     power_up();
     wait_running(ALL_LINKS, 8, 4000.0);
@@ -570,6 +750,7 @@ module lrx_tb;
       end
     end
     $display("FIGURE latency_cycles %0d", int'($ceil(latency - real'(FILL_WORDS))));
+    report_phases(1'b0);
 
     // hold the figures to the specification's throughput and latency
     if (rate < real'(LINKS * DATA_BITS)) begin
@@ -622,6 +803,9 @@ module lrx_tb;
     end
     set_delay(2, 0, DESKEW_DEPTH - 1, 7);
     set_delay(3, 19, DESKEW_DEPTH - 1, 0);
+    for (int link = 0; link < LINKS; link++) begin
+      score_exact[link] = 1'b1;
+    end
 
     power_up();
     wait_running(4'b1101, 8, 4000.0);
@@ -689,6 +873,7 @@ module lrx_tb;
         report_error($sformatf("link %0d: latency %0.2f less a fill of %0d is above %0d", link, score_latency_max[link], FILL_WORDS, LATENCY_LIMIT));
       end
     end
+    report_phases(1'b1);
   endtask
 
   // repair
@@ -1089,18 +1274,21 @@ module lrx_tb;
       end
     join
 
-    // a ring access and switch activity in the first cycle after the release
-    ring_access(1'b0, ID_ADDRESS, 16'h0000, status, data);
-    note($sformatf("ring read in the first cycle after lrst_n answered status %0d", status));
-    if (!(status === NOT_READY || (status === OK && data === ID_VALUE))) begin
-      report_error($sformatf("ring: ID read after lrst_n gave status %0d data %h", status, data));
-    end
-    for (int link = 0; link < LINKS; link++) begin
-      switch_credit_in_flush[link] = 1'b0;
-    end
-
-    // each link retrains and sends exactly 16 beats on the credits it holds after the flush
+    // ring accesses back to back from the first cycle after the release: NOT_READY
+    // until the lclk_d4 side leaves reset at D4, then answered. Meanwhile each
+    // link retrains and sends exactly 16 beats on the credits it holds after
+    // the flush.
     fork
+      begin
+        ring_ready_sweep(8, "after lrst_n");
+        note("ring reads back to back from the first cycle after lrst_n answered as the release order says");
+      end
+      begin
+        wait_lclk(60);
+        for (int link = 0; link < LINKS; link++) begin
+          switch_credit_in_flush[link] = 1'b0;
+        end
+      end
       check_flush_credits(0, start[0]);
       check_flush_credits(1, start[1]);
       check_flush_credits(2, start[2]);
@@ -1167,6 +1355,37 @@ module lrx_tb;
     wait_running(4'b0100, 8, 4000.0);
     write_reg(2, CTRL, CTRL_CLEAR | CTRL_AUTO);
     expect_running(2);
+
+    // A CLEAR during a PHY reset has no lasting effect: EBUF_ERR is set again
+    // in every lclk cycle while the reset is held, on every link.
+    mark_epochs();
+    new_session(ALL_LINKS);
+    for (int link = 0; link < LINKS; link++) begin
+      phy_rst_n[link] = 1'b0;
+    end
+    wait_lclk(40);
+    for (int link = 0; link < LINKS; link++) begin
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      expect_reg(link, STATUS, 16'h0100, 16'h0100, "EBUF_ERR after a CLEAR during the PHY reset");
+    end
+    wait_lclk(8);
+    #0.1;
+    for (int link = 0; link < LINKS; link++) begin
+      phy_rst_n[link] = 1'b1;
+    end
+    // the reset outlasted three training attempts, so the links wait in FAIL for TRAIN
+    for (int link = 0; link < LINKS; link++) begin
+      logic [15:0] state;
+      wait_state(link, STATE_FAIL, 2000.0, state);
+      write_reg(link, CTRL, CTRL_TRAIN | CTRL_AUTO);
+    end
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int link = 0; link < LINKS; link++) begin
+      expect_reg(link, STATUS, 16'h010F, 16'h0106, "STATUS after a CLEAR during the PHY reset");
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      expect_running(link);
+    end
+    note("a CLEAR during a PHY reset left EBUF_ERR set on every link");
   endtask
 
   // ring_rst_n alone
@@ -1217,6 +1436,32 @@ module lrx_tb;
     u_ring.send(frame);
     u_ring.wait_cycles(20);
     expect_access(1'b0, ID_ADDRESS, 16'h0000, OK, "ID read after ring_rst_n");
+
+    // the first frame answered after ring_rst_n: word 0 on ring_clk edge 1 to 3
+    // after the release is answered NOT_READY, from edge 4 normally
+    for (int offset = 0; offset < 5; offset++) begin
+      logic [7:0] ready_tags [2];
+      logic       seen;
+      u_ring.wait_cycles(2 + draw(4));
+      hold_ring_reset();
+      u_ring.wait_cycles(offset);
+      #0.2;
+      ready_tags[0] = u_ring.take_tag();
+      ready_tags[1] = u_ring.take_tag();
+      frame = '{frame_head(1'b0, 1'b0, 0, ready_tags[0]), ID_ADDRESS, 16'h0000,
+                frame_head(1'b0, 1'b0, 0, ready_tags[1]), ID_ADDRESS, 16'h0000};
+      u_ring.send(frame);
+      u_ring.wait_answer(ready_tags[0], status, data, seen);
+      if (!seen || status !== ((offset < 3) ? NOT_READY : OK)) begin
+        report_error($sformatf("ring: frame with word 0 on edge %0d after ring_rst_n answered %0d, expected %0d", offset + 1, status, (offset < 3) ? NOT_READY : OK));
+      end
+      u_ring.wait_answer(ready_tags[1], status, data, seen);
+      if (!seen || status !== ((offset < 3) ? OK : BUSY)) begin
+        report_error($sformatf("ring: frame with word 0 on edge %0d after ring_rst_n answered %0d, expected %0d", offset + 4, status, (offset < 3) ? OK : BUSY));
+      end
+      u_ring.wait_cycles(4);
+    end
+    note("after ring_rst_n the first three ring_clk cycles answered NOT_READY and the fourth OK");
 
     // traffic went on
     for (int link = 0; link < LINKS; link++) begin
@@ -1315,6 +1560,94 @@ module lrx_tb;
     expect_access(1'b0, ID_ADDRESS, 16'h0000, OK, "ID read at the end");
     for (int link = 0; link < LINKS; link++) begin
       expect_reg(link, STATUS, 16'h000F, 16'h0006, "STATUS");
+    end
+  endtask
+
+  // test mode
+
+  // In test mode (test_mode high, scan_en low) every register is clocked by
+  // lclk. The ring node answers and a register write answered OK has taken
+  // effect, as in functional mode; sw_clk follows lclk. A CLEAR whose pulse
+  // is under way when lclk stops for test mode must still have cleared
+  // DROPPED and RXBUF_OVF when its response comes: the lclk_d2 logic takes
+  // the first lclk edge of test mode like the lclk_d4 logic.
+  task automatic run_test_mode();
+    logic [1:0]  status;
+    logic [15:0] data;
+    logic [15:0] frame [$];
+    logic [7:0]  tag;
+    logic        seen;
+
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+
+    // resets act from the pin in test mode
+    set_test_mode(1'b1);
+    note("test mode entered with the links running");
+    wait_lclk(20);
+    lrst_n = 1'b0;
+    wait_lclk(4);
+    #0.1;
+    for (int link = 0; link < LINKS; link++) begin
+      if (sw_flush[link] !== 1'b1 || sw_valid[link] !== 1'b0) begin
+        report_error($sformatf("link %0d: 4 lclk cycles into lrst_n in test mode sw_flush %b sw_valid %b", link, sw_flush[link], sw_valid[link]));
+      end
+    end
+    wait_lclk(20);
+    set_test_mode(1'b0);
+    hold_lrst();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    note("running again after test mode and a reset");
+
+    // a CLEAR under way as test mode begins, test mode entered after each
+    // lclk_d4 edge of its handshake in turn
+    for (int step = 0; step < 6 * LINKS; step++) begin
+      int          link;
+      int          edge_count;
+      logic [15:0] dropped;
+      link = step / 6;
+      edge_count = 2 + step % 6;
+
+      // overflow the link's receive buffer, then stop the link so that nothing more is dropped
+      score_allow_drop[link] = 1'b1;
+      switch_ready_mode[link] = READY_LOW;
+      wait_d4(60);
+      write_reg(link, CTRL, CTRL_STOP | CTRL_AUTO);
+      switch_ready_mode[link] = READY_ALWAYS;
+      wait_d4(60);
+      read_reg(link, DROPPED, dropped);
+      if (dropped == 16'h0000) begin
+        report_error($sformatf("link %0d: no beat dropped by a stall of 60 cycles", link));
+      end
+
+      // CLEAR, with lclk stopped for test mode after sw_clk edge number edge_count of its word 2
+      tag = u_ring.take_tag();
+      frame = '{frame_head(1'b0, 1'b1, 0, tag), link_address(link, CTRL), CTRL_CLEAR | CTRL_AUTO};
+      @(negedge ring_clk);
+      #0.2;
+      u_ring.send(frame);
+      repeat (3) begin
+        @(negedge ring_clk);
+      end
+      @(posedge ring_clk);
+      repeat (edge_count) begin
+        @(posedge sw_clk[link]);
+      end
+      set_test_mode(1'b1);
+      u_ring.wait_answer(tag, status, data, seen);
+      if (!seen || status !== OK) begin
+        report_error($sformatf("ring: CLEAR across the entry into test mode answered %0d", status));
+      end
+      expect_reg(link, DROPPED, 16'hFFFF, 16'h0000, $sformatf("DROPPED in test mode, entered at edge %0d of a CLEAR", edge_count));
+      expect_reg(link, STATUS, 16'h0200, 16'h0000, $sformatf("RXBUF_OVF in test mode, entered at edge %0d of a CLEAR", edge_count));
+      set_test_mode(1'b0);
+      hold_lrst();
+      score_allow_drop[link] = 1'b0;
+      wait_running(ALL_LINKS, 8, 4000.0);
+    end
+    note("CLEAR took effect across every entry into test mode");
+    for (int link = 0; link < LINKS; link++) begin
+      expect_running(link);
     end
   endtask
 
@@ -1648,6 +1981,7 @@ module lrx_tb;
       "sod": run_sod();
       "ebuf": run_ebuf();
       "ring": run_ring();
+      "test_mode": run_test_mode();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -79,6 +79,20 @@ package lrx_tb_pkg;
   int   score_tail_lost [LINKS];
   real  score_latency_max [LINKS];
 
+  // exact latency: the beat is transferred on the first sw_clk edge at or
+  // after t + LATENCY_BASE + F, F the elastic buffer's fill at its start
+  localparam int LATENCY_BASE = 19;
+  localparam int FILL_LOW = 3;
+  localparam int FILL_HIGH = 5;
+  logic score_exact [LINKS];
+  int   score_session [LINKS];
+  int   score_k_low [LINKS];
+  int   score_k_high [LINKS];
+  int   score_phase_cycles [LINKS][4];
+
+  // test mode: the switch port and the data path are not judged
+  logic tb_test_mode = 1'b0;
+
   // error count
   int error_count = 0;
 
@@ -163,6 +177,13 @@ package lrx_tb_pkg;
       score_drops[link] = 0;
       score_tail_lost[link] = 0;
       score_latency_max[link] = 0.0;
+      score_exact[link] = 1'b0;
+      score_session[link] = 0;
+      score_k_low[link] = 0;
+      score_k_high[link] = 0;
+      for (int phase = 0; phase < 4; phase++) begin
+        score_phase_cycles[link][phase] = -1;
+      end
     end
   endfunction
 

@@ -12,11 +12,13 @@ module tb_far_end
   output logic [PHY_LANES*WORD_BITS-1:0] rxd,
   output logic                          word_valid,
   output logic                          word_first,
+  output int                            word_lead,
   output logic [DATA_BITS-1:0]          word_data
 );
 
   typedef struct {
     longint               due;
+    int                   lead;
     logic                 first;
     logic [DATA_BITS-1:0] data;
   } record_t;
@@ -29,6 +31,7 @@ module tb_far_end
   logic         train_seen = 1'b0;
   logic         next_first = 1'b0;
   int           arrival_shift = 0;
+  int           arrival_first = 0;
   int           map [LOG_LANES];
   int           delay [PHY_LANES];
   logic [127:0] history [PHY_LANES];
@@ -40,6 +43,7 @@ module tb_far_end
     rxd = '0;
     word_valid = 1'b0;
     word_first = 1'b0;
+    word_lead = 0;
     word_data = '0;
     for (int lane = 0; lane < LOG_LANES; lane++) begin
       map[lane] = lane;
@@ -57,6 +61,7 @@ module tb_far_end
   // take the map and lane delays for the next training
   function automatic void take_settings();
     arrival_shift = 0;
+    arrival_first = 0;
     for (int lane = 0; lane < LOG_LANES; lane++) begin
       map[lane] = far_map[LINK][lane];
     end
@@ -68,6 +73,10 @@ module tb_far_end
       words = (delay[map[lane]] + WORD_BITS - 1) / WORD_BITS;
       if (words > arrival_shift) begin
         arrival_shift = words;
+      end
+      // the latest lane in whole words carries a word's first bit last
+      if (delay[map[lane]] / WORD_BITS > arrival_first) begin
+        arrival_first = delay[map[lane]] / WORD_BITS;
       end
     end
   endfunction
@@ -198,7 +207,7 @@ module tb_far_end
           far_expect_perr[LINK][lane]++;
         end
       end
-      pending.push_back('{due: cycle + longint'(arrival_shift), first: next_first, data: decoded});
+      pending.push_back('{due: cycle + longint'(arrival_shift), lead: arrival_shift - arrival_first, first: next_first, data: decoded});
       next_first = 1'b0;
       far_data_words[LINK]++;
     end
@@ -215,6 +224,7 @@ module tb_far_end
     if (pending.size() > 0 && pending[0].due <= cycle) begin
       word_valid = 1'b1;
       word_first = pending[0].first;
+      word_lead = pending[0].lead;
       word_data = pending[0].data;
       void'(pending.pop_front());
     end

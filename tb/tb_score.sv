@@ -9,6 +9,7 @@ module tb_score
   input logic                   rxclk,
   input logic                   word_valid,
   input logic                   word_first,
+  input int                     word_lead,
   input logic [DATA_BITS-1:0]   word_data,
   input logic                   sw_clk,
   input logic                   beat_valid,
@@ -23,6 +24,7 @@ module tb_score
     int                     number;
     logic [4*DATA_BITS-1:0] data;
     real                    arrival;
+    real                    first_bit;
   } beat_t;
 
   beat_t                  expected [$];
@@ -32,6 +34,7 @@ module tb_score
   int                     beat_number = 0;
   int                     epoch = 0;
   real                    first_arrival = 0.0;
+  real                    first_bit = 0.0;
 
   // gather the far end's words into beats of four
   always @(posedge rxclk) begin
@@ -45,11 +48,12 @@ module tb_score
       if (epoch > 0) begin
         if (word_index == 0) begin
           first_arrival = $realtime;
+          first_bit = $realtime - real'(word_lead) * rx_period[LINK];
         end
         gathered[DATA_BITS*word_index +: DATA_BITS] = word_data;
         word_index++;
         if (word_index == 4) begin
-          expected.push_back('{epoch: epoch, number: beat_number, data: gathered, arrival: first_arrival});
+          expected.push_back('{epoch: epoch, number: beat_number, data: gathered, arrival: first_arrival, first_bit: first_bit});
           beat_number++;
           word_index = 0;
           if (expected.size() > MOST_WAITING) begin
@@ -129,9 +133,60 @@ module tb_score
     return "not in the expected stream";
   endfunction
 
+  // Exact latency. t is the first lclk rising edge after the rxclk edge that
+  // captures the first bit of word 0 on the lane latest in whole words, and
+  // the beat is transferred on the first sw_clk rising edge at or after
+  // t + LATENCY_BASE + F, where F (3 to 5) is the elastic buffer's fill at
+  // its start. Each beat bounds K = LATENCY_BASE + F to [n-3, n], where n is
+  // the count of lclk cycles from t to the transfer; every beat of one buffer
+  // start must agree on K, and beats of one epoch on n.
+  int session_seen = -1;
+  int k_low = 0;
+  int k_high = 0;
+  int exact_epoch = -1;
+  int exact_n = 0;
+
+  task automatic check_exact(int beat_epoch, real cycles);
+    int n;
+    int phase;
+    if (!score_exact[LINK]) begin
+      return;
+    end
+    n = int'($floor(cycles));
+    phase = (4 - n % 4) % 4;
+    if (session_seen != score_session[LINK]) begin
+      session_seen = score_session[LINK];
+      k_low = n - 3;
+      k_high = n;
+    end
+    if (beat_epoch == exact_epoch && n != exact_n) begin
+      report_error($sformatf("link %0d: a beat of epoch %0d took %0d lclk cycles, the epoch's first %0d", LINK, beat_epoch, n, exact_n));
+    end
+    if (beat_epoch != exact_epoch) begin
+      exact_epoch = beat_epoch;
+      exact_n = n;
+      score_phase_cycles[LINK][phase] = n;
+      if (n - 3 > k_low) begin
+        k_low = n - 3;
+      end
+      if (n < k_high) begin
+        k_high = n;
+      end
+      if (k_low > k_high) begin
+        report_error($sformatf("link %0d: epoch %0d in beat phase %0d took %0d lclk cycles, which no fill shared with the earlier epochs gives", LINK, beat_epoch, phase, n));
+        k_low = n - 3;
+        k_high = n;
+      end else if (k_high < LATENCY_BASE + FILL_LOW || k_low > LATENCY_BASE + FILL_HIGH) begin
+        report_error($sformatf("link %0d: epoch %0d in beat phase %0d took %0d lclk cycles, outside %0d plus a fill of %0d to %0d rounded up to lclk_d4", LINK, beat_epoch, phase, n, LATENCY_BASE, FILL_LOW, FILL_HIGH));
+      end
+      score_k_low[LINK] = k_low;
+      score_k_high[LINK] = k_high;
+    end
+  endtask
+
   // match each transfer against the stream
   always @(posedge sw_clk) begin
-    if (beat_valid === 1'b1) begin
+    if (beat_valid === 1'b1 && !tb_test_mode) begin
       int  found;
       real latency;
       found = -1;
@@ -160,6 +215,7 @@ module tb_score
         score_epoch_beats[LINK]++;
         score_beats[LINK]++;
         latency = ($realtime - expected[found].arrival) / lclk_period;
+        check_exact(expected[found].epoch, ($realtime - expected[found].first_bit) / lclk_period);
         if (latency > score_latency_max[LINK]) begin
           score_latency_max[LINK] = latency;
         end

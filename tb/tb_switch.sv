@@ -160,6 +160,16 @@ module tb_switch
       end
       edge_count++;
 
+      // nothing is judged in test mode, and the port is judged again after the next reset
+      if (tb_test_mode) begin
+        armed = 1'b0;
+        last_edge = 0.0;
+        hold_pending = 1'b0;
+        valid_seen = 1'b0;
+        beat_valid = 1'b0;
+        continue;
+      end
+
       // a cycle shorter than four lclk periods is a divider fault
       if (armed && last_edge > 0.0 && $realtime - last_edge < 3.9 * lclk_period) begin
         report_error($sformatf("link %0d: sw_clk cycle of %0.3f ns", LINK, $realtime - last_edge));
