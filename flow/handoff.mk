@@ -1,20 +1,7 @@
-# Hand-off set of both levels, built from the final databases (make handoff)
-#
-# Depends on files only: it never runs a flow stage, and it fails on any
-# missing input. Everything is built in $(HANDOFF_DIR).partial and moved to
-# $(HANDOFF_DIR) once the manifest finds every file; session logs go to
-# $(HANDOFF_DIR).log.
-#
-#   <level>/<level>.lef                        LEF abstract
-#   <level>/<level>_{slow,typical,fast}.lib    Liberty at SS, TT, FF (partition's copied from its views)
-#   <level>/<level>.v                          final netlist
-#   <level>/<level>.{SS,TT,FF}.spef            sign-off's extraction, copied
-#   <level>/<level>.{func,shift}.sdc           each mode's SDC, written flat on the final database
-#   <level>/<level>.ports.csv                  pins, sides, layers, positions, clocks and budgets
-#   lrx_top/lrx_top.gds                        the top's 6_final.gds as the flow writes it
-#   lrx_top/lrx_top_merged.gds                 the partition's 6_final.gds merged under the top
-#   MANIFEST.txt                               every file with its size
+# Hand-off views of both levels
 
+# Built from files only, never by a flow stage, in a folder of its own that is
+# moved into place once the manifest finds every file.
 HANDOFF_DIR          ?= build/handoff
 HANDOFF_JOBS         ?= 4
 HANDOFF_LINK_FINAL   ?= build/lrx_link/final
