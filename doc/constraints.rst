@@ -55,7 +55,7 @@ Clocks
      - 53.33
    * - ``lclk_d2``
      - top
-     - ``u_clkgen/u_mux_d2/u_cell/Y``, divided by 2 from ``lclk``
+     - the four ``g_col[n].u_clkgen/u_mux_d2/u_cell/Y``, divided by 2 from ``lclk``
      - 1777.8
      - 53.33
    * - ``lclk_d4``
@@ -65,7 +65,7 @@ Clocks
      - 106.67
    * - ``lclk_d4``
      - top
-     - ``u_clkgen/u_mux_d4/u_cell/Y``, divided by 4 from ``lclk``
+     - the four ``g_col[n].u_clkgen/u_mux_d4/u_cell/Y``, divided by 4 from ``lclk``
      - 3555.6
      - 106.67
    * - ``rxclk`` (partition), ``rxclk0`` to ``rxclk3`` (top)
@@ -95,6 +95,38 @@ at 0. They are one synchronous family and are timed fully against each other,
 including the configuration path from ``lclk_d4`` to ``lclk``. The sign-off
 configuration declares them related for the crossings check.
 
+The top's column divider makes ``lclk_d2`` and ``lclk_d4`` reach the
+partition's pins later than ``lclk``, so the partition gives both a source
+latency (``link_clock_arrival.tcl``). ``lclk`` gets none, because the trunk
+ahead of the divider is common to all three pins. The lags carry the 5% OCV
+of the branches that the three do not share. The top's clock script checks
+that the built tree delivers a lag inside each corner's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lag of ``lclk_d2`` and ``lclk_d4``, early
+     - Late
+   * - SS
+     - 97
+     - 113
+   * - TT
+     - 71
+     - 83
+   * - FF
+     - 57
+     - 67
+
+The lags are the same in ``shift``, since the top's clock muxes take their
+test input through a delay that matches the divider. Sign-off times one
+corner a session and reads that corner's lags. A flow session with the slow
+and fast corners loaded takes the slow lags for its late arrivals and the
+fast ones for its early arrivals, so its hold repair on paths between the
+three clocks is pessimistic by up to about 45 ps and never optimistic. The
+partition's timing views leave the lags out, because the top's tree
+delivers the real arrivals at the pins.
+
 At the top the divided clocks are generated clocks on the outputs of the clock
 muxes, with ``lclk`` at its pin as the master. The latency therefore runs
 through the divider flop and the mux, which is how the real clock travels
@@ -114,11 +146,16 @@ Port budgets
      - Input, max
      - Output, max
      - Source of the figure
-   * - ``phy_rxd``, ``phy<n>_rxd``
-     - ``rxclk``, ``rxclk<n>``, from the pin
+   * - ``phy<n>_rxd`` (top)
+     - ``rxclk<n>``, from the pin
      - 578
      -
      - specification, PHY interface
+   * - ``phy_rxd`` (partition)
+     - ``rxclk``, from the pin
+     - 618 (min -10)
+     -
+     - derived below
    * - ``phy_lane_off``, ``phy_train`` and the top's ``phy<n>_*`` outputs
      - ``lclk``, mean arrival
      -
@@ -167,10 +204,20 @@ Port budgets
      - none: setup is dropped in ``func`` (see Exceptions), so only the hold
        check at 0 counts
 
-Every minimum delay is 0. The receive data counts from the ``rxclk`` pin with
-no reference register, because the PHY sends it with its own clock. The 578 ps
-then leaves about 284 ps at the slow corner for the capture path less the
-capture clock's insertion.
+Every minimum delay is 0 but the partition's ``phy_rxd``. The receive data
+counts from the ``rxclk`` pin with no reference register, because the PHY
+sends it with its own clock. The 578 ps then leaves about 284 ps at the slow
+corner for the capture path less the capture clock's insertion.
+
+The top puts a ``BUFx4f`` on every ``phy<n>_rxd`` port and on every
+``rxclk<n>`` port, each in the band of rows under its partition, with a
+route of about 3 um to the partition pin. Both cells are alike, so the data
+and the clock gain about the same delay before the partition. The partition
+takes the data at 618 ps from its ``rxclk`` pin, which keeps 40 ps of the
+window for the top's buffer and wire on the data, and at -10 ps for hold,
+which allows the top's clock buffer to be up to 10 ps slower than the data's
+at the fast corner. Inside the partition each bit's matching delay is set so
+that setup at SS and hold at FF keep about equal margins.
 
 Partition north ports
 ~~~~~~~~~~~~~~~~~~~~~

@@ -213,3 +213,109 @@ script on the final layouts of both levels (runs/010, runs/011).
      - partition timing at SS and FF and its clock report (runs/006: capture
        band 186 to 194 ps, write side 240 to 255 ps, rxclk window 69 ps),
        and the project's clock script on the final layouts (runs/010)
+
+Per-column dividers
+-------------------
+
+The first full pass moved the plan from one divider at the west end to one
+divider in each link column (:doc:`plan`, Clocking). Before it was built, the
+changed plan was read against the requirements by a reader who had no part in
+it, with the same rules as above. Rows CR-01 to CR-08 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-01
+     - One partition SDC cannot carry the divided clocks' lag *D* for two
+       corners in one session, since source latency has no corner. With the
+       SS lag loaded, hold at FF on paths from a divided clock to ``lclk`` is
+       optimistic by about 41 ps.
+     - serious
+     - Sign-off times one corner a session, and the partition's constraints
+       take that corner's lag (``link_clock_arrival.tcl``). The flow's
+       two-corner session times hold against the slow late lag and the fast
+       early lag, so its repair is pessimistic by about 45 ps on these paths
+       and never optimistic.
+     - partition sign-off timing at SS, TT and FF in both modes; the top's
+       clock script compares the built lag with each corner's values
+   * - CR-02
+     - A two-corner session at the top takes the generated clocks' trunk and
+       divider delay from the wrong corner and gives no common-path credit.
+       An ``lclk`` to ``lclk_d2`` hold check read -155.5 ps there against
+       -49.0 ps with the fast corner alone.
+     - serious
+     - None needed in the flow. Every back-end session of the top loads one
+       corner (``load_corner``), and the flat timing and clock script run one
+       corner a session.
+     - top sign-off timing; ``make flat-timing``
+   * - CR-03
+     - The divider flops are ``lclk`` sinks about 200 ps ahead of every other
+       ``lclk`` leaf, and the plan gave no rule for them or for the hold
+       register's path to them. With the hold register at the leaf latency
+       its setup margin is 412 ps, not more than 500 ps.
+     - serious
+     - The divider flops sit on the column taps and the hold register with
+       the west end's ``lclk`` registers at the partitions' earliest leaf.
+       The plan budgets the hold path at 412 ps. The clock script leaves the
+       divider flops and the hold register out of the skew figures, with the
+       reason, and prints their arrivals.
+     - top timing of ``hold_q`` to the divider flops at SS and FF;
+       ``make clock-report``
+   * - CR-04
+     - The lag bound at flops that exchange data mixed figures with and
+       without OCV. With OCV the worst pair reads 114 ps, over 100 ps, and
+       the configuration paths keep 748 ps, not 772 ps.
+     - minor
+     - The partition builds its divided trees toward its ``lclk`` mean less
+       *D*, so the nominal lag at such pairs is near 0. The plan gives the
+       derated worst case and the 748 ps.
+     - ``make clock-report`` pairs at SS and FF; partition timing
+   * - CR-05
+     - A west-end ``lclk_d4`` register on column 0's divider that drove a
+       column 3 ``lclk`` flop would share only part of the trunk and lag by
+       up to 134 ps with OCV.
+     - minor
+     - No such path exists. The west end's ``lclk_d4`` registers (ring node,
+       reset controller) reach only ``lclk_d4`` registers of other columns,
+       in a whole ``lclk_d4`` period, and ``lclk`` registers of column 0.
+       Every ``lclk_d4`` to ``lclk`` crossing into a partition launches from
+       its own column's configuration registers.
+     - flat timing in both modes
+   * - CR-06
+     - An ``lrst_n`` pulse of one or two ``lclk`` cycles holds the dividers
+       for that long, which gives one ``lclk_d4`` and ``sw<n>_clk`` period of
+       1777.8 or 2666.7 ps.
+     - minor
+     - None in the RTL, which is frozen. The minimum ``lrst_n`` length is
+       200 ``lclk`` cycles (:doc:`interface`), so the hold always lasts 4
+       cycles and a divided period is only ever stretched. The specification
+       now says that a shorter pulse may give one short divided period.
+     - ``tests/clkphase`` resets at the minimum length in each
+       ``lclk_d4`` phase
+   * - CR-07
+     - In ``shift`` the muxes pass ``lclk``, and the partition's shorter
+       divided trees would lead its ``lclk`` leaves by about 80 ps, which
+       adds about 72 ps of hold delay to every path between them.
+     - minor
+     - Fixed in the top's tree. The muxes' test inputs take the column
+       tap's ``lclk`` through a delay that matches the divider, so the lag
+       is the same *D* in both modes, and the partition's constraints state
+       it for ``shift`` too.
+     - partition sign-off in ``shift``; ``make clock-report`` and
+       ``make flat-timing`` in ``shift``
+   * - CR-08
+     - Zero-delay RTL starts the four dividers on the same edge whatever the
+       hold register's route does, so the clock-phase simulation on RTL
+       cannot show a divider that starts one ``lclk`` late.
+     - minor
+     - The clock-phase simulation also runs on the final netlists of both
+       levels with delays from sign-off's parasitics at SS and FF, with
+       ``lrst_n`` released in each ``lclk_d4`` phase, and with a reset in
+       shift.
+     - ``tests/clkphase`` on the final netlists

@@ -66,7 +66,7 @@ ones used for the latency below.
 The elastic buffer is the only crossing between ``rxclk`` and ``lclk``. Its
 read side sees the write pointer through a two-stage synchronizer and does all
 fill checks itself. It starts reading at a synchronized fill of
-``EBUF_START``, which is a true fill of 4 to 5, so the buffer runs near half
+``EBUF_START``, which is a true fill of 3 to 5, so the buffer runs near half
 full and an overflow is flagged before an unread entry is overwritten. Every
 word leaves it with a valid bit, and the run state
 ends in ``lclk`` as soon as a word arrives without it, so a buffer error or a
@@ -145,7 +145,8 @@ feed only ``lclk_d4`` logic, and the SRAM read side works from registered
 ``lclk_d4`` state.
 
 The link has no flow control toward the PHY, so the buffer drains only as fast
-as it fills. Its 64 rows absorb 32 beats of switch stall between trainings. In
+as it fills. Its 64 rows hold 32 beats and absorb a switch stall of up to 30
+``sw<n>_clk`` cycles between trainings without loss. In
 steady state the switch must keep ready high and return credits within its
 credit loop, which :doc:`integration` states as a rule.
 
@@ -175,12 +176,12 @@ Clocks and modes
      - 26.7 ps
      - main
    * - ``lclk_d2``
-     - divider in the top, clock pin of each partition
+     - one divider in each link column of the top, clock pin of each partition
      - 1777.8 ps
      - 53.3 ps
      - generated, rises on ``lclk`` rising edges
    * - ``lclk_d4``
-     - same divider, clock pin of each partition
+     - the same dividers, clock pin of each partition
      - 3555.6 ps
      - 106.7 ps
      - generated, every rising edge is an ``lclk_d2`` rising edge
@@ -208,17 +209,20 @@ The design has two modes. In ``func`` the pins ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and every clock runs at 10 ns from its own pin.
 ``test_mode`` changes only while ``lclk`` is stopped.
 
-One divider (``lrx_clkgen``) in the top makes ``lclk_d2`` and ``lclk_d4``.
-Both of its flops are clocked by ``lclk``, and it counts so that every
-``lclk_d4`` rising edge falls on an ``lclk_d2`` rising edge. Behind it a clock
-mux (``lrx_clkmux``) selects ``lclk`` while ``test_mode`` is high, and its
-select comes straight from the ``test_mode`` pin. The divider is held while
-``test_mode`` is high and for the first 4 ``lclk`` cycles of an ``lrst_n``
-reset, and it is released on one ``lclk`` edge. Its flops and the flops that
-hold it are not scanned, so a scan load can never start it. The generated
-clocks are defined after the divider and the mux, and the top's tree carries
-all three link clocks to each partition's clock pins. Every partition port on
-a divided clock therefore has that clock at its boundary.
+Each link column of the top has its own divider (``lrx_clkgen``), which makes
+that column's ``lclk_d2`` and ``lclk_d4`` from the column's tap of the single
+``lclk`` trunk. Both of its flops are clocked by ``lclk``, and it counts so
+that every ``lclk_d4`` rising edge falls on an ``lclk_d2`` rising edge. Behind
+it a clock mux (``lrx_clkmux``) selects ``lclk`` while ``test_mode`` is high,
+and its select comes straight from the ``test_mode`` pin. One hold register in
+the reset controller holds all four dividers while ``test_mode`` is high and
+for the first 4 ``lclk`` cycles of an ``lrst_n`` reset, and releases them on
+the same ``lclk`` edge, so the four columns run in one phase. The divider flops
+and the hold register are not scanned, so a scan load can never start a
+divider. Each divided clock is one SDC clock, generated on the four mux
+outputs. Column 0's divider also clocks the west end (ring node, reset
+controller and the retiming of the divided-clock resets), which sits beside
+it. Every partition port on a divided clock has that clock at its boundary.
 
 The clock-phase simulation (``tests/clkphase``) shows that ``lclk_d2`` and
 ``lclk_d4`` rise on the ``lclk`` edges that the generated-clock definitions
@@ -341,8 +345,18 @@ Top floorplan
 
 The four partitions stand unrotated in a row along the south edge, with their
 PHY pins straight above the top's PHY ports, and 10 um channels between them
-that hold no cells (the limit is 12 um). The row is 4 x 114 + 3 x 10 = 486 um
+that hold no cells (the limit is 12 um). A band of rows 2.70 um high lies
+between the die's south edge and the partitions. Its lowest four rows, below
+the partitions' 1.62 um row halo, hold the buffers of the PHY ports, each
+under its partition pin, so that no port meets a partition pin directly. The
+band is paid for by cutting the south margin to 0.54 um and the north one to
+1.08 um, and the die keeps its frozen outline.
+
+From the estimated 114 um partition, the row is 4 x 114 + 3 x 10 = 486 um
 wide, and a margin of about 7 um at each end makes the top about 500 um wide.
+With the partition as built (122.6 x 61.3 um) and a west column of 16.4 um
+for the ring node, reset controller and test pins, the die came out at
+542.5 x 106.1 um, which is frozen with the RTL.
 
 A strip 40 um high above the partitions holds one column per link, about 125 um
 wide. Each column holds the link's four SRAMs, unrotated at 8.36 x 28 um, and
@@ -363,7 +377,7 @@ macros (3,745 um\ :sup:`2`).
 The ring node, register decode, sequencers, reset controller and divider sit
 at the west end of the strip next to the ring, ``lclk``, reset and test pins
 on the west edge. The switch ports are on the north edge, each link's 517 pins
-within its own column (at every second M7 track they need 66 um of the
+within its own column (at every second M5 track they need 66 um of the
 column's 125 um). Signals route on M1 to M7. M8 and M9 carry a power mesh fed
 from a bump array on a 40 um pitch, which reaches the partitions' M6 straps
 through M7 and the SRAMs' M4 pins through a macro grid.
@@ -376,84 +390,133 @@ Clocking
 
    * - Target
      - Limit
-     - Plan
+     - Plan at SS
    * - ``lclk`` insertion from the top pin
      - 595 ps
-     - root delay, three trunks of about 250 ps, about 250 ps of partition
-       tree, leaves at about 550 to 590 ps
+     - pin buffer and one trunk to balanced column taps, about 290 ps to
+       the partition pins, then 165 to 225 ps of partition tree, leaves at
+       455 to 515 ps
    * - ``lclk_d2``, ``lclk_d4`` insertion from the ``lclk`` pin
      - 714 ps
-     - 135 ps of divider and mux, then the same trunks and trees, leaves at
-       635 to 680 ps
+     - the same trunk, about 105 ps of column divider and mux, then 120 to
+       150 ps of partition tree, leaves at 515 to 545 ps
    * - ``rxclk`` insertion from the partition pin
      - 350 ps
      - capture flops at 180 to 210 ps, write side at 180 to 250 ps
    * - Skew within a domain
      - 100 ps, ``rxclk`` 80 ps
-     - trunks balanced within 20 ps at every partition pin
+     - column taps balanced within 10 ps, the top's column registers
+       clocked at the partitions' leaf latency
    * - ``lclk`` against ``lclk_d2`` and ``lclk_d4`` at flops that exchange
        data
      - 100 ps
-     - set by the ``lclk`` root delay
+     - the partition's divided trees are built about 105 ps shorter than
+       its ``lclk`` tree
 
 The project's clock skew and insertion script measures these over both
-levels.
+levels at every corner and mode.
 
-Link clock trunks
-~~~~~~~~~~~~~~~~~
+Link clock trunk
+~~~~~~~~~~~~~~~~
 
-The divider sits next to the ``lclk`` pin, and the three link clock trunks run
-east along the strip side by side, tapping down to each partition's clock pins
-at the middle of its north edge. The trunks take about 250 ps to a partition's
-pins and its own tree about 250 ps more, so a divided-clock leaf lands near
-135 + 250 + 250 = 635 ps. An ``lclk`` leaf lands near 500 ps plus the delay
-that the ``lclk`` root carries.
+The ``lclk`` pin buffer drives a single trunk that runs east along the strip
+on the upper routing layers, splits in the middle of the partition row and
+again into each half, so that all four column taps sit at the same depth and
+wire length from the pin. Each column tap drives the partition's ``lclk`` pin,
+the column's own ``lclk`` registers and the column's divider. The divider's
+outputs drive the partition's ``lclk_d2`` and ``lclk_d4`` pins, the column's
+divided-clock registers and SRAMs, and the switch clock ``sw<n>_clk``. The
+trunk carries no delay at its root, and ``lclk`` and its divided clocks share
+the whole trunk, so at two flops of one column the 5% OCV of the trunk cancels
+as common path.
 
-That root delay is bounded from both sides. The 595 ps insertion target allows
-at most 595 - 500 = 95 ps, less the spread of the leaves. At two flops that
-exchange data, the divided leaf lags the ``lclk`` leaf by 135 ps less the root
-delay, plus up to 20 ps of trunk imbalance, plus the local difference of the
-two leaf trees. The 100 ps limit therefore needs a root delay of at least
-135 + 20 - 100 = 55 ps plus that local difference. The plan takes about 70 ps,
-which puts the ``lclk`` leaves at about 550 to 590 ps and the divided leaves at
-635 to 680 ps. The leaf trees of flops that exchange data must then match
-within 100 - (135 - 70 + 20) = 15 ps. The spread across the whole die is
-larger, but the limit applies only to such pairs, and they sit in one region.
+The first full pass measured a trunk of 395 ps at SS from its root to a
+partition pin (runs/011), most of it in stages that drove 30 to 60 fF of wire
+with ``BUFx12f`` in RVT. The single trunk uses SLVT buffers of 16 to 24 times
+drive, which take about 65% of the RVT delay, so the plan takes 30 ps for the
+pin buffer, 230 ps to the column taps and 30 ps from a tap to a partition pin,
+290 ps in all. The partition's ``lclk`` leaves lie 165 to 225 ps behind its
+pin (runs/009), which puts the ``lclk`` leaves at 455 to 515 ps, 80 ps inside
+the 595 ps limit.
 
-The difference costs time on the configuration paths, which launch on
-``lclk_d4`` in the top and land on ``lclk`` in the partition within one
-``lclk`` period. They keep 888.9 - 26.7 - 100 = 762 ps for clock-to-output,
-the route from the top register to the partition's north edge, and setup. In
-the other direction (``lclk`` to ``lclk_d2`` at the gear) the difference is a
-hold requirement, which hold repair covers.
+The divider in runs/011 took 150 to 165 ps at SS from its flops' clock pin to
+the mux output in RVT (flop 88 to 100 ps, inverter 15 ps, ``AO22x2`` 43 to
+50 ps). In SLVT, placed at the tap, it takes about 95 ps, and with 10 ps to
+its clock pin and the same 30 ps driver to the partition pin the divided
+clocks reach the partition pins *D* = 105 ps after ``lclk``. Applying 5% OCV
+to the parts that are not shared (135 ps on the divided side and 30 ps on
+the ``lclk`` side) gives 97 to 113 ps. The divided leaves then lie at
+290 + 105 + 120 to 150 = 515 to 545 ps, 170 ps inside the 714 ps limit.
 
-The top's own ``lclk`` registers are clocked at the partitions' leaf latency.
-The PHY outputs (``phy<n>_lane_off``, ``phy<n>_train``) are timed from the
-mean ``lclk`` arrival at the port registers, and an early group of registers in
-the top would pull that mean away from the partitions' flops that drive them.
+At two flops that exchange data, the divided leaf lags the ``lclk`` leaf by
+*D* plus the difference of the two partition trees. The partition therefore
+builds its divided trees toward a mean that is *D* shorter than its ``lclk``
+tree's, adding delay only where a divided tree comes out shorter than that.
+They have fewer sinks (258 and 181 registers) and came out at 120 to 150 ps
+without delay buffers in runs/009, against an ``lclk`` mean of about 195 ps,
+so the lag at such pairs lies between about 0 and 45 ps at SS. With 5% OCV
+taken on every unshared part, the worst pair (latest divided leaf at 150 ps,
+earliest ``lclk`` leaf at 165 ps, *D* at its late 113 ps) reads
+113 + 1.05 x 150 - 0.95 x 165 = 114 ps, so the clock script's figures, which
+are read without OCV, must stay below about 85 ps to leave that margin.
 
-As built, the ``lclk`` root carries about 200 ps at SS, so that ``lclk`` reaches
-the partition pins together with the divided clocks (all twelve pins within
-5 ps, runs/011). The partition was closed with its three clock pins aligned,
-and any lag there would come straight off its hold margin. The top's
-``lclk`` registers sit at the partitions' earliest leaf, and the divider's
-four hold registers on a buffer of their own at about 280 ps, between the
-divider and the leaves. Note that the two sides of every path between
-``lclk`` and a divided clock share nothing after the ``lclk`` pin buffer, so
-5% OCV takes about 56 ps at SS from such paths inside the partitions, which
-their own timing does not see.
+The partition is closed against the arrivals that the top delivers. Its SDC
+gives ``lclk_d2`` and ``lclk_d4`` a source latency of *D* with early and late
+values for each corner and mode, and ``lclk`` none, since the trunk is common
+to all three. The values are listed in :doc:`constraints`. The partition's
+timing views are written without them, because the top's own tree delivers
+the real arrivals at the pins. The top's clock script checks that the built
+tree delivers each *D* inside its early and late values.
+
+In ``shift`` the muxes pass the column tap's ``lclk``. The mux's test input
+takes it through a delay that matches the divider flop and its inverter, so
+the divided pins lag the ``lclk`` pin by the same *D* in both modes, and the
+partition's leaves line up in ``shift`` as they do in ``func``. Without the
+delay the divided leaves would lead the ``lclk`` leaves by 65 to 80 ps in
+``shift``, and every path between them would need that much more hold delay.
+
+The configuration paths launch on ``lclk_d4`` in the top and land on
+``lclk`` in the partition within one ``lclk`` period. The ``lclk`` capture
+leaf is earlier than the launching divided leaf by up to 114 ps with OCV, so
+they keep 888.9 - 26.7 - 114 = 748 ps for clock-to-output, the route from the top
+register to the partition's north edge, and setup. In the other direction
+(``lclk`` to ``lclk_d2`` at the gear) the lag is a hold requirement, which
+the partition's hold repair sees through the source latency.
+
+One hold register at the west end holds and releases all four dividers. It
+is clocked with the west end's ``lclk`` registers at the partitions' earliest
+``lclk`` leaf, about 455 ps at SS, while the divider flops sit on the column
+taps at about 270 ps. Its output reaches the divider flops of all four
+columns through about 400 um of buffered wire, about 210 ps at SS, so each
+divider flop sees it 888.9 - 26.7 - (455 - 270) - 45 - 210 - 10 = 412 ps
+before the next edge, and all four dividers change on the same ``lclk`` edge.
+The divider flops and the hold register are clock generation, not leaves of
+the tree, so the clock script leaves them out of the skew figures and prints
+their arrivals apart. The west end sits beside column 0 and takes its
+``lclk_d2`` and ``lclk_d4`` from column 0's divider, which saves a fifth
+divider that would need its own balancing. Its ``lclk_d4`` registers (ring
+node, reset controller) exchange data only with ``lclk_d4`` registers of the
+columns, in 3555.6 ps, and with ``lclk`` registers of column 0.
+
+The top's own registers of each column are clocked at the partition's leaf
+latency of their clock, so that a domain's skew stays within 100 ps across
+both levels. The ``lclk`` registers go to the partition's earliest leaf,
+since the PHY outputs are timed from the mean ``lclk`` arrival at their
+registers and the partition's flops that drive them sit there.
 
 PHY receive budget
 ~~~~~~~~~~~~~~~~~~
 
 The PHY's data comes with its own ``rxclk``, so the receive budget counts from
-the ``rxclk`` edge at the partition pin, at both levels. ``phy<n>_rxd`` and
-``rxclk<n>`` run straight north from the top's ports to the partition pins
-above them, so the top adds the same short wire to both. With an input delay of
-578 ps the slow corner leaves 888.9 - 578 - 26.7 = 284 ps for the capture path
-less the capture clock's insertion, setup and OCV. The minimum input delay is
-0, so hold at FF needs the same difference above the flop's hold time plus
-8 ps.
+the ``rxclk`` edge at the pin, at both levels. ``phy<n>_rxd`` and ``rxclk<n>``
+run straight north from the top's ports through a buffer each in the band
+under the partition, so the top adds about the same cell and wire to both. Of
+the 578 ps input delay at the top's ports, the partition takes the data at
+618 ps from its own ``rxclk`` pin, which keeps 40 ps for the top's data buffer
+and wire, and at a minimum of -10 ps, which allows the top's clock buffer to be
+10 ps slower than the data's at FF. The slow corner then leaves
+888.9 - 618 - 26.7 = 244 ps for the capture path less the capture clock's
+insertion, setup and OCV.
 
 rxclk budget
 ~~~~~~~~~~~~
@@ -473,32 +536,26 @@ ahead of it. Both branches are therefore budgeted together:
   the 350 ps insertion target.
 
 The data path from each ``phy_rxd`` pin to its capture flop carries a matching
-delay that follows the clock, so it is 60 to 90 ps longer than beside a 120 ps
-spine. Setup and hold of ``phy_rxd`` are then rechecked at both corners. Let *D* be the delay from the pin to the
-flop's data pin and *C* the ``rxclk`` insertion at the flop, and write
-*D* = *C* + *d*. OCV makes late paths 5% slower and early ones 5% faster.
+delay that follows the clock. Let *D* be the delay from the pin to the flop's
+data pin at SS and *C* the ``rxclk`` insertion at the flop, with 5% OCV on
+both. Setup at SS needs 618 + 1.05 *D* - 0.95 *C* + setup <= 888.9 - 26.7. With
+*C* = 195 ps and a setup time of 24 ps this is *D* <= 386 ps.
 
-Setup at SS needs 578 + 1.05 *D* - 0.95 *C* + setup <= 888.9 - 26.7, which is
-
-  1.05 *d* + 0.10 *C* + setup <= 284.2 ps.
-
-At *C* = 210 ps this gives *d* <= (263.2 - setup) / 1.05, about 250 ps less the
-setup time.
-
-Hold at FF, with an input delay of 0, needs 0.95 *D* - 1.05 *C* >= hold + 8 ps,
-which is
-
-  0.95 *d* - 0.10 *C* >= hold + 8 ps.
-
-*C* at FF is below its SS value of at most 210 ps, so *d* >= 1.05 hold + 31 ps
-is enough.
-
-The margin *d* therefore lies between about hold + 31 ps and 250 ps less the
-setup time. A 120 ps spine would cost 12 ps of OCV at each end and a 210 ps
-spine costs 21 ps, so the later spine gives up 9 ps of the window at each
-corner. The matching delay uses the same buffer types as the spine, so *D* and
-*C* scale together between corners, and *d* is checked at each corner with its
-own value.
+Hold at FF needs -10 + 0.95 *D*\ :sub:`FF` - 1.05 *C*\ :sub:`FF` >= hold + 8 ps.
+With *C*\ :sub:`FF` = 105 ps this is *D*\ :sub:`FF` >= 136 ps. The window
+therefore depends on how the matching delay scales from SS to FF. For *r* =
+*D*\ :sub:`FF` / *D*, hold needs *D* >= 136 / *r*. A chain of ``BUFx4f`` in
+RVT on short wires has *r* = 0.46, so *D* must lie between 296 and 386 ps, and
+each buffer added for hold at FF (12 ps) costs 30 ps of setup at SS. The
+capture spine, with its larger loads, keeps *r* = 0.61. This is where the
+plan's first estimate of a 200 ps window went: on the routed partition with
+the 618 ps budget an RVT chain left each bit 0 to 47 ps of setup and hold
+together (runs/013). The matching chains are therefore built of ``BUFx4f`` in
+LVT (*r* = 0.52 with OCV), which gives *D* between 262 and 386 ps, and each
+bit's chain is sized so that setup at SS and hold at FF keep about equal
+margins. The project's clock tree stage centres each bit on placement
+parasitics, and a scripted ECO on the routed partition centres it again on
+extracted parasitics.
 
 Because the write side may be clocked up to 70 ps after the capture flops, the
 paths from capture to the buffer entries gain setup margin and need that much
@@ -548,7 +605,6 @@ after placement by the project's own script.
 Status
 ------
 
-Nothing has been synthesized, placed or run yet. Every figure on this page is a
-target, an estimate or derived from them, and no measured result exists. The
-cell counts, the outline and ``DESKEW_DEPTH`` are set again from the first
-synthesis.
+Measured figures and the runs that gave them are in the README and in
+``runs/``. Where the design as built differs from an estimate on this page,
+the page gives the measured figure with its run.

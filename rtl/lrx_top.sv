@@ -80,17 +80,16 @@ module lrx_top
   localparam int LINKS = 4;
 
   // Clocks
-  logic lclk_d2;
-  logic lclk_d4;
-  logic hold;
+  // Each column divides lclk at its own tap of the trunk, and column 0's
+  // divider also clocks the west end.
+  logic [LINKS-1:0] col_lclk_d2;
+  logic [LINKS-1:0] col_lclk_d4;
+  logic             lclk_d2;
+  logic             lclk_d4;
+  logic             hold;
 
-  lrx_clkgen u_clkgen (
-    .lclk      (lclk),
-    .hold      (hold),
-    .test_mode (test_mode),
-    .lclk_d2   (lclk_d2),
-    .lclk_d4   (lclk_d4)
-  );
+  assign lclk_d2 = col_lclk_d2[0];
+  assign lclk_d4 = col_lclk_d4[0];
 
   // Resets
   logic rst_d4_n;
@@ -121,10 +120,10 @@ module lrx_top
   end
 
   // Forwarded switch clocks
-  assign sw0_clk = lclk_d4;
-  assign sw1_clk = lclk_d4;
-  assign sw2_clk = lclk_d4;
-  assign sw3_clk = lclk_d4;
+  assign sw0_clk = col_lclk_d4[0];
+  assign sw1_clk = col_lclk_d4[1];
+  assign sw2_clk = col_lclk_d4[2];
+  assign sw3_clk = col_lclk_d4[3];
 
   // The top's own chains are stitched after placement
   assign scan_out[LINKS*LINK_CHAINS +: TOP_CHAINS] = '0;
@@ -159,8 +158,8 @@ module lrx_top
     .phy_lane_off (phy0_lane_off),
     .phy_train    (phy0_train),
     .lclk         (lclk),
-    .lclk_d2      (lclk_d2),
-    .lclk_d4      (lclk_d4),
+    .lclk_d2      (col_lclk_d2[0]),
+    .lclk_d4      (col_lclk_d4[0]),
     .lrst_n       (rst_link_n),
     .lnk_valid    (lnk_valid[0]),
     .lnk_data     (lnk_data[0]),
@@ -194,8 +193,8 @@ module lrx_top
     .phy_lane_off (phy1_lane_off),
     .phy_train    (phy1_train),
     .lclk         (lclk),
-    .lclk_d2      (lclk_d2),
-    .lclk_d4      (lclk_d4),
+    .lclk_d2      (col_lclk_d2[1]),
+    .lclk_d4      (col_lclk_d4[1]),
     .lrst_n       (rst_link_n),
     .lnk_valid    (lnk_valid[1]),
     .lnk_data     (lnk_data[1]),
@@ -229,8 +228,8 @@ module lrx_top
     .phy_lane_off (phy2_lane_off),
     .phy_train    (phy2_train),
     .lclk         (lclk),
-    .lclk_d2      (lclk_d2),
-    .lclk_d4      (lclk_d4),
+    .lclk_d2      (col_lclk_d2[2]),
+    .lclk_d4      (col_lclk_d4[2]),
     .lrst_n       (rst_link_n),
     .lnk_valid    (lnk_valid[2]),
     .lnk_data     (lnk_data[2]),
@@ -264,8 +263,8 @@ module lrx_top
     .phy_lane_off (phy3_lane_off),
     .phy_train    (phy3_train),
     .lclk         (lclk),
-    .lclk_d2      (lclk_d2),
-    .lclk_d4      (lclk_d4),
+    .lclk_d2      (col_lclk_d2[3]),
+    .lclk_d4      (col_lclk_d4[3]),
     .lrst_n       (rst_link_n),
     .lnk_valid    (lnk_valid[3]),
     .lnk_data     (lnk_data[3]),
@@ -361,9 +360,17 @@ module lrx_top
     logic [LOG_LANES*3-1:0] seq_delay;
     logic [15:0]            seq_status;
 
+    lrx_clkgen u_clkgen (
+      .lclk      (lclk),
+      .hold      (hold),
+      .test_mode (test_mode),
+      .lclk_d2   (col_lclk_d2[n]),
+      .lclk_d4   (col_lclk_d4[n])
+    );
+
     top_rxbuf u_rxbuf (
-      .lclk_d2    (lclk_d2),
-      .lclk_d4    (lclk_d4),
+      .lclk_d2    (col_lclk_d2[n]),
+      .lclk_d4    (col_lclk_d4[n]),
       .rst_d2_n   (d2_rst_n),
       .rst_d4_n   (d4_rst_n),
       .scan_en    (scan_en),
@@ -378,7 +385,7 @@ module lrx_top
     );
 
     top_swport u_swport (
-      .lclk_d4    (lclk_d4),
+      .lclk_d4    (col_lclk_d4[n]),
       .rst_n      (d4_rst_n),
       .scan_en    (scan_en),
       .beat_valid (beat_valid),
@@ -392,7 +399,7 @@ module lrx_top
     );
 
     top_cfg u_cfg (
-      .lclk_d4       (lclk_d4),
+      .lclk_d4       (col_lclk_d4[n]),
       .rst_n         (d4_rst_n),
       .scan_en       (scan_en),
       .cmd_valid     (cmd_valid & ~cmd_addr[10] & (cmd_addr[9:8] == 2'(n))),
@@ -422,7 +429,7 @@ module lrx_top
     );
 
     top_seq u_seq (
-      .lclk_d4       (lclk_d4),
+      .lclk_d4       (col_lclk_d4[n]),
       .rst_n         (d4_rst_n),
       .ctrl_train    (ctrl_train),
       .ctrl_stop     (ctrl_stop),

@@ -82,12 +82,18 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 progress "read [file tail $::env(FLAT_SDC)], clocks [lmap clock [all_clocks] { get_full_name $clock }]"
 
-# Name the divided trees by the clock mux outputs, where lclk_d2 and lclk_d4
-# start in func. In shift these muxes pass lclk, and the registers behind them
-# are still held to the divided clocks' figures.
+# Name the divided trees by the four column muxes' outputs, where lclk_d2 and
+# lclk_d4 start in func. In shift these muxes pass lclk, and the registers
+# behind them are still held to the divided clocks' figures.
 array set roots {}
-foreach {tree root} {lclk_d2 u_clkgen/u_mux_d2/u_cell/Y lclk_d4 u_clkgen/u_mux_d4/u_cell/Y} {
-  set roots([get_pins $root]) $tree
+foreach {tree pattern} {lclk_d2 *.u_clkgen/u_mux_d2/u_cell/Y lclk_d4 *.u_clkgen/u_mux_d4/u_cell/Y} {
+  set found [get_pins -quiet $pattern]
+  if {[llength $found] != 4} {
+    error "expected four $tree column muxes, found [llength $found]"
+  }
+  foreach root $found {
+    set roots($root) $tree
+  }
 }
 
 # Take the divider flops out of the sinks, because they start the divided clocks
@@ -101,10 +107,9 @@ foreach root [array names roots] {
 }
 progress "divider flops [dict keys $dividers]"
 
-# Take the divider's hold registers out too. Their clock is placed on purpose
-# between the root and the leaves, so that the synchronized reset reaches them
-# and they reach the divider flops each within one lclk period. Their
-# arrivals are printed apart.
+# Take the dividers' hold registers out too. They are clock generation, not
+# leaves: they hold and release the divider flops on the column taps, which
+# sit about 200 ps ahead of the leaves. Their arrivals are printed apart.
 set holders {}
 foreach cell [get_cells -hierarchical u_reset/hold_*] {
   foreach pin [get_pins -of_objects $cell] {
@@ -313,6 +318,35 @@ dict for {tree skew_limit} $skew_limits {
       set verdict [expr {$insertion <= 350 ? "pass" : "FAIL"}]
       result "insertion $tree" 350 [ps $insertion] $verdict "from $level/rxclk, latest [get_full_name $pin]"
     }
+  }
+}
+
+# Check the divided clocks' lag behind lclk at each partition's pins against
+# the lags that the partition's constraints state for this corner and mode
+source $::env(PROJECT_ROOT)/flow/constraints/link_clock_arrival.tcl
+lassign [dict get $divided_lag $mode $corner] lag_early lag_late
+proc entry_time {tree level} {
+  if {![info exists ::entry($tree,$level)]} {
+    return ""
+  }
+  set times {}
+  foreach pin [dict keys $::entry($tree,$level)] {
+    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+foreach link $links {
+  set lclk_time [entry_time lclk $link]
+  foreach divided {lclk_d2 lclk_d4} {
+    set divided_time [entry_time $divided $link]
+    if {$lclk_time eq "" || $divided_time eq ""} {
+      result "lag $divided $link" "$lag_early-$lag_late" - FAIL "no clock entry found at the partition's pins"
+      continue
+    }
+    set lag [expr {$divided_time - $lclk_time}]
+    set verdict [expr {$lag >= $lag_early && $lag <= $lag_late ? "pass" : "FAIL"}]
+    result "lag $divided $link" "$lag_early-$lag_late" [ps $lag] $verdict \
+      "at the pins, lclk [ps $lclk_time] ps, $divided [ps $divided_time] ps"
   }
 }
 

@@ -21,6 +21,10 @@ foreach clock {lclk lclk_d2 lclk_d4 rxclk} {
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# divided clocks' arrival behind lclk, through the top's clock muxes
+source $constraints_dir/link_clock_arrival.tcl
+set_divided_arrival shift
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

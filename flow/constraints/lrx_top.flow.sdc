@@ -10,12 +10,15 @@ set_case_analysis 0 [get_ports test_mode]
 create_clock -name lclk -period 888.9 [get_ports lclk]
 set_clock_uncertainty -setup 26.67 [get_clocks lclk]
 
-# Define the divided clocks on the mux outputs, because the tree builder stops on
-# a generated clock at the divider flop itself. Their master is lclk at the pin,
-# so the latency runs through the divider flop and the mux.
-create_generated_clock -name lclk_d2 -source [get_ports lclk] -divide_by 2 [get_pins u_clkgen/u_mux_d2/u_cell/Y]
+# Define each divided clock once on the four column muxes' outputs, because
+# the tree builder stops on a generated clock at the divider flop itself. The
+# master is lclk at the pin, so the latency runs through each column's tap,
+# divider flop and mux.
+set divider_d2 [get_pins *.u_clkgen/u_mux_d2/u_cell/Y]
+create_generated_clock -name lclk_d2 -source [get_ports lclk] -divide_by 2 $divider_d2
 # The same for the quarter-rate clock, whose rising edges fall on lclk_d2 rising edges.
-create_generated_clock -name lclk_d4 -source [get_ports lclk] -divide_by 4 [get_pins u_clkgen/u_mux_d4/u_cell/Y]
+set divider_d4 [get_pins *.u_clkgen/u_mux_d4/u_cell/Y]
+create_generated_clock -name lclk_d4 -source [get_ports lclk] -divide_by 4 $divider_d4
 set_clock_uncertainty -setup 53.33 [get_clocks lclk_d2]
 set_clock_uncertainty -setup 106.67 [get_clocks lclk_d4]
 
@@ -27,7 +30,8 @@ foreach link {0 1 2 3} {
 
 # switch clocks, lclk_d4 forwarded from each link's column
 foreach link {0 1 2 3} {
-    create_generated_clock -name sw${link}_clk -source [get_pins u_clkgen/u_mux_d4/u_cell/Y] -master_clock lclk_d4 -divide_by 1 [get_ports sw${link}_clk]
+    set column_mux [get_pins "g_col\\\[$link\\\].u_clkgen/u_mux_d4/u_cell/Y"]
+    create_generated_clock -name sw${link}_clk -source $column_mux -master_clock lclk_d4 -divide_by 1 [get_ports sw${link}_clk]
     set_clock_uncertainty -setup 106.67 [get_clocks sw${link}_clk]
 }
 

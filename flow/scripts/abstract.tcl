@@ -52,6 +52,9 @@ proc ::set_driving_cell { args } {
 if { $source ne "place" } {
   set ::clock_tree_built 1
 }
+# Leave out the divided clocks' source latency too, because the top's tree
+# delivers the real arrivals at the pins.
+set ::link_view 1
 read_constraints $::env(FUNC_SDC)
 if { $source eq "final" } {
   read_spef $build_dir/final/6_final.spef

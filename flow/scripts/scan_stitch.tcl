@@ -68,7 +68,7 @@ proc swap_flop { inst twin_base } {
 # load can never start the divider. The patterns match names without escapes.
 set unscanned [dict get {
   lrx_link {}
-  lrx_top {{^u_clkgen/div2_q\$} {^u_clkgen/div4_q\$} {^u_reset/hold_count\[\d\]\$} {^u_reset/hold_q\$}}
+  lrx_top {{^g_col\[\d\]\.u_clkgen/div2_q\$} {^g_col\[\d\]\.u_clkgen/div4_q\$} {^u_reset/hold_count\[\d\]\$} {^u_reset/hold_q\$}}
 } $design]
 
 # Swap the remaining plain flops for their scan twins, and unscanned scan flops back.

@@ -40,7 +40,7 @@ proc repair_hold { } {
   set kept {}
   set pending {}
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isSequential] && [regexp {^(u_clkgen/|u_reset/u_sync/|u_reset/hold_)} [$inst getName]] } {
+    if { [[$inst getMaster] isSequential] && [regexp {^(g_col\[\d\]\.u_clkgen/|u_reset/u_sync/|u_reset/hold_)} [string map {\\ {}} [$inst getName]]] } {
       foreach iterm [$inst getITerms] {
         if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE} && [$iterm getNet] ne "NULL" } {
           lappend pending [$iterm getNet]
@@ -74,7 +74,7 @@ proc repair_hold { } {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [[$inst getMaster] isSequential] && [regexp {^(u_clkgen/|u_reset/u_sync/|u_reset/hold_)} [$inst getName]] } {
+      if { [[$inst getMaster] isSequential] && [regexp {^(g_col\[\d\]\.u_clkgen/|u_reset/u_sync/|u_reset/hold_)} [string map {\\ {}} [$inst getName]]] } {
         dict set cone [$inst getName] 1
       }
     }
@@ -87,7 +87,7 @@ proc repair_hold { } {
       # The clock muxes stay on the divider's outputs. A split buffer there
       # put 27 ps on the divided clocks after the trunks had been balanced.
       if { [$iterm isInputSignal] && ![dict exists $cone $inst_name] && ![string match hold_split_* $inst_name]
-           && ![string match u_clkgen/* $inst_name] } {
+           && ![string match *.u_clkgen/* $inst_name] } {
         lappend others $iterm
       }
     }
