@@ -16,6 +16,14 @@ set_clock_uncertainty -setup 26.67 [get_clocks rxclk]
 
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# divided clocks' arrival behind lclk, as the top delivers it
+set arrival_dir [file dirname [file normalize [info script]]]
+if {![file exists $arrival_dir/link_clock_arrival.tcl]} {
+    set arrival_dir $::env(PROJECT_ROOT)/flow/constraints
+}
+source $arrival_dir/link_clock_arrival.tcl
+set_divided_arrival func
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -39,9 +47,11 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks lclk] -to [get_clock
 # Drop hold on the reset crossing for the same reason.
 set_false_path -hold -from [get_clocks lclk] -to [get_clocks rxclk]
 
-# PHY receive data, counted from the rxclk pin
-set_input_delay -clock rxclk -max 578 [get_ports phy_rxd*]
-set_input_delay -clock rxclk -min 0 [get_ports phy_rxd*]
+# PHY receive data, counted from the rxclk pin. The top keeps 40 ps of the
+# 578 ps window for its port buffers and wire, and its rxclk buffer may lead
+# the data's by up to 10 ps at the fast corner.
+set_input_delay -clock rxclk -max 618 [get_ports phy_rxd*]
+set_input_delay -clock rxclk -min -10 [get_ports phy_rxd*]
 
 # phy_rst_n is asynchronous and reaches only reset synchronizers, so it gets a
 # bound of one lclk period instead of a budget.
@@ -96,3 +106,10 @@ foreach port [get_ports scan_out*] {
     set_output_delay {*}$scan_mean -max 444 $port
     set_output_delay {*}$scan_mean -min 0 $port
 }
+
+# Drop setup on the scan ports outside shift, as the top does, because with
+# scan_en low they carry only the state of a chain's first or last flop, which
+# the tester reads in shift mode alone. Hold stays checked, and the shift
+# constraints time these ports at 5 ns.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

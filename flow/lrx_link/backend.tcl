@@ -24,7 +24,13 @@ set hold_buffer_percent 30
 # fill, as the platform lists it, in every threshold voltage
 set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
-# matching delay on the receive data, with its fast-corner delay (ps)
-set match_buffer BUFx4f_ASAP7_75t_R
+# matching delay on the receive data, with its delay at the fast and slow
+# corners (ps). LVT keeps the ratio of fast to slow delay near the capture
+# spine's (0.58 against 0.61). In RVT it was 0.42 with OCV, and the window
+# between setup at SS and hold at FF shrank to 0 to 47 ps a bit.
+set match_buffer BUFx4f_ASAP7_75t_L
 set match_step 12
+set match_setup_step 25
 set match_hold_margin 3
+# hold kept at FF when the routed capture bits are centred (ps)
+set eco_hold_floor 15

@@ -12,6 +12,7 @@ LINK_RTL      := $(LINK_ROOT)/rtl/lrx_pkg.sv \
                  $(filter-out %/lrx_pkg.sv %/lrx_top.sv %/top_%.sv,$(sort $(wildcard $(LINK_ROOT)/rtl/*.sv)))
 LINK_FUNC_SDC ?= $(LINK_ROOT)/flow/constraints/lrx_link.func.sdc
 LINK_FLOW_SDC ?= $(LINK_ROOT)/flow/constraints/lrx_link.flow.sdc
+LINK_ARRIVAL  := $(LINK_ROOT)/flow/constraints/link_clock_arrival.tcl
 
 # the platform's list plus DFFHQx4, which has no scan twin
 LINK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -51,7 +52,7 @@ link-synth:
 	              > $(LINK_BUILD)/synth/cell_count.txt && cat $(LINK_BUILD)/synth/cell_count.txt'
 
 link-floorplan: link-synth
-	$(call link_stage,floorplan,$(LINK_BUILD)/synth/1_2_yosys.v $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_SCRIPTS)/checks.tcl)
+	$(call link_stage,floorplan,$(LINK_BUILD)/synth/1_2_yosys.v $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_ARRIVAL) $(LINK_SCRIPTS)/checks.tcl)
 
 link-pins: link-floorplan
 	$(call link_stage,pins,$(LINK_BUILD)/floorplan/floorplan.odb)
@@ -63,19 +64,19 @@ link-pdn: link-taps
 	$(call link_stage,pdn,$(LINK_BUILD)/taps/taps.odb)
 
 link-scan: link-pdn
-	$(call link_stage,scan,$(LINK_BUILD)/pdn/pdn.odb $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)))
+	$(call link_stage,scan,$(LINK_BUILD)/pdn/pdn.odb $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_ARRIVAL))
 
 link-gplace: link-scan
-	$(call link_stage,gplace,$(LINK_BUILD)/scan/scan.odb $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_SCRIPTS)/checks.tcl $(LINK_SCRIPTS)/guides.tcl)
+	$(call link_stage,gplace,$(LINK_BUILD)/scan/scan.odb $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_ARRIVAL) $(LINK_SCRIPTS)/checks.tcl $(LINK_SCRIPTS)/guides.tcl)
 
 link-scan-stitch: link-gplace
 	$(call link_stage,scan_stitch,$(LINK_BUILD)/gplace/gplace.odb $(LINK_FUNC_SDC))
 
 link-place: link-scan-stitch
-	$(call link_stage,place,$(LINK_BUILD)/scan_stitch/scan_stitch.odb $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_SCRIPTS)/checks.tcl)
+	$(call link_stage,place,$(LINK_BUILD)/scan_stitch/scan_stitch.odb $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_ARRIVAL) $(LINK_SCRIPTS)/checks.tcl)
 	@$(LINK_RERUN) --stage link-place-report --stamp $(LINK_BUILD)/place/report.sha256 \
 	  --output $(LINK_BUILD)/place/summary.txt --output $(LINK_BUILD)/place/layout.png \
-	  --input "$(LINK_BUILD)/place/place.odb $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_SETTINGS) \
+	  --input "$(LINK_BUILD)/place/place.odb $(LINK_FUNC_SDC) $(wildcard $(LINK_FLOW_SDC)) $(LINK_ARRIVAL) $(LINK_SETTINGS) \
 	           $(LINK_SCRIPTS)/common.tcl $(LINK_SCRIPTS)/report.tcl $(LINK_SCRIPTS)/layout_image.py" \
 	  -- env REPORT_STAGE=place $(LINK_OPENROAD) -log $(LINK_BUILD)/place/report.log $(LINK_SCRIPTS)/report.tcl
 
@@ -84,14 +85,15 @@ link-abstract: link-place
 	@$(LINK_RERUN) --stage link-abstract --stamp $(LINK_BUILD)/abstract/inputs.sha256 \
 	  --output $(LINK_BUILD)/abstract/lrx_link.lef \
 	  --output $(LINK_BUILD)/abstract/lrx_link_slow.lib --output $(LINK_BUILD)/abstract/lrx_link_fast.lib \
-	  --input "$(LINK_BUILD)/place/place.odb $(LINK_FUNC_SDC) $(LINK_SETTINGS) $(LINK_SCRIPTS)/common.tcl $(LINK_SCRIPTS)/abstract.tcl" \
+	  --input "$(LINK_BUILD)/place/place.odb $(LINK_FUNC_SDC) $(LINK_ARRIVAL) $(LINK_SETTINGS) $(LINK_SCRIPTS)/common.tcl $(LINK_SCRIPTS)/abstract.tcl" \
 	  -- sh -c 'for corner in lef slow fast; do \
 	              ABSTRACT_VIEW=$$corner $(LINK_OPENROAD) -log $(LINK_BUILD)/abstract/$$corner.log \
 	                $(LINK_SCRIPTS)/abstract.tcl || exit 1; \
 	            done'
 
 # clock tree, global and detailed routing
-LINK_ROUTE_SCRIPTS := $(LINK_ROOT)/flow/lrx_link/backend.tcl $(LINK_FUNC_SDC) $(LINK_FLOW_SDC) $(LINK_SCRIPTS)/checks.tcl $(LINK_SCRIPTS)/stage_summary.tcl
+LINK_ROUTE_SCRIPTS := $(LINK_ROOT)/flow/lrx_link/backend.tcl $(LINK_FUNC_SDC) $(LINK_FLOW_SDC) $(LINK_ARRIVAL) $(LINK_SCRIPTS)/checks.tcl $(LINK_SCRIPTS)/stage_summary.tcl \
+                      $(LINK_SCRIPTS)/extract.tcl
 
 link-cts: link-place
 	$(call link_stage,cts,$(LINK_BUILD)/place/place.odb $(LINK_ROUTE_SCRIPTS))
@@ -102,18 +104,22 @@ link-groute: link-cts
 link-route: link-groute
 	$(call link_stage,route,$(LINK_BUILD)/groute/groute.odb $(LINK_ROUTE_SCRIPTS))
 
+# capture bits centred again on the routed partition
+link-eco: link-route
+	$(call link_stage,eco,$(LINK_BUILD)/route/route.odb $(LINK_ROUTE_SCRIPTS))
+
 # fill, netlist, DEF, SPEF, GDS and picture
 LINK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LINK_LEFS     := $(LINK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(LINK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LINK_GDS      := $(foreach vt,R L SL,$(LINK_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-link-final: link-route
+link-final: link-eco
 	@mkdir -p $(LINK_BUILD)/final
 	@$(LINK_RERUN) --stage link-final --stamp $(LINK_BUILD)/final/inputs.sha256 \
 	  --output $(LINK_BUILD)/final/6_final.odb --output $(LINK_BUILD)/final/6_final.gds \
 	  --output $(LINK_BUILD)/final/layout.png \
-	  --input "$(LINK_BUILD)/route/route.odb $(LINK_ROUTE_SCRIPTS) $(LINK_SETTINGS) $(LINK_SCRIPTS)/common.tcl \
+	  --input "$(LINK_BUILD)/eco/eco.odb $(LINK_ROUTE_SCRIPTS) $(LINK_SETTINGS) $(LINK_SCRIPTS)/common.tcl \
 	           $(LINK_SCRIPTS)/final.tcl $(LINK_SCRIPTS)/layout_image.py" \
 	  -- sh -c 'rm -f $(LINK_BUILD)/final/6_final.gds && \
 	            $(LINK_OPENROAD) -log $(LINK_BUILD)/final/final.log $(LINK_SCRIPTS)/final.tcl && \
@@ -133,7 +139,7 @@ link-views: link-final
 	  --output $(LINK_BUILD)/views/lrx_link.lef \
 	  --output $(LINK_BUILD)/views/lrx_link_slow.lib --output $(LINK_BUILD)/views/lrx_link_fast.lib \
 	  --output $(LINK_BUILD)/views/lrx_link_typical.lib \
-	  --input "$(LINK_BUILD)/final/6_final.odb $(LINK_BUILD)/final/6_final.spef $(LINK_FUNC_SDC) $(LINK_FLOW_SDC) \
+	  --input "$(LINK_BUILD)/final/6_final.odb $(LINK_BUILD)/final/6_final.spef $(LINK_FUNC_SDC) $(LINK_FLOW_SDC) $(LINK_ARRIVAL) \
 	           $(LINK_SETTINGS) $(LINK_SCRIPTS)/common.tcl $(LINK_SCRIPTS)/abstract.tcl" \
 	  -- sh -c 'for view in lef slow fast typical; do \
 	              ABSTRACT_VIEW=$$view ABSTRACT_SOURCE=final ABSTRACT_DIR=$(LINK_BUILD)/views \

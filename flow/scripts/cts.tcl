@@ -214,14 +214,20 @@ proc delay_branch { name loads target } {
     $name [llength $registers] $count $mean $target]
 }
 
-# Balance the divided clocks to lclk
+# Build the divided trees shorter than lclk's by the lag with which the top
+# delivers them, so that their leaves meet lclk's. The lag is taken out of
+# the measure here and put back with the constraints below.
+source $::env(PROJECT_ROOT)/flow/constraints/link_clock_arrival.tcl
+lassign [dict get $divided_lag func SS] early late
+set divider_lag [expr { ($early + $late) / 2.0 }]
+set_clock_latency -source 0 [get_clocks {lclk_d2 lclk_d4}]
 set lclk_registers {}
 foreach iterm [clock_loads [[$block findBTerm lclk] getNet]] {
   lappend lclk_registers {*}[registers_below $iterm]
 }
 set lclk_mean [mean_arrival $lclk_registers]
 foreach clock {lclk_d2 lclk_d4} {
-  delay_branch $clock [clock_loads [[$block findBTerm $clock] getNet]] $lclk_mean
+  delay_branch $clock [clock_loads [[$block findBTerm $clock] getNet]] [expr { $lclk_mean - $divider_lag }]
 }
 
 # Bring the write side's ungated registers to its gated ones
@@ -302,13 +308,16 @@ proc remove_match_buffer { flop } {
   $data connect $input
 }
 
-# Delay the receive data to follow the capture clock, so that it holds at the
-# fast corner, and take a buffer out where setup fails and hold can spare it.
-# These paths stay out of the repair: with both corners loaded it weighs the
-# fast data against the slow capture clock on pin-timed paths, and it put
-# about 90 ps too much here, which broke setup at the slow corner.
+# Delay the receive data to follow the capture clock, and centre each bit in
+# its window: a buffer goes in where hold at the fast corner has less margin
+# than setup at the slow corner, and comes out in the opposite case. These
+# paths stay out of the repair, which with both corners loaded put about
+# 90 ps too much here and broke setup at the slow corner.
 set chains [dict create]
-foreach round {1 2 3 4 5 6} {
+foreach round {1 2 3 4 5 6 7 8} {
+  # Legalize first, since a chain stacked on its flop reads about 4 ps a
+  # buffer faster at SS than once it is spread over the rows.
+  detailed_placement
   estimate_parasitics -placement
   set added 0
   set removed 0
@@ -316,17 +325,21 @@ foreach round {1 2 3 4 5 6} {
     set flop [$block findInst $name]
     set position [expr { [dict exists $chains $name] ? [dict get $chains $name] : 0 }]
     set hold [data_slack $flop min]
-    if { $hold < $match_hold_margin } {
-      set count [expr { int(ceil(($match_hold_margin - $hold) / $match_step)) }]
-      lassign [$flop getLocation] x y
-      for { set index 0 } { $index < $count } { incr index } {
-        set data [$flop findITerm D]
-        add_clock_buffer rxclk_match_[lsearch -exact [dict keys $capture_flops] $name]_$position \
-          $match_buffer $x $y [$data getNet] [list $data] SIGNAL
-        incr position
-        incr added
-      }
-    } elseif { $position > 0 && $hold - $match_step > $match_hold_margin && [data_slack $flop max] < 0 } {
+    set setup [data_slack $flop max]
+
+    # buffers that bring hold and setup level, and at least the hold margin
+    set level [expr { round(($setup - $hold) / double($match_step + $match_setup_step)) }]
+    set change [expr { max($level, int(ceil(($match_hold_margin - $hold) / double($match_step)))) }]
+    set change [expr { max($change, -$position) }]
+    lassign [$flop getLocation] x y
+    for { set index 0 } { $index < $change } { incr index } {
+      set data [$flop findITerm D]
+      add_clock_buffer rxclk_match_[lsearch -exact [dict keys $capture_flops] $name]_$position \
+        $match_buffer $x $y [$data getNet] [list $data] SIGNAL
+      incr position
+      incr added
+    }
+    for { set index 0 } { $index > $change } { incr index -1 } {
       remove_match_buffer $flop
       incr position -1
       incr removed
@@ -338,6 +351,7 @@ foreach round {1 2 3 4 5 6} {
     break
   }
 }
+estimate_parasitics -placement
 set matched 0
 dict for {name count} $chains {
   incr matched $count

@@ -6,7 +6,7 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage_summary.tcl
 source [file dirname [info script]]/extract.tcl
 read_libraries {slow fast}
-read_stage route
+read_stage eco
 set final_dir $build_dir/final
 file mkdir $final_dir
 

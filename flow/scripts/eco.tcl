@@ -1,0 +1,114 @@
+# Receive capture ECO
+
+source [file dirname [info script]]/common.tcl
+source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/stage_summary.tcl
+source [file dirname [info script]]/extract.tcl
+read_libraries {slow fast}
+read_stage route
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+set block [ord::get_db_block]
+
+# Time the routed partition on its extracted parasitics
+set ::clock_tree_built 1
+set constrain {
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+extract_routed $eco_dir/route.spef $constrain
+set capture_flops [find_capture_flops]
+
+# Return the fast-corner hold or the slow-corner setup slack in ps at a data pin.
+proc data_slack { name delay } {
+  set corner [expr { $delay eq "min" ? "fast" : "slow" }]
+  set path [find_timing_paths -path_delay $delay -corner $corner -to [get_pins $name/D]]
+  return [get_property $path slack]
+}
+
+# Report every capture bit's setup at SS and hold at FF
+proc report_window { file_name } {
+  global capture_flops
+  set out [open $file_name w]
+  set worst_setup 1e9
+  set worst_hold 1e9
+  foreach name [dict keys $capture_flops] {
+    set setup [data_slack $name max]
+    set hold [data_slack $name min]
+    puts $out [format "%s %.1f %.1f" $name $setup $hold]
+    set worst_setup [expr { min($worst_setup, $setup) }]
+    set worst_hold [expr { min($worst_hold, $hold) }]
+  }
+  close $out
+  return [list $worst_setup $worst_hold]
+}
+lassign [report_window $eco_dir/window_route.txt] worst_setup worst_hold
+puts [format "eco: routed capture window, worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
+  $worst_setup $worst_hold]
+
+# Take matching buffers out where setup at SS has less margin than hold at FF.
+# Routing lengthened the slow corner's data paths more than the fast one's,
+# so the bits that the clock tree stage centred came out short of setup.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+set changed {}
+set removed 0
+foreach name [dict keys $capture_flops] {
+  set setup [data_slack $name max]
+  set hold [data_slack $name min]
+  set count [expr { int(floor(($hold - $setup) / double($match_step + $match_setup_step) + 0.5)) }]
+  set count [expr { min($count, int(floor(($hold - $eco_hold_floor) / double($match_step)))) }]
+  set flop [$block findInst $name]
+  set data [$flop findITerm D]
+  for { set index 0 } { $index < $count } { incr index } {
+    set net [$data getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    if { ![string match rxclk_match_* [$buffer getName]] } {
+      break
+    }
+    set input [[$buffer findITerm A] getNet]
+    set kept [$input isDoNotTouch]
+    foreach object [list $net $input $buffer] {
+      $object setDoNotTouch 0
+    }
+    $data disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $data connect $input
+    $input setDoNotTouch $kept
+    lappend changed $input
+    incr removed
+  }
+}
+puts "eco: $removed matching buffers taken out"
+global_route -end_incremental
+
+# Route every signal net again on the guides. Rerouting only the changed nets
+# stopped with a broken net that the ECO had not touched (checkConnectivity
+# break on scan_in[12]) and then a crash in the detailed router.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $destroyed signal wires taken out for routing again"
+detailed_route -output_drc $eco_dir/drc.rpt -drc_report_iter_step 5 -verbose 1
+set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $eco_dir/drc.rpt]]]]
+puts "eco: $markers router markers"
+if { $markers > 0 } {
+  fail "$markers detailed routing markers after the ECO, see $eco_dir/drc.rpt"
+}
+write_stage eco
+
+# Report the window again on the new routes
+extract_routed $eco_dir/eco.spef $constrain
+lassign [report_window $eco_dir/window_eco.txt] worst_setup worst_hold
+puts [format "eco: capture window after the ECO, worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
+  $worst_setup $worst_hold]
