@@ -19,6 +19,13 @@ set macro_grid   0.432
 
 # floorplan sizes
 set core_margin   2.16
+# Rows under the partitions hold the PHY ports' buffers. The south margin is
+# cut to 0.54 um and the north one to 1.08 um to pay for the band, so the die
+# keeps its frozen outline. The band's lowest 4 rows lie outside the
+# partitions' 1.62 um row halo.
+set south_margin  0.54
+set north_margin  1.08
+set phy_band      2.70
 set west_column   16.416
 set link_channel  10.368
 set strip_height  40.5
@@ -42,7 +49,7 @@ set sram_order       {0 2 1 3}
 set sram_name_regexp {g_col\D*(\d)\D*u_rxbuf\D*g_ram\D*(\d)}
 
 # units kept at the west end
-set west_units {u_clkgen u_reset}
+set west_units {u_reset}
 set west_unit_offset 4.0
 
 # pins
@@ -80,4 +87,9 @@ set link_m7_offset 1.25
 
 # placement
 set place_density 0.55
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+# Slew and capacitance are repaired with this margin (%) at placement and
+# after the tree, since global routes lengthen the wires and no repair
+# follows them.
+set repair_margin    20
 set setup_margin  0.0

@@ -117,9 +117,10 @@ endef
 
 # clock tree, routing and final views
 TOP_BACKEND := $(TOP_ROOT)/flow/lrx_top/backend.tcl $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) $(TOP_SCRIPTS)/top_backend.tcl \
+               $(TOP_SCRIPTS)/extract.tcl \
                $(foreach view,lrx_link.lef lrx_link_slow.lib lrx_link_fast.lib,$(TOP_LINK_BACKEND)/$(view))
 
-.PHONY: top-cts top-cts-hold top-groute top-groute-hold top-route top-final
+.PHONY: top-cts top-cts-hold top-groute top-groute-hold top-route top-eco top-final
 
 # Each stage loads one corner: the tree and setup repair at the slow corner,
 # hold repair at the fast one.
@@ -144,6 +145,28 @@ top-route: top-groute-hold
 	  -- $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
 	    -log $(TOP_BUILD)/route/route.log $(TOP_SCRIPTS)/top_route.tcl
 
+# hold ECO on the routed top: endpoint slacks on extracted parasitics in each
+# mode and corner, the buffers and their routes, then the same slacks again
+TOP_SHIFT_SDC ?= $(TOP_ROOT)/flow/constraints/lrx_top.shift.sdc
+TOP_ECO_SCAN = for session in "func slow" "func fast" "shift slow" "shift fast"; do \
+	  set -- $$session; \
+	  ECO_STAGE=$(1) ECO_MODE=$$1 ECO_CORNER=$$2 SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	    $(subst -threads $(TOP_THREADS),-threads 2,$(TOP_BACKEND_OPENROAD)) \
+	    -log $(TOP_BUILD)/eco/$(1)_$$1_$$2.log $(TOP_SCRIPTS)/top_eco_scan.tcl & \
+	done; \
+	for session in 1 2 3 4; do wait -n || exit 1; done
+
+top-eco: top-route
+	@mkdir -p $(TOP_BUILD)/eco
+	@$(TOP_RERUN) --stage top-eco --stamp $(TOP_BUILD)/eco/inputs.sha256 \
+	  --output $(TOP_BUILD)/eco/eco.odb \
+	  --input "$(TOP_BUILD)/route/route.odb $(TOP_COMMON) $(TOP_BACKEND) $(TOP_SHIFT_SDC) \
+	           $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_eco_scan.tcl" \
+	  -- bash -c '$(call TOP_ECO_SCAN,route) && \
+	            $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	              -log $(TOP_BUILD)/eco/eco.log $(TOP_SCRIPTS)/top_eco.tcl && \
+	            $(call TOP_ECO_SCAN,eco)'
+
 # fill, netlist, DEF, SPEF, GDS and picture
 TOP_LINK_GDS ?= $(TOP_ROOT)/build/lrx_link/final/6_final.gds
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -153,12 +176,12 @@ TOP_LEFS     := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 TOP_GDS      := $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_LINK_GDS)
 
 # The SRAM view has no layout, so its cell is allowed to stay empty.
-top-final: top-route
+top-final: top-eco
 	@mkdir -p $(TOP_BUILD)/final
 	@$(TOP_RERUN) --stage top-final --stamp $(TOP_BUILD)/final/inputs.sha256 \
 	  --output $(TOP_BUILD)/final/6_final.odb --output $(TOP_BUILD)/final/6_final.gds \
 	  --output $(TOP_BUILD)/final/layout.png \
-	  --input "$(TOP_BUILD)/route/route.odb $(TOP_BACKEND) $(TOP_COMMON) $(TOP_LINK_GDS) \
+	  --input "$(TOP_BUILD)/eco/eco.odb $(TOP_BACKEND) $(TOP_COMMON) $(TOP_LINK_GDS) \
 	           $(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_layout_image.py" \
 	  -- sh -c 'rm -f $(TOP_BUILD)/final/6_final.gds && \
 	            $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/final/final.log $(TOP_SCRIPTS)/top_final.tcl && \

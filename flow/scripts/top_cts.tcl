@@ -125,12 +125,15 @@ proc mean_arrival { registers } {
 }
 
 # Put buffers ahead of a load until a measured arrival reaches a target.
-# The first buffer gives the step, and the rest are added in one go.
-proc delay_to_target { name load measure target } {
+# The first buffer gives the step, and the rest are added in one go. Give a
+# buffer cell and its expected step to trim within a few ps.
+proc delay_to_target { name load measure target {cell ""} {step 0.0} } {
   global clock_buffer
+  if { $cell eq "" } {
+    set cell $clock_buffer
+  }
   set count 0
   set now [eval $measure]
-  set step 0.0
   while { $now + $step / 2.0 < $target } {
     set net [$load getNet]
     lassign [center_um [[$load getInst] getBBox]] x y
@@ -139,7 +142,7 @@ proc delay_to_target { name load measure target } {
       set add [expr { max(1, int(($target - $now) / $step)) }]
     }
     for { set i 0 } { $i < $add } { incr i } {
-      set buffer [add_clock_buffer ${name}_delay_$count $clock_buffer $x $y [$load getNet] [list $load]]
+      set buffer [add_clock_buffer ${name}_delay_$count $cell $x $y [$load getNet] [list $load]]
       incr count
     }
     if { $count > 40 } {
@@ -153,7 +156,8 @@ proc delay_to_target { name load measure target } {
   return $count
 }
 
-# Find each partition's clock pins and the net that drives them
+# Find each partition's clock pins and the nets that drive them. The lclk
+# net is shared; each column's divider drives its own lclk_d2 and lclk_d4.
 set links {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $link_master } {
@@ -165,31 +169,106 @@ set links [lsort -command {apply {{a b} {
 if { [llength $links] != 4 } {
   fail "found [llength $links] partitions, expected 4"
 }
+set trunk_row [expr { [ord::dbu_to_microns [[[lindex $links 0] getBBox] yMax]] + $trunk_offset }]
 foreach clock $clocks {
   set x_list {}
-  foreach link $links {
+  foreach link $links column {0 1 2 3} {
     set iterm [$link findITerm $clock]
     lappend x_list [lindex [center_um [$iterm getBBox]] 0]
-    set root_net($clock) [$iterm getNet]
+    set root_net($clock,$column) [$iterm getNet]
   }
   set link_x($clock) $x_list
 }
-# Buffer the lclk pin, so that the divider flops hang on a clock buffer and
-# not on the pin
+set lclk_net $root_net(lclk,0)
+
+# Find each column's divider and the mux outputs that drive its clocks. The
+# database keeps the generate scope's brackets escaped, so names are matched
+# with the escapes taken out.
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
+foreach column {0 1 2 3} {
+  set divider_cells($column) {}
+}
+foreach inst [$block getInsts] {
+  if { [regexp {^g_col\[(\d)\]\.u_clkgen/(.*)$} [plain_name $inst] -> column rest] } {
+    lappend divider_cells($column) $inst
+    if { [regexp {^u_mux_(d2|d4)/u_cell$} $rest -> suffix] } {
+      set mux_by_name($column,$suffix) $inst
+    }
+  }
+}
+foreach column {0 1 2 3} {
+  foreach clock {lclk_d2 lclk_d4} suffix {d2 d4} {
+    if { ![info exists mux_by_name($column,$suffix)] } {
+      fail "no $clock mux in column $column"
+    }
+    set mux $mux_by_name($column,$suffix)
+    if { [[$mux findITerm Y] getNet] ne $root_net($clock,$column) } {
+      fail "u_link$column/$clock is not driven by its column's mux"
+    }
+    set mux_cell($clock,$column) $mux
+  }
+}
+
+# Put each divider in SLVT beside its column's tap, where detailed placement
+# legalizes it. Its flop, inverter and mux set the lag of the divided clocks
+# behind lclk at the partition pins, which the partition is closed against.
+set swapped 0
+foreach column {0 1 2 3} lclk_x $link_x(lclk) {
+  foreach inst $divider_cells($column) {
+    set name [[$inst getMaster] getName]
+    if { [regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} slvt] } {
+      $inst swapMaster [$db findMaster $slvt]
+      incr swapped
+    }
+    $inst setLocation [ord::microns_to_dbu [expr { $lclk_x + $divider_offset }]] \
+      [ord::microns_to_dbu [expr { $trunk_row + 1.0 }]]
+  }
+}
+stage_log "$swapped divider cells in SLVT beside the column taps"
+
+# Buffer the lclk pin, so that the trunk starts on a clock buffer
 set lclk_port [$block findBTerm lclk]
 set lclk_pin_net [odb::dbNet_create $block lclk_pin]
 $lclk_pin_net setSigType CLOCK
 $lclk_port disconnect
 $lclk_port connect $lclk_pin_net
 lassign [center_um [[lindex [$lclk_port getBPins] 0] getBBox]] x y
-set lclk_port_buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] ctrunk_lclk_port]
+set lclk_port_buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] ctrunk_lclk_port]
 [$lclk_port_buffer findITerm A] connect $lclk_pin_net
-[$lclk_port_buffer findITerm Y] connect $root_net(lclk)
+[$lclk_port_buffer findITerm Y] connect $lclk_net
 [$lclk_port_buffer findITerm VDD] connect [$block findNet VDD]
 [$lclk_port_buffer findITerm VSS] connect [$block findNet VSS]
 $lclk_port_buffer setLocation [ord::microns_to_dbu [expr { $x + 2.0 }]] [ord::microns_to_dbu $y]
 $lclk_port_buffer setPlacementStatus PLACED
 stage_log [format "lclk pin buffered at %.1f %.1f um" $x $y]
+
+# Buffer the receive clock and ring clock pins. Each rxclk buffer sits in the
+# band under its partition and matches the buffers on the receive data, so
+# that the partition sees data and clock pass the same cell.
+set port_clocks {}
+foreach name {rxclk0 rxclk1 rxclk2 rxclk3 ring_clk} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set pin_net [odb::dbNet_create $block ${name}_pin]
+  $pin_net setSigType CLOCK
+  $port disconnect
+  $port connect $pin_net
+  set buffer [odb::dbInst_create $block [$db findMaster $port_clock_buffer] ctrunk_${name}_port]
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set row [ord::microns_to_dbu $row_height]
+  $buffer setLocation [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }] \
+    [expr { min(max([$box yMin], [$core yMin] + $row), [$core yMax] - $row) }]
+  $buffer setPlacementStatus PLACED
+  lappend port_clocks $name
+}
+stage_log "clock pins buffered: $port_clocks"
 
 set column_edges {}
 foreach left [lrange $link_x(lclk) 0 2] right [lrange $link_x(lclk) 1 3] {
@@ -207,133 +286,147 @@ proc column_of { x } {
   return $column
 }
 
-# Take the switch clock ports off the lclk_d4 net, which synthesis named after sw0_clk
+# Take each switch clock port off its column's lclk_d4 net
 set port_buffers {}
 foreach column {0 1 2 3} {
   set port [$block findBTerm sw${column}_clk]
   set net [$port getNet]
-  if { $net == $root_net(lclk_d4) } {
-    $port disconnect
-    set net [odb::dbNet_create $block sw${column}_clk_port]
-    $port connect $net
-    lassign [center_um [[lindex [$port getBPins] 0] getBBox]] x y
-    set buffer [odb::dbInst_create $block [$db findMaster $port_clock_buffer] sw${column}_clk_buffer]
-    [$buffer findITerm A] connect $root_net(lclk_d4)
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    $buffer setLocation [expr { [ord::microns_to_dbu $x] - [[$buffer getMaster] getWidth] / 2 }] \
-      [ord::microns_to_dbu [expr { $y - 2.0 }]]
-    $buffer setPlacementStatus PLACED
-  } else {
-    set buffer [[$net getFirstOutput] getInst]
-    $buffer swapMaster [$db findMaster $port_clock_buffer]
+  if { $net ne $root_net(lclk_d4,$column) } {
+    fail "sw${column}_clk is not on column $column's lclk_d4"
   }
+  $port disconnect
+  set net [odb::dbNet_create $block sw${column}_clk_port]
+  $port connect $net
+  lassign [center_um [[lindex [$port getBPins] 0] getBBox]] x y
+  set buffer [odb::dbInst_create $block [$db findMaster $port_clock_buffer] sw${column}_clk_buffer]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation [expr { [ord::microns_to_dbu $x] - [[$buffer getMaster] getWidth] / 2 }] \
+    [ord::microns_to_dbu [expr { $y - 2.0 }]]
+  $buffer setPlacementStatus PLACED
   dict set port_buffers $column $buffer
+  $root_net(lclk_d4,$column) rename lclk_d4_mux$column
+  $root_net(lclk_d2,$column) rename lclk_d2_mux$column
 }
-$root_net(lclk_d4) rename lclk_d4
 stage_log "switch clock ports driven by [llength [dict keys $port_buffers]] buffers"
 
-# Take the SRAM clock pins off lclk_d2 until the column trees are built
+# Take the SRAM clock pins off the lclk_d2 nets until the column trees are built
 set sram_pins {}
-foreach iterm [input_loads $root_net(lclk_d2)] {
-  if { [[[$iterm getInst] getMaster] getName] eq $sram_master } {
-    $iterm disconnect
-    lappend sram_pins $iterm
+set sram_column {}
+foreach column {0 1 2 3} {
+  foreach iterm [input_loads $root_net(lclk_d2,$column)] {
+    if { [[[$iterm getInst] getMaster] getName] eq $sram_master } {
+      $iterm disconnect
+      lappend sram_pins $iterm
+      dict set sram_column [[$iterm getInst] getName] $column
+    }
   }
 }
 stage_log "[llength $sram_pins] SRAM clock pins taken off lclk_d2"
 
-# Sort each clock's sinks into partition pins, column groups and the root.
-# Only the divider and the clock mux inputs stay on the lclk pin. The
-# divider's hold registers go on the lclk trunk's root, after its delay, and
-# the rest of the reset controller with the columns, so that the top's lclk
-# registers are clocked at the partitions' leaf latency. Clocked at the leaf
-# latency, the hold register reached the divider flops 106 ps late at SS on
-# global routes. On the pin with the synchronizer, nine of the top's 18 lclk
-# registers sat at 25 ps, and the mean arrival that times the PHY outputs
-# fell between the two groups.
-set hold_loads {}
+# Sort each clock's sinks into partition pins, dividers and column groups.
+# The west end falls into column 0, whose divider clocks it. The muxes' test
+# inputs are set aside for a delay of their own.
+set divider_loads {0 {} 1 {} 2 {} 3 {}}
+set test_loads {0 {} 1 {} 2 {} 3 {}}
 foreach clock $clocks {
   for { set column 0 } { $column < 4 } { incr column } {
     set column_loads($clock,$column) {}
   }
-  foreach iterm [input_loads $root_net($clock)] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if { [$master getName] eq $link_master } {
-      continue
+}
+foreach iterm [input_loads $lclk_net] {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] eq $link_master } {
+    continue
+  }
+  if { [regexp {^g_col\[(\d)\]\.u_clkgen/} [plain_name $inst] -> column] } {
+    if { [string match AO22* [[$inst getMaster] getName]] } {
+      dict lappend test_loads $column $iterm
+    } else {
+      dict lappend divider_loads $column $iterm
     }
-    if { $clock eq "lclk" && [string match u_clkgen/* [$inst getName]] } {
-      continue
+    continue
+  }
+  set column [column_of [lindex [center_um [$inst getBBox]] 0]]
+  lappend column_loads(lclk,$column) $iterm
+}
+foreach clock {lclk_d2 lclk_d4} {
+  foreach column {0 1 2 3} {
+    foreach iterm [input_loads $root_net($clock,$column)] {
+      if { [[[$iterm getInst] getMaster] getName] eq $link_master } {
+        continue
+      }
+      lappend column_loads($clock,$column) $iterm
     }
-    if { $clock eq "lclk" && [string match u_reset/hold_* [$inst getName]] } {
-      lappend hold_loads $iterm
-      continue
-    }
-    set column [column_of [lindex [center_um [$inst getBBox]] 0]]
-    lappend column_loads($clock,$column) $iterm
   }
 }
-
-# Take the switch clock buffers off the tree until the column trees are built
 foreach column {0 1 2 3} {
-  set iterm [[dict get $port_buffers $column] findITerm A]
-  foreach other {0 1 2 3} {
-    set column_loads(lclk_d4,$other) [lsearch -all -inline -not $column_loads(lclk_d4,$other) $iterm]
+  if { [llength [dict get $divider_loads $column]] != 2 || [llength [dict get $test_loads $column]] != 2 } {
+    fail "column $column divider: [llength [dict get $divider_loads $column]] flops and [llength [dict get $test_loads $column]] mux test inputs on lclk, expected 2 and 2"
   }
-  $iterm disconnect
 }
 
-# Build the three trunks side by side. Each runs east from the west end to the
-# middle of the partition row and then splits twice, so that every partition
-# pin sits at the same depth and wire length from its root.
-foreach clock $clocks trunk_row $trunk_y {
-  set xs $link_x($clock)
-  set center_x [expr { ([lindex $xs 1] + [lindex $xs 2]) / 2 }]
-  set west_x [expr { ([lindex $xs 0] + [lindex $xs 1]) / 2 }]
-  set east_x [expr { ([lindex $xs 2] + [lindex $xs 3]) / 2 }]
+# Build the lclk trunk. It runs east from the pin buffer to the middle of the
+# partition row and splits twice, so that every column tap sits at the same
+# depth and wire length from the pin. Each tap drives the partition's lclk
+# pin, the column's lclk registers and the column's divider.
+set xs $link_x(lclk)
+set center_x [expr { ([lindex $xs 1] + [lindex $xs 2]) / 2 }]
+set west_x [expr { ([lindex $xs 0] + [lindex $xs 1]) / 2 }]
+set east_x [expr { ([lindex $xs 2] + [lindex $xs 3]) / 2 }]
+set half_loads(west) {}
+set half_loads(east) {}
+foreach column {0 1 2 3} link $links x $xs {
+  set side [expr { $column < 2 ? "west" : "east" }]
+  set tap [add_clock_buffer ctrunk_lclk_tap$column $trunk_buffer $x $trunk_row $lclk_net {}]
+  set tap_net [[$tap findITerm Y] getNet]
+  set column_tap($column) $tap
+  lappend half_loads($side) [$tap findITerm A]
 
-  # partition pins and column group roots on the two halves. Each partition
-  # pin gets a driver of its own beside it: driven straight from the half
-  # buffer through about 66 um of wire, the 15 fF lclk pin saw a 250 ps slew,
-  # and the pin next to the column's group root came 30 ps late.
-  set half_loads(west) {}
-  set half_loads(east) {}
-  foreach column {0 1 2 3} link $links x $xs {
-    set side [expr { $column < 2 ? "west" : "east" }]
-    set pin_driver [add_clock_buffer ctrunk_${clock}_pin$column $clock_buffer $x $trunk_row \
-      $root_net($clock) [list [$link findITerm $clock]]]
-    lappend half_loads($side) [$pin_driver findITerm A]
-    # The tree builder moves a column root to its registers, up to 140 um
-    # from the trunk, so a tap on the trunk row drives the way there.
-    if { [llength $column_loads($clock,$column)] > 0 } {
-      set group [add_clock_buffer ${clock}_col$column $clock_buffer [expr { $x + 3.0 }] $trunk_row \
-        $root_net($clock) $column_loads($clock,$column)]
-      set column_root($clock,$column) $group
-      set tap [add_clock_buffer ctrunk_${clock}_tap$column $clock_buffer [expr { $x + 3.0 }] $trunk_row \
-        $root_net($clock) [list [$group findITerm A]]]
-      lappend half_loads($side) [$tap findITerm A]
+  # partition pins, one driver each, the divided ones behind the mux
+  set pin_driver($column) [add_clock_buffer ctrunk_lclk_pin$column $trunk_buffer $x $trunk_row \
+    $tap_net [list [$link findITerm lclk]]]
+  foreach clock {lclk_d2 lclk_d4} offset {1.0 2.0} {
+    set divided_driver($clock,$column) [add_clock_buffer ctrunk_${clock}_pin$column $trunk_buffer \
+      [expr { $x + $offset }] $trunk_row $root_net($clock,$column) [list [$link findITerm $clock]]]
+  }
+
+  # divider flops straight on the tap, test inputs on their own net
+  foreach iterm [dict get $divider_loads $column] {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set test_buffer($column) [add_clock_buffer ctrunk_lclk_test$column $clock_buffer \
+    [expr { $x + $divider_offset }] $trunk_row $tap_net [dict get $test_loads $column]]
+
+  # column register groups. The tree builder moves a group root to its
+  # registers, up to 140 um from the tap.
+  foreach clock $clocks {
+    if { [llength $column_loads($clock,$column)] == 0 } {
+      continue
     }
+    set source [expr { $clock eq "lclk" ? $tap_net : $root_net($clock,$column) }]
+    set column_root($clock,$column) [add_clock_buffer ${clock}_col$column $clock_buffer \
+      [expr { $x + 3.0 }] $trunk_row $source $column_loads($clock,$column)]
   }
-  set west [add_clock_buffer ctrunk_${clock}_west $clock_buffer $west_x $trunk_row $root_net($clock) $half_loads(west)]
-  set east [add_clock_buffer ctrunk_${clock}_east $clock_buffer $east_x $trunk_row $root_net($clock) $half_loads(east)]
-  set split [add_clock_buffer ctrunk_${clock}_split $clock_buffer $center_x $trunk_row $root_net($clock) \
-    [list [$west findITerm A] [$east findITerm A]]]
-
-  # repeaters from the west end to the split
-  set start_x [expr { [ord::dbu_to_microns [[$block getCoreArea] xMin]] + $west_unit_offset + 4.0 }]
-  set segments [expr { int(ceil(($center_x - $start_x) / $trunk_segment)) }]
-  set load [$split findITerm A]
-  for { set index [expr { $segments - 1 }] } { $index >= 0 } { incr index -1 } {
-    set x [expr { $start_x + $index * ($center_x - $start_x) / $segments }]
-    set repeater [add_clock_buffer ctrunk_${clock}_$index $clock_buffer $x $trunk_row $root_net($clock) [list $load]]
-    set load [$repeater findITerm A]
-  }
-  set trunk_root($clock) [lindex [$load getInst] 0]
-  stage_log [format "%s trunk: %d buffers to the split at x %.1f um, halves at %.1f and %.1f um" \
-    $clock $segments $center_x $west_x $east_x]
 }
+set west [add_clock_buffer ctrunk_lclk_west $trunk_buffer $west_x $trunk_row $lclk_net $half_loads(west)]
+set east [add_clock_buffer ctrunk_lclk_east $trunk_buffer $east_x $trunk_row $lclk_net $half_loads(east)]
+set split [add_clock_buffer ctrunk_lclk_split $trunk_buffer $center_x $trunk_row $lclk_net \
+  [list [$west findITerm A] [$east findITerm A]]]
+
+# repeaters from the west end to the split
+set start_x [expr { [ord::dbu_to_microns [[$block getCoreArea] xMin]] + $west_unit_offset + 4.0 }]
+set segments [expr { int(ceil(($center_x - $start_x) / $trunk_segment)) }]
+set load [$split findITerm A]
+for { set index [expr { $segments - 1 }] } { $index >= 0 } { incr index -1 } {
+  set x [expr { $start_x + $index * ($center_x - $start_x) / $segments }]
+  set repeater [add_clock_buffer ctrunk_lclk_$index $trunk_buffer $x $trunk_row $lclk_net [list $load]]
+  set load [$repeater findITerm A]
+}
+stage_log [format "lclk trunk: %d repeaters to the split at x %.1f um, halves at %.1f and %.1f um" \
+  $segments $center_x $west_x $east_x]
 
 # Build the column trees, the gated nets below them and the ring clock tree
 set tree_nets [list ring_clk]
@@ -345,7 +438,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -buf_list $clock_buffer \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $column_buffer -buf_list $column_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -383,7 +476,7 @@ set sram_count 0
 set sram_buffers {}
 dict for {name pins} $srams {
   lassign [center_um [[lindex $pins 0] getBBox]] x y
-  set column [column_of $x]
+  set column [dict get $sram_column $name]
   set root_output [[$column_root(lclk_d2,$column) findITerm Y] getNet]
   set buffer [add_clock_buffer lclk_d2_sram$sram_count $clock_buffer $x [expr { $y - 1.0 }] $root_output $pins]
   lappend sram_buffers [list $buffer $column [lindex $pins 0]]
@@ -412,71 +505,42 @@ dict for {column buffer} $port_buffers {
   stage_log [format "sw%d_clk forwarded from %s, %.1f um away" $column [$best getName] $best_distance]
 }
 
-# Return the mean slow-corner arrival at the partitions' pins of the given clocks (ps).
-proc link_pins_mean { clock_names } {
-  global links
-  set times {}
-  foreach clock $clock_names {
-    foreach link $links {
-      lappend times [pin_arrival [$link getName]/$clock]
-    }
-  }
-  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-}
-
-# Delay the lclk trunk until lclk reaches the partitions' pins with the
-# divided clocks. The divided clocks pass the divider flop and the mux first.
-# The partitions are closed with their three clock pins aligned, so any lag
-# of the divided clocks there eats the hold margin of every path between
-# lclk and lclk_d2 or lclk_d4 inside them (DR-13).
-set divided_mean [link_pins_mean {lclk_d2 lclk_d4}]
-delay_to_target ctrunk_lclk_root [$trunk_root(lclk) findITerm A] \
-  [list link_pins_mean lclk] [expr { $divided_mean - $lclk_pin_lead }]
-set trunk_input [[$trunk_root(lclk) findITerm A] getNet]
-
-# Give the divider's hold registers a buffer of their own on the trunk's first
-# repeater, about 250 ps into the tree at SS. Clocked at the leaf latency they
-# reached the divider flops too late, and on the column tap (about 590 ps)
-# they saw 65 ps of slew and pulled the mean lclk arrival, which times the PHY
-# outputs and scan ports, toward themselves.
-set hold_x 0.0
-set hold_y 0.0
-foreach iterm $hold_loads {
-  lassign [center_um [[$iterm getInst] getBBox]] x y
-  set hold_x [expr { $hold_x + $x / [llength $hold_loads] }]
-  set hold_y [expr { $hold_y + $y / [llength $hold_loads] }]
-}
-add_clock_buffer ctrunk_lclk_hold $port_clock_buffer $hold_x $hold_y \
-  [[$trunk_root(lclk) findITerm Y] getNet] $hold_loads
-stage_log [format "%d divider hold registers on their own buffer at %.1f %.1f um" \
-  [llength $hold_loads] $hold_x $hold_y]
-
-# Feed the clock muxes' test inputs from the same point. In shift the divided
-# trunks then carry lclk with the root's delay, and lag the lclk trunk only by
-# the mux. Straight from the pin they led it by about 150 ps at SS, and every
-# path between the trunks in shift missed hold.
-set test_inputs 0
-foreach mux {u_clkgen/u_mux_d2/u_cell u_clkgen/u_mux_d4/u_cell} {
-  foreach iterm [[$block findInst $mux] getITerms] {
-    if { [$iterm getNet] eq $root_net(lclk) && [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $trunk_input
-      incr test_inputs
-    }
+# Bring each column's divided clocks to the lag behind lclk at the partition
+# pins that the partition's constraints state for the slow corner.
+source $::env(PROJECT_ROOT)/flow/constraints/link_clock_arrival.tcl
+lassign [dict get $divided_lag func SS] early late
+set divider_lag [expr { ($early + $late) / 2.0 }]
+set lag_limit [expr { $late - 3.0 }]
+foreach column {0 1 2 3} link $links {
+  # delay the lclk pin where a divided clock lags it by more than the late value
+  set latest [tcl::mathfunc::max [pin_arrival [$link getName]/lclk_d2] [pin_arrival [$link getName]/lclk_d4]]
+  delay_to_target ctrunk_lclk_lead$column [$pin_driver($column) findITerm A] \
+    [list pin_arrival [$link getName]/lclk] [expr { $latest - $lag_limit }] $trim_buffer $trim_step
+  set lclk_time [pin_arrival [$link getName]/lclk]
+  foreach clock {lclk_d2 lclk_d4} {
+    delay_to_target ctrunk_${clock}_lag$column [$divided_driver($clock,$column) findITerm A] \
+      [list pin_arrival [$link getName]/$clock] [expr { $lclk_time + $divider_lag }] $trim_buffer $trim_step
   }
 }
-if { $test_inputs != 2 } {
-  fail "moved $test_inputs clock mux test inputs, expected 2"
+
+# Delay the muxes' test inputs until the divided pins lag lclk by the same
+# amount in shift, so that the partition's hold repair in func also covers
+# shift. Without it the divided leaves would lead lclk by about 65 ps there.
+set_case_analysis 1 [get_ports test_mode]
+foreach column {0 1 2 3} link $links {
+  set lclk_time [pin_arrival [$link getName]/lclk]
+  delay_to_target ctrunk_lclk_test_delay$column [$test_buffer($column) findITerm A] \
+    [list pin_arrival [$link getName]/lclk_d2] [expr { $lclk_time + $divider_lag }] $clock_buffer 22.0
 }
-stage_log [format "lclk pins %.1f ps, divided pins %.1f ps, mux test inputs on the trunk's root" \
-  [link_pins_mean lclk] [link_pins_mean {lclk_d2 lclk_d4}]]
+read_flow_constraints
+set_propagated_clock [all_clocks]
 set_dont_touch [get_cells ctrunk_*]
-foreach clock $clocks {
+foreach column {0 1 2 3} link $links {
   set times {}
-  foreach link $links {
+  foreach clock $clocks {
     lappend times [format %.1f [pin_arrival [$link getName]/$clock]]
   }
-  stage_log "$clock trunk: root input [format %.1f [pin_arrival [$trunk_root($clock) getName]/A]] ps, partition pins $times ps"
+  stage_log "column $column: lclk, lclk_d2, lclk_d4 at the partition pins $times ps"
 }
 
 # Clock the top's registers of each column at the partition's leaf latency.
@@ -552,7 +616,7 @@ write_db $report_dir/tree.odb
 # placement held constant, and repair setup at the slow corner
 read_flow_constraints
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 stage_log "design repaired on the flow constraints"
 report_worst_slack -max
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

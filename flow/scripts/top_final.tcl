@@ -5,7 +5,7 @@ source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
 source [file dirname [info script]]/extract.tcl
 load_corner slow
-read_top_stage route
+read_top_stage eco
 set final_dir $build_dir/final
 file mkdir $final_dir
 

@@ -19,17 +19,17 @@ set link_width [ord::dbu_to_microns [$link getWidth]]
 set link_height [ord::dbu_to_microns [$link getHeight]]
 set link_pitch [snap_up [expr {$link_width + $link_channel}] $macro_grid]
 set core_width [snap_up [expr {$west_column + 3 * $link_pitch + $link_width}] $site_width]
-set core_height [snap_up [expr {$link_height + $strip_height}] $row_height]
+set core_height [snap_up [expr {$phy_band + $link_height + $strip_height}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_height [expr {$core_height + $south_margin + $north_margin}]
 stage_log [format "partition %.3f x %.3f um, pitch %.3f um" $link_width $link_height $link_pitch]
 stage_log [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 # make the die, rows and tracks
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-                [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin $south_margin \
+                [expr {$core_margin + $core_width}] [expr {$south_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 write_top_stage floorplan

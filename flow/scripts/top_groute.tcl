@@ -12,9 +12,12 @@ file mkdir $report_dir
 route_globally $report_dir/congestion.rpt
 report_worst_slack -max
 
-# Repair setup and hold on global-route parasitics and route the changed nets again
+# Repair setup and hold on global-route parasitics and route the changed nets
+# again. Slew and capacitance are repaired with margin before the tree and
+# not here: a long-wire buffer that repair_design put on a scan net's route
+# landed on a partition's south edge, where its pin could not be reached, and
+# the incremental router stopped (GRT-0183 on net6177, runs/013).
 global_route -start_incremental
-repair_design
 # Buffering moves are left out here: one crashed on global routes (ODB-0440).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_hold

@@ -14,21 +14,23 @@ set link [[ord::get_db] findMaster $link_master]
 set link_width [ord::dbu_to_microns [$link getWidth]]
 set link_height [ord::dbu_to_microns [$link getHeight]]
 set link_pitch [snap_up [expr {$link_width + $link_channel}] $macro_grid]
-set link_top [expr {$core_y0 + $link_height}]
+set link_y [expr {$core_y0 + $phy_band}]
+set link_top [expr {$link_y + $link_height}]
 
-# place the partitions in a row on the south edge, u_link0 at the west
+# place the partitions in a row on the south edge above the PHY port band,
+# u_link0 at the west
 for {set n 0} {$n < 4} {incr n} {
   set x [expr {$core_x0 + $west_column + $n * $link_pitch}]
-  place_macro -macro_name u_link$n -location [list $x $core_y0] -orientation R0 -exact
+  place_macro -macro_name u_link$n -location [list $x $link_y] -orientation R0 -exact
   set link_x($n) $x
-  stage_log [format "u_link%d at (%.3f, %.3f)" $n $x $core_y0]
+  stage_log [format "u_link%d at (%.3f, %.3f)" $n $x $link_y]
 }
 
 # keep cells out of the channels between partitions
 for {set n 0} {$n < 3} {incr n} {
   set x0 [expr {$link_x($n) + $link_width}]
   set x1 $link_x([expr {$n + 1}])
-  create_blockage -region [list $x0 $core_y0 $x1 $link_top]
+  create_blockage -region [list $x0 $link_y $x1 $link_top]
   stage_log [format "channel %d: %.3f um, blocked" $n [expr {$x1 - $x0}]]
 }
 

@@ -4,6 +4,50 @@ source [file dirname [info script]]/top_common.tcl
 read_libraries slow
 read_macro_libraries slow
 
+# Put a buffer between every switching port and the logic or partition pin
+# behind it, beside the port. Clock ports get theirs with the clock tree, and
+# the scan ports in the second pass, once the chains are stitched to them.
+# The south ports' buffers go into the band of rows under the partitions.
+proc buffer_ports { scan } {
+  global port_buffer_cell row_height
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band_y [expr { [$core yMin] + [ord::microns_to_dbu $row_height] }]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set skipped [regexp {^(lclk|ring_clk|rxclk[0-9]+|sw[0-9]+_clk)$} $name]
+    if { [regexp {^scan_(in|out)} $name] != $scan } {
+      set skipped 1
+    }
+    if { $skipped || $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set buffer_name port_buffer_[expr { $scan ? "scan_" : "" }]$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $buffer_name]
+    set port_net [odb::dbNet_create $block $buffer_name]
+    $bterm disconnect
+    $bterm connect $port_net
+    if { [$bterm getIoType] eq "INPUT" } {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+    set y [expr { min(max([$box yMin], $band_y), [$core yMax] - [ord::microns_to_dbu $row_height]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  stage_log "$count ports buffered"
+}
+
 # The first pass places from the taps. The second repairs the placed top
 # again once the scan stitch has swapped and chained its flops.
 set stage place
@@ -34,9 +78,13 @@ if {$first_pass} {
     repair_tie_fanout -separation 5 $library/$cell/$pin
   }
 
+  buffer_ports 0
+
   # place globally, timing driven
   global_placement -density $place_density -timing_driven -routability_driven
   stage_log "global placement done"
+} else {
+  buffer_ports 1
 }
 
 # Move the divider and reset controller next to the lclk pin, where detailed
@@ -62,7 +110,7 @@ stage_log "$moved cells of $west_units moved beside the lclk pin"
 
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 stage_log "design repaired, [llength [get_cells *]] instances"
 
 # repair setup at the slow corner

@@ -1,0 +1,146 @@
+# lrx_top hold ECO on the routed top
+
+source [file dirname [info script]]/top_common.tcl
+source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
+source [file dirname [info script]]/top_backend.tcl
+load_corner slow
+read_top_stage route
+set report_dir $build_dir/eco
+set block [ord::get_db_block]
+
+# Gather each endpoint's worst hold deficit in buffers over the four sessions
+# and its setup slack at SS over both modes
+set needed [dict create]
+set setup_slack [dict create]
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    set file_name $report_dir/route_${mode}_$corner.txt
+    if { ![file exists $file_name] } {
+      fail "no endpoint slacks from $mode at $corner ($file_name)"
+    }
+    set step [dict get $eco_hold_step $corner]
+    set in [open $file_name]
+    while { [gets $in line] >= 0 } {
+      set kind [lindex $line 0]
+      set slack [lindex $line 1]
+      set key [lrange $line 2 end]
+      if { $kind eq "hold" } {
+        set count [expr { int(ceil(($eco_hold_margin - $slack) / $step)) }]
+        if { ![dict exists $needed $key] || $count > [dict get $needed $key] } {
+          dict set needed $key $count
+        }
+      } elseif { $kind eq "setup" } {
+        if { ![dict exists $setup_slack $key] || $slack < [dict get $setup_slack $key] } {
+          dict set setup_slack $key $slack
+        }
+      } else {
+        fail "unreadable line in $file_name: $line"
+      }
+    }
+    close $in
+  }
+}
+stage_log "[dict size $needed] endpoints need hold delay"
+
+# Find the pin or port that an endpoint names
+proc endpoint_object { key } {
+  global block
+  if { [lindex $key 0] eq "port" } {
+    set bterm [$block findBTerm [lindex $key 1]]
+    if { $bterm eq "NULL" } {
+      fail "no port [lindex $key 1]"
+    }
+    return $bterm
+  }
+  set inst [$block findInst [lindex $key 1]]
+  if { $inst eq "NULL" } {
+    fail "no instance [lindex $key 1]"
+  }
+  return [$inst findITerm [lindex $key 2]]
+}
+
+# Lock every placed cell, so that legalizing moves only the new buffers
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Put a chain of hold buffers right ahead of each endpoint, where setup at SS
+# can pay for it, and note every net whose pins change
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+set changed_nets {}
+set added 0
+set skipped {}
+set master [[ord::get_db] findMaster $eco_hold_cell]
+set slow_step [dict get $eco_hold_step slow]
+dict for {key count} $needed {
+  set setup [expr { [dict exists $setup_slack $key] ? [dict get $setup_slack $key] : 1e9 }]
+  if { $count * $slow_step > $setup - $eco_setup_margin } {
+    lappend skipped [list $key $count $setup]
+    continue
+  }
+  set object [endpoint_object $key]
+  set is_port [expr { [lindex $key 0] eq "port" }]
+  set net [$object getNet]
+  lappend changed_nets $net
+  if { $is_port } {
+    set box [[lindex [$object getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  } else {
+    lassign [[$object getInst] getLocation] x y
+  }
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  for { set index 0 } { $index < $count } { incr index } {
+    set name eco_hold_${added}
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $object disconnect
+    $object connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend changed_nets $output
+    set net $output
+    incr added
+  }
+}
+stage_log "$added hold buffers added, [llength $skipped] endpoints left for want of setup slack"
+foreach entry $skipped {
+  stage_log "  left: $entry"
+}
+
+# Legalize the new buffers and release the rest
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Route the changed nets again
+foreach net [lsort -unique $changed_nets] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1
+set report [open $report_dir/drc.rpt]
+set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+close $report
+write_top_stage eco
+stage_log "$markers router markers after the ECO"
+if { $markers > 0 } {
+  fail "$markers router markers after the ECO, see $report_dir/drc.rpt"
+}
