@@ -11,3 +11,4 @@ die, built in ASAP7 at 1.125 GHz.
    interface
    integration
    design_review
+   clock_phase
