@@ -14,6 +14,9 @@ set column_buffer    BUFx12f_ASAP7_75t_SL
 # small steps that bring the divided clocks' lag into its window (ps at SS)
 set trim_buffer      BUFx2_ASAP7_75t_SL
 set trim_step        10.0
+# the top's lclk registers after the partitions' earliest lclk leaf: a PHY
+# output's port buffer and the lclk pin trims on global routes, at SS (ps)
+set lclk_register_lag 35.0
 set port_clock_buffer BUFx4f_ASAP7_75t_R
 set clock_wire_layer M5
 # longest trunk segment between repeaters (um)

@@ -52,7 +52,6 @@ puts [format "eco: routed capture window, worst setup %.1f ps at SS, worst hold 
 # so the bits that the clock tree stage centred came out short of setup.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-set changed {}
 set removed 0
 foreach name [dict keys $capture_flops] {
   set setup [data_slack $name max]
@@ -77,7 +76,6 @@ foreach name [dict keys $capture_flops] {
     odb::dbNet_destroy $net
     $data connect $input
     $input setDoNotTouch $kept
-    lappend changed $input
     incr removed
   }
 }

@@ -30,6 +30,16 @@ set extract_layer_res {M8 8.4e-3 M9 8.9e-3}
 # them, that divider leaves those clock nets without parasitics.
 proc extract_routed { spef {constrain {}} } {
   global platform_dir extract_cut_ohms extract_layer_res
+
+  # Rename each net that shares an instance's name, because the SPEF reader
+  # takes the net's nodes for pins of that instance and leaves the net bare.
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if { [$block findInst [$net getName]] ne "NULL" } {
+      $net rename [$net getName]_net
+    }
+  }
+
   set tech [ord::get_db_tech]
   dict for {layer ohms} $extract_cut_ohms {
     set cut [$tech findLayer $layer]

@@ -546,9 +546,13 @@ foreach column {0 1 2 3} link $links {
 # Clock the top's registers of each column at the partition's leaf latency.
 # The lclk registers go to the earliest leaf, since the PHY outputs are timed
 # from the register nearest their mean and leave the partitions' lclk flops
-# with no hold margin of their own.
+# with no hold margin of their own. They sit one port buffer later than that,
+# because every PHY output now passes a buffer at the top's port.
 foreach clock $clocks {
   set latency [view_latency $clock [expr { $clock eq "lclk" ? "min" : "max" }]]
+  if { $clock eq "lclk" } {
+    set latency [expr { $latency + $lclk_register_lag }]
+  }
   foreach column {0 1 2 3} link $links {
     if { ![info exists column_root($clock,$column)] } {
       continue

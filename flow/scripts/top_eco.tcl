@@ -72,7 +72,6 @@ foreach inst [$block getInsts] {
 # can pay for it, and note every net whose pins change
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-set changed_nets {}
 set added 0
 set skipped {}
 set master [[ord::get_db] findMaster $eco_hold_cell]
@@ -86,7 +85,6 @@ dict for {key count} $needed {
   set object [endpoint_object $key]
   set is_port [expr { [lindex $key 0] eq "port" }]
   set net [$object getNet]
-  lappend changed_nets $net
   if { $is_port } {
     set box [[lindex [$object getBPins] 0] getBBox]
     set x [$box xMin]
@@ -109,7 +107,6 @@ dict for {key count} $needed {
     [$buffer findITerm VSS] connect [$block findNet VSS]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend changed_nets $output
     set net $output
     incr added
   }
@@ -117,6 +114,16 @@ dict for {key count} $needed {
 stage_log "$added hold buffers added, [llength $skipped] endpoints left for want of setup slack"
 foreach entry $skipped {
   stage_log "  left: $entry"
+}
+
+# Keep the routed top as it is when no endpoint needs delay
+if { $added == 0 } {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  write_top_stage eco
+  stage_log "no hold buffer needed, routes kept"
+  exit
 }
 
 # Legalize the new buffers and release the rest
@@ -127,14 +134,22 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Route the changed nets again
-foreach net [lsort -unique $changed_nets] {
+# Route every signal net again on the new guides. On the routed partition, a
+# route of the changed nets alone stopped on a net that the ECO had not
+# touched (checkConnectivity break) and then crashed.
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+    continue
+  }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+stage_log "$destroyed signal wires taken out for routing again"
 detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1
 set report [open $report_dir/drc.rpt]
 set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]

@@ -10,6 +10,72 @@ read_flow_constraints
 set report_dir $build_dir/groute
 file mkdir $report_dir
 route_globally $report_dir/congestion.rpt
+
+# Return the slow-corner clock arrival at a pin on the loaded parasitics (ps).
+proc routed_arrival { name } {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    if { [dict exists $corners slow] } {
+      return [expr { [dict get $corners slow] * 1e12 }]
+    }
+  }
+  fail "no clock arrives at $name"
+}
+
+# Trim the divided clocks' lag behind lclk at the partition pins again on
+# global routes. The routes put the trunk on the upper layers, which made
+# lclk about 17 ps faster than on placement parasitics while the dividers'
+# short nets kept their delay, so the lags grew to 115 to 120 ps against the
+# partition's late value of 113 ps. A trim buffer goes ahead of each lclk pin
+# driver where its column's later divided clock lags by more than that.
+source $::env(PROJECT_ROOT)/flow/constraints/link_clock_arrival.tcl
+lassign [dict get $divided_lag func SS] lag_early lag_late
+set block [ord::get_db_block]
+set trims 0
+foreach column {0 1 2 3} {
+  set link u_link$column
+  set lclk_time [routed_arrival $link/lclk]
+  set latest [tcl::mathfunc::max [routed_arrival $link/lclk_d2] [routed_arrival $link/lclk_d4]]
+  set excess [expr { $latest - $lclk_time - ($lag_late - 3.0) }]
+  set count [expr { $excess > 0 ? int(ceil($excess / $trim_step)) : 0 }]
+  set driver [$block findInst ctrunk_lclk_pin$column]
+  set load [$driver findITerm A]
+  $driver setDoNotTouch 0
+  for { set index 0 } { $index < $count } { incr index } {
+    set net [$load getNet]
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] ctrunk_lclk_trim${column}_$index]
+    set output [odb::dbNet_create $block ctrunk_lclk_trim${column}_$index]
+    $output setSigType CLOCK
+    $load disconnect
+    $load connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set load [$buffer findITerm A]
+    incr trims
+  }
+  $driver setDoNotTouch 1
+  stage_log [format "column %d: lag %.1f ps on global routes, %d trim buffers on the lclk pin" \
+    $column [expr { $latest - $lclk_time }] $count]
+}
+
+# Legalize the trims and route again from scratch, so that every net has routes
+if { $trims > 0 } {
+  set_dont_touch [get_cells ctrunk_lclk_trim*]
+  detailed_placement
+  route_globally $report_dir/congestion_trim.rpt
+  foreach column {0 1 2 3} {
+    set link u_link$column
+    stage_log [format "column %d: lclk, lclk_d2, lclk_d4 %.1f %.1f %.1f ps after the trims" $column \
+      [routed_arrival $link/lclk] [routed_arrival $link/lclk_d2] [routed_arrival $link/lclk_d4]]
+  }
+}
 report_worst_slack -max
 
 # Repair setup and hold on global-route parasitics and route the changed nets
