@@ -622,6 +622,12 @@ cycles (4 words each).
    or a PHY reset), go to COMMIT when ``CTRL.AUTO`` is set and to IDLE with
    ``cfg_run`` low when it is clear.
 
+``phy<n>_train`` follows ``cfg_train`` two ``lclk`` cycles after the
+``lclk_d4`` edge that moves it, so it falls two cycles after the edge that
+enters COMMIT and rises two cycles after the edge that ends it, which is the
+edge of the copy. LOCK times out on the 64th edge after the one that ended
+COMMIT, so while lock never comes each COMMIT ends 65 cycles after the last.
+
 A timeout in LOCK, CLEAN or SOD retries from COMMIT. After three failed
 attempts in a row the sequencer stops in FAIL with the cause in ``STATUS``,
 ``cfg_train`` and ``cfg_run`` low, until the host writes ``CTRL.TRAIN``.
@@ -678,6 +684,14 @@ request that is answered NOT_READY, BUSY or BAD_ADDR has no effect, and its
 word 2 leaves unchanged. A write answered OK
 has taken effect by the time word 0 of its response leaves.
 
+A request served by the node acts on the ``lclk_d4`` side on one edge, called
+W below: the fourth ``lclk_d4`` rising edge after the ``ring_clk`` rising edge
+that takes its word 2. Where those two edges fall within the synchronizer's
+window of each other, W may be the fifth edge. A write takes effect on W, a
+read of TERR or PERR takes the counter on W, and a read of any other register
+takes it on the edge after W. Every ``lclk_d4`` edge of the block is a
+``sw<n>_clk`` edge.
+
 Registers
 ~~~~~~~~~
 
@@ -732,9 +746,9 @@ answers OK; a read of an unlisted address there returns 0.
 *i* is 0 to 19 and *j* 0 to 15. The error flags of STATUS (bits 7:4) show the
 cause of the last failed attempt and clear when training starts. CLEAR sets the
 counters, DROPPED, EBUF_ERR and RXBUF_OVF to 0. When a counter read and an
-increment fall in the same cycle the read returns the value before the
-increment. A MAP write during training changes only the staged map and takes
-effect at the next COMMIT.
+increment fall on the same edge the read returns either the value before the
+increment or the value after it. A MAP write during training changes only the
+staged map and takes effect at the next COMMIT.
 
 The partition's ``csr_addr`` reaches its counters at 0 to 19 (training errors)
 and 32 to 47 (parity errors); other addresses read 0.
@@ -742,15 +756,35 @@ and 32 to 47 (parity errors); other addresses read 0.
 Where requests meet
 -------------------
 
-- A ring write of CTRL and a sequencer step in the same ``lclk_d4`` cycle: the
-  write is applied first, so TRAIN restarts at COMMIT, and STOP goes to IDLE.
-- A ring write of MAP\ *i* and a COMMIT in the same cycle: the commit copies
-  the staged map as it was before the write.
+- A ring write of CTRL.TRAIN or CTRL.STOP whose W is the edge of a sequencer
+  step (the copy that ends COMMIT, a LOCK timeout, the step into FAIL): the
+  write is applied instead of the step. TRAIN enters COMMIT on W, so
+  ``phy<n>_train`` is low in the cycle after W and the copy is made on the
+  next edge. STOP enters IDLE on W with no copy, and training does not
+  resume.
+- A ring write of CTRL.AUTO on the edge of a step: the step uses the old
+  value, and the new one holds from the next edge.
+- A ring write of MAP\ *i* whose W is the edge of the copy: the commit copies
+  the staged map as it was before the write, and the next COMMIT copies the
+  new entry.
 - A ring CLEAR and an error in the same cycle: the counter reads 0 after it,
-  and the error is lost. The same holds for ``lnk_ebuf_err``, which is set
+  and the error is lost. The partition's counters are set to 0 on the fourth
+  ``lclk`` edge after the CLEAR's W, and an error that would be counted on
+  that edge is lost. With an error in every data word, a read of the counter
+  whose W is *R* ``lclk`` cycles after the CLEAR's returns *R* - 5 or
+  *R* - 4. DROPPED and RXBUF_OVF are set to 0 on both ``lclk_d2`` edges of
+  the ``lclk_d4`` cycle that begins on W, and the CLEAR wins over a drop on
+  either of them. With a beat dropped in every cycle, a DROPPED read whose W
+  is *R* ``lclk_d4`` cycles after the CLEAR's returns *R*. The same holds for ``lnk_ebuf_err``, which is set
   again in every ``lclk`` cycle while ``phy<n>_rst_n`` is asserted (from the
   third ``lclk`` edge after it falls to the third after it rises), so a
   clear during a PHY reset has no lasting effect.
+- ``lrst_n`` asserted while a request for this node is in flight: the
+  request is answered, OK if the ``lclk_d4`` side acknowledged it before the
+  reset reached it and NOT_READY otherwise. A read answered OK carries the
+  value from before the reset. Whatever the answer, every register holds its
+  reset value after the release, and a request cut by the reset is never
+  served later.
 - A ring read of ID behind another request in flight is answered BUSY like
   any other register, since every register access goes through the node's
   one handshake.
@@ -818,10 +852,10 @@ Verification of resets and meeting requests
 -------------------------------------------
 
 The sign-off bench (``tb/``) checks the cases below. Runs 1 to 12 are those
-of ``designs/*.json``; ``test_mode`` and the two further ``reset_all`` seeds
-are ``[[extra_bench]]`` runs in ``signoff/*.toml``, which count for mutants and
-coverage but not for the ``bench`` check. The ``lrst_n`` release timing
-(D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
+of ``designs/*.json``; ``test_mode``, the two further ``reset_all`` seeds,
+``meet_seq``, ``meet_count`` and ``meet_reset`` are ``[[extra_bench]]`` runs
+in ``signoff/*.toml``, which count for mutants and coverage but not for the
+``bench`` check. The ``lrst_n`` release timing (D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
 run, and the exact latency in ``workload`` and ``skew``.
 
 .. list-table::
@@ -873,10 +907,39 @@ run, and the exact latency in ``workload`` and ``skew``.
      - ``reset_ring``, ``reset_all``
    * - Requests behind a request in flight (BUSY, ID, bad address)
      - ``ring``
+   * - A MAP write, a TRAIN and a STOP whose W is the edge of the copy that
+       ends COMMIT, a TRAIN at the step into FAIL and a STOP at a LOCK
+       timeout, on every link, each also one edge before or after
+     - ``meet_seq``
+   * - A CLEAR and reads of PERR with an error in every data word, and of
+       DROPPED with a beat dropped in every cycle, on every link
+     - ``meet_count``
+   * - Pairs of TERR reads on every lane while every fill word is upset, and
+       TERR9 held at 65535 while the errors go on
+     - ``meet_count``
+   * - ``lrst_n`` asserted in each ``lclk_d4`` cycle from three cycles before
+       word 2 of a read and of a write to 29 cycles after it, at each
+       ``lclk`` phase in turn
+     - ``meet_reset``
 
-Not yet tried by the bench, though specified above: a ring write of CTRL or
-MAP\ *i* in the very ``lclk_d4`` cycle of a sequencer step or COMMIT, a
-counter read or CLEAR in the cycle in which the counter counts, ``lrst_n`` in
-each cycle of the ring handshake (only four phases with one read in flight),
-and the first word that the elastic buffer stores after a PHY reset, which
-shows at no port on its own.
+The bench finds W of each timed request from the ``sw0_clk`` edges it has
+seen, and the sequencer's steps from the edges of ``phy<n>_train``. Because
+a ring edge reaches only some phases of ``lclk_d4``, ``meet_seq`` releases
+``lrst_n`` at a random ``lclk`` phase before each sweep, aims every write at
+its step, and fails if a kind of write never met its step. The run gave 6 of
+12 MAP writes, 5 of 12 TRAINs and 4 of 12 STOPs on the edge of the copy, 11
+of 12 TRAINs on the step into FAIL and 7 of 12 STOPs on a LOCK timeout (seed
+14), the others on a nearby edge.
+
+A counter read and an increment on the same edge are left free in order. In
+the RTL simulation the read returns the value after the increment (*R* - 4),
+because the divided clocks are made from ``lclk`` by flops and so rise after
+the ``lclk`` flops have taken the edge. The path from those flops to the
+``lclk_d4`` flops is timed as one ``lclk`` period, under which the value from
+before the edge is taken. ``meet_count`` accepts either value.
+
+Not yet tried by the bench, though specified above: an AUTO write on the edge
+of a step (the only step that reads AUTO is the end of the run state, whose
+edge the bench cannot place from the pins ahead of time), and the first word
+that the elastic buffer stores after a PHY reset, which shows at no port on
+its own.

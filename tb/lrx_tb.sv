@@ -1930,6 +1930,600 @@ module lrx_tb;
     end
   endtask
 
+  // meeting requests
+
+  // Edges seen at the ports. Every lclk_d4 edge of the block is an sw0_clk
+  // edge, and phy<n>_train follows cfg_train two lclk cycles after the
+  // lclk_d4 edge that moves it.
+  localparam real EDGE_MARGIN = 0.05;
+  localparam int  COMMIT_PERIOD = 65;
+  localparam int  CLEAR_LOST = 5;
+
+  real        d4_edges [$];
+  real        train_rises [LINKS][$];
+  real        train_falls [LINKS][$];
+  logic [4:0] staged_map [LINKS][LOG_LANES];
+
+  always @(posedge sw_clk[0]) begin
+    d4_edges.push_back($realtime);
+    if (d4_edges.size() > 8192) begin
+      void'(d4_edges.pop_front());
+    end
+  end
+
+  for (genvar link = 0; link < LINKS; link++) begin : gen_train_watch
+    always @(phy_train[link]) begin
+      if (phy_train[link] === 1'b1) begin
+        train_rises[link].push_back($realtime);
+      end else if (phy_train[link] === 1'b0) begin
+        train_falls[link].push_back($realtime);
+      end
+    end
+  end
+
+  function automatic real magnitude(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  function automatic real d4_period();
+    return 4.0 * lclk_period;
+  endfunction
+
+  // the count-th lclk_d4 edge after a time, from the edges seen so far
+  function automatic real d4_edge_after(real time_ns, int count);
+    int seen;
+    seen = 0;
+    foreach (d4_edges[index]) begin
+      if (d4_edges[index] > time_ns) begin
+        seen++;
+        if (seen == count) begin
+          return d4_edges[index];
+        end
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // the same for a time ahead, from the last edge seen and the period
+  function automatic real d4_predict_after(real time_ns, int count);
+    real last;
+    last = d4_edges[d4_edges.size() - 1];
+    return last + d4_period() * ($floor((time_ns - last) / d4_period()) + real'(count));
+  endfunction
+
+  // a ring_clk edge this close to an lclk_d4 edge is left to the synchronizer
+  function automatic logic d4_ambiguous(real time_ns);
+    real last;
+    real distance;
+    last = d4_edges[d4_edges.size() - 1];
+    distance = (time_ns - last) - d4_period() * $floor((time_ns - last) / d4_period() + 0.5);
+    return distance < EDGE_MARGIN && distance > -EDGE_MARGIN;
+  endfunction
+
+  function automatic int d4_cycles(real from_ns, real to_ns);
+    return int'($floor((to_ns - from_ns) / d4_period() + 0.5));
+  endfunction
+
+  function automatic int lclk_cycles(real from_ns, real to_ns);
+    return int'($floor((to_ns - from_ns) / lclk_period + 0.5));
+  endfunction
+
+  // level of phy_train just after a time, from the edges seen
+  function automatic logic train_level_at(int link, real time_ns);
+    real rise;
+    real fall;
+    rise = -1.0;
+    fall = -1.0;
+    foreach (train_rises[link][index]) begin
+      if (train_rises[link][index] <= time_ns) begin
+        rise = train_rises[link][index];
+      end
+    end
+    foreach (train_falls[link][index]) begin
+      if (train_falls[link][index] <= time_ns) begin
+        fall = train_falls[link][index];
+      end
+    end
+    return rise > fall;
+  endfunction
+
+  function automatic logic train_rise_between(int link, real from_ns, real to_ns);
+    foreach (train_rises[link][index]) begin
+      if (train_rises[link][index] > from_ns && train_rises[link][index] < to_ns) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The first lclk_d4 edge after a time that moves phy_train: the edge that
+  // ends COMMIT for a rise, the one that enters COMMIT or FAIL for a fall.
+  task automatic wait_train_edge(int link, logic rising, real after_ns, real limit_ns, output real edge_ns);
+    real start;
+    real found;
+    start = $realtime;
+    found = -1.0;
+    edge_ns = -1.0;
+    while (found < 0.0) begin
+      if (rising) begin
+        foreach (train_rises[link][index]) begin
+          if (found < 0.0 && train_rises[link][index] - 2.0 * lclk_period > after_ns) begin
+            found = train_rises[link][index];
+          end
+        end
+      end else begin
+        foreach (train_falls[link][index]) begin
+          if (found < 0.0 && train_falls[link][index] - 2.0 * lclk_period > after_ns) begin
+            found = train_falls[link][index];
+          end
+        end
+      end
+      if (found < 0.0) begin
+        if ($realtime - start > limit_ns) begin
+          report_error($sformatf("link %0d: phy_train did not %s within %0.0f ns", link, rising ? "rise" : "fall", limit_ns));
+          return;
+        end
+        @(posedge lclk);
+      end
+    end
+    edge_ns = found - 2.0 * lclk_period;
+    if (d4_edge_after(edge_ns - EDGE_MARGIN, 1) > edge_ns + EDGE_MARGIN) begin
+      report_error($sformatf("link %0d: phy_train %s at %0.3f ns, not two lclk cycles after an lclk_d4 edge", link, rising ? "rose" : "fell", found));
+    end
+  endtask
+
+  // First ring_clk rising edge from earliest_ns on whose fourth lclk_d4 edge
+  // is offset cycles from the target edge, or the nearest miss.
+  function automatic real ring_edge_for(real target_ns, int offset, real earliest_ns);
+    real best;
+    real best_miss;
+    real edge_ns;
+    real miss;
+    best = -1.0;
+    best_miss = 1.0e9;
+    edge_ns = RING_FIRST_RISE + RING_PERIOD * $ceil((earliest_ns - RING_FIRST_RISE) / RING_PERIOD);
+    while (edge_ns < target_ns) begin
+      miss = magnitude(d4_predict_after(edge_ns, 4) - target_ns - real'(offset) * d4_period());
+      if (!d4_ambiguous(edge_ns) && miss < best_miss - EDGE_MARGIN) begin
+        best = edge_ns;
+        best_miss = miss;
+      end
+      edge_ns += RING_PERIOD;
+    end
+    return best;
+  endfunction
+
+  function automatic real next_ring_edge(real earliest_ns);
+    real edge_ns;
+    edge_ns = RING_FIRST_RISE + RING_PERIOD * $ceil((earliest_ns - RING_FIRST_RISE) / RING_PERIOD);
+    while (d4_ambiguous(edge_ns)) begin
+      edge_ns += RING_PERIOD;
+    end
+    return edge_ns;
+  endfunction
+
+  // One request whose word 2 is taken on the ring_clk rising edge at
+  // word2_ns. It takes effect on the fourth lclk_d4 edge after that edge,
+  // which is returned.
+  task automatic timed_access(real word2_ns, logic write, logic [15:0] address, logic [15:0] value,
+                              output logic [1:0] status, output logic [15:0] data, output real effect_ns);
+    logic [7:0]  tag;
+    logic        seen;
+    logic [15:0] frame [$];
+    while (u_ring.busy) begin
+      @(negedge ring_clk);
+    end
+    u_ring.busy = 1'b1;
+    if (word2_ns - 34.8 < $realtime) begin
+      report_error($sformatf("bench: word 2 at %0.1f ns is too close to send", word2_ns));
+    end else begin
+      #(word2_ns - 34.8 - $realtime);
+    end
+    tag = u_ring.take_tag();
+    frame = '{frame_head(1'b0, write, 0, tag), address, value};
+    u_ring.send(frame);
+    u_ring.wait_answer(tag, status, data, seen);
+    if (!seen) begin
+      report_error($sformatf("ring: no response to %s of %h", write ? "write" : "read", address));
+      status = 2'bxx;
+    end
+    effect_ns = d4_edge_after(word2_ns, 4);
+    @(negedge ring_clk);
+    u_ring.busy = 1'b0;
+  endtask
+
+  task automatic timed_write(int link, logic [7:0] offset, logic [15:0] value, real word2_ns, output real effect_ns);
+    logic [1:0]  status;
+    logic [15:0] data;
+    timed_access(word2_ns, 1'b1, link_address(link, offset), value, status, data, effect_ns);
+    if (status !== OK) begin
+      report_error($sformatf("ring: write of %h answered status %0d", link_address(link, offset), status));
+    end
+  endtask
+
+  task automatic timed_read(int link, logic [7:0] offset, real word2_ns, output logic [15:0] data, output real effect_ns);
+    logic [1:0] status;
+    timed_access(word2_ns, 1'b0, link_address(link, offset), 16'h0000, status, data, effect_ns);
+    if (status !== OK) begin
+      report_error($sformatf("ring: read of %h answered status %0d", link_address(link, offset), status));
+    end
+  endtask
+
+  // writes that met the step they were aimed at, by kind
+  localparam int MEET_MAP = 0;
+  localparam int MEET_TRAIN_FAIL = 1;
+  localparam int MEET_TRAIN_COMMIT = 2;
+  localparam int MEET_STOP_COMMIT = 3;
+  localparam int MEET_STOP_TIMEOUT = 4;
+  localparam int MEET_KINDS = 5;
+  int meet_hits [MEET_KINDS] = '{default: 0};
+  int meet_tries [MEET_KINDS] = '{default: 0};
+
+  function automatic void count_meeting(int kind, real effect_ns, real target_ns);
+    meet_tries[kind]++;
+    if (magnitude(effect_ns - target_ns) < EDGE_MARGIN) begin
+      meet_hits[kind]++;
+    end
+  endfunction
+
+  // A MAP write aimed at the COMMIT that follows a LOCK timeout. The commit
+  // copies the new entry only if the write took effect on an earlier edge.
+  task automatic meet_map(int link, int lane, int offset, real commit_ns, output real last_commit_ns);
+    real         target;
+    real         effect;
+    real         read_effect;
+    real         second;
+    logic [4:0]  old_value;
+    logic [4:0]  new_value;
+    logic [4:0]  expected;
+    logic [15:0] data;
+    old_value = staged_map[link][lane];
+    new_value = (old_value == 5'd21) ? 5'd20 : 5'd21;
+    target = commit_ns + real'(COMMIT_PERIOD) * d4_period();
+    timed_write(link, MAP + 8'(lane), 16'(new_value), ring_edge_for(target, offset, $realtime + 40.0), effect);
+    staged_map[link][lane] = new_value;
+    wait_train_edge(link, 1'b1, commit_ns + 1.0, 1000.0, second);
+    if (magnitude(second - target) > EDGE_MARGIN) begin
+      report_error($sformatf("link %0d: COMMIT after a LOCK timeout ended %0d lclk_d4 cycles after the last, expected %0d", link, d4_cycles(commit_ns, second), COMMIT_PERIOD));
+    end
+    count_meeting(MEET_MAP, effect, second);
+    expected = (effect < second - EDGE_MARGIN) ? new_value : old_value;
+    timed_read(link, LANE + 8'(lane), next_ring_edge($realtime + 40.0), data, read_effect);
+    if (read_effect + d4_period() > second + real'(COMMIT_PERIOD) * d4_period() - EDGE_MARGIN) begin
+      report_error($sformatf("bench: LANE%0d read came after the next COMMIT", lane));
+    end else if (data[4:0] !== expected) begin
+      report_error($sformatf("link %0d: MAP%0d written %0d lclk_d4 cycles from a COMMIT: LANE%0d select %0d, expected %0d", link, lane, d4_cycles(second, effect), lane, data[4:0], expected));
+    end
+    wait_train_edge(link, 1'b1, second + 1.0, 1000.0, last_commit_ns);
+  endtask
+
+  // A TRAIN aimed at a sequencer step: COMMIT follows on the write's edge,
+  // so phy_train is low for that cycle and rises after the next edge.
+  task automatic meet_train(int link, int kind, real target_ns, int offset, output real commit_ns);
+    real effect;
+    timed_write(link, CTRL, CTRL_TRAIN | CTRL_AUTO, ring_edge_for(target_ns, offset, $realtime + 40.0), effect);
+    count_meeting(kind, effect, target_ns);
+    wait_train_edge(link, 1'b1, effect - 1.0, 1000.0, commit_ns);
+    if (magnitude(commit_ns - effect - d4_period()) > EDGE_MARGIN) begin
+      report_error($sformatf("link %0d: TRAIN %0d lclk_d4 cycles from a step: COMMIT ended %0d cycles after the write's edge, expected 1", link, d4_cycles(target_ns, effect), d4_cycles(effect, commit_ns)));
+    end
+    if (train_level_at(link, effect + 2.0 * lclk_period + 0.1) !== 1'b0) begin
+      report_error($sformatf("link %0d: phy_train high in the COMMIT cycle after a TRAIN", link));
+    end
+  endtask
+
+  // A STOP aimed at a sequencer step: IDLE follows, and training never resumes.
+  task automatic meet_stop(int link, int kind, real target_ns, int offset);
+    real         effect;
+    logic [15:0] status;
+    timed_write(link, CTRL, CTRL_STOP | CTRL_AUTO, ring_edge_for(target_ns, offset, $realtime + 40.0), effect);
+    count_meeting(kind, effect, target_ns);
+    wait_d4(80);
+    if (train_rise_between(link, effect + 2.0 * lclk_period - 0.1, $realtime) || train_level_at(link, effect + 2.0 * lclk_period + 0.1) !== 1'b0) begin
+      report_error($sformatf("link %0d: phy_train high after a STOP %0d lclk_d4 cycles from a step", link, d4_cycles(target_ns, effect)));
+    end
+    read_reg(link, STATUS, status);
+    if (int'(status[3:0]) != STATE_IDLE) begin
+      report_error($sformatf("link %0d: STATUS %h after a STOP at a step, expected IDLE", link, status));
+    end
+  endtask
+
+  task automatic start_training(int link, output real commit_ns);
+    real started;
+    started = $realtime;
+    write_reg(link, CTRL, CTRL_TRAIN | CTRL_AUTO);
+    wait_train_edge(link, 1'b1, started, 1000.0, commit_ns);
+  endtask
+
+  // lrst_n released at a random lclk phase against ring_clk, so that the
+  // sequencers' steps fall at any phase of the ring's edges
+  task automatic restart_sequencers(int link, output real commit_ns);
+    real released;
+    wait_lclk(draw(8));
+    hold_lrst();
+    released = $realtime;
+    for (int other = 0; other < LINKS; other++) begin
+      for (int lane = 0; lane < LOG_LANES; lane++) begin
+        staged_map[other][lane] = 5'(lane);
+      end
+    end
+    wait_train_edge(link, 1'b1, released, 1000.0, commit_ns);
+  endtask
+
+  task automatic run_meet_seq();
+    int    offsets [4] = '{0, 0, 0, 1};
+    int    chain;
+    real   commit;
+    string names [MEET_KINDS] = '{"MAP at a COMMIT", "TRAIN at the step into FAIL", "TRAIN at a COMMIT", "STOP at a COMMIT", "STOP at a LOCK timeout"};
+
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+
+    // no marker reaches any link, so LOCK times out and COMMIT comes every 65 cycles
+    for (int link = 0; link < LINKS; link++) begin
+      for (int lane = 0; lane < PHY_LANES; lane++) begin
+        far_stuck_mask[link][lane] = 8'hFF;
+        far_stuck_value[link][lane] = 8'h00;
+      end
+    end
+
+    chain = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        // MAP at the second COMMIT, TRAIN at the step into FAIL, STOP at the next LOCK timeout
+        restart_sequencers(link, commit);
+        meet_map(link, (7 * round + 3 * link) % LOG_LANES, offsets[chain % 4], commit, commit);
+        meet_train(link, MEET_TRAIN_FAIL, commit + real'(COMMIT_PERIOD - 1) * d4_period(), offsets[chain % 4], commit);
+        meet_stop(link, MEET_STOP_TIMEOUT, commit + real'(COMMIT_PERIOD - 1) * d4_period(), offsets[chain % 4]);
+        chain++;
+
+        // TRAIN at the second COMMIT
+        restart_sequencers(link, commit);
+        meet_train(link, MEET_TRAIN_COMMIT, commit + real'(COMMIT_PERIOD) * d4_period(), offsets[chain % 4], commit);
+        chain++;
+
+        // STOP at the second COMMIT
+        restart_sequencers(link, commit);
+        meet_stop(link, MEET_STOP_COMMIT, commit + real'(COMMIT_PERIOD) * d4_period(), offsets[chain % 4]);
+        chain++;
+      end
+      note($sformatf("round %0d: CTRL and MAP writes aimed at the sequencer steps of every link", round));
+    end
+
+    // the lanes back, and a reset to restore the maps
+    for (int link = 0; link < LINKS; link++) begin
+      for (int lane = 0; lane < PHY_LANES; lane++) begin
+        far_stuck_mask[link][lane] = 8'h00;
+      end
+    end
+    mark_epochs();
+    hold_lrst();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int kind = 0; kind < MEET_KINDS; kind++) begin
+      note($sformatf("%s: %0d of %0d writes took effect on the edge of the step", names[kind], meet_hits[kind], meet_tries[kind]));
+      if (meet_hits[kind] == 0) begin
+        report_error($sformatf("bench: no %s met its step", names[kind]));
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      expect_running(link);
+      expect_lane_off(link);
+    end
+  endtask
+
+  // Counters that count in every cycle. With a parity error in every data
+  // word, a read taking effect on edge R after a CLEAR taking effect on edge
+  // W returns R-W-5 or R-W-4 in lclk cycles, the read and the increment on R
+  // being free in order. With a beat dropped in every lclk_d4 cycle, DROPPED
+  // reads R-W in lclk_d4 cycles.
+
+  task automatic run_meet_count();
+    real         clear_edge;
+    real         read_edge;
+    logic [15:0] value;
+    logic [15:0] status;
+
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+
+    // a CLEAR and reads of a parity counter that counts in every lclk cycle
+    for (int link = 0; link < LINKS; link++) begin
+      int lane;
+      int parity_lane;
+      lane = (5 * link + 2) % DATA_LANES;
+      parity_lane = far_map[link][LANE_PAR0 + lane / 8];
+      far_flip_always[link][parity_lane] = 8'h01 << (lane % 8);
+      wait_d4(10);
+      timed_write(link, CTRL, CTRL_CLEAR | CTRL_AUTO, next_ring_edge($realtime + 40.0), clear_edge);
+      for (int read = 0; read < 3; read++) begin
+        int expected;
+        timed_read(link, PERR + 8'(lane), next_ring_edge($realtime + 40.0 + 10.0 * real'(read)), value, read_edge);
+        expected = lclk_cycles(clear_edge, read_edge) - CLEAR_LOST;
+        if (int'(value) != expected && int'(value) != expected + 1) begin
+          report_error($sformatf("link %0d: PERR%0d read %0d lclk cycles after a CLEAR with an error in every word is %0d, expected %0d or %0d", link, lane, lclk_cycles(clear_edge, read_edge), value, expected, expected + 1));
+        end
+      end
+      expect_reg(link, PERR + 8'((lane + 1) % DATA_LANES), 16'hFFFF, 16'h0000, "PERR of a clean lane");
+      note($sformatf("link %0d: PERR%0d counted every word after a CLEAR, the CLEAR's own cycle lost", link, lane));
+      far_flip_always[link][parity_lane] = 8'h00;
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+    end
+
+    // a CLEAR and reads of DROPPED with a beat dropped in every lclk_d4 cycle
+    for (int link = 0; link < LINKS; link++) begin
+      score_allow_drop[link] = 1'b1;
+      switch_ready_mode[link] = READY_LOW;
+      wait_d4(60);
+      timed_write(link, CTRL, CTRL_CLEAR | CTRL_AUTO, next_ring_edge($realtime + 40.0), clear_edge);
+      for (int read = 0; read < 3; read++) begin
+        int expected;
+        timed_read(link, DROPPED, next_ring_edge($realtime + 40.0 + 10.0 * real'(read)), value, read_edge);
+        expected = d4_cycles(clear_edge, read_edge);
+        if (int'(value) != expected) begin
+          report_error($sformatf("link %0d: DROPPED read %0d lclk_d4 cycles after a CLEAR with a beat dropped in every cycle is %0d, expected %0d", link, d4_cycles(clear_edge, read_edge), value, expected));
+        end
+      end
+      expect_reg(link, STATUS, 16'h0200, 16'h0200, "RXBUF_OVF with beats dropped after a CLEAR");
+
+      // drain, train again and clear
+      switch_ready_mode[link] = READY_ALWAYS;
+      write_reg(link, CTRL, CTRL_STOP | CTRL_AUTO);
+      wait_d4(80);
+      retrain(link);
+      wait_running(1 << link, 8, 4000.0);
+      score_allow_drop[link] = 1'b0;
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      note($sformatf("link %0d: DROPPED counted every beat after a CLEAR", link));
+    end
+
+    // Pairs of reads of a training-error counter inside one CLEAN window,
+    // with every fill word upset on every lane. The count moves by one for
+    // each word between the two read edges that is not a marker.
+    for (int link = 0; link < LINKS; link++) begin
+      int  window;
+      int  judged;
+      real commit;
+      window = 0;
+      judged = 0;
+      far_train_noise[link] = 1;
+      write_reg(link, CTRL, CTRL_STOP | CTRL_AUTO);
+      wait_state(link, STATE_IDLE, 1000.0, status);
+      for (int training = 0; training < 4; training++) begin
+        start_training(link, commit);
+        for (int attempt = 0; attempt < 3; attempt++) begin
+          int          lane;
+          logic [15:0] first;
+          logic [15:0] second;
+          real         first_edge;
+          real         second_edge;
+          real         leave;
+          int          words;
+          int          low;
+          int          high;
+          lane = (2 * window + link) % LOG_LANES;
+          window++;
+          timed_read(link, TERR + 8'(lane), next_ring_edge(commit + 30.0 * d4_period() > $realtime + 40.0 ? commit + 30.0 * d4_period() : $realtime + 40.0), first, first_edge);
+          timed_read(link, TERR + 8'(lane), next_ring_edge($realtime + 40.0), second, second_edge);
+          wait_train_edge(link, 1'b0, commit, 2000.0, leave);
+          if (second_edge < leave - 2.0 * d4_period()) begin
+            judged++;
+            words = lclk_cycles(first_edge, second_edge);
+            low = words - (words + MARKER_PERIOD - 1) / MARKER_PERIOD;
+            high = words - words / MARKER_PERIOD;
+            if (int'(second) - int'(first) < low || int'(second) - int'(first) > high) begin
+              report_error($sformatf("link %0d: TERR%0d moved from %0d to %0d over %0d words of upset fill, expected %0d to %0d more", link, lane, first, second, words, low, high));
+            end
+          end
+          if (attempt < 2) begin
+            wait_train_edge(link, 1'b1, leave, 1000.0, commit);
+          end
+        end
+      end
+      if (judged < 10) begin
+        report_error($sformatf("link %0d: only %0d read pairs fell inside a CLEAN window", link, judged));
+      end
+      note($sformatf("link %0d: %0d read pairs of TERR counted every upset fill word", link, judged));
+      far_train_noise[link] = 0;
+      write_reg(link, CTRL, CTRL_TRAIN | CTRL_AUTO);
+    end
+    // TERR9 of link 1 stops at 65535 while training errors keep coming
+    begin
+      logic [15:0] previous;
+      int          saturated;
+      int          trainings;
+      previous = '0;
+      saturated = 0;
+      trainings = 0;
+      far_train_noise[1] = 1;
+      write_reg(1, CTRL, CTRL_STOP | CTRL_AUTO);
+      wait_state(1, STATE_IDLE, 1000.0, status);
+      while (saturated < 4 && trainings < 80) begin
+        write_reg(1, CTRL, CTRL_TRAIN | CTRL_AUTO);
+        wait_state(1, STATE_FAIL, 4000.0, status);
+        read_reg(1, TERR + 8'd9, value);
+        if (value < previous) begin
+          report_error($sformatf("link 1: TERR9 fell from %0d to %0d", previous, value));
+        end
+        if (previous == 16'hFFFF && value != 16'hFFFF) begin
+          report_error($sformatf("link 1: TERR9 left 65535 for %0d", value));
+        end
+        previous = value;
+        if (value == 16'hFFFF) begin
+          saturated++;
+        end
+        trainings++;
+      end
+      if (saturated < 4) begin
+        report_error($sformatf("link 1: TERR9 reached %0d after %0d trainings of upset fill, not 65535", previous, trainings));
+      end
+      note($sformatf("link 1: TERR9 held at 65535 over %0d trainings of upset fill", saturated));
+      far_train_noise[1] = 0;
+      write_reg(1, CTRL, CTRL_TRAIN | CTRL_AUTO);
+    end
+
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int link = 0; link < LINKS; link++) begin
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      expect_running(link);
+    end
+  endtask
+
+  // lrst_n asserted in each lclk_d4 cycle of a request's handshake, from
+  // just before its word 2 to just after its response. The request is
+  // answered OK or NOT_READY, OK from some cycle on, a read answered OK
+  // carries the value from before the reset, and after the release the
+  // register holds its reset value.
+  task automatic run_meet_reset();
+    logic [1:0]  status;
+    logic [15:0] data;
+    real         effect;
+    logic        open_seen [2];
+    int          answered_ok [2];
+    string       kinds [2] = '{"read", "write"};
+
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    open_seen = '{1'b0, 1'b0};
+    answered_ok = '{0, 0};
+    for (int write = 0; write < 2; write++) begin
+      for (int step = -3; step < 30; step++) begin
+        int  link;
+        real word2;
+        link = (step + 3) % LINKS;
+        write_reg(link, MAP + 8'd5, 16'd21);
+        word2 = next_ring_edge($realtime + 40.0);
+        fork
+          timed_access(word2, write[0], link_address(link, MAP + 8'd5), 16'd20, status, data, effect);
+          begin
+            #(word2 - $realtime + real'(step) * d4_period() + real'((step + 4) % 4) * lclk_period + 0.3);
+            hold_lrst();
+          end
+        join
+        if (status !== OK && status !== NOT_READY) begin
+          report_error($sformatf("ring: %s with lrst_n %0d lclk_d4 cycles after word 2 answered %0d", kinds[write], step, status));
+        end
+        if (status === OK) begin
+          open_seen[write] = 1'b1;
+          answered_ok[write]++;
+          if (!write && data[4:0] !== 5'd21) begin
+            report_error($sformatf("ring: read with lrst_n %0d lclk_d4 cycles after word 2 answered OK with %h, expected the value before the reset", step, data));
+          end
+        end else if (status === NOT_READY && open_seen[write]) begin
+          report_error($sformatf("ring: %s with lrst_n %0d lclk_d4 cycles after word 2 answered NOT_READY after an earlier reset let it through", kinds[write], step));
+        end
+        wait_lclk(60);
+        expect_reg(link, MAP + 8'd5, 16'h001F, 16'd5, $sformatf("MAP5 after lrst_n %0d lclk_d4 cycles into a %s", step, kinds[write]));
+      end
+      note($sformatf("lrst_n swept over a %s's handshake: %0d of 33 answered OK, the rest NOT_READY", kinds[write], answered_ok[write]));
+      if (answered_ok[write] == 0 || answered_ok[write] == 33) begin
+        report_error($sformatf("bench: the sweep over a %s did not cross the handshake", kinds[write]));
+      end
+    end
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int link = 0; link < LINKS; link++) begin
+      expect_running(link);
+    end
+  endtask
 
   initial begin
     real period;
@@ -1957,7 +2551,7 @@ module lrx_tb;
     note($sformatf("seed %0d, lclk period %0.4f ns", seed, lclk_period));
 
     // watchdog in simulated time
-    limit_ns = (test_name == "repair") ? 150000.0 : 60000.0;
+    limit_ns = (test_name == "meet_count") ? 250000.0 : (test_name == "repair" || test_name.substr(0, 3) == "meet") ? 150000.0 : 60000.0;
     fork
       begin
         #(limit_ns);
@@ -1982,6 +2576,9 @@ module lrx_tb;
       "ebuf": run_ebuf();
       "ring": run_ring();
       "test_mode": run_test_mode();
+      "meet_seq": run_meet_seq();
+      "meet_count": run_meet_count();
+      "meet_reset": run_meet_reset();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -38,6 +38,7 @@ package lrx_tb_pkg;
   logic [7:0] far_stuck_mask [LINKS][PHY_LANES];
   logic [7:0] far_stuck_value [LINKS][PHY_LANES];
   logic [7:0] far_flip [LINKS][PHY_LANES];
+  logic [7:0] far_flip_always [LINKS][PHY_LANES];
   logic       far_flip_pending [LINKS];
   int         far_noise_lane [LINKS];
   logic       far_no_sod [LINKS];
@@ -133,6 +134,7 @@ package lrx_tb_pkg;
       far_stuck_mask[link][lane] = 8'h00;
       far_stuck_value[link][lane] = 8'h00;
       far_flip[link][lane] = 8'h00;
+      far_flip_always[link][lane] = 8'h00;
     end
     for (int lane = 0; lane < DATA_LANES; lane++) begin
       far_expect_perr[link][lane] = 0;

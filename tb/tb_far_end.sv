@@ -186,6 +186,11 @@ module tb_far_end
       end
       far_flip_pending[LINK] = 1'b0;
     end
+    if (data_now) begin
+      for (int lane = 0; lane < PHY_LANES; lane++) begin
+        physical[lane] ^= far_flip_always[LINK][lane];
+      end
+    end
     if (data_now && far_noise_lane[LINK] != NO_LANE && random_byte() < 8'd16) begin
       physical[far_noise_lane[LINK]] ^= 8'h01 << (random_byte() % 8);
     end
