@@ -139,5 +139,25 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, 0 antenna
      - 4,267
      - 011-top-clock-alignment.rst
+   * - column dividers, capture ECO
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +24.6 (rxclk capture)
+     - 0
+     - +5.5 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,662
+     - 013-column-dividers.rst
+   * - column dividers, port buffers, hold ECO
+     - lrx_top
+     - GDS, whole sign-off, SIGNOFF FAIL
+     - +29.5
+     - 0
+     - +9.7 (func FF), -36.3 (shift SS)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,535
+     - 013-column-dividers.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.

@@ -14,18 +14,18 @@ lrx_link,setup_slack_ns,0.024619
 lrx_link,synth_cells,23983
 lrx_link,timed_endpoints,24918
 lrx_link,wire_length_um,181218
-lrx_top,bench_latency_cycles,21
+lrx_top,bench_latency_cycles,20
 lrx_top,bench_rx_bits_per_cycle,512
-lrx_top,cell_area_um2,4267.2
-lrx_top,core_area_um2,54779.7
+lrx_top,cell_area_um2,4534.99
+lrx_top,core_area_um2,56232.8
 lrx_top,die_area_um2,57563
 lrx_top,excepted_endpoints,490
 lrx_top,exceptions,22
-lrx_top,hold_slack_ns,-0.010852
+lrx_top,hold_slack_ns,-0.036285
 lrx_top,max_delays_ns,4.4445
 lrx_top,period_ns,0.8889
-lrx_top,power_mw,122.07
-lrx_top,setup_slack_ns,0.029866
-lrx_top,synth_cells,25062
-lrx_top,timed_endpoints,31741
-lrx_top,wire_length_um,319463
+lrx_top,power_mw,126.845
+lrx_top,setup_slack_ns,0.029521
+lrx_top,synth_cells,25106
+lrx_top,timed_endpoints,31689
+lrx_top,wire_length_um,320289

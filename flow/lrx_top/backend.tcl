@@ -13,7 +13,7 @@ set trunk_buffer     BUFx16f_ASAP7_75t_SL
 set column_buffer    BUFx12f_ASAP7_75t_SL
 # small steps that bring the divided clocks' lag into its window (ps at SS)
 set trim_buffer      BUFx2_ASAP7_75t_SL
-set trim_step        10.0
+set trim_step        16.0
 # the top's lclk registers after the partitions' earliest lclk leaf: a PHY
 # output's port buffer and the lclk pin trims on global routes, at SS (ps)
 set lclk_register_lag 35.0
@@ -39,6 +39,7 @@ set eco_hold_margin  5.0
 set eco_setup_margin 10.0
 set eco_hold_cell    BUFx2_ASAP7_75t_R
 set eco_hold_step    {slow 18.0 fast 9.0}
+set eco_clock_step   20.0
 
 # global routing
 set routing_adjustment 0.3

@@ -116,7 +116,47 @@ foreach entry $skipped {
   stage_log "  left: $entry"
 }
 
-# Keep the routed top as it is when no endpoint needs delay
+# Delay the top's lclk registers where the PHY outputs, which are timed from
+# their mean arrival, miss setup at SS. The lclk pins of the partitions were
+# trimmed later on global routes, and the outputs leave from there.
+set phy_setup 1e9
+dict for {key slack} $setup_slack {
+  if { [lindex $key 0] eq "port" && [regexp {^phy\d+_(train|lane_off)} [lindex $key 1]] } {
+    set phy_setup [expr { min($phy_setup, $slack) }]
+  }
+}
+set register_delays 0
+if { $phy_setup < $eco_setup_margin } {
+  set register_delays [expr { int(ceil(($eco_setup_margin - $phy_setup) / $eco_clock_step)) }]
+}
+set root [$block findInst lclk_col0]
+if { $register_delays > 0 && $root eq "NULL" } {
+  fail "no lclk_col0 root to delay the top's lclk registers"
+}
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+for { set index 0 } { $index < $register_delays } { incr index } {
+  set load [$root findITerm A]
+  set net [$load getNet]
+  set name eco_lclk_col0_delay_$index
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  $load disconnect
+  $load connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  lassign [$root getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set root $buffer
+  incr added
+}
+stage_log [format "PHY outputs at %.1f ps of setup at SS, %d delay buffers ahead of the top's lclk registers" \
+  $phy_setup $register_delays]
+
+# Keep the routed top as it is when no cell was added
 if { $added == 0 } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -31,50 +31,16 @@ proc routed_arrival { name } {
 # driver where its column's later divided clock lags by more than that.
 source $::env(PROJECT_ROOT)/flow/constraints/link_clock_arrival.tcl
 lassign [dict get $divided_lag func SS] lag_early lag_late
-set block [ord::get_db_block]
-set trims 0
+set trims {}
 foreach column {0 1 2 3} {
   set link u_link$column
   set lclk_time [routed_arrival $link/lclk]
   set latest [tcl::mathfunc::max [routed_arrival $link/lclk_d2] [routed_arrival $link/lclk_d4]]
-  set excess [expr { $latest - $lclk_time - ($lag_late - 3.0) }]
-  set count [expr { $excess > 0 ? int(ceil($excess / $trim_step)) : 0 }]
-  set driver [$block findInst ctrunk_lclk_pin$column]
-  set load [$driver findITerm A]
-  $driver setDoNotTouch 0
-  for { set index 0 } { $index < $count } { incr index } {
-    set net [$load getNet]
-    $net setDoNotTouch 0
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] ctrunk_lclk_trim${column}_$index]
-    set output [odb::dbNet_create $block ctrunk_lclk_trim${column}_$index]
-    $output setSigType CLOCK
-    $load disconnect
-    $load connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set load [$buffer findITerm A]
-    incr trims
-  }
-  $driver setDoNotTouch 1
-  stage_log [format "column %d: lag %.1f ps on global routes, %d trim buffers on the lclk pin" \
-    $column [expr { $latest - $lclk_time }] $count]
-}
-
-# Legalize the trims and route again from scratch, so that every net has routes
-if { $trims > 0 } {
-  set_dont_touch [get_cells ctrunk_lclk_trim*]
-  detailed_placement
-  route_globally $report_dir/congestion_trim.rpt
-  foreach column {0 1 2 3} {
-    set link u_link$column
-    stage_log [format "column %d: lclk, lclk_d2, lclk_d4 %.1f %.1f %.1f ps after the trims" $column \
-      [routed_arrival $link/lclk] [routed_arrival $link/lclk_d2] [routed_arrival $link/lclk_d4]]
-  }
+  set lag [expr { $latest - $lclk_time }]
+  set count [expr { $lag > $lag_late - 3.0 ? max(1, int(round(($lag - ($lag_early + $lag_late) / 2.0) / $trim_step))) : 0 }]
+  dict set trims $column $count
+  stage_log [format "column %d: lag %.1f ps on global routes, %d trim buffers for the lclk pin" \
+    $column $lag $count]
 }
 report_worst_slack -max
 
@@ -84,11 +50,42 @@ report_worst_slack -max
 # landed on a partition's south edge, where its pin could not be reached, and
 # the incremental router stopped (GRT-0183 on net6177, runs/013).
 global_route -start_incremental
+
+# Put the trims in through the resizer, which keeps the parasitics in step.
+# Buffers made in the database directly, then routed again in full, stopped
+# the next repair with EST-0104 (inconsistent parasitics state). The resizer
+# legalizes each buffer on the detailed placer's grid, which a placement
+# pass must set up first, or it stops with a floating-point exception.
+detailed_placement
+dict for {column count} $trims {
+  set driver ctrunk_lclk_pin$column
+  lassign [[[ord::get_db_block] findInst $driver] getLocation] x y
+  unset_dont_touch [get_cells $driver]
+  for { set index 0 } { $index < $count } { incr index } {
+    insert_buffer -buffer_cell $trim_buffer -load_pins [get_pins $driver/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ctrunk_lclk_trim${column}_$index -net_name ctrunk_lclk_trim${column}_$index
+    set trim_net [[[[ord::get_db_block] findInst $driver] findITerm A] getNet]
+    set trim [[$trim_net getFirstOutput] getInst]
+    foreach supply {VDD VSS} {
+      [$trim findITerm $supply] connect [[ord::get_db_block] findNet $supply]
+    }
+  }
+  set_dont_touch [get_cells $driver]
+}
+set_dont_touch [get_cells -quiet ctrunk_lclk_trim*]
+
 # Buffering moves are left out here: one crashed on global routes (ODB-0440).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach column {0 1 2 3} {
+  set link u_link$column
+  stage_log [format "column %d: lclk, lclk_d2, lclk_d4 %.1f %.1f %.1f ps after the trims" $column \
+    [routed_arrival $link/lclk] [routed_arrival $link/lclk_d2] [routed_arrival $link/lclk_d4]]
+}
 global_connect
 check_placement -verbose
 check_supplies 1

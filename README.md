@@ -8,99 +8,115 @@ a crossbar, aligns and deskews the lanes, decodes DBI, checks parity, counts
 errors, and hands 512-bit beats to the switch under valid, ready and credits.
 One link partition (`lrx_link`) is hardened once and placed four times under
 the top (`lrx_top`), which holds the receive buffers on 16 two-port SRAMs, the
-switch ports, the training sequencers, the register-ring node and the clock
-divider.
+switch ports, the training sequencers, the register-ring node and one clock
+divider in each link column.
+
+The partition is signed off (SIGNOFF PASS). The top is not: its whole
+sign-off run says SIGNOFF FAIL, with `ir`, `sdc` and `rtl` failed and `slack`
+and `electrical` open, each listed under State below and in
+`signoff/pending`.
 
 ![The routed top: four link partitions along the south edge, each link's four
-SRAMs standing in the strip above them, the divider and reset controller at
+SRAMs standing in the strip above them, the reset controller and ring node at
 the west end](runs/lrx_top_final.png)
 
 ## Targets and results
 
-Figures come from the runs at commit 3695ada and later. The RTL has not
-changed since 50b05d4. Partition figures marked runs/009 come from its whole
-sign-off run on the routed layout, which says SIGNOFF PASS. Top figures
-marked runs/011 come from the top's whole sign-off run on the layout that the
-flow at commit 6272fdf routed, with the final stage of the current commit
-(which only renames the lclk pin's net), timed on the partition's routed
-timing views, so they are estimates wherever a path enters a partition. The
-SRAM has a typical-only view, so every top figure that passes through an
-SRAM is an estimate too.
+Figures come from runs/013 (runs/013-column-dividers.rst), made with the flow
+of commit FIGCOMMIT, at which the RTL last changed in 7ce5ae3 (one divider per
+link column). The partition's figures come from its whole sign-off run on the
+routed layout after its capture ECO. The top's come from its whole sign-off
+run on the layout after its hold ECO, timed on the partition's routed timing
+views, so they are estimates wherever a path enters a partition. Flat timing
+and the clock figures come from the project's scripts on both final layouts
+with sign-off's parasitics. The SRAM has a typical-only view, so every top
+figure that passes through an SRAM is an estimate too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, four links | 512 bits per lclk cycle | 512 | bench `workload` |
-| Latency, PHY pin to switch port, less fill and deskew | at most 24 lclk cycles | 21 (workload), 22 worst over every beat phase | bench `workload`, `skew` |
-| Bench runs | all pass | 12 of 12 on RTL, 24 of 24 gate-level runs of the partition | `make bench`, runs/009 |
-| Mutants caught, top draw | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | `make mutants`, runs/004 |
-| Mutants caught, partition draw | the same | passed | runs/009 |
-| Coverage, lines and branches | 90% | passed at both levels | runs/009, CI step `mutants` |
-| Partition cells | about 24,000 | 24,116 placed (DESKEW_DEPTH 4) | runs/001, runs/002 |
-| Top cells of its own | about 16,000 | 25,062 synthesized | runs/005 |
-| Partition outline and utilization | 2:1, 54% start | 122.58 x 61.29 um, 54.2% placed, 63.0% final | runs/002, `make level-report` |
-| Top outline | partitions in a row, channels at most 12 um | 542.48 x 106.11 um, 10.48 um channels | runs/005 |
-| Partition setup, routed, func SS | 0 | +4.2 ps (rxclk capture) | runs/009 |
-| Partition hold, routed, func FF / shift SS | 0 | +2.9 ps / +15.4 ps | runs/009 |
-| Partition insertion and skew, routed | rxclk 350 ps, skew 100 ps (rxclk 80 ps) | 242 ps latency, 68.6 ps skew | runs/009 |
-| Partition static IR drop | 1.0% | 0.43% | runs/009 |
-| Partition DRC and LVS | clean | passed | runs/009 |
-| Partition power at the workload | | 16.39 mW | runs/009 |
-| Partition SLVT share | at most 32% | 21.8% of cells (final) | `make level-report` |
-| Partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/009 |
-| Top setup, func and shift, every corner | 0 | +29.9 ps worst | runs/011 |
-| Top hold, func FF / shift TT / shift FF | 0 | -6.2 ps (one SRAM read path) / -2.8 ps / -10.9 ps (reset controller), no post-route hold repair yet | runs/011 |
-| Top setup, shift | 0 | met at every corner | runs/011 |
-| Top electrical (slew, capacitance, port buffers) | within Liberty and SDC, a buffer at each port | 37 pins over the slew limit at SS, worst 0.88 ns on the ring reset synchronizers; 830 ports without a buffer, 704 of them phy<n>_rxd | runs/011 |
-| Top clock tree | a built tree, clock-pin slew 60 ps at TT | passed | runs/011 |
-| Top static IR drop | 2.0% | 1.60% VDD, 1.21% VSS | runs/011 |
-| Top DRC and LVS | clean | passed | runs/011 |
-| Top gate-level runs | all pass | 24 of 24 | runs/011 |
-| Top SLVT share and utilization | at most 32% | 12.0% of cells, 69.7% (sign-off figure) | runs/011, `make level-report` |
-| Top channels | links at most 12 um, SRAMs about 22 um | 10.48 um between links, 20.25 to 38.87 um between SRAMs | `make level-report` |
-| Top power at the workload, partitions and SRAMs included | | 122.1 mW (typical-only SRAM view, estimate) | runs/011 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; slack and electrical open, each listed in signoff/pending | runs/011 |
-| Flat timing, func SS / FF | 0 | setup +22.2 / +172.2 ps; hold -65.0 / -33.0 ps inside the partitions (lclk to lclk_d2 and lclk_d4); phy_rxd hold from the partition pin +55.2 / +21.2 ps | runs/011, `make flat-timing` |
-| Flat timing, shift SS / FF | 0 | setup met, hold -101.6 / -75.6 ps inside the partitions | runs/011 |
-| Clock insertion, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | SS 830.9 / 887.5 / 917.9 ps, FF 484.6 / 492.9 / 513.1 ps | runs/011, `make clock-report` |
-| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 41.4 / 140.6 / 148.9 / 79.1 ps (FF 31.1 / 75.6 / 81.7 / 46.6) | runs/011 |
-| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 52.3 and 88.6 ps, FF 39.1 and 44.4 ps; shift SS 109.3 and 152.2 ps | runs/011 |
-| Scan chains | within one domain, about 400 flops | 16 partition chains of 181 to 402, 80 at the top | `make scan-final` |
-| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges | 52 of 52 checks | `make clkphase` |
+| Latency, PHY pin to switch port, less fill and deskew | at most 24 lclk cycles | 20, and the exact latency of every beat phase checked | bench `workload`, `skew` |
+| Bench runs | all pass | 12 of 12 on RTL at each level, 24 of 24 gate-level runs at each level | runs/013 |
+| Mutants caught, top draw | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | runs/004, runs/013 |
+| Mutants caught, partition draw | the same | 28 of 30, 15 of 20 | runs/004 |
+| Coverage, lines and branches | 90% | top 99.7% and 98.4%, partition 99.4% and 97.9% | runs/013 |
+| Partition cells | about 24,000 | 23,983 synthesized, 22,463 logic cells final | runs/013 |
+| Top cells of its own | 25,000 (ceiling 50,000) | 25,106 synthesized, 22,617 logic cells final | runs/013 |
+| Partition outline and utilization | 2:1, 54% start, at most 7,520 um2 | 122.58 x 61.29 um (7,513 um2), 65.8% final | runs/013 |
+| Top outline | partitions in a row, channels at most 12 um, at most 57,600 um2 | 542.48 x 106.11 um (57,563 um2), 10.48 um channels | runs/013, `make level-report` |
+| Partition setup / hold, func and shift, every corner | 0 | +24.6 ps (rxclk capture, SS) / +5.5 ps (FF) | runs/013 |
+| Receive capture window, per bit | centred | setup at SS +24.6 ps, hold at FF +31.5 ps at the worst bits | runs/013 |
+| Partition static IR drop | 1.0% | 0.39% VDD, 0.38% VSS | runs/013 |
+| Partition DRC, LVS, whole sign-off | clean, SIGNOFF PASS | passed, SIGNOFF PASS with 27 checks | runs/013 |
+| Partition power at the workload (TT) | | 17.25 mW | runs/013 |
+| Partition SLVT share | at most 32% | 20.4% of cells | `make level-report` |
+| Top setup, func and shift, every corner | 0 | +29.5 ps (PHY outputs, func SS) | runs/013 |
+| Top hold, func | 0 | +9.7 ps at FF, +25.1 ps at SS | runs/013 |
+| Top hold, shift | 0 | -36.3 ps at SS, -28.1 ps at FF (`scan_in[67]` to a receive buffer flop's scan input) | runs/013 |
+| Top electrical | within Liberty and the SDC, a buffer at each port | every switching port buffered; 62 pins over the slew limit at SS, worst 1.365 ns at the clock muxes' `test_mode` select | runs/013 |
+| Top static IR drop | 2.0% | VDD 32.8% in the band of PHY port buffers at the east end, VSS 1.22% | runs/013 |
+| Top DRC, LVS, equivalence with synthesis | clean | passed | runs/013 |
+| Top netlist against the RTL (`rtl`) | matches | 182 registers and 122 partition inputs unmatched or differing, not diagnosed | runs/013 |
+| Top SLVT share | at most 32% | 15.2% of cells | `make level-report` |
+| Top power at the workload, partitions and SRAMs included | | 126.8 mW (typical-only SRAM view, estimate) | runs/013 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; `ir`, `sdc`, `rtl` failed, `slack`, `electrical` open | runs/013 |
+| Flat timing, func SS / FF | 0 | setup +31.2 / +166.9 ps, hold +15.5 / +2.4 ps; `phy<n>_rxd` hold from the partition pin +61.8 / +36.7 ps | runs/013, `make flat-timing` |
+| Flat timing, shift SS / FF | 0 | setup met; hold -60.7 / -42.5 ps, one scan path at the top | runs/013 |
+| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 575.3 / 638.6 / 637.1 ps (FF 380.8 / 415.4 / 416.6) | runs/013, `make clock-report` |
+| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 44.7 / 114.0 / 117.0 / 80.5 ps (FF 30.9 / 69.4 / 71.0 / 47.9) | runs/013 |
+| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 49.5 and 81.1 ps, FF 24.0 and 46.9 ps; shift SS 38.4 and 73.1 ps | runs/013 |
+| Divided clocks' lag at the partition pins | within the partition's stated lag | SS 86.6 to 106.6 ps against 97 to 113, FF 48.6 to 57.9 ps against 57 to 67 | runs/013 |
+| Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | `make scan-final` |
+| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; the final netlists with SDF: not run to the end | `make clkphase`, `make clkphase-netlist` |
 | No unknown control output after reset | none | 73 of 73 checks | `make fourstate` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts | `make handoff` |
 
 ## State
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table
-with DR-01 to DR-17 and the second reading's SR-1 to SR-5
-(doc/design_review.rst), the reference model and its 106 tests, the full RTL
-of both levels, the sign-off bench with all twelve runs passing, mutants and
-coverage (both in CI), the constraints of both modes at both levels, and the
-partition from RTL to GDS with SIGNOFF PASS (runs/009).
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review
+tables with DR-01 to DR-17, SR-1 to SR-5 and, for the column dividers, CR-01
+to CR-08 (doc/design_review.rst), the reference model and its 106 tests, the
+RTL of both levels, the sign-off bench with its extra runs for test mode,
+resets and meeting requests, mutants and coverage (both in CI), the
+constraints of both modes at both levels, the post-route extraction that
+agrees with sign-off's (runs/012), and the partition from RTL to GDS with
+SIGNOFF PASS (runs/013). Flat timing in `func` passes at SS and FF, and the
+clock insertion, lclk skew and lclk-to-divided pairs are inside their targets
+at every corner and mode.
 
-Open: the top. It is routed to GDS with no router marker, and its whole
-sign-off run (runs/011) passes every check but two. `slack` has three small
-hold misses left for a post-route repair (-6.2 ps at FF in func, -10.9 ps at
-FF in shift), and `electrical` has 37 pins over the slew limit behind the
-unbuffered `ring_rst_n` and 830 ports without a buffer, 704 of them the PHY
-receive data, whose budget the partition takes whole at its own pin. Each is
-a row of `signoff/pending` with its figure, as are the misses of the
-project's own scripts. Flat timing meets setup everywhere, but shows hold
-misses inside the partitions between lclk and the divided clocks (-65.0 ps
-at SS in func): the top's trunks share nothing after the lclk pin buffer, so
-5% OCV costs about 56 ps on those paths, which the partition was closed
-without. The clock script measures insertion over the targets at SS (lclk
-830.9 ps against 595), divided-clock skew at SS over 100 ps between the
-top's column registers and the partitions' leaves, and in shift lclk against
-the divided clocks at up to 152.2 ps. The skew figures leave out the divider
-flops and the divider's four hold registers, which are clocked on purpose
-between the root and the leaves (284 ps at SS) and printed apart. The top's
-own logic is 57% over its cell estimate (runs/005). The mutant survivors are
-listed in runs/004-mutants.rst and in the sign-off reports. The design is
-not signed off.
+Open, each a row of `signoff/pending` with its figure:
 
-RTL freeze: the RTL is frozen at 50b05d4. A later change to rtl/ needs a
-reason from a sign-off report, a review finding or a failing test, named in
-its commit message.
+- `lrx_top:ir`: the band of PHY port buffers under the partitions is fed
+  only from the channels, so VDD drops 32.8% at its east end. The flow at the
+  current commit lays an M8 strap of each rail along the band
+  (`flow/scripts/top_pdn.tcl`); it has been run through the power-grid stage
+  only, not yet through the rest of the top or sign-off.
+- `lrx_top:slack`: one scan path in shift misses hold (-36.3 ps at SS) after
+  the hold ECO moved the reference register of the scan ports' budget.
+- `lrx_top:electrical`: 62 pins over the slew limit, on the `test_mode`
+  select of the clock muxes and other nets held constant in `func`, which
+  repair leaves alone.
+- `lrx_top:sdc`: the scan ports' functional budget entry, which sign-off
+  needs once the chains are stitched, was missing in the run and is back in
+  `signoff/lrx_top.toml` at the current commit.
+- `lrx_top:rtl`: 182 registers (sequencer fold and configuration delay
+  registers, ring node line data) and 122 partition inputs are unmatched or
+  differ against the RTL. Equivalence of the final netlist with synthesis and
+  all 24 gate-level bench runs pass, and the cause has not been found.
+- `clock_report`: divided-clock skew at SS 114.0 and 117.0 ps (the top's
+  column registers against the partitions' leaves), rxclk skew 80.5 ps, and
+  the divided clocks' lag at the partition pins outside the partition's
+  stated values in 14 of 16 cases at SS and FF.
+- `flat_timing`: the same shift scan path at the top (-60.7 ps at SS).
+- The clock-phase simulation on the final netlists with SDF was started but
+  not run to the end in this session.
+
+Release 1.0 has not been made: no `make signoff` has yet run from a clean
+checkout on the current flow. The design is not signed off.
+
+RTL freeze: the RTL is frozen at 7ce5ae3, whose change (one divider per link
+column) was made for the review findings and pending classes named in its
+commit message. A later change to rtl/ needs such a reason too.
 
 ## Layout of the repository
 
@@ -135,8 +151,11 @@ simulation, and `signoff run --early` on both levels,
 and ends with a line `N passed, N failed`.
 
 Other targets: `make link-place`, `make top-place` (each level to placement),
-`make link-final`, `make top-final` (each level to GDS), `make bench`,
-`make clkphase`, `make fourstate`.
+`make link-final`, `make top-final` (each level to GDS, each through its
+scripted ECO on the routed database: `link-eco` centres the receive capture,
+`top-eco` repairs hold), `make bench`, `make clkphase`, `make fourstate`, and
+`make clkphase-netlist` (the clock-phase simulation on both final netlists
+with SDF from sign-off's parasitics at SS and FF, about an hour a corner).
 
 `make handoff` (also a step of `make signoff`, after the level report)
 builds the hand-off set of both levels into `build/handoff/` (`HANDOFF_DIR`)
