@@ -26,6 +26,16 @@ sdc = ["flow/constraints/lrx_top.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lrx_top.shift.sdc"]
 
+# The functional SDC keeps the scan ports' delay of half an lclk period, so
+# that hold stays checked, and drops their setup with its reason given there.
+# Sign-off wants a budget for every port that the SDC times once the chains
+# are stitched to the ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

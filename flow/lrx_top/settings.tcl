@@ -76,6 +76,11 @@ set m8_offset    4.0
 set m9_width     1.6
 set m9_pitch     40.0
 set m9_offset    10.0
+# one M8 strap in the PHY port band, its pitch over the core's height
+set band_m8_width  0.4
+set band_m8_spacing 0.12
+set band_m8_pitch  200.0
+set band_m8_offset 0.3
 set sram_m5_width  0.12
 set sram_m5_pitch  2.7
 set sram_m5_offset 1.35

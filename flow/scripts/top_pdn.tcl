@@ -19,6 +19,10 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+# Lay one M8 strap along the band of PHY port buffers under the partitions.
+# Its M7 stubs reach no other M8 strap there, so without it the band's rails
+# were fed only from the channels, and the east end dropped 230 mV (runs/013).
+add_pdn_stripe -grid core -layer M8 -width $band_m8_width -spacing $band_m8_spacing -pitch $band_m8_pitch -offset $band_m8_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

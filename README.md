@@ -23,8 +23,10 @@ the west end](runs/lrx_top_final.png)
 ## Targets and results
 
 Figures come from runs/013 (runs/013-column-dividers.rst), made with the flow
-of commit FIGCOMMIT, at which the RTL last changed in 7ce5ae3 (one divider per
-link column). The partition's figures come from its whole sign-off run on the
+of commit 808e27d, whose RTL last changed in 7ce5ae3 (one divider per link
+column). The later commits add the power grid's strap along the port-buffer
+band and the scan ports' functional entry in the top's sign-off
+configuration, and have not been run through the flow. The partition's figures come from its whole sign-off run on the
 routed layout after its capture ECO. The top's come from its whole sign-off
 run on the layout after its hold ECO, timed on the partition's routed timing
 views, so they are estimates wherever a path enters a partition. Flat timing
