@@ -221,6 +221,10 @@ The first full pass moved the plan from one divider at the west end to one
 divider in each link column (:doc:`plan`, Clocking). Before it was built, the
 changed plan was read against the requirements by a reader who had no part in
 it, with the same rules as above. Rows CR-01 to CR-08 come from that reading.
+The first build of the changed plan is recorded in runs/013. There the
+clock insertion and the pairs at flops that exchange data meet their
+targets, while the lag check of CR-01 still misses at SS and FF and is listed
+in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
