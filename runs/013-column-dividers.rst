@@ -242,7 +242,8 @@ The sign-off run failed three checks that had passed before:
   input_ns``. The scan ports' functional entry had been dropped from
   ``signoff/lrx_top.toml`` in favour of the SDC's false path on setup, which
   an early run on the synthesized netlist, with the chains not yet stitched,
-  had accepted. The entry is back.
+  had accepted. The entry is back, and ``signoff run --only sdc`` on the
+  same layout then passed 27 of 27 items.
 - ``rtl``: ``182 of 4969 registers' next states differ from the RTL`` and
   ``122 of 4032 macro inputs differ``, on the sequencers' fold registers and
   the configuration delays into the partitions, and on the ring node's line

@@ -13,8 +13,9 @@ divider in each link column.
 
 The partition is signed off (SIGNOFF PASS). The top is not: its whole
 sign-off run says SIGNOFF FAIL, with `ir`, `sdc` and `rtl` failed and `slack`
-and `electrical` open, each listed under State below and in
-`signoff/pending`.
+and `electrical` open. `sdc` passes since on the same layout with the scan
+ports' functional entry restored (`signoff run --only sdc`, 27 of 27 items);
+the rest is listed under State below and in `signoff/pending`.
 
 ![The routed top: four link partitions along the south edge, each link's four
 SRAMs standing in the strip above them, the reset controller and ring node at
@@ -98,9 +99,6 @@ Open, each a row of `signoff/pending` with its figure:
 - `lrx_top:electrical`: 62 pins over the slew limit, on the `test_mode`
   select of the clock muxes and other nets held constant in `func`, which
   repair leaves alone.
-- `lrx_top:sdc`: the scan ports' functional budget entry, which sign-off
-  needs once the chains are stitched, was missing in the run and is back in
-  `signoff/lrx_top.toml` at the current commit.
 - `lrx_top:rtl`: 182 registers (sequencer fold and configuration delay
   registers, ring node line data) and 122 partition inputs are unmatched or
   differ against the RTL. Equivalence of the final netlist with synthesis and
