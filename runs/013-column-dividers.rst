@@ -249,7 +249,13 @@ The sign-off run failed three checks that had passed before:
   the configuration delays into the partitions, and on the ring node's line
   data, which the check lists both as only in the RTL and as only in the
   netlist. ``equiv`` (final netlist against synthesis) and all 24 gate-level
-  bench runs pass. The cause was not found in this run.
+  bench runs pass. The cause was not found in this run. The unmatched names
+  pair up: the check takes the RTL registers by the top-level nets that they
+  drive (``cfg_delay``, ``g_col[n].seq_status``, ``ring_out_data``) and the
+  netlist's by instance (``g_col[n].u_cfg.cfg_delay``, ``g_col[n].u_seq.errors``),
+  and the 64 differing fold registers are elements of the unpacked array
+  ``folded_q``, so a naming or index mismatch between the two readings is
+  the first thing to rule out.
 
 The clock script's lag check reads the divided clocks at 86.6 to 106.6 ps
 behind ``lclk`` at the partition pins at SS, against the 97 to 113 ps the
