@@ -13,9 +13,9 @@ divider in each link column.
 
 The partition is signed off (SIGNOFF PASS). The top is not: its whole
 sign-off run says SIGNOFF FAIL, with `ir`, `sdc` and `rtl` failed and `slack`
-and `electrical` open. `sdc` passes since on the same layout with the scan
-ports' functional entry restored (`signoff run --only sdc`, 27 of 27 items);
-the rest is listed under State below and in `signoff/pending`.
+and `electrical` open. A later run of `sdc` alone on the same layout, with
+the scan ports' functional entry restored, passes 27 of 27 items. The rest is
+listed under State below and in `signoff/pending`.
 
 ![The routed top: four link partitions along the south edge, each link's four
 SRAMs standing in the strip above them, the reset controller and ring node at
@@ -27,8 +27,9 @@ Figures come from runs/013 (runs/013-column-dividers.rst), made with the flow
 of commit 808e27d, whose RTL last changed in 7ce5ae3 (one divider per link
 column). The later commits add the power grid's strap along the port-buffer
 band and the scan ports' functional entry in the top's sign-off
-configuration, and have not been run through the flow. The partition's figures come from its whole sign-off run on the
-routed layout after its capture ECO. The top's come from its whole sign-off
+configuration, and have not been run through the flow. The partition's
+figures come from its whole sign-off run on the routed layout after its
+capture ECO. The top's come from its whole sign-off
 run on the layout after its hold ECO, timed on the partition's routed timing
 views, so they are estimates wherever a path enters a partition. Flat timing
 and the clock figures come from the project's scripts on both final layouts
