@@ -269,17 +269,19 @@ about 638 ps against the partitions' earliest divided leaves at about 525 ps
 (20 to 40 ps apart on placement parasitics after the tree).
 
 The clock-phase simulation on the final netlists with SDF from sign-off's
-parasitics (``make clkphase-netlist``) ran at SS far enough for two
-scenarios. After the power-up reset every check passed. After leaving shift
-without a reset, all 14 probe points showed one divided period of 2 lclk
-cycles across the divider hold (``divided period across a hold shorter than
-nominal (2 lclk cycles) at edge 411``), with no phase or edge error and the
-four columns in one phase. On RTL the same scenario passes; on the netlist
-the scan load also sets the reset synchronizer, whose state after a shift the
-RTL run does not model, which is the first thing to check.
+parasitics (``make clkphase-netlist``) ran at SS and FF through four
+scenarios. After the power-up reset, and after a shift that leaves the reset
+synchronizer cleared, every check passed. After leaving shift without a
+reset, and with an ``lrst_n`` pulse after the shift, all 21 probe points
+showed one divided period of 2 lclk cycles across the divider hold
+(``divided period across a hold shorter than nominal (2 lclk cycles) at edge
+411``), with no phase or edge error and the four columns in one phase, at
+both corners. On RTL the same scenarios pass; on the netlist the scan load
+also sets the reset synchronizer, whose state after a shift the RTL run does
+not model, which is the first thing to check.
 
-Not run in this session: the rest of the netlist clock-phase run and its FF
-corner, a second ECO round, the rest of the flow after the
+Not run in this session: the netlist clock-phase scenarios of minimum resets
+and short pulses, a second ECO round, the rest of the flow after the
 band strap, the clock-phase simulation on the final netlists to its end, and
 ``make signoff`` from a clean checkout.
 

@@ -71,7 +71,7 @@ figure that passes through an SRAM is an estimate too.
 | lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 49.5 and 81.1 ps, FF 24.0 and 46.9 ps; shift SS 38.4 and 73.1 ps | runs/013 |
 | Divided clocks' lag at the partition pins | within the partition's stated lag | SS 86.6 to 106.6 ps against 97 to 113, FF 48.6 to 57.9 ps against 57 to 67 | runs/013 |
 | Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | `make scan-final` |
-| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; final netlists with SDF at SS: the reset scenario passes, leaving shift without a reset gives one 2-cycle divided period at every probe point, the rest not run to the end | `make clkphase`, `make clkphase-netlist` |
+| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; final netlists with SDF at SS and FF: reset and shift with a cleared synchronizer pass, leaving shift without a reset or with an lrst_n pulse gives one 2-cycle divided period at every probe point (no phase error), the rest not run to the end | `make clkphase`, `make clkphase-netlist` |
 | No unknown control output after reset | none | 73 of 73 checks | `make fourstate` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts | `make handoff` |
 
@@ -109,11 +109,12 @@ Open, each a row of `signoff/pending` with its figure:
   the divided clocks' lag at the partition pins outside the partition's
   stated values in 14 of 16 cases at SS and FF.
 - `flat_timing`: the same shift scan path at the top (-60.7 ps at SS).
-- `clkphase_netlist`: on the final netlists with SDF at SS, leaving shift
-  without a reset gives one divided period of 2 lclk cycles across the
-  divider hold at every probe point, with no phase or edge error; the RTL
-  passes the same scenario. The later scenarios and the FF corner did not
-  finish in this session.
+- `clkphase_netlist`: on the final netlists with SDF at SS and FF, leaving
+  shift without a reset or with an lrst_n pulse gives one divided period of
+  2 lclk cycles across the divider hold at every probe point, with no phase
+  or edge error; the RTL passes the same scenarios, and a shift that leaves
+  the reset synchronizer cleared passes on the netlist too. The minimum-reset
+  and short-pulse scenarios did not finish in this session.
 
 Release 1.0 has not been made: no `make signoff` has yet run from a clean
 checkout on the current flow. The design is not signed off.
