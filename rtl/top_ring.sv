@@ -133,10 +133,11 @@ module top_ring (
   // arrives in the first cycle after ring_rst_n rises reaches the reset
   // stages only after their reset has ended. mark_w0 and mark_w2 flag the
   // words of the frame that waits for the handshake.
-  logic        line_valid [RING_DELAY];
-  logic [15:0] line_data  [RING_DELAY];
-  logic        mark_w0    [RING_DELAY];
-  logic        mark_w2    [RING_DELAY];
+  // Packed, so that every reading of the RTL names each flop the same way
+  logic [RING_DELAY-1:0]        line_valid;
+  logic [RING_DELAY-1:0] [15:0] line_data;
+  logic [RING_DELAY-1:0]        mark_w0;
+  logic [RING_DELAY-1:0]        mark_w2;
   logic [15:0] entry_data;
   logic [15:0] rewrite_w0;
 

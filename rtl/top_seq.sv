@@ -62,17 +62,19 @@ module top_seq
   // Skew fold
   // Phases are taken relative to lane 0 modulo 16, so the 4-bit difference
   // read as signed is already folded into -8 to 7.
-  logic signed [3:0] folded_q [LOG_LANES];
+  // Packed, so that every reading of the RTL names each flop the same way;
+  // each element is read as signed.
+  logic [LOG_LANES-1:0] [3:0] folded_q;
   logic signed [3:0] latest_q;
   logic signed [3:0] latest;
   logic [4:0]        delay_full [LOG_LANES];
   logic              skew_bad;
 
   always_comb begin
-    latest = folded_q[0];
+    latest = signed'(folded_q[0]);
     for (int i = 1; i < LOG_LANES; i++) begin
-      if (folded_q[i] > latest) begin
-        latest = folded_q[i];
+      if (signed'(folded_q[i]) > latest) begin
+        latest = signed'(folded_q[i]);
       end
     end
   end
@@ -91,7 +93,7 @@ module top_seq
   always_ff @(posedge lclk_d4) begin
     if (state == SKEW && timer == 8'd1) begin
       for (int i = 0; i < LOG_LANES; i++) begin
-        folded_q[i] <= signed'(lnk_phase[4*i +: 4] - lnk_phase[3:0]);
+        folded_q[i] <= lnk_phase[4*i +: 4] - lnk_phase[3:0];
       end
     end
     if (state == SKEW && timer == 8'd2) begin
