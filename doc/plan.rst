@@ -447,6 +447,10 @@ clocks reach the partition pins *D* = 105 ps after ``lclk``. Applying 5% OCV
 to the parts that are not shared (135 ps on the divided side and 30 ps on
 the ``lclk`` side) gives 97 to 113 ps. The divided leaves then lie at
 290 + 105 + 120 to 150 = 515 to 545 ps, 170 ps inside the 714 ps limit.
+The routed top of runs/013 delivered 86.6 to 106.6 ps over its eight
+divided pins, a wider spread than that window, so the partition is now
+closed against 85 to 117 ps at SS, with the values of the other corners
+listed in :doc:`constraints`.
 
 At two flops that exchange data, the divided leaf lags the ``lclk`` leaf by
 *D* plus the difference of the two partition trees. The partition therefore

@@ -6,9 +6,16 @@
 # source latency and the lags carry only the OCV of the unshared branches.
 # In shift the muxes' test inputs take lclk through a delay that matches the
 # divider, so the lag is the same in both modes.
+#
+# The window is 32 ps wide at SS. The routed top of runs/013 delivered 86.6
+# to 106.6 ps at SS and 48.6 to 57.9 ps at FF over its eight divided pins:
+# the two divided clocks differ by up to 15 ps and the trims come in steps
+# of about 16 ps, so a window of 16 ps (the first one, 97 to 113) cannot hold
+# all eight. The divider's SLVT path scales from SS to FF by about 0.55, and
+# by about 0.72 to TT.
 set divided_lag {
-    func  {SS {97 113} TT {71 83} FF {57 67}}
-    shift {SS {97 113} TT {71 83} FF {57 67}}
+    func  {SS {85 117} TT {60 84} FF {46 66}}
+    shift {SS {85 117} TT {60 84} FF {46 66}}
 }
 
 # Apply the lags of one mode as source latency on the divided clocks. Sign-off
