@@ -2,11 +2,23 @@
 """Stage runner that skips a stage whose inputs have not changed."""
 
 import argparse
+import os
 import hashlib
 import pathlib
 import subprocess
 import sys
 import time
+
+
+def portable(name):
+    """A path relative to the checkout where it lies inside it."""
+    root = pathlib.Path(os.environ.get("PROJECT_ROOT", os.getcwd())).resolve()
+    path = pathlib.Path(name)
+    absolute = path if path.is_absolute() else pathlib.Path.cwd() / path
+    try:
+        return str(pathlib.Path(os.path.normpath(absolute)).relative_to(root))
+    except ValueError:
+        return name
 
 
 def digest(inputs, extra):
@@ -15,7 +27,9 @@ def digest(inputs, extra):
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"rerun: input {name} is missing")
-        hasher.update(name.encode() + b"\0")
+        # the name counts from the checkout, so that a checkout laid
+        # elsewhere keeps its stages
+        hasher.update(portable(name).encode() + b"\0")
         with path.open("rb") as handle:
             for block in iter(lambda: handle.read(1 << 20), b""):
                 hasher.update(block)
@@ -41,6 +55,12 @@ def main():
     outputs_present = all(pathlib.Path(name).is_file() for name in args.output)
     if outputs_present and stamp.is_file() and stamp.read_text().strip() == key:
         print(f"{args.stage}: inputs unchanged, kept")
+        return 0
+
+    # RERUN_DRY=1 names the stage that would run, and runs nothing
+    if os.environ.get("RERUN_DRY") == "1":
+        reason = "outputs missing" if not outputs_present else "inputs changed"
+        print(f"{args.stage}: {reason}, would run")
         return 0
 
     # run the stage and record its inputs only on success
