@@ -271,7 +271,12 @@ Limits
 - On a netlist the scan chains are real: the shift loads each chain from
   ``scan_in`` (held at 0), so the state after a shift differs from RTL's,
   which has no chains; a cleared reset synchronizer is forced at its third
-  stage only.
+  stage only. On the layouts of runs/013 the top's reset synchronizer sat on
+  a chain, and the load of 101 that a held ``scan_in`` gives it started a
+  one-cycle internal reset at the first edge after the shift, so that
+  ``lclk_d4`` ran one period of two ``lclk`` cycles. The RTL run shows the
+  same when that state is forced at the exit. The synchronizer has been off
+  the chains since runs/014.
 - The netlist probes name cells by the synthesis names of the first full
   pass. A new netlist that names them differently stops the compile, and the
   names in ``tests/clkphase/clkphase_probes_netlist.svh`` must follow.

@@ -95,7 +95,11 @@ script on the final layouts of both levels (runs/010, runs/011).
        dividers one ``lclk`` cycle apart.
      - serious
      - The divider and the flops that hold it are not scanned, and the clock
-       mux select comes straight from the ``test_mode`` pin.
+       mux select comes straight from the ``test_mode`` pin. The netlist
+       clock-phase run of runs/013 showed that this has to include the reset
+       synchronizer ahead of the hold register: scanned, a load of 101 gave a
+       one-cycle internal reset after shift and one ``lclk_d4`` period of two
+       ``lclk`` cycles. It is off the chains since runs/014.
      - ``tests/clkphase``, after shift with and without a reset
    * - DR-09
      - With a divider in each partition, ``lclk_d2`` and ``lclk_d4`` are

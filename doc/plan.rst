@@ -217,9 +217,9 @@ it a clock mux (``lrx_clkmux``) selects ``lclk`` while ``test_mode`` is high,
 and its select comes straight from the ``test_mode`` pin. One hold register in
 the reset controller holds all four dividers while ``test_mode`` is high and
 for the first 4 ``lclk`` cycles of an ``lrst_n`` reset, and releases them on
-the same ``lclk`` edge, so the four columns run in one phase. The divider flops
-and the hold register are not scanned, so a scan load can never start a
-divider. Each divided clock is one SDC clock, generated on the four mux
+the same ``lclk`` edge, so the four columns run in one phase. The divider flops,
+the hold register and the reset synchronizer ahead of it are not scanned, so a
+scan load can never start or hold a divider. Each divided clock is one SDC clock, generated on the four mux
 outputs. Column 0's divider also clocks the west end (ring node, reset
 controller and the retiming of the divided-clock resets), which sits beside
 it. Every partition port on a divided clock has that clock at its boundary.
@@ -597,7 +597,8 @@ Test
 ----
 
 The design has full scan. Every flop except the divider's and those that hold
-it is a scan flop, and clock gates take ``scan_en`` as their test enable.
+it (the hold register, its counter and the reset synchronizer ahead of it) is
+a scan flop, and clock gates take ``scan_en`` as their test enable.
 Chains stay within one clock domain and one level, so no lockup latches are
 needed, and no chain ends on a synchronizer's first stage. Chains hold at most
 about 400 flops. Each partition has 16 chains, room for 6,400 flops, and its

@@ -65,10 +65,14 @@ proc swap_flop { inst twin_base } {
 }
 
 # Keep the divider and the flops that hold it off every chain, so that a scan
-# load can never start the divider. The patterns match names without escapes.
+# load can never start the divider. That includes the reset synchronizer
+# ahead of the hold: loaded with 101 it gave a one-cycle internal reset at
+# the first edge after shift, and one lclk_d4 period of 2 lclk cycles. The
+# patterns match names without escapes.
 set unscanned [dict get {
   lrx_link {}
-  lrx_top {{^g_col\[\d\]\.u_clkgen/div2_q\$} {^g_col\[\d\]\.u_clkgen/div4_q\$} {^u_reset/hold_count\[\d\]\$} {^u_reset/hold_q\$}}
+  lrx_top {{^g_col\[\d\]\.u_clkgen/div2_q\$} {^g_col\[\d\]\.u_clkgen/div4_q\$} {^u_reset/hold_count\[\d\]\$}
+           {^u_reset/hold_q\$} {^u_reset/u_sync/stage_q\[\d\]\$}}
 } $design]
 
 # Swap the remaining plain flops for their scan twins, and unscanned scan flops back.
