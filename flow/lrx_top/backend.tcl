@@ -40,6 +40,9 @@ set eco_setup_margin 10.0
 set eco_hold_cell    BUFx2_ASAP7_75t_R
 set eco_hold_step    {slow 18.0 fast 9.0}
 set eco_clock_step   20.0
+# buffer for nets over the slew limit, and its delay at SS (ps)
+set eco_slew_cell    BUFx4f_ASAP7_75t_R
+set eco_slew_step    20.0
 
 # global routing
 set routing_adjustment 0.3

@@ -145,8 +145,9 @@ top-route: top-groute-hold
 	  -- $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
 	    -log $(TOP_BUILD)/route/route.log $(TOP_SCRIPTS)/top_route.tcl
 
-# hold ECO on the routed top: endpoint slacks on extracted parasitics in each
-# mode and corner, the buffers and their routes, then the same slacks again
+# hold and slew ECO on the routed top in two rounds: endpoint slacks and slew
+# on extracted parasitics in each mode and corner, the buffers and their
+# routes, then the same again on the first round's result
 TOP_SHIFT_SDC ?= $(TOP_ROOT)/flow/constraints/lrx_top.shift.sdc
 TOP_ECO_SCAN = for session in "func slow" "func fast" "shift slow" "shift fast"; do \
 	  set -- $$session; \
@@ -163,8 +164,11 @@ top-eco: top-route
 	  --input "$(TOP_BUILD)/route/route.odb $(TOP_COMMON) $(TOP_BACKEND) $(TOP_SHIFT_SDC) \
 	           $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_eco_scan.tcl" \
 	  -- bash -c '$(call TOP_ECO_SCAN,route) && \
-	            $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
-	              -log $(TOP_BUILD)/eco/eco.log $(TOP_SCRIPTS)/top_eco.tcl && \
+	            ECO_ROUND=1 $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	              -log $(TOP_BUILD)/eco/eco_round1.log $(TOP_SCRIPTS)/top_eco.tcl && \
+	            $(call TOP_ECO_SCAN,eco_first) && \
+	            ECO_ROUND=2 $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	              -log $(TOP_BUILD)/eco/eco_round2.log $(TOP_SCRIPTS)/top_eco.tcl && \
 	            $(call TOP_ECO_SCAN,eco)'
 
 # fill, netlist, DEF, SPEF, GDS and picture

@@ -99,3 +99,13 @@ proc check_top_macros {} {
   }
   stage_log "[llength $macros] macros placed legally"
 }
+
+# Repair slew, capacitance and fanout with test_mode free. The flow holds it
+# at 0, so repair would leave its long net alone, while sign-off reads the
+# net's slew in both modes.
+proc repair_design_with_test_mode { margin } {
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports test_mode]
+}

@@ -401,14 +401,29 @@ foreach column {0 1 2 3} link $links x $xs {
     [expr { $x + $divider_offset }] $trunk_row $tap_net [dict get $test_loads $column]]
 
   # column register groups. The tree builder moves a group root to its
-  # registers, up to 140 um from the tap.
+  # registers, up to 140 um from the tap. The clock gates get a root of their
+  # own, since below a leaf of the group their registers came about 70 ps
+  # after the ungated ones (runs/013), and the tree builder does not balance
+  # gated branches.
   foreach clock $clocks {
-    if { [llength $column_loads($clock,$column)] == 0 } {
-      continue
-    }
     set source [expr { $clock eq "lclk" ? $tap_net : $root_net($clock,$column) }]
-    set column_root($clock,$column) [add_clock_buffer ${clock}_col$column $clock_buffer \
-      [expr { $x + 3.0 }] $trunk_row $source $column_loads($clock,$column)]
+    set gates {}
+    set ungated {}
+    foreach iterm $column_loads($clock,$column) {
+      if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        lappend gates $iterm
+      } else {
+        lappend ungated $iterm
+      }
+    }
+    if { [llength $ungated] > 0 } {
+      set column_root($clock,$column) [add_clock_buffer ${clock}_col$column $clock_buffer \
+        [expr { $x + 3.0 }] $trunk_row $source $ungated]
+    }
+    if { [llength $gates] > 0 } {
+      set column_gates($clock,$column) [add_clock_buffer ${clock}_gates$column $clock_buffer \
+        [expr { $x + 4.0 }] $trunk_row $source $gates]
+    }
   }
 }
 set west [add_clock_buffer ctrunk_lclk_west $trunk_buffer $west_x $trunk_row $lclk_net $half_loads(west)]
@@ -554,17 +569,20 @@ foreach clock $clocks {
     set latency [expr { $latency + $lclk_register_lag }]
   }
   foreach column {0 1 2 3} link $links {
-    if { ![info exists column_root($clock,$column)] } {
-      continue
-    }
     set pin_time [pin_arrival [$link getName]/$clock]
-    set root $column_root($clock,$column)
-    set registers [registers_below [[$root findITerm Y] getNet]]
-    if { [llength $registers] == 0 } {
-      continue
+    foreach branch {col gates} {
+      set roots [expr { $branch eq "col" ? "column_root" : "column_gates" }]
+      if { ![info exists ${roots}($clock,$column)] } {
+        continue
+      }
+      set root [set ${roots}($clock,$column)]
+      set registers [registers_below [[$root findITerm Y] getNet]]
+      if { [llength $registers] == 0 } {
+        continue
+      }
+      delay_to_target ${clock}_${branch}${column} [$root findITerm A] [list mean_arrival $registers] \
+        [expr { $pin_time + $latency }]
     }
-    delay_to_target ${clock}_col${column} [$root findITerm A] [list mean_arrival $registers] \
-      [expr { $pin_time + $latency }]
   }
 }
 stage_log "column trees balanced to the partitions' leaf latency"
@@ -619,8 +637,8 @@ write_db $report_dir/tree.odb
 # Time the ports from the built tree, buffer the nets that the functional
 # placement held constant, and repair setup at the slow corner
 read_flow_constraints
+repair_design_with_test_mode $repair_margin
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 stage_log "design repaired on the flow constraints"
 report_worst_slack -max
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

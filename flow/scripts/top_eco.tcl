@@ -4,17 +4,25 @@ source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
 load_corner slow
-read_top_stage route
+
+# The first round reads the routed top, the second the first round's result.
+# Only the first delays the top's lclk registers, because that moves the
+# reference of the scan ports' budgets and so needs a hold round after it.
+set round $::env(ECO_ROUND)
+set input [dict get {1 route 2 eco_first} $round]
+set output_stage [dict get {1 eco_first 2 eco} $round]
+read_top_stage $input
 set report_dir $build_dir/eco
 set block [ord::get_db_block]
 
-# Gather each endpoint's worst hold deficit in buffers over the four sessions
-# and its setup slack at SS over both modes
+# Gather each endpoint's worst hold deficit in buffers over the four sessions,
+# its setup slack at SS over both modes, and the pins over the slew limit
 set needed [dict create]
 set setup_slack [dict create]
+set slew_pins [dict create]
 foreach mode {func shift} {
   foreach corner {slow fast} {
-    set file_name $report_dir/route_${mode}_$corner.txt
+    set file_name $report_dir/${input}_${mode}_$corner.txt
     if { ![file exists $file_name] } {
       fail "no endpoint slacks from $mode at $corner ($file_name)"
     }
@@ -33,6 +41,8 @@ foreach mode {func shift} {
         if { ![dict exists $setup_slack $key] || $slack < [dict get $setup_slack $key] } {
           dict set setup_slack $key $slack
         }
+      } elseif { $kind eq "slew" } {
+        dict set slew_pins $key $slack
       } else {
         fail "unreadable line in $file_name: $line"
       }
@@ -96,9 +106,12 @@ dict for {key count} $needed {
   set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
   set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
   for { set index 0 } { $index < $count } { incr index } {
-    set name eco_hold_${added}
+    set name eco${round}_hold_${added}
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block $name]
+    if { $buffer eq "NULL" || $output eq "NULL" } {
+      fail "could not create $name"
+    }
     $object disconnect
     $object connect $output
     [$buffer findITerm A] connect $net
@@ -116,6 +129,91 @@ foreach entry $skipped {
   stage_log "  left: $entry"
 }
 
+# Relieve each net with pins over the slew limit. A hold buffer gets a
+# stronger buffer behind it for all its loads, any other driver a buffer at
+# the centre of the loads that are over. Setup at SS must pay for the delay.
+set slew_master [[ord::get_db] findMaster $eco_slew_cell]
+set slew_nets [dict create]
+set slew_left {}
+dict for {key slack} $slew_pins {
+  if { [lindex $key 0] eq "port" } {
+    lappend slew_left [list $key "a port"]
+    continue
+  }
+  set object [endpoint_object $key]
+  set net [$object getNet]
+  if { $net ne "NULL" } {
+    dict lappend slew_nets [$net getName] $object
+  }
+}
+set relieved 0
+dict for {name objects} $slew_nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    lappend slew_left [list $name "no driving cell"]
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set from_hold [string match HB* [[$driver_inst getMaster] getName]]
+  set candidates [expr { $from_hold || $driver in $objects ? [$net getITerms] : $objects }]
+  set loads {}
+  foreach iterm $candidates {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    lappend slew_left [list $name "no loads to move"]
+    continue
+  }
+
+  # check setup at the loads that are endpoints
+  set worst 1e9
+  foreach iterm $loads {
+    set key [list pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    if { [dict exists $setup_slack $key] } {
+      set worst [expr { min($worst, [dict get $setup_slack $key]) }]
+    }
+  }
+  if { $worst < $eco_slew_step + $eco_setup_margin } {
+    lappend slew_left [list $name "setup $worst ps"]
+    continue
+  }
+
+  # place the buffer at the hold buffer, or at the loads' centre
+  if { $from_hold } {
+    lassign [$driver_inst getLocation] x y
+  } else {
+    set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+    set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+    set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+  }
+  set buffer_name eco${round}_slew_$relieved
+  set buffer [odb::dbInst_create $block $slew_master $buffer_name]
+  set output [odb::dbNet_create $block $buffer_name]
+  if { $buffer eq "NULL" || $output eq "NULL" } {
+    fail "could not create $buffer_name"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr relieved
+  incr added
+}
+stage_log "[dict size $slew_pins] pins over the slew limit on [dict size $slew_nets] nets, $relieved buffers added, [llength $slew_left] nets left"
+foreach entry $slew_left {
+  stage_log "  left: $entry"
+}
+
 # Delay the top's lclk registers where the PHY outputs, which are timed from
 # their mean arrival, miss setup at SS. The lclk pins of the partitions were
 # trimmed later on global routes, and the outputs leave from there.
@@ -126,7 +224,7 @@ dict for {key slack} $setup_slack {
   }
 }
 set register_delays 0
-if { $phy_setup < $eco_setup_margin } {
+if { $round == 1 && $phy_setup < $eco_setup_margin } {
   set register_delays [expr { int(ceil(($eco_setup_margin - $phy_setup) / $eco_clock_step)) }]
 }
 set root [$block findInst lclk_col0]
@@ -161,8 +259,8 @@ if { $added == 0 } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  write_top_stage eco
-  stage_log "no hold buffer needed, routes kept"
+  write_top_stage $output_stage
+  stage_log "no buffer needed, routes kept"
   exit
 }
 
@@ -190,12 +288,13 @@ foreach net [$block getNets] {
   }
 }
 stage_log "$destroyed signal wires taken out for routing again"
-detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1
-set report [open $report_dir/drc.rpt]
+set drc_report $report_dir/drc_round$round.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set report [open $drc_report]
 set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
 close $report
-write_top_stage eco
-stage_log "$markers router markers after the ECO"
+write_top_stage $output_stage
+stage_log "$markers router markers after round $round of the ECO"
 if { $markers > 0 } {
-  fail "$markers router markers after the ECO, see $report_dir/drc.rpt"
+  fail "$markers router markers after the ECO, see $drc_report"
 }

@@ -43,6 +43,30 @@ if { $corner eq "slow" } {
     puts $out [list setup [format %.2f [get_property $path slack]] {*}[endpoint_name [get_property $path endpoint]]]
   }
 }
+
+# At the slow corner in func, write every pin over its slew limit
+if { $corner eq "slow" && $mode eq "func" } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slews 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if { $line eq "" || [regexp {^(max slew|Pin\s+Limit|-+$)} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack] } {
+      fail "unreadable slew line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      set pin [sta::get_port_pin [get_ports $name]]
+    }
+    puts $out [list slew [format %.2f $slack] {*}[endpoint_name $pin]]
+    incr slews
+  }
+  stage_log "$stage $mode $corner: $slews pins over the slew limit"
+}
 close $out
 stage_log [format "%s %s %s: %d endpoints under %.1f ps of hold slack, worst setup %.1f ps, worst hold %.1f ps" \
   $stage $mode $corner $count $eco_hold_margin \

@@ -26,21 +26,32 @@ proc routed_arrival { name } {
 # Trim the divided clocks' lag behind lclk at the partition pins again on
 # global routes. The routes put the trunk on the upper layers, which made
 # lclk about 17 ps faster than on placement parasitics while the dividers'
-# short nets kept their delay, so the lags grew to 115 to 120 ps against the
-# partition's late value of 113 ps. A trim buffer goes ahead of each lclk pin
-# driver where its column's later divided clock lags by more than that.
+# short nets kept their delay, and lclk_d4 came out up to 15 ps behind
+# lclk_d2 (runs/013). Where a column's later divided clock lags by more than
+# the window allows, a trim buffer goes ahead of its lclk pin driver; where a
+# divided clock then lags by less, one goes ahead of that clock's pin driver.
 source $::env(PROJECT_ROOT)/flow/constraints/link_clock_arrival.tcl
 lassign [dict get $divided_lag func SS] lag_early lag_late
+set lag_middle [expr { ($lag_early + $lag_late) / 2.0 }]
 set trims {}
 foreach column {0 1 2 3} {
   set link u_link$column
   set lclk_time [routed_arrival $link/lclk]
-  set latest [tcl::mathfunc::max [routed_arrival $link/lclk_d2] [routed_arrival $link/lclk_d4]]
-  set lag [expr { $latest - $lclk_time }]
-  set count [expr { $lag > $lag_late - 3.0 ? max(1, int(round(($lag - ($lag_early + $lag_late) / 2.0) / $trim_step))) : 0 }]
-  dict set trims $column $count
-  stage_log [format "column %d: lag %.1f ps on global routes, %d trim buffers for the lclk pin" \
-    $column $lag $count]
+  set lags {}
+  foreach clock {lclk_d2 lclk_d4} {
+    dict set lags $clock [expr { [routed_arrival $link/$clock] - $lclk_time }]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $lags]]
+  set count [expr { $latest > $lag_late - 3.0 ? max(1, int(round(($latest - $lag_middle) / $trim_step))) : 0 }]
+  dict set trims lclk $column $count
+  foreach clock {lclk_d2 lclk_d4} {
+    set lag [expr { [dict get $lags $clock] - $count * $trim_step }]
+    set divided_count [expr { $lag < $lag_early + 3.0 ? max(1, int(round(($lag_middle - $lag) / $trim_step))) : 0 }]
+    dict set trims $clock $column $divided_count
+  }
+  stage_log [format "column %d: lags %.1f and %.1f ps on global routes, trim buffers lclk %d, lclk_d2 %d, lclk_d4 %d" \
+    $column [dict get $lags lclk_d2] [dict get $lags lclk_d4] $count \
+    [dict get $trims lclk_d2 $column] [dict get $trims lclk_d4 $column]]
 }
 report_worst_slack -max
 
@@ -57,23 +68,25 @@ global_route -start_incremental
 # legalizes each buffer on the detailed placer's grid, which a placement
 # pass must set up first, or it stops with a floating-point exception.
 detailed_placement
-dict for {column count} $trims {
-  set driver ctrunk_lclk_pin$column
-  lassign [[[ord::get_db_block] findInst $driver] getLocation] x y
-  unset_dont_touch [get_cells $driver]
-  for { set index 0 } { $index < $count } { incr index } {
-    insert_buffer -buffer_cell $trim_buffer -load_pins [get_pins $driver/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ctrunk_lclk_trim${column}_$index -net_name ctrunk_lclk_trim${column}_$index
-    set trim_net [[[[ord::get_db_block] findInst $driver] findITerm A] getNet]
-    set trim [[$trim_net getFirstOutput] getInst]
-    foreach supply {VDD VSS} {
-      [$trim findITerm $supply] connect [[ord::get_db_block] findNet $supply]
+dict for {clock columns} $trims {
+  dict for {column count} $columns {
+    set driver ctrunk_${clock}_pin$column
+    lassign [[[ord::get_db_block] findInst $driver] getLocation] x y
+    unset_dont_touch [get_cells $driver]
+    for { set index 0 } { $index < $count } { incr index } {
+      insert_buffer -buffer_cell $trim_buffer -load_pins [get_pins $driver/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ctrunk_${clock}_trim${column}_$index -net_name ctrunk_${clock}_trim${column}_$index
+      set trim_net [[[[ord::get_db_block] findInst $driver] findITerm A] getNet]
+      set trim [[$trim_net getFirstOutput] getInst]
+      foreach supply {VDD VSS} {
+        [$trim findITerm $supply] connect [[ord::get_db_block] findNet $supply]
+      }
     }
+    set_dont_touch [get_cells $driver]
   }
-  set_dont_touch [get_cells $driver]
 }
-set_dont_touch [get_cells -quiet ctrunk_lclk_trim*]
+set_dont_touch [get_cells -quiet ctrunk_*_trim*]
 
 # Buffering moves are left out here: one crashed on global routes (ODB-0440).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering

@@ -109,8 +109,8 @@ if {$first_pass && $moved == 0} {
 stage_log "$moved cells of $west_units moved beside the lclk pin"
 
 # repair slew, capacitance and fanout
+repair_design_with_test_mode $repair_margin
 estimate_parasitics -placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 stage_log "design repaired, [llength [get_cells *]] instances"
 
 # repair setup at the slow corner
