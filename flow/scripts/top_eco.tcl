@@ -130,8 +130,8 @@ foreach entry $skipped {
 }
 
 # Relieve each net with pins over the slew limit. A hold buffer gets a
-# stronger buffer behind it for all its loads, any other driver a buffer at
-# the centre of the loads that are over. Setup at SS must pay for the delay.
+# stronger buffer behind it for all its loads, any other driver a buffer
+# halfway to the loads that are over. Setup at SS must pay for the delay.
 set slew_master [[ord::get_db] findMaster $eco_slew_cell]
 set slew_nets [dict create]
 set slew_left {}
@@ -181,14 +181,14 @@ dict for {name objects} $slew_nets {
     continue
   }
 
-  # place the buffer at the hold buffer, or at the loads' centre
-  if { $from_hold } {
-    lassign [$driver_inst getLocation] x y
-  } else {
+  # Place the buffer at the hold buffer, or halfway from the driver to the
+  # loads' centre, which halves a long wire
+  lassign [$driver_inst getLocation] x y
+  if { !$from_hold } {
     set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
     set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
-    set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
-    set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+    set x [expr { round(($x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0) }]
+    set y [expr { round(($y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0) }]
   }
   set buffer_name eco${round}_slew_$relieved
   set buffer [odb::dbInst_create $block $slew_master $buffer_name]
