@@ -66,7 +66,7 @@ reason = "request fields hold still while req_q is high and are taken on the syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.ack_data"]
-to = ["u_ring.line_data"]
+to = ["u_ring.ring_out_data"]
 reason = "read data holds still while ack_q is high and is taken on the synchronized acknowledge"
 
 # resets into the synchronizers that release them

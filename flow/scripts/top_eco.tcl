@@ -52,6 +52,54 @@ foreach mode {func shift} {
 }
 stage_log "[dict size $needed] endpoints need hold delay"
 
+# Give the first flop of each of the top's own scan chains a fixed delay
+# behind its scan_in port in the first round. Sign-off times these paths from a reference register that
+# it picks by arrival, with OCV and without common-path credit, which read
+# the head of chain 67 at -42.3 ps of hold at SS where this session read
+# +50 ps (runs/014). The set_timing_derate of this session changed no slack.
+# Setup in shift has about 5 ns here, and func has none on these paths.
+proc scan_heads { net } {
+  set heads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend heads {*}[scan_heads $output]
+      }
+    } elseif { $master ne $::link_master } {
+      lappend heads $iterm
+    }
+  }
+  return $heads
+}
+# hold buffers behind each scan_in port, about 108 ps at SS and 54 ps at FF
+set eco_scan_head_buffers 6
+if { $round == 1 } {
+  set head_count 0
+  foreach bterm [$block getBTerms] {
+    if { ![string match scan_in* [$bterm getName]] } {
+      continue
+    }
+    foreach iterm [scan_heads [$bterm getNet]] {
+      set key [list pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      if { ![dict exists $needed $key] || [dict get $needed $key] < $eco_scan_head_buffers } {
+        dict set needed $key $eco_scan_head_buffers
+      }
+      incr head_count
+    }
+  }
+  if { $head_count == 0 } {
+    fail "no scan chain head found behind the scan_in ports"
+  }
+  stage_log "$head_count scan chain heads take $eco_scan_head_buffers hold buffers each"
+}
+
+
 # Find the pin or port that an endpoint names
 proc endpoint_object { key } {
   global block
