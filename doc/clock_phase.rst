@@ -204,10 +204,16 @@ Results
      - 618 passed, 0 failed
      - ``make clkphase``, ``rtl/lrx_top.sv`` of the working tree over commit
        4b5a5d5
-   * - Final netlists, one divider a column
-     - not yet run on the final layouts
-     - the final databases in ``build/`` are still the single-divider layouts
-       of runs/011
+   * - Final netlists, one divider a column, runs/013
+     - after reset and after a shift with a cleared synchronizer, every check
+       passed at SS and FF; after a shift without a reset or with an
+       ``lrst_n`` pulse, one ``lclk_d4`` period of 2 ``lclk`` cycles at all
+       21 probe points (the scanned reset synchronizer, see Limits)
+     - ``make clkphase-netlist`` on the layouts of runs/013
+   * - Final netlists, one divider a column, runs/014
+     - after reset, every check passed at SS and FF (29 each); after a shift without a reset, every check passed at FF (86); the other scenarios had not finished when this page was written
+     - ``tests/clkphase/run_netlist.sh`` at SS and FF side by side, on the
+       layouts of runs/014
    * - Final netlists, single divider of the first full pass (mechanics)
      - no result: the 29 checks it had printed when this page was written
        (all of the first scenario, after reset, but its hold length) passed

@@ -159,5 +159,25 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,535
      - 013-column-dividers.rst
+   * - wider lag window, capture ECO
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +24.1 (rxclk capture)
+     - 0
+     - +1.0 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,697
+     - 014-top-closure.rst
+   * - packed RTL, gated column roots, two ECO rounds
+     - lrx_top
+     - GDS, whole sign-off, 27 passed, ir and electrical open
+     - +20.2
+     - 0
+     - +10.6 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,622
+     - 014-top-closure.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.

@@ -21,11 +21,11 @@ lrx_top,core_area_um2,56232.8
 lrx_top,die_area_um2,57563
 lrx_top,excepted_endpoints,490
 lrx_top,exceptions,22
-lrx_top,hold_slack_ns,-0.036285
+lrx_top,hold_slack_ns,0.010559
 lrx_top,max_delays_ns,4.4445
 lrx_top,period_ns,0.8889
 lrx_top,power_mw,126.845
-lrx_top,setup_slack_ns,0.029521
-lrx_top,synth_cells,25106
+lrx_top,setup_slack_ns,0.020218
+lrx_top,synth_cells,25628
 lrx_top,timed_endpoints,31689
 lrx_top,wire_length_um,320289
