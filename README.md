@@ -14,11 +14,14 @@ divider in each link column.
 The partition is signed off (SIGNOFF PASS, 28 checks). The top is not. Its
 whole sign-off run passed 27 checks, left `ir` and `electrical` open and
 failed `record`, because its figures had moved since they were last
-recorded; the figures were then recorded with `signoff run --only
-size,slack,record --record`, so on this layout the top stands at SIGNOFF
-OPEN. The open items are the static IR drop of the band of PHY port buffers
-under the partitions (VDD 32.2%) and two pins 0.9 and 0.7 ps over the slew
-limit. They are listed under State below and in `signoff/pending`.
+recorded. The figures were then recorded with `signoff run --only
+size,slack,record --record`, in which those three checks passed; the whole
+run was not repeated. Sign-off's open items are the static IR drop of the
+band of PHY port buffers under the partitions (VDD 32.2%) and two pins 0.9
+and 0.7 ps over the slew limit. Of the project's own checks, flat timing
+misses setup on one reset path, the clock script reads the rxclk skew 3.4 ps
+over its limit, and the clock-phase run on the final netlists had not
+finished. All are listed under State below and in `signoff/pending`.
 
 ![The routed top: four link partitions along the south edge, each link's four
 SRAMs standing in the strip above them, the reset controller and ring node at
