@@ -182,8 +182,11 @@ reference register that it picks by arrival (here
 with 5% OCV and no common-path credit, since the launch is a port. The
 ECO's sessions time without OCV: ``set_timing_derate`` before or after the
 constraints, with or without ``on_chip_variation``, changed no slack in
-them. This was seen in the top's sessions only; the partition's flow
-constraints carry the same derates and were not checked for it. The first
+them. In a plain OpenSTA session on the partition's routed netlist and
+sign-off's SPEF, the same commands do move slack (setup at SS +51.9 ps
+without them, +24.1 ps with them, which is sign-off's figure), so the cause
+lies in the flow's OpenROAD sessions and was not found. The partition's own
+flow sessions, whose constraints carry the same derates, were not checked. The first
 round now puts six hold buffers (about 108 ps at SS and 54 ps at FF) behind
 each scan_in port ahead of the top's own 18 chain heads, whose setup in shift
 has about 5 ns.
