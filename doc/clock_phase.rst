@@ -211,7 +211,7 @@ Results
        21 probe points (the scanned reset synchronizer, see Limits)
      - ``make clkphase-netlist`` on the layouts of runs/013
    * - Final netlists, one divider a column, runs/014
-     - after reset, every check passed at SS and FF (29 each); after a shift without a reset, every check passed at SS and FF (86 each); the other scenarios had not finished when this page was written
+     - after reset, every check passed at SS and FF (29 each); after a shift without a reset and after a shift with an ``lrst_n`` pulse, every check passed at SS and FF (112 and 113 checks in all); the later scenarios had not finished when this page was written
      - ``tests/clkphase/run_netlist.sh`` at SS and FF side by side, on the
        layouts of runs/014
    * - Final netlists, single divider of the first full pass (mechanics)

@@ -300,6 +300,6 @@ Not run or not checked in this run
   effect of ``set_timing_derate``.
 - The clock-phase run on the final netlists (SDF at SS and FF) had finished
   only its power-up reset scenario (29 checks passed at each corner) when
-  this record was written; after a shift without a reset it passed at SS and FF (86 checks each, the case that failed in runs/013); the other scenarios had not finished.
+  this record was written; after a shift without a reset and after a shift with an ``lrst_n`` pulse, the two cases that failed in runs/013, every check passed at SS and FF (112 and 113 checks in all with the first scenario); the later scenarios had not finished.
 - The clock script's ``func`` figures at FF and TT had not finished; the
   table gives ``shift`` at FF.

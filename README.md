@@ -73,7 +73,7 @@ SRAM is an estimate too.
 | lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 53.9 and 56.2 ps; shift SS 45.1 and 50.1 ps, FF 19.0 and 26.3 ps | runs/014 |
 | Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 46 to 66 ps at FF) | func SS 97.7 to 112.4 ps, shift SS 96.2 to 105.2 ps, shift FF 51.7 to 58.3 ps | runs/014 |
 | Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | `make scan-final` |
-| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; final netlists with SDF: after reset passes at SS and FF, after shift without a reset passes at SS and FF (86 checks each, the case that failed in runs/013), the rest still running when this was written | `make clkphase`, `make clkphase-netlist` |
+| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; final netlists with SDF: after reset, after a shift without a reset and after a shift with an lrst_n pulse every check passes at SS and FF (the two shift cases failed in runs/013); the later scenarios were still running when this was written | `make clkphase`, `make clkphase-netlist` |
 | No unknown control output after reset | none | 73 of 73 checks | `make fourstate` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts of this run | `make handoff` |
 
@@ -112,8 +112,9 @@ Open, each a row of `signoff/pending` with its figure:
   partition (its write side against the capture spine).
 - `level_report`: the top's IR drop, as under `lrx_top:ir`.
 - `clkphase_netlist`: the run on the final netlists of runs/014 had not
-  finished its scenarios when this was written; after reset (SS and FF) and
-  after a shift without a reset (SS and FF) it passes.
+  finished its scenarios when this was written; after reset, after a shift
+  without a reset and after a shift with an `lrst_n` pulse it passes at SS
+  and FF.
 Release 1.0 has not been made: no `make signoff` has yet run from a clean
 checkout on the current flow. The design is not signed off.
 
