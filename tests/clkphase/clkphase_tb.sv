@@ -554,8 +554,15 @@ module clkphase_tb;
   integer release_edge;
   integer phases_seen;
   integer phase;
+  string  part;
 
   initial begin
+    // Select a part of the scenarios after the power-up reset, so that the
+    // slow netlist runs can go side by side
+    if (!$value$plusargs("part=%s", part)) part = "all";
+    if (part != "all" && part != "shift" && part != "minimum" && part != "short") begin
+      $fatal(1, "clkphase: unknown part %s (all, shift, minimum or short)", part);
+    end
 `ifdef CLKPHASE_NETLIST
     tol  = LCLK_HALF / 2.0;
     qmax = 400.0;
@@ -570,7 +577,7 @@ module clkphase_tb;
     scan_en    = 1'b0;
     test_mode  = 1'b0;
     enable     = 1'b0;
-    $display("clkphase: %s, edge tolerance %0.1f ps, register window %0.1f ps", CLKPHASE_MODE, tol, qmax);
+    $display("clkphase: %s, edge tolerance %0.1f ps, register window %0.1f ps, scenarios %s", CLKPHASE_MODE, tol, qmax, part);
 
     // Let the reset synchronizer fill with ones before the first reset, so
     // that the divider hold starts from a known count
@@ -590,76 +597,82 @@ module clkphase_tb;
     lclk_cycles(RUN_CYC);
     judge("after reset", 1'b1, 1'b0);
 
-    $display("clkphase: scan shift, no reset after it");
-    scan_shift(-1, -1);
-    restart_lclk();
-    lclk_cycles(RUN_CYC);
-    judge("after shift", 1'b0, 1'b0);
+    if (part == "all" || part == "shift") begin
+      $display("clkphase: scan shift, no reset after it");
+      scan_shift(-1, -1);
+      restart_lclk();
+      lclk_cycles(RUN_CYC);
+      judge("after shift", 1'b0, 1'b0);
 
-    $display("clkphase: scan shift, then an lrst_n pulse");
-    scan_shift(-1, -1);
-    restart_lclk();
-    lclk_cycles(10);
-    pulse_lrst_n(RESET_CYC, release_edge);
-    lclk_cycles(RUN_CYC);
-    judge("after shift and reset", 1'b1, 1'b0);
+      $display("clkphase: scan shift, then an lrst_n pulse");
+      scan_shift(-1, -1);
+      restart_lclk();
+      lclk_cycles(10);
+      pulse_lrst_n(RESET_CYC, release_edge);
+      lclk_cycles(RUN_CYC);
+      judge("after shift and reset", 1'b1, 1'b0);
 
-    // A scan load may leave the reset synchronizer at 0, which starts an
-    // internal reset when test_mode falls
-    $display("clkphase: scan shift leaving the reset synchronizer at 0");
-    scan_shift(-1, -1);
-    clear_sync_begin();
-    restart_lclk();
-    lclk_cycles(3);
-    clear_sync_end();
-    lclk_cycles(RUN_CYC);
-    judge("after shift with a cleared synchronizer", 1'b1, 1'b0);
+      // A scan load may leave the reset synchronizer at 0, which starts an
+      // internal reset when test_mode falls
+      $display("clkphase: scan shift leaving the reset synchronizer at 0");
+      scan_shift(-1, -1);
+      clear_sync_begin();
+      restart_lclk();
+      lclk_cycles(3);
+      clear_sync_end();
+      lclk_cycles(RUN_CYC);
+      judge("after shift with a cleared synchronizer", 1'b1, 1'b0);
 
-    // lrst_n asserted in shift: released in shift, and held past the exit
-    $display("clkphase: lrst_n pulse within scan shift");
-    scan_shift(5, 25);
-    restart_lclk();
-    lclk_cycles(RUN_CYC);
-    judge("after a reset within shift", 1'b1, 1'b0);
+      // lrst_n asserted in shift: released in shift, and held past the exit
+      $display("clkphase: lrst_n pulse within scan shift");
+      scan_shift(5, 25);
+      restart_lclk();
+      lclk_cycles(RUN_CYC);
+      judge("after a reset within shift", 1'b1, 1'b0);
 
-    $display("clkphase: lrst_n asserted in scan shift, released after it");
-    scan_shift(5, -1);
-    restart_lclk();
-    lclk_cycles(RESET_CYC);
-    @(negedge lclk);
-    lrst_n = 1'b1;
-    lclk_cycles(RUN_CYC);
-    judge("after a reset asserted in shift", 1'b1, 1'b0);
+      $display("clkphase: lrst_n asserted in scan shift, released after it");
+      scan_shift(5, -1);
+      restart_lclk();
+      lclk_cycles(RESET_CYC);
+      @(negedge lclk);
+      lrst_n = 1'b1;
+      lclk_cycles(RUN_CYC);
+      judge("after a reset asserted in shift", 1'b1, 1'b0);
+    end
 
     // Resets of the minimum length and up to three cycles more, asserted in
     // each lclk_d4 phase, so that the release falls in each phase too
-    phases_seen = 0;
-    for (int i = 0; i < 4; i++) begin
-      $display("clkphase: lrst_n of %0d lclk cycles asserted %0d cycles after an lclk_d4 rise", RESET_CYC + i, i);
-      to_d4_phase(i);
-      pulse_lrst_n(RESET_CYC + i, release_edge);
-      lclk_cycles(RUN_CYC);
-      phase = d4_phase(release_edge);
-      $display("  note  lrst_n released on lclk edge %0d, lclk_d4 phase %0d", release_edge, phase);
-      if (phase >= 0) phases_seen = phases_seen | (1 << phase);
-      judge($sformatf("minimum reset %0d", i), 1'b1, 1'b0);
-      $display("  note  minimum reset %0d: lclk_d4 period across the hold %0d lclk cycles, lclk_d2 %0d",
-               i, across_d4_min, across_d2_min);
+    if (part == "all" || part == "minimum") begin
+      phases_seen = 0;
+      for (int i = 0; i < 4; i++) begin
+        $display("clkphase: lrst_n of %0d lclk cycles asserted %0d cycles after an lclk_d4 rise", RESET_CYC + i, i);
+        to_d4_phase(i);
+        pulse_lrst_n(RESET_CYC + i, release_edge);
+        lclk_cycles(RUN_CYC);
+        phase = d4_phase(release_edge);
+        $display("  note  lrst_n released on lclk edge %0d, lclk_d4 phase %0d", release_edge, phase);
+        if (phase >= 0) phases_seen = phases_seen | (1 << phase);
+        judge($sformatf("minimum reset %0d", i), 1'b1, 1'b0);
+        $display("  note  minimum reset %0d: lclk_d4 period across the hold %0d lclk cycles, lclk_d2 %0d",
+                 i, across_d4_min, across_d2_min);
+      end
+      verdict($sformatf("minimum resets released in every lclk_d4 phase (seen %04b)", phases_seen),
+              phases_seen == 4'b1111);
     end
-    verdict($sformatf("minimum resets released in every lclk_d4 phase (seen %04b)", phases_seen),
-            phases_seen == 4'b1111);
 
     // Pulses shorter than 4 lclk cycles may give one short lclk_d4 period
     // (doc/interface.rst). Reported, never failed on.
-    for (int length = 1; length < 4; length++) begin
-      for (int i = 0; i < 4; i++) begin
-        to_d4_phase(i);
-        pulse_lrst_n(length, release_edge);
-        lclk_cycles(RUN_CYC);
-        judge($sformatf("short pulse %0d/%0d", length, i), 1'b0, 1'b1);
-        observations++;
-        $display("  observe  lrst_n pulse of %0d lclk cycles, %0d cycles after an lclk_d4 rise: lclk_d4 period across the hold %0d lclk cycles, lclk_d2 %0d, %0d of %0d probes with a short period",
-                 length, i, across_d4_min, across_d2_min, short_probes, NP);
+    if (part == "all" || part == "short") begin
+      for (int length = 1; length < 4; length++) begin
+        for (int i = 0; i < 4; i++) begin
+          to_d4_phase(i);
+          pulse_lrst_n(length, release_edge);
+          lclk_cycles(RUN_CYC);
+          judge($sformatf("short pulse %0d/%0d", length, i), 1'b0, 1'b1);
+          observations++;
+          $display("  observe  lrst_n pulse of %0d lclk cycles, %0d cycles after an lclk_d4 rise: lclk_d4 period across the hold %0d lclk cycles, lclk_d2 %0d, %0d of %0d probes with a short period",
+                   length, i, across_d4_min, across_d2_min, short_probes, NP);
+        end
       end
     end
 

@@ -7,11 +7,14 @@
 #   CORNERS           corners to run (SS FF)
 #   CLKPHASE_DIVIDER  column: one divider a column (the design);
 #                     single: the first full pass's u_clkgen (old layouts)
+#   CLKPHASE_PARTS    scenario groups, each a simulation of its own after the
+#                     power-up reset (shift minimum short), or all in one
 set -euo pipefail
 
 BUILD=${BUILD:-build/clkphase_netlist}
 CORNERS=${CORNERS:-SS FF}
 DIVIDER=${CLKPHASE_DIVIDER:-column}
+PARTS=${CLKPHASE_PARTS:-shift minimum short}
 TOP_NETLIST=${TOP_NETLIST:-build/lrx_top/final/6_final.v}
 LINK_NETLIST=${LINK_NETLIST:-build/lrx_link/final/6_final.v}
 SIGNOFF=${SIGNOFF_DIR:-build/signoff}
@@ -122,9 +125,12 @@ run_corner() {
     echo "clkphase-netlist $corner: compile failed, see $work/compile.log"
     return 1
   fi
-  echo "clkphase-netlist $corner: running"
-  vvp -n "$work/clkphase.vvp" +sdf_top="$BUILD/sdf/lrx_top.$corner.sdf" \
-    +sdf_link="$BUILD/sdf/lrx_link.$corner.sdf" > "$work/clkphase.log" 2>&1 || true
+  for part in $PARTS; do
+    echo "clkphase-netlist $corner: running the $part scenarios"
+    vvp -n "$work/clkphase.vvp" +part="$part" +sdf_top="$BUILD/sdf/lrx_top.$corner.sdf" \
+      +sdf_link="$BUILD/sdf/lrx_link.$corner.sdf" > "$work/clkphase_$part.log" 2>&1 &
+  done
+  wait
 }
 pids=()
 for corner in $CORNERS; do
@@ -143,19 +149,20 @@ if ! sha256sum --quiet -c "$BUILD/inputs.sha256"; then
   failed=1
 fi
 for corner in $CORNERS; do
-  log=$BUILD/$corner/clkphase.log
-  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" 2>/dev/null | tail -n 1 || true)
-  sdf_errors=$(grep -c '^SDF ERROR' "$log" 2>/dev/null || true)
-  grep -E '^(  FAIL|  observe|  note)' "$log" 2>/dev/null | head -60 || true
-  echo "clkphase-netlist $corner: ${summary:-no summary}, ${sdf_errors:-0} SDF errors"
-  results+=("$corner ${summary:-no summary}")
-  if ! [[ $summary =~ ^([0-9]+)\ passed,\ 0\ failed$ ]] || [[ ${BASH_REMATCH[1]} -eq 0 ]] || [[ ${sdf_errors:-0} -ne 0 ]]; then
-    failed=1
-  fi
+  for part in $PARTS; do
+    log=$BUILD/$corner/clkphase_$part.log
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" 2>/dev/null | tail -n 1 || true)
+    sdf_errors=$(grep -c '^SDF ERROR' "$log" 2>/dev/null || true)
+    grep -E '^(  FAIL|  observe|  note)' "$log" 2>/dev/null | head -60 || true
+    echo "clkphase-netlist $corner $part: ${summary:-no summary}, ${sdf_errors:-0} SDF errors"
+    results+=("$corner $part ${summary:-no summary};")
+    if ! [[ $summary =~ ^([0-9]+)\ passed,\ 0\ failed$ ]] || [[ ${BASH_REMATCH[1]} -eq 0 ]] || [[ ${sdf_errors:-0} -ne 0 ]]; then
+      failed=1
+    fi
+  done
 done
-
 echo "clkphase-netlist: ${results[*]}"
 if (( failed )); then
-  fail "see $BUILD/<corner>/clkphase.log"
+  fail "see $BUILD/<corner>/clkphase_<part>.log"
 fi
 echo "clkphase-netlist: PASS"
