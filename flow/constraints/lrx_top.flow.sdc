@@ -55,6 +55,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {phy*_lane_off* phy*_train}]
+# The partitions' views set no slew limit on their inputs, so a long wire into
+# a partition went unrepaired (661.7 ps at u_link3's lrst_n, runs/014). Hold
+# every pin to the cells' own 320 ps.
+set_max_transition 320 [current_design]
 
 # The ring node hands requests to lclk_d4 through two-stage synchronizers, so
 # bound the crossing to one lclk_d4 period instead of timing it as synchronous.

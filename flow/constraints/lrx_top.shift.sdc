@@ -45,6 +45,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {phy*_lane_off* phy*_train}]
+# Hold every pin to the cells' own 320 ps, the partitions' inputs included,
+# as in func.
+set_max_transition 320 [current_design]
 
 # mean clock arrivals for the port delays
 foreach clock [all_clocks] {

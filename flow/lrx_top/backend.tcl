@@ -43,6 +43,9 @@ set eco_clock_step   20.0
 # buffer for nets over the slew limit, and its delay at SS (ps)
 set eco_slew_cell    BUFx4f_ASAP7_75t_R
 set eco_slew_step    20.0
+# Relieve pins from 304 ps on, 5% under the cells' 320 ps limit, because the
+# second round's routes pushed two pins just over it (runs/014).
+set eco_slew_limit   304.0
 
 # global routing
 set routing_adjustment 0.3

@@ -81,6 +81,9 @@ set band_m8_width  0.4
 set band_m8_spacing 0.12
 set band_m8_pitch  200.0
 set band_m8_offset 0.3
+# one VDD M6 strap in the band, above the core's VSS M6 strap there
+set band_m6_width  0.288
+set band_m6_offset 0.95
 set sram_m5_width  0.12
 set sram_m5_pitch  2.7
 set sram_m5_offset 1.35

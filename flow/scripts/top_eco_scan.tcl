@@ -44,8 +44,9 @@ if { $corner eq "slow" } {
   }
 }
 
-# At the slow corner in func, write every pin over its slew limit
+# At the slow corner in func, write every pin over the ECO's slew limit
 if { $corner eq "slow" && $mode eq "func" } {
+  set_max_transition $eco_slew_limit [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]

@@ -23,6 +23,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
 # Its M7 stubs reach no other M8 strap there, so without it the band's rails
 # were fed only from the channels, and the east end dropped 230 mV (runs/013).
 add_pdn_stripe -grid core -layer M8 -width $band_m8_width -spacing $band_m8_spacing -pitch $band_m8_pitch -offset $band_m8_offset
+# Lay a VDD M6 strap along the band too. The core's VDD M6 straps fall in the
+# partitions' grid halo, so the band's M5 VDD stubs reached no M7 and the east
+# end still dropped 226 mV (runs/014). VSS has a core M6 strap in the band.
+add_pdn_stripe -grid core -layer M6 -nets VDD -width $band_m6_width -pitch $band_m8_pitch -offset $band_m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
