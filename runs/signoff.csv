@@ -16,16 +16,16 @@ lrx_link,timed_endpoints,24918
 lrx_link,wire_length_um,181218
 lrx_top,bench_latency_cycles,20
 lrx_top,bench_rx_bits_per_cycle,512
-lrx_top,cell_area_um2,4534.99
+lrx_top,cell_area_um2,4635.17
 lrx_top,core_area_um2,56232.8
 lrx_top,die_area_um2,57563
 lrx_top,excepted_endpoints,490
 lrx_top,exceptions,22
-lrx_top,hold_slack_ns,0.010559
+lrx_top,hold_slack_ns,0.00879
 lrx_top,max_delays_ns,4.4445
 lrx_top,period_ns,0.8889
 lrx_top,power_mw,126.845
-lrx_top,setup_slack_ns,0.020218
+lrx_top,setup_slack_ns,0.030898
 lrx_top,synth_cells,25628
 lrx_top,timed_endpoints,31689
 lrx_top,wire_length_um,320289
