@@ -54,13 +54,18 @@ is skipped. The script
    cells of the top's SDF;
 5. compiles with ``iverilog -gspecify -ginterconnect``, with ``-T max`` at SS
    and ``-T min`` at FF, annotates the partition's SDF on each of
-   ``u_link0`` to ``u_link3`` and then the top's, and runs the two corners
-   side by side. Icarus takes about 13 minutes for each of the five
-   annotations, so a corner spends about 65 minutes before its first
-   ``lclk`` edge. The scenarios run 150 ``lclk`` cycles after each event
-   instead of RTL's 300.
+   ``u_link0`` to ``u_link3`` and then the top's, and runs the scenarios
+   after the power-up reset in three groups, each a simulation of its own
+   that starts with the power-up reset: the scan shift cases (``shift``),
+   the minimum resets (``minimum``) and the short pulses (``short``). Both
+   corners run at once, so six simulations go side by side.
+   Icarus takes about 13 minutes for each of the five annotations, so a
+   simulation spends about 65 minutes before its first ``lclk`` edge. The
+   scenarios run 150 ``lclk`` cycles after each event instead of RTL's 300.
 
-A corner passes with a summary line, no failed check and no ``SDF ERROR``.
+A corner passes when each of its groups ends with a summary line, no failed
+check and no ``SDF ERROR``. ``CLKPHASE_PARTS`` picks the groups, and ``all``
+runs every scenario in one simulation, as ``make clkphase`` does on RTL.
 The bench's ``+no_sdf`` runs a netlist with zero-delay cells for debugging
 the bench only; its races make the hold and register checks meaningless, and
 the script never uses it.
@@ -211,9 +216,12 @@ Results
        21 probe points (the scanned reset synchronizer, see Limits)
      - ``make clkphase-netlist`` on the layouts of runs/013
    * - Final netlists, one divider a column, runs/014
-     - after reset, every check passed at SS and FF (29 each); after a shift without a reset and after a shift with an ``lrst_n`` pulse, every check passed at SS and FF (112 and 113 checks in all); the later scenarios had not finished when this page was written
-     - ``tests/clkphase/run_netlist.sh`` at SS and FF side by side, on the
-       layouts of runs/014
+     - every check passed at SS and FF, 680 at each corner (181 in the
+       shift group, 156 in the minimum resets, 343 in the short pulses,
+       each group counting its own power-up reset)
+     - ``tests/clkphase/run_netlist.sh`` on copies of the final netlists,
+       parasitics and partition views of runs/014, both corners and all
+       three groups side by side, 1 h 44 min in all
    * - Final netlists, single divider of the first full pass (mechanics)
      - no result: the 29 checks it had printed when this page was written
        (all of the first scenario, after reset, but its hold length) passed
@@ -237,6 +245,14 @@ probe in three of the twelve cases: a pulse of 1 cycle asserted 0 or 1 cycles
 after an ``lclk_d4`` rise (periods of 2 and 3 cycles) and a pulse of 2 cycles
 asserted 0 cycles after one (3 cycles). No pulse of 3 cycles gave a short
 period, and all four columns stayed in one phase in every case.
+
+The final netlists of runs/014 give the same figures at FF. At SS every
+case falls one phase later (minimum resets 8, 5, 6 and 7 cycles, short
+periods after pulses asserted 1 or 2 cycles after a rise). The bench
+changes ``lrst_n`` half an ``lclk`` period ahead of an edge, while the path
+from the pin to the reset synchronizer is bounded to a whole period, so at SS
+the synchronizer can take the change one edge later. That path's delay was
+not read out.
 
 What is annotated
 -----------------

@@ -226,6 +226,13 @@ which allows the top's clock buffer to be up to 10 ps slower than the data's
 at the fast corner. Inside the partition each bit's matching delay is set so
 that setup at SS and hold at FF keep about equal margins.
 
+The top's constraints hold every pin to 320 ps of slew, the limit of the
+kit's cells, with ``set_max_transition`` on the design in both modes. The
+partition's timing views carry no limit on their input pins, so without it a
+long top wire into a partition was neither repaired nor reported. In runs/014
+the net from ``u_reset`` to ``u_link3``'s ``lrst_n`` arrived with 661.7 ps of
+slew and 220 ps of wire delay, and flat timing failed setup by 31.4 ps there.
+
 Partition north ports
 ~~~~~~~~~~~~~~~~~~~~~
 

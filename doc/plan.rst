@@ -591,6 +591,18 @@ top's grid is designed for 3 mW a macro, so the sign-off IR figure errs on the
 safe side. The kit's SRAM view is typical-only (0.7 V, 25 C), so every SRAM
 power and timing figure on this page is an estimate.
 
+The top's grid has followpin rails on M1 and M2, vertical M5 straps and
+horizontal M6 straps at 5.4 um, vertical M7 and horizontal M8 straps at
+10 um, and vertical M9 straps at 40 um under the bumps. Over each partition
+the M7 straps tighten to 5 um and land on the partition's M6 straps, and
+each SRAM gets M5 straps at 2.7 um across its M4 rails. The core grid stops
+at the partitions' grid halo, which covers most of the band of PHY port
+buffers under them, so the band has straps of its own: a VDD and VSS pair on
+M8, fed from every M9 strap, and a VDD strap on M6 that the band's M5 and M7
+stubs land on (the core's VSS M6 strap already lies in the band). Without
+the VDD M6 strap the band's rails were fed only from the channels, 130 um
+apart, and the east end of the band dropped 32.2% (runs/014).
+
 SLVT cells are held to 32% of the cells at every level.
 
 Test

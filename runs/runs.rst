@@ -179,5 +179,26 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,622
      - 014-top-closure.rst
+   * - clean make signoff of 218c010
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +24.1 (rxclk capture)
+     - 0
+     - +1.0 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,697
+     - 015-clean-signoff.rst
+   * - clean make signoff of 218c010: band VDD strap, slew limit on every pin
+     - lrx_top
+     - GDS, whole sign-off, 26 passed, ir and electrical failed on stale
+       pending rows, record on moved figures
+     - +30.9
+     - 0
+     - +8.8 (func FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,635
+     - 015-clean-signoff.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.

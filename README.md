@@ -11,17 +11,22 @@ the top (`lrx_top`), which holds the receive buffers on 16 two-port SRAMs, the
 switch ports, the training sequencers, the register-ring node and one clock
 divider in each link column.
 
-The partition is signed off (SIGNOFF PASS, 28 checks). The top is not. Its
-whole sign-off run passed 27 checks, left `ir` and `electrical` open and
-failed `record`, because its figures had moved since they were last
-recorded. The figures were then recorded with `signoff run --only
-size,slack,record --record`, in which those three checks passed; the whole
-run was not repeated. Sign-off's open items are the static IR drop of the
-band of PHY port buffers under the partitions (VDD 32.2%) and two pins 0.9
-and 0.7 ps over the slew limit. Of the project's own checks, flat timing
-misses setup on one reset path, the clock script reads the rxclk skew 3.4 ps
-over its limit, and the clock-phase run on the final netlists had not
-finished. All are listed under State below and in `signoff/pending`.
+Release 1.0 is the design that `make signoff` built from a clean checkout of
+commit 218c010 with an empty build folder (runs/015). It is not signed off.
+In that run the partition gave SIGNOFF PASS. The top passed every technical
+check of its sign-off (timing in both modes at every corner, slew and
+capacitance, IR drop, DRC, LVS, equivalence, crossings, bench, mutants), but
+its verdict was SIGNOFF FAIL, because `signoff/pending` still listed its `ir`
+and `electrical` rows, which that commit had fixed, and its recorded cell area
+had moved. With those rows removed and the figures recorded (commit 4e27f54,
+which changes nothing the flow reads), a whole sign-off run of the top on the
+same layouts gave SIGNOFF PASS with 29 checks. No clean `make signoff` has
+run on 4e27f54 itself. Of the project's own checks, the clock script reads
+the rxclk skew inside each partition at 83.4 ps against 80 ps, and the
+level report failed in the clean run on the same stale `ir` row (it passes
+on the later sign-off report). Flat timing, scan, four-state and clock-phase
+checks pass. The open items are listed under State below and in
+`signoff/pending`.
 
 ![The routed top: four link partitions along the south edge, each link's four
 SRAMs standing in the strip above them, the reset controller and ring node at
@@ -29,10 +34,9 @@ the west end](runs/lrx_top_final.png)
 
 ## Targets and results
 
-Figures come from runs/014 (runs/014-top-closure.rst), made with the flow of
-commit e3366a1, whose RTL last changed in 1c5f6fa (packed registers in
-the sequencer and ring node). Both levels were built again from synthesis in
-this checkout, though not from an empty build folder. The partition's figures
+Figures come from the clean `make signoff` of commit 218c010 (runs/015,
+runs/015-clean-signoff.rst), whose RTL last changed in 1c5f6fa. Both levels
+were built from synthesis in an empty build folder. The partition's figures
 come from its whole sign-off run on the routed layout after its capture ECO.
 The top's come from its whole sign-off run on the layout after its two ECO
 rounds, timed on the partition's routed timing views, so they are estimates
@@ -45,33 +49,33 @@ SRAM is an estimate too.
 |---|---|---|---|
 | Throughput, four links | 512 bits per lclk cycle | 512 | bench `workload` |
 | Latency, PHY pin to switch port, less fill and deskew | at most 24 lclk cycles | 20, and the exact latency of every beat phase checked | bench `workload`, `skew` |
-| Bench runs | all pass | 12 of 12 on RTL at each level, 24 of 24 gate-level runs at each level | runs/014 |
-| Mutants caught, top draw | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | runs/014 |
-| Mutants caught, partition draw | the same | 28 of 30, 15 of 20 | runs/014 |
-| Coverage, lines and branches | 90% | top 99.7% and 98.4%, partition 99.4% and 97.9% | runs/014 |
-| Partition cells | about 24,000 | 23,983 synthesized, 22,463 logic cells final | runs/014 |
-| Top cells of its own | 25,000 (ceiling 50,000) | 25,628 synthesized, 23,062 logic cells final | runs/014 |
-| Partition outline and utilization | 2:1, 54% start, at most 7,520 um2 | 122.58 x 61.29 um (7,513 um2), 66.3% final | runs/014 |
-| Top outline | partitions in a row, channels at most 12 um, at most 57,600 um2 | 542.48 x 106.11 um (57,563 um2), 10.48 um channels | runs/014, `make level-report` |
-| Partition setup / hold, func and shift, every corner | 0 | +24.1 ps (`phy_rxd` capture, SS) / +1.0 ps (FF, a scan input) | runs/014 |
-| Receive capture window, per bit | centred | setup at SS +24.1 ps, hold at FF +32.3 ps at the worst bits | runs/014 |
-| Partition static IR drop | 1.0% | 0.36% VDD, 0.36% VSS | runs/014 |
-| Partition DRC, LVS, whole sign-off | clean, SIGNOFF PASS | passed, SIGNOFF PASS with 28 checks | runs/014 |
-| Partition power at the workload (TT) | | 17.22 mW | runs/014 |
-| Top setup, func and shift, every corner | 0 | +20.2 ps (PHY outputs, func SS) | runs/014 |
-| Top hold, func and shift, every corner | 0 | +10.6 ps (func FF), +10.6 ps (shift FF) | runs/014 |
-| Top electrical | within Liberty and the SDC, a buffer at each port | every switching port buffered; 2 pins over the slew limit at SS, 0.3209 and 0.3207 ns against 0.32 (hold buffers in `g_col[0].u_rxbuf`) | runs/014 |
-| Top static IR drop | 2.0% | VDD 32.2% in the band of PHY port buffers at the east end, VSS 1.21% | runs/014 |
-| Top DRC, LVS, equivalence, netlist against the RTL | clean, matches | passed | runs/014 |
-| Top crossings | every crossing listed and of its scheme | passed | runs/014 |
-| Top power at the workload, partitions and SRAMs included | | 126.6 mW (typical-only SRAM view, estimate) | runs/014 |
-| Top whole sign-off | SIGNOFF PASS | 27 passed, `ir` and `electrical` open, `record` renewed after the run | runs/014 |
-| Flat timing, func SS / FF | 0 | setup -31.4 ps (one reset path into `u_link3` and `u_link2`) / +157.1 ps; hold +36.2 / +1.0 ps (the partition's scan input in `u_dbi`); `phy<n>_rxd` setup +69.4 ps at SS, hold +37.8 ps at FF from the partition pin | runs/014, `make flat-timing` |
-| Flat timing, shift SS / FF | 0 | setup met; hold +36.3 / +1.0 ps (the partition's scan input in `u_dbi`) | runs/014 |
-| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 570.3 / 616.7 / 603.9 ps in func, 570.3 / 605.2 / 597.0 ps in shift | runs/014, `make clock-report` |
-| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 87.8 / 57.5 / 50.7 / 83.4 ps in func (shift 87.8 / 54.5 / 46.9 / 83.4, FF in shift 57.1 / 41.9 / 42.8 / 49.3) | runs/014 |
-| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 53.9 and 56.2 ps; shift SS 45.1 and 50.1 ps, FF 19.0 and 26.3 ps | runs/014 |
-| Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 46 to 66 ps at FF) | func SS 97.7 to 112.4 ps, shift SS 96.2 to 105.2 ps, shift FF 51.7 to 58.3 ps | runs/014 |
+| Bench runs | all pass | 12 of 12 on RTL at each level, 24 of 24 gate-level runs at each level | runs/015 |
+| Mutants caught, top draw | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | runs/015 |
+| Mutants caught, partition draw | the same | 28 of 30, 15 of 20 | runs/015 |
+| Coverage, lines and branches | 90% | top 99.7% and 98.4%, partition 99.4% and 97.9% | runs/015 |
+| Partition cells | about 24,000 | 23,983 synthesized, 22,463 logic cells final | runs/015 |
+| Top cells of its own | 25,000 (ceiling 50,000) | 25,628 synthesized, 23,062 logic cells final | runs/015 |
+| Partition outline and utilization | 2:1, 54% start, at most 7,520 um2 | 122.58 x 61.29 um (7,513 um2), 66.3% final | runs/015 |
+| Top outline | partitions in a row, channels at most 12 um, at most 57,600 um2 | 542.48 x 106.11 um (57,563 um2), 10.48 um channels | runs/015, `make level-report` |
+| Partition setup / hold, func and shift, every corner | 0 | +24.1 ps (`phy_rxd` capture, SS) / +1.0 ps (FF, a scan input) | runs/015 |
+| Receive capture window, per bit | centred | setup at SS +24.1 ps, hold at FF +32.3 ps at the worst bits | runs/014 (the same layout in runs/015) |
+| Partition static IR drop | 1.0% | 0.36% VDD, 0.36% VSS | runs/015 |
+| Partition DRC, LVS, whole sign-off | clean, SIGNOFF PASS | passed, SIGNOFF PASS with 27 checks (the lock check had no lock to read in the clean checkout and passes in this one) | runs/015 |
+| Partition power at the workload (TT) | | 17.22 mW | runs/015 |
+| Top setup, func and shift, every corner | 0 | +30.9 ps (the column 3 divider, func SS) | runs/015 |
+| Top hold, func and shift, every corner | 0 | +8.8 ps (func FF), +12.0 ps (shift FF) | runs/015 |
+| Top electrical | within Liberty and the SDC, a buffer at each port | every switching port buffered; no pin over the limits, worst slew 0.2967 ns against 0.32 at SS | runs/015 |
+| Top static IR drop | 2.0% | VDD 1.66% (at `u_link1`), VSS 1.21% (estimate) | runs/015 |
+| Top DRC, LVS, equivalence, netlist against the RTL | clean, matches | passed | runs/015 |
+| Top crossings | every crossing listed and of its scheme | passed | runs/015 |
+| Top power at the workload, partitions and SRAMs included | | 126.6 mW (typical-only SRAM view, estimate) | runs/015 |
+| Top whole sign-off | SIGNOFF PASS | in `make signoff` of 218c010: 26 passed, `ir` and `electrical` failed only on stale pending rows and `record` on the moved cell area; with 4e27f54's pending rows and record, on the same layouts: SIGNOFF PASS, 29 passed | runs/015 |
+| Flat timing, func SS / FF | 0 | setup +30.9 / +161.1 ps; hold +36.2 / +1.0 ps (the partition's scan input in `u_dbi`); `phy<n>_rxd` setup +69.5 ps at SS, hold +38.1 ps at FF from the partition pin | runs/015, `make flat-timing` |
+| Flat timing, shift SS / FF | 0 | setup +399.8 / +638.9 ps; hold +36.2 / +1.0 ps (the partition's scan input in `u_dbi`) | runs/015 |
+| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 571.6 / 621.2 / 609.6 ps in func, 571.6 / 611.1 / 603.3 ps in shift; rxclk 270.8 ps against 350 | runs/015, `scripts/flat_sta.sh clock_report` |
+| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 82.2 / 49.8 / 49.9 / 83.4 ps in func (shift 82.2 / 49.7 / 49.5 / 83.4, FF in shift 49.0 / 35.4 / 34.8 / 49.3); rxclk open | runs/015 |
+| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 57.0 and 57.4 ps; shift SS 47.4 and 51.0 ps, FF 20.0 and 27.0 ps | runs/015 |
+| Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 46 to 66 ps at FF) | func SS 95.4 to 115.8 ps, shift SS 92.3 to 107.8 ps, shift FF 50.3 to 59.1 ps | runs/015 |
 | Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | `make scan-final` |
 | Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; final netlists with SDF: after reset, after a shift without a reset and after a shift with an lrst_n pulse every check passes at SS and FF (the two shift cases failed in runs/013); the later scenarios were still running when this was written | `make clkphase`, `make clkphase-netlist` |
 | No unknown control output after reset | none | 73 of 73 checks | `make fourstate` |
@@ -85,38 +89,36 @@ to CR-08 (doc/design_review.rst), the reference model and its 106 tests, the
 RTL of both levels, the sign-off bench with its extra runs for test mode,
 resets and meeting requests, mutants and coverage (both in CI), the
 constraints of both modes at both levels, the post-route extraction that
-agrees with sign-off's (runs/012), and the partition from RTL to GDS with
-SIGNOFF PASS (runs/014). At the top, setup and hold in both modes at every
-corner, the netlist against the RTL, the crossings, DRC and LVS pass; flat
-timing passes in both modes at SS and FF; the clock insertion, the skew of
-lclk and the divided clocks, the pairs and the divided clocks' lag are inside
-their targets at every corner and mode.
+agrees with sign-off's (runs/012), the partition from RTL to GDS with
+SIGNOFF PASS, and a clean `make signoff` of both levels (runs/015). At the
+top, every sign-off check passes on the layouts of that run; flat timing
+passes in both modes at SS and FF; the clock insertion, the skew of lclk and
+the divided clocks, the pairs and the divided clocks' lag are inside their
+targets at every corner and mode; the clock-phase simulation passes on RTL
+and on the final netlists with SDF at SS and FF; every scan chain shifts end
+to end on both final netlists.
 
 Open, each a row of `signoff/pending` with its figure:
 
-- `lrx_top:ir`: VDD drops 32.2% at the east end of the band of PHY port
-  buffers under the partitions. The partitions' grid halo clears the core
-  grid's M5 to M7 straps from the band, so its rails reach the grid only in
-  the channels, and the M8 strap laid along the band meets no M7 strap there.
-  Vertical straps through the band, joined from M2 to M8, need the top built
-  again from its power grid.
-- `lrx_top:electrical`: two hold buffers' outputs are 0.9 and 0.7 ps over the
-  slew limit. The ECO relieves only the pins that its scan finds over the
-  limit, and the route of its second round moved these two over.
-- `flat_timing`: setup at SS fails by 31.4 ps on the reset from
-  `u_reset/rst_link_n` into `u_link3` and `u_link2`. The ECO's three delay
-  buffers ahead of the top's `lclk` registers, which time the PHY outputs,
-  also clock that register, and its net crosses the die. The top's own
-  sign-off times the path through the partition's view and passes it.
 - `clock_report`: rxclk skew 83.4 ps against 80 ps at SS, inside each
   partition (its write side against the capture spine).
-- `level_report`: the top's IR drop, as under `lrx_top:ir`.
-- `clkphase_netlist`: the run on the final netlists of runs/014 had not
-  finished its scenarios when this was written; after reset, after a shift
-  without a reset and after a shift with an `lrst_n` pulse it passes at SS
-  and FF.
-Release 1.0 has not been made: no `make signoff` has yet run from a clean
-checkout on the current flow. The design is not signed off.
+- The top's verdict in the clean `make signoff` of 218c010 was SIGNOFF FAIL
+  on stale pending rows and a moved recorded figure, and the level report
+  failed there on the same stale `ir` row. Both pass on the same layouts with
+  the pending rows and record of 4e27f54, but no clean `make signoff` has yet
+  run on 4e27f54.
+
+Found and not yet fixed (runs/015): the flow's own OpenROAD sessions time no
+register behind a clock gate in `shift`. The kit's clock-gate cells carry a
+conditional falling arc that, with `scan_en` held at 1, makes the timer drop
+the gate's only rising arc. Sign-off, flat timing and the clock script read
+the cell views without that condition, so their figures are unaffected, but
+the flow's hold repair in `shift` does not see those registers. The earlier
+reading that the derates had no effect in the flow's sessions was wrong: the
+paths compared were not timed there at all.
+
+The design is not signed off: the clock script's rxclk skew is open, and the
+release's own clean run did not give SIGNOFF PASS at the top.
 
 RTL freeze: the RTL is frozen at 1c5f6fa. Its last change packed the
 sequencer's fold registers and the ring node's delay line, for the `rtl`
@@ -160,7 +162,8 @@ Other targets: `make link-place`, `make top-place` (each level to placement),
 scripted ECO on the routed database: `link-eco` centres the receive capture,
 `top-eco` repairs hold and slew in two rounds), `make bench`, `make clkphase`, `make fourstate`, and
 `make clkphase-netlist` (the clock-phase simulation on both final netlists
-with SDF from sign-off's parasitics at SS and FF, about an hour a corner).
+with SDF from sign-off's parasitics at SS and FF, six simulations side by
+side that took 1 h 44 min on the layouts of runs/014).
 
 `make handoff` (also a step of `make signoff`, after the level report)
 builds the hand-off set of both levels into `build/handoff/` (`HANDOFF_DIR`)
@@ -184,3 +187,10 @@ share, utilization, channels and IR drop (`make level-report`, with its own
 test on bad inputs). Every step runs, and the target fails if any failed.
 Only SIGNOFF PASS from the `signoff` command is signed off; the project's own
 checks stand beside it and are not part of it.
+
+From an empty build folder at 4 threads a level (8 for the partition), the
+run of runs/015 finished the partition's sign-off after 1 h 2 min, the
+top's after 3 h 1 min and flat timing after 3 h 31 min. The clock report
+then runs six sessions (two modes, three corners) one after another, 10 to
+20 minutes each; `FLAT_MODES` and `FLAT_CORNERS` let you run them side by
+side in folders of their own.
