@@ -222,6 +222,11 @@ Results
      - ``tests/clkphase/run_netlist.sh`` on copies of the final netlists,
        parasitics and partition views of runs/014, both corners and all
        three groups side by side, 1 h 44 min in all
+   * - Final netlists, one divider a column, runs/015 (release 1.0)
+     - every check passed at SS and FF, 680 at each corner, with the same
+       minimum-reset and short-pulse figures as runs/014
+     - ``tests/clkphase/run_netlist.sh`` in the clean checkout of 218c010 on
+       its own build, 1 h 42 min
    * - Final netlists, single divider of the first full pass (mechanics)
      - no result: the 29 checks it had printed when this page was written
        (all of the first scenario, after reset, but its hold length) passed
@@ -246,7 +251,7 @@ after an ``lclk_d4`` rise (periods of 2 and 3 cycles) and a pulse of 2 cycles
 asserted 0 cycles after one (3 cycles). No pulse of 3 cycles gave a short
 period, and all four columns stayed in one phase in every case.
 
-The final netlists of runs/014 give the same figures at FF. At SS every
+The final netlists of runs/014 and runs/015 give the same figures at FF. At SS every
 case falls one phase later (minimum resets 8, 5, 6 and 7 cycles, short
 periods after pulses asserted 1 or 2 cycles after a rise). The bench
 changes ``lrst_n`` half an ``lclk`` period ahead of an edge, while the path

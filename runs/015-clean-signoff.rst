@@ -138,9 +138,9 @@ The clock script still reads the rxclk skew inside each partition at 83.4 ps
 against 80 ps (229.6 to 313.1 ps, latest ``u_ebuf/g_entry[3].word_q[164]``);
 the partition was not changed in this run.
 
-The clock-phase run on the final netlists of runs/014 (the same partition and
-the top before this run's fixes) passed every check at SS and FF after its
-scenario groups were split into simulations of their own.
+The clock-phase run on the final netlists passed every check at SS and FF,
+680 at each corner, both on the netlists of runs/014 (after its scenario
+groups were split into simulations of their own) and on those of this run.
 
 Clock gates in the flow's shift sessions
 ----------------------------------------
@@ -174,8 +174,8 @@ Not run or not checked
 
 - A clean ``make signoff`` of 4e27f54; the whole top sign-off at 4e27f54 ran
   on the clean run's build of 218c010.
-- The ``make signoff`` of 218c010 ran its steps in order, and its clock
-  report, which runs six sessions one after another, had not finished when
-  this record was written. The figures above come from the same script and
-  build, run by mode and corner side by side.
+- The ``make signoff`` of 218c010 took 4 h 30 min and ended with
+  ``signoff steps failed: top-signoff clock-report level-report``. Its clock
+  report gave the same figures as the sessions that were run side by side on
+  the same build while it ran.
 - The rxclk skew was not worked on.

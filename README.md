@@ -28,6 +28,26 @@ on the later sign-off report). Flat timing, scan, four-state and clock-phase
 checks pass. The open items are listed under State below and in
 `signoff/pending`.
 
+The clean `make signoff` of 218c010 ran for 4 h 30 min and ended with
+`signoff steps failed: top-signoff clock-report level-report`:
+
+| Step | Verdict in the clean run of 218c010 |
+|---|---|
+| `link-signoff` | SIGNOFF PASS, 27 passed (`lock` had no lock to read in that checkout; it passes here) |
+| `top-signoff` | SIGNOFF FAIL, 26 passed; `ir` and `electrical` failed only on stale pending rows, `record` on the cell area; SIGNOFF PASS with 29 passed at 4e27f54 on the same layouts |
+| `flat-timing` | PASS, both modes at SS and FF |
+| `clock-report` | FAIL, rxclk skew 83.4 ps against 80 at SS; all else passes |
+| `fourstate` | 73 passed, 0 failed |
+| `clkphase` | 618 passed, 0 failed |
+| `scan-final` | 16 and 80 chains passed |
+| `level-report` | FAIL on the stale `ir` row of the top's sign-off report; PASS on the report of 4e27f54's run |
+| `handoff` | 24 files built |
+| `level-report-test` | 7 passed, 0 failed |
+
+The clock-phase run on the final netlists (`make clkphase-netlist`, not a
+step of `make signoff`) passed on the same build, 680 checks at each of SS
+and FF.
+
 ![The routed top: four link partitions along the south edge, each link's four
 SRAMs standing in the strip above them, the reset controller and ring node at
 the west end](runs/lrx_top_final.png)
@@ -77,7 +97,7 @@ SRAM is an estimate too.
 | lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 57.0 and 57.4 ps; shift SS 47.4 and 51.0 ps, FF 20.0 and 27.0 ps | runs/015 |
 | Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 46 to 66 ps at FF) | func SS 95.4 to 115.8 ps, shift SS 92.3 to 107.8 ps, shift FF 50.3 to 59.1 ps | runs/015 |
 | Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | `make scan-final` |
-| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; final netlists with SDF: after reset, after a shift without a reset and after a shift with an lrst_n pulse every check passes at SS and FF (the two shift cases failed in runs/013); the later scenarios were still running when this was written | `make clkphase`, `make clkphase-netlist` |
+| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; 680 of 680 at SS and 680 of 680 at FF on both final netlists with SDF from sign-off's parasitics, after reset, after leaving shift with and without a reset, and for minimum and short resets | runs/015, `make clkphase`, `make clkphase-netlist` |
 | No unknown control output after reset | none | 73 of 73 checks | `make fourstate` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts of this run | `make handoff` |
 
@@ -163,7 +183,7 @@ scripted ECO on the routed database: `link-eco` centres the receive capture,
 `top-eco` repairs hold and slew in two rounds), `make bench`, `make clkphase`, `make fourstate`, and
 `make clkphase-netlist` (the clock-phase simulation on both final netlists
 with SDF from sign-off's parasitics at SS and FF, six simulations side by
-side that took 1 h 44 min on the layouts of runs/014).
+side that took 1 h 42 min on the layouts of runs/015).
 
 `make handoff` (also a step of `make signoff`, after the level report)
 builds the hand-off set of both levels into `build/handoff/` (`HANDOFF_DIR`)
@@ -190,7 +210,7 @@ checks stand beside it and are not part of it.
 
 From an empty build folder at 4 threads a level (8 for the partition), the
 run of runs/015 finished the partition's sign-off after 1 h 2 min, the
-top's after 3 h 1 min and flat timing after 3 h 31 min. The clock report
-then runs six sessions (two modes, three corners) one after another, 10 to
-20 minutes each; `FLAT_MODES` and `FLAT_CORNERS` let you run them side by
-side in folders of their own.
+top's after 3 h 1 min, flat timing after 3 h 31 min and the whole target
+after 4 h 30 min. The clock report runs six sessions (two modes, three
+corners) one after another, 10 to 20 minutes each; `FLAT_MODES` and
+`FLAT_CORNERS` let you run them side by side in folders of their own.
