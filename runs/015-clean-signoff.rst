@@ -118,9 +118,9 @@ whole sign-off run of the top at 4e27f54 on the same build then gave::
 
     SIGNOFF PASS lrx_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-In the clean checkouts the ``lock`` check had no lock to read (``there is no
-../shared/lock, so nothing was compared``). Run in this checkout on the same
-limits files, ``--only lock`` passed at both levels.
+In the clean checkouts the ``lock`` check found no locked limits to compare
+with and reported N/A. Run in this checkout on the same limits files,
+``--only lock`` passed at both levels.
 
 The project's checks
 --------------------
