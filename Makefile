@@ -55,13 +55,14 @@ early-link: link-place
 early-top: top-synth
 	signoff run signoff/lrx_top.toml --early build/lrx_top/synth/1_2_yosys.v --out build/signoff_early/lrx_top -j $(JOBS)
 
-# clock tree figures of the final layouts across both levels
+# clock tree figures of the final layouts across both levels, one session a
+# mode and corner, side by side
 clock-report: link-final top-final
-	bash scripts/flat_sta.sh clock_report build/clock_report
+	FLAT_JOBS=6 bash scripts/flat_sta.sh clock_report build/clock_report
 
 # flat setup and hold across both levels
 flat-timing: link-final top-final
-	bash scripts/flat_sta.sh flat_timing build/flat_timing
+	FLAT_JOBS=4 bash scripts/flat_sta.sh flat_timing build/flat_timing
 
 # scan shift through every chain of the final netlists
 scan-final: scan-final-link scan-final-top

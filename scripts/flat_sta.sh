@@ -105,43 +105,62 @@ export FLAT_SEQ_DIR=$out/liberty
 [[ -n ${LINK_DB:-} ]] && export_database "$LINK_DB" lrx_link
 [[ -n ${TOP_DB:-} ]] && export_database "$TOP_DB" lrx_top
 
-# Run one session for each mode and corner
-failed=0
+# Run one session of a mode and corner. A session that fails or ends early
+# leaves a failing row in its own table.
+run_session() {
+  local mode=$1 corner=$2 sdc=$3 session=$4
+  local link_netlist link_spef top_netlist top_spef
+  read -r link_netlist link_spef <<< "$(find_views lrx_link "$corner" LINK_DB)"
+  read -r top_netlist top_spef <<< "$(find_views lrx_top "$corner" TOP_DB)"
+  : > "$session.tsv"
+  for file in "$sdc" "$link_netlist" "$link_spef" "$top_netlist" "$top_spef"; do
+    if [[ ! -f $file ]]; then
+      echo "$job $mode $corner: missing $file"
+      fail_row "$mode" "$corner" inputs "missing ${file#$root/}" >> "$session.tsv"
+    fi
+  done
+  [[ -s $session.tsv ]] && return
+  echo "$job $mode $corner: top $top_netlist $top_spef"
+  echo "$job $mode $corner: partition $link_netlist $link_spef"
+  if ! FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_TABLE=$session.tsv \
+       FLAT_LINK_NETLIST=$link_netlist FLAT_LINK_SPEF=$link_spef \
+       FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
+       sta -no_init -no_splash -exit -threads "$threads" "$root/scripts/$job.tcl" 2>&1 \
+       | grep -v -e 'STA-1212' -e 'timing group from output port' > "$session.log"; then
+    echo "$job $mode $corner: session failed, see $session.log"
+    fail_row "$mode" "$corner" session "failed, see ${session#$root/}.log" >> "$session.tsv"
+  fi
+  if ! grep -qx '# complete' "$session.tsv" 2>/dev/null; then
+    fail_row "$mode" "$corner" session "ended early, see ${session#$root/}.log" >> "$session.tsv"
+  fi
+  echo "$job $mode $corner: session ended"
+}
+
+# Run the sessions side by side, at most FLAT_JOBS at a time
+jobs_limit=${FLAT_JOBS:-1}
 sessions=()
 for mode in $modes; do
   sdc_variable=TOP_${mode^^}_SDC
   sdc=${!sdc_variable:-$root/flow/constraints/lrx_top.$mode.sdc}
   for corner in $corners; do
-    read -r link_netlist link_spef <<< "$(find_views lrx_link "$corner" LINK_DB)"
-    read -r top_netlist top_spef <<< "$(find_views lrx_top "$corner" TOP_DB)"
     session=$out/${mode}_$corner
     sessions+=("$session.tsv")
-    : > "$session.tsv"
-    for file in "$sdc" "$link_netlist" "$link_spef" "$top_netlist" "$top_spef"; do
-      if [[ ! -f $file ]]; then
-        echo "$job $mode $corner: missing $file"
-        fail_row "$mode" "$corner" inputs "missing ${file#$root/}" >> "$session.tsv"
-      fi
+    while (( $(jobs -rp | wc -l) >= jobs_limit )); do
+      wait -n || true
     done
-    if [[ -s $session.tsv ]]; then
-      failed=1
-      continue
-    fi
-    echo "$job $mode $corner: top $top_netlist $top_spef"
-    echo "$job $mode $corner: partition $link_netlist $link_spef"
-    if ! FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_TABLE=$session.tsv \
-         FLAT_LINK_NETLIST=$link_netlist FLAT_LINK_SPEF=$link_spef \
-         FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef \
-         sta -no_init -no_splash -exit -threads "$threads" "$root/scripts/$job.tcl" 2>&1 \
-         | grep -v -e 'STA-1212' -e 'timing group from output port' | tee "$session.log"; then
-      echo "$job $mode $corner: session failed, see $session.log"
-      failed=1
-    fi
-    if ! grep -qx '# complete' "$session.tsv" 2>/dev/null; then
-      fail_row "$mode" "$corner" session "ended early, see ${session#$root/}.log" >> "$session.tsv"
-      failed=1
-    fi
+    run_session "$mode" "$corner" "$sdc" "$session" &
   done
+done
+wait
+
+# Show each session's log and count its failing rows
+failed=0
+for table in "${sessions[@]}"; do
+  log=${table%.tsv}.log
+  [[ -f $log ]] && cat "$log"
+  if [[ ! -s $table ]] || grep -q $'\tFAIL\t' "$table"; then
+    failed=1
+  fi
 done
 
 # Print every session's figures and judge them together

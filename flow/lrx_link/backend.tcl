@@ -8,7 +8,7 @@ set spine_branches 4
 set cluster_size 20
 set cluster_diameter 10
 # mean rxclk arrival at the capture flops, slow corner (ps)
-set capture_target 195
+set capture_target 205
 
 # input buffer for ports that stitching reached directly
 set port_buffer BUFx2_ASAP7_75t_R

@@ -93,7 +93,7 @@ link-abstract: link-place
 
 # clock tree, global and detailed routing
 LINK_ROUTE_SCRIPTS := $(LINK_ROOT)/flow/lrx_link/backend.tcl $(LINK_FUNC_SDC) $(LINK_FLOW_SDC) $(LINK_ARRIVAL) $(LINK_SCRIPTS)/checks.tcl $(LINK_SCRIPTS)/stage_summary.tcl \
-                      $(LINK_SCRIPTS)/extract.tcl
+                      $(LINK_SCRIPTS)/extract.tcl $(LINK_SCRIPTS)/clock_tree.tcl $(LINK_SCRIPTS)/finish.tcl
 
 link-cts: link-place
 	$(call link_stage,cts,$(LINK_BUILD)/place/place.odb $(LINK_ROUTE_SCRIPTS))

@@ -117,7 +117,7 @@ endef
 
 # clock tree, routing and final views
 TOP_BACKEND := $(TOP_ROOT)/flow/lrx_top/backend.tcl $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) $(TOP_SCRIPTS)/top_backend.tcl \
-               $(TOP_SCRIPTS)/extract.tcl \
+               $(TOP_SCRIPTS)/extract.tcl $(TOP_SCRIPTS)/clock_tree.tcl $(TOP_SCRIPTS)/finish.tcl \
                $(foreach view,lrx_link.lef lrx_link_slow.lib lrx_link_fast.lib,$(TOP_LINK_BACKEND)/$(view))
 
 .PHONY: top-cts top-cts-hold top-groute top-groute-hold top-route top-eco top-final

@@ -10,6 +10,30 @@ proc fail { message } {
   exit 1
 }
 
+# Copy a sequential view without the enable condition on the clock gates'
+# falling CLK to GCLK arc, and return the copy. With scan_en held at 1 the
+# timer disables the gates' only rising arc, and leaves every register
+# behind a gate untimed in shift. Sign-off reads the gates the same way.
+proc mend_clock_gates { file } {
+  global build_dir
+  set out_dir $build_dir/liberty
+  set mended $out_dir/[file tail $file]
+  file mkdir $out_dir
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if { $count == 0 } {
+    fail "no clock gate condition found in [file tail $file]"
+  }
+  set temporary $mended.[pid]
+  set out [open $temporary w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $temporary $mended
+  return $mended
+}
+
 # Read cell views, one Liberty set for each corner named.
 proc read_libraries { corners } {
   global platform_dir vt_list
@@ -22,11 +46,13 @@ proc read_libraries { corners } {
   foreach corner $corners {
     foreach vt $vt_list {
       dict for {group date} $release {
-        set name asap7sc7p5t_${group}_${vt}_[dict get $process $corner]_nldm_$date.lib
-        if { $group != "SEQ" } {
-          append name .gz
+        set file $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_[dict get $process $corner]_nldm_$date.lib
+        if { $group == "SEQ" } {
+          set file [mend_clock_gates $file]
+        } else {
+          append file .gz
         }
-        read_liberty -corner $corner $platform_dir/lib/NLDM/$name
+        read_liberty -corner $corner $file
       }
     }
   }

@@ -4,6 +4,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage_summary.tcl
+source [file dirname [info script]]/clock_tree.tcl
 read_libraries {slow fast}
 read_stage place
 
@@ -38,17 +39,6 @@ proc add_clock_buffer { name cell x y net loads {type CLOCK} } {
   return $buffer
 }
 
-# Find the clock pin that a net drives on each instance.
-proc clock_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 # Place every clock gate at the centre of its registers
 set gates {}
 foreach inst [$block getInsts] {
@@ -58,7 +48,7 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   set xs {}
   set ys {}
-  foreach iterm [clock_loads $gated] {
+  foreach iterm [input_loads $gated] {
     lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
@@ -74,7 +64,7 @@ set rxclk_net [[$block findBTerm rxclk] getNet]
 set capture_flops [find_capture_flops]
 set capture_pins {}
 set write_pins {}
-foreach iterm [clock_loads $rxclk_net] {
+foreach iterm [input_loads $rxclk_net] {
   if { [dict exists $capture_flops [[$iterm getInst] getName]] } {
     lappend capture_pins $iterm
   } else {
@@ -151,7 +141,7 @@ proc registers_below { iterm {through_gates 1} } {
     return {}
   }
   set registers {}
-  foreach load [clock_loads $output] {
+  foreach load [input_loads $output] {
     lappend registers {*}[registers_below $load $through_gates]
   }
   return $registers
@@ -160,7 +150,7 @@ proc registers_below { iterm {through_gates 1} } {
 # Find the loads below a net that lead to registers outside clock gates only.
 proc ungated_branches { net } {
   set branches {}
-  foreach iterm [clock_loads $net] {
+  foreach iterm [input_loads $net] {
     set all [llength [registers_below $iterm]]
     set ungated [llength [registers_below $iterm 0]]
     if { $ungated == $all && $all > 0 } {
@@ -170,24 +160,6 @@ proc ungated_branches { net } {
     }
   }
   return $branches
-}
-
-# Return the mean slow-corner clock arrival in ps over the named registers.
-proc mean_arrival { registers } {
-  estimate_parasitics -placement
-  set wanted [dict create]
-  foreach name $registers {
-    dict set wanted $name 1
-  }
-  set times {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      if { [dict exists $wanted [[sta::sta_to_db_inst [$pin instance]] getName]] && [dict exists $corners slow] } {
-        lappend times [expr { [dict get $corners slow] * 1e12 }]
-      }
-    }
-  }
-  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
 # Delay a branch by buffers at its root until its registers reach a target mean.
@@ -222,12 +194,12 @@ lassign [dict get $divided_lag func SS] early late
 set divider_lag [expr { ($early + $late) / 2.0 }]
 set_clock_latency -source 0 [get_clocks {lclk_d2 lclk_d4}]
 set lclk_registers {}
-foreach iterm [clock_loads [[$block findBTerm lclk] getNet]] {
+foreach iterm [input_loads [[$block findBTerm lclk] getNet]] {
   lappend lclk_registers {*}[registers_below $iterm]
 }
 set lclk_mean [mean_arrival $lclk_registers]
 foreach clock {lclk_d2 lclk_d4} {
-  delay_branch $clock [clock_loads [[$block findBTerm $clock] getNet]] [expr { $lclk_mean - $divider_lag }]
+  delay_branch $clock [input_loads [[$block findBTerm $clock] getNet]] [expr { $lclk_mean - $divider_lag }]
 }
 
 # Bring the write side's ungated registers to its gated ones
@@ -238,7 +210,7 @@ foreach iterm $ungated {
   lappend ungated_registers {*}[registers_below $iterm]
 }
 set gated_registers {}
-foreach iterm [clock_loads $write_net] {
+foreach iterm [input_loads $write_net] {
   foreach name [registers_below $iterm] {
     if { $name ni $ungated_registers } {
       lappend gated_registers $name
@@ -276,7 +248,7 @@ foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] ne "INPUT" || $net == "NULL" } {
     continue
   }
-  set loads [clock_loads $net]
+  set loads [input_loads $net]
   set unbuffered [lsearch -all -inline -not -glob [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] BUF*]
   if { [llength $loads] == 0 || [llength $unbuffered] == 0 } {
     continue

@@ -5,48 +5,16 @@ source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage_summary.tcl
 source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/finish.tcl
 read_libraries {slow fast}
 read_stage eco
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-# Rename each net that shares an instance's name, because a SPEF reader takes
-# the net's nodes for pins of that instance and Yosys refuses the netlist.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [[ord::get_db_block] findInst [$net getName]] != "NULL" } {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "final: $renamed nets renamed"
-
-# Fill every empty site and join the new cells to the supplies
-set fill_masters {}
-foreach vt $vt_list {
-  set tag [string map {VT {}} $vt]
-  foreach cell $fill_cells {
-    lappend fill_masters ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
-check_supplies 1
-
-# Write the database, DEF and netlist before extraction, which drops the router's patches
-write_db $final_dir/6_final.odb
-write_def $final_dir/6_final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]] ||
-         [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]] } {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $final_dir/6_final.v
+# Rename nets apart from instances, fill, and write the views
+puts "final: [rename_instance_nets] nets renamed"
+place_fill
+set physical_only [write_final_views $final_dir]
 
 # Draw the routed block, cells coloured by unit
 set units [open $final_dir/units.txt w]

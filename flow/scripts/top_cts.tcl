@@ -3,6 +3,7 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
+source [file dirname [info script]]/clock_tree.tcl
 # The tree is built and balanced at the slow corner alone; hold is repaired
 # in a fast-corner session of its own (top_cts_hold.tcl).
 load_corner slow
@@ -38,16 +39,6 @@ proc add_clock_buffer { name cell x y net loads } {
     [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
   return $buffer
-}
-
-proc input_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 
 proc center_um { box } {
@@ -101,27 +92,6 @@ proc registers_below { net } {
     }
   }
   return $registers
-}
-
-# Return the mean slow-corner arrival over the named registers (ps).
-proc mean_arrival { registers } {
-  estimate_parasitics -placement
-  set wanted [dict create]
-  foreach name $registers {
-    dict set wanted $name 1
-  }
-  set times {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      if { [dict exists $wanted [[sta::sta_to_db_inst [$pin instance]] getName]] && [dict exists $corners slow] } {
-        lappend times [expr { [dict get $corners slow] * 1e12 }]
-      }
-    }
-  }
-  if { [llength $times] == 0 } {
-    fail "no clock arrival at [llength $registers] registers"
-  }
-  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
 # Put buffers ahead of a load until a measured arrival reaches a target.

@@ -53,10 +53,10 @@ foreach mode {func shift} {
 stage_log "[dict size $needed] endpoints need hold delay"
 
 # Give the first flop of each of the top's own scan chains a fixed delay
-# behind its scan_in port in the first round. Sign-off times these paths from a reference register that
-# it picks by arrival, with OCV and without common-path credit, which read
-# the head of chain 67 at -42.3 ps of hold at SS where this session read
-# +50 ps (runs/014). The set_timing_derate of this session changed no slack.
+# behind its scan_in port in the first round. Sign-off times these paths from
+# a reference register that it picks by arrival, with OCV and without
+# common-path credit, and read the head of chain 67 at -42.3 ps of hold at SS
+# (runs/014), about 15 ps worse than the flow's own timing of it (runs/015).
 # Setup in shift has about 5 ns here, and func has none on these paths.
 proc scan_heads { net } {
   set heads {}

@@ -4,35 +4,16 @@ source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
 source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/finish.tcl
 load_corner slow
 read_top_stage eco
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-# fill every empty site and join the new cells to the supplies
-set fill_masters {}
-foreach vt $vt_list {
-  set tag [string map {VT {}} $vt]
-  foreach cell $fill_cells {
-    lappend fill_masters ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
-check_supplies 1
-
-# Rename nets that share an instance's name. The tree's own buffers drive
-# nets of their names, which a Verilog netlist can't declare twice.
+# Fill, and rename nets apart from instances
+place_fill
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if { [$block findInst [$net getName]] ne "NULL" } {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-stage_log "$renamed nets renamed apart from instances"
+stage_log "[rename_instance_nets] nets renamed apart from instances"
 
 # Give each port's net the port's name. The lclk pin's buffer left the pin on
 # a net of its own and the tree on the net named lclk, and the netlist then
@@ -53,18 +34,7 @@ foreach bterm [$block getBTerms] {
 stage_log "$renamed port nets renamed after their ports"
 
 # Write the database, DEF and netlist ahead of extraction
-write_db $final_dir/6_final.odb
-write_def $final_dir/6_final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]] ||
-         [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]] } {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $final_dir/6_final.v
+set physical_only [write_final_views $final_dir]
 stage_log "wrote 6_final.odb, DEF and netlist"
 
 # Extract as sign-off does, and time on the SPEF read back

@@ -211,6 +211,7 @@ checks stand beside it and are not part of it.
 From an empty build folder at 4 threads a level (8 for the partition), the
 run of runs/015 finished the partition's sign-off after 1 h 2 min, the
 top's after 3 h 1 min, flat timing after 3 h 31 min and the whole target
-after 4 h 30 min. The clock report runs six sessions (two modes, three
-corners) one after another, 10 to 20 minutes each; `FLAT_MODES` and
-`FLAT_CORNERS` let you run them side by side in folders of their own.
+after 4 h 30 min. The clock report's six sessions (two modes, three
+corners) and flat timing's four now run side by side at 2 threads each
+(`FLAT_JOBS`, about 2.5 GB a session); `FLAT_MODES` and `FLAT_CORNERS` pick
+a subset.
