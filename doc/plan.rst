@@ -529,15 +529,20 @@ The 176 capture flops need a short spine of their own, with every arrival
 within 30 ps of their mean. The write side of the elastic buffer
 (8 x 176 = 1,408 flops) is in the same ``rxclk`` domain, and to keep 80 ps of
 skew every ``rxclk`` register must be clocked within a window of 80 ps. The
-write side's tree reaches 1,408 flops across the whole 114 um band and is
-planned at up to 250 ps, so a spine of about 120 ps would sit up to 130 ps
-ahead of it. Both branches are therefore budgeted together:
+write side's tree reaches 1,408 flops across the whole 114 um band and
+comes out at about 265 to 290 ps at SS on the routed partition, so a spine of
+about 120 ps would sit up to 170 ps ahead of it. Both branches are therefore
+budgeted together:
 
-- the capture flops are clocked at 180 to 210 ps, within 15 ps of their 195 ps
-  mean,
-- the write side is clocked at 180 to 250 ps,
-- the window is 250 - 180 = 70 ps, inside 80 ps, and the latest leaf is inside
+- the capture spine is delayed at its root until its mean reaches 205 ps on
+  placement parasitics, in steps of one clock buffer (about 20 ps), which
+  puts the capture flops at about 228 to 238 ps at SS after routing,
+- the write side is clocked at about 263 to 291 ps at SS after routing,
+- the window is then about 63 ps, inside 80 ps, and the latest leaf is inside
   the 350 ps insertion target.
+
+With a target of 195 ps the spine stopped one buffer earlier, at 206 to
+218 ps after routing, and the window read 83.4 ps (runs/015).
 
 The data path from each ``phy_rxd`` pin to its capture flop carries a matching
 delay that follows the clock. Let *D* be the delay from the pin to the flop's
@@ -546,7 +551,10 @@ both. Setup at SS needs 618 + 1.05 *D* - 0.95 *C* + setup <= 888.9 - 26.7. With
 *C* = 195 ps and a setup time of 24 ps this is *D* <= 386 ps.
 
 Hold at FF needs -10 + 0.95 *D*\ :sub:`FF` - 1.05 *C*\ :sub:`FF` >= hold + 8 ps.
-With *C*\ :sub:`FF` = 105 ps this is *D*\ :sub:`FF` >= 136 ps. The window
+With *C*\ :sub:`FF` = 105 ps this is *D*\ :sub:`FF` >= 136 ps. The figures
+below use these first values of *C*. The later spine (about 233 ps at SS and
+114 ps at FF) moves them to *D* <= 420 ps and *D*\ :sub:`FF` >= 146 ps, so
+the matching delay grows with it. The window
 therefore depends on how the matching delay scales from SS to FF. For *r* =
 *D*\ :sub:`FF` / *D*, hold needs *D* >= 136 / *r*. A chain of ``BUFx4f`` in
 RVT on short wires has *r* = 0.46, so *D* must lie between 296 and 386 ps, and
@@ -561,7 +569,7 @@ margins. The project's clock tree stage centres each bit on placement
 parasitics, and a scripted ECO on the routed partition centres it again on
 extracted parasitics.
 
-Because the write side may be clocked up to 70 ps after the capture flops, the
+Because the write side may be clocked up to 65 ps after the capture flops, the
 paths from capture to the buffer entries gain setup margin and need that much
 more minimum delay for hold. Hold repair adds it, and it is small against the
 888.9 ps period.

@@ -200,5 +200,25 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,635
      - 015-clean-signoff.rst
+   * - clean make signoff of b6d2f1c: later capture spine, mended clock-gate views in the flow
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +16.1 (rxclk capture)
+     - 0
+     - +5.5 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,701
+     - 016-clean-signoff.rst
+   * - clean make signoff of b6d2f1c
+     - lrx_top
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +16.3
+     - 0
+     - +9.6 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,643
+     - 016-clean-signoff.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
