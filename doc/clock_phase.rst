@@ -227,6 +227,10 @@ Results
        minimum-reset and short-pulse figures as runs/014
      - ``tests/clkphase/run_netlist.sh`` in the clean checkout of 218c010 on
        its own build, 1 h 42 min
+   * - Final netlists, one divider a column, runs/016
+     - every check passed at SS and FF, 680 at each corner
+     - ``tests/clkphase/run_netlist.sh`` in the clean checkout of b6d2f1c on
+       its own build, 1 h 40 min
    * - Final netlists, single divider of the first full pass (mechanics)
      - no result: the 29 checks it had printed when this page was written
        (all of the first scenario, after reset, but its hold length) passed

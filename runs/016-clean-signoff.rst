@@ -144,9 +144,16 @@ Results
      - 100.3 to 115.8 ps
      - 105.6 to 121.7 ps, over 117 at ``u_link2`` and ``u_link3``
 
+The clock-phase simulation on this build's final netlists with SDF at SS and
+FF (``tests/clkphase/run_netlist.sh``, run beside the target from the top's
+sign-off on) passed 680 of 680 checks at each corner in 1 h 40 min.
+
 The other steps passed: four-state 73 of 73, clock-phase on RTL 618 of 618,
 scan shift 16 partition chains and 80 top chains, the level report of both
-levels, the hand-off's files and the level report's own test (7 of 7).
+levels, the hand-off's 24 files and the level report's own test (7 of 7).
+Each level's ``record`` check passed against the figures of runs/015. The
+moved figures were then recorded from this build with ``signoff run --only
+placement,slack,power,routing,record --record`` at both levels.
 
 The divided clocks' lag
 -----------------------
@@ -194,7 +201,5 @@ rebuild of the top from global route.
 Not run or not checked
 ----------------------
 
-- The clock-phase simulation on the final netlists of this run was started
-  beside the target; its result is in the README.
 - The lag's growth between the tree stage and the routed top was not traced
   to a stage.

@@ -38,9 +38,8 @@ clean run.
 | `level-report-test` | 7 passed, 0 failed |
 
 The clock-phase run on the final netlists (`make clkphase-netlist`, not a
-step of `make signoff`) passed 680 checks at each of SS and FF on the
-netlists of runs/015; its run on this build's netlists had not ended when
-these figures were written.
+step of `make signoff`) passed on the same build, 680 checks at each of SS
+and FF (1 h 40 min, run beside the target).
 
 ![The routed top: four link partitions along the south edge, each link's four
 SRAMs standing in the strip above them, the reset controller and ring node at
@@ -90,10 +89,10 @@ SRAM is an estimate too.
 | Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 70.0 / 41.9 / 63.8 / 63.6 ps in func (shift 70.0 / 41.9 / 62.2 / 63.6, FF in shift 38.9 / 28.0 / 46.1 / 37.4) | runs/016 |
 | lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 62.3 and 60.8 ps; shift SS 53.3 and 54.4 ps, FF 21.7 and 25.3 ps | runs/016 |
 | Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 46 to 66 ps at FF) | func SS 101.8 to 121.7 ps, over the window at `u_link2` (117.6) and `u_link3` (121.7), and 86.0 ps at `u_link3` at TT; shift SS 97.3 to 114.3 ps, shift FF 53.3 to 60.6 ps; open | runs/016 |
-| Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | `make scan-final` |
-| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; 680 of 680 at SS and 680 of 680 at FF on both final netlists with SDF from sign-off's parasitics, after reset, after leaving shift with and without a reset, and for minimum and short resets | runs/015, `make clkphase`, `make clkphase-netlist` |
-| No unknown control output after reset | none | 73 of 73 checks | `make fourstate` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts of this run | `make handoff` |
+| Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | runs/016, `make scan-final` |
+| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; 680 of 680 at SS and 680 of 680 at FF on both final netlists with SDF from sign-off's parasitics, after reset, after leaving shift with and without a reset, and for minimum and short resets | runs/016, `make clkphase`, `make clkphase-netlist` |
+| No unknown control output after reset | none | 73 of 73 checks | runs/016, `make fourstate` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts of this run | runs/016, `make handoff` |
 
 ## State
 
@@ -107,7 +106,8 @@ agrees with sign-off's (runs/012), and a clean `make signoff` in which both
 levels give SIGNOFF PASS (runs/016). Flat timing passes in both modes at SS
 and FF; the clock insertion, the skew of every domain (rxclk included), and
 the lclk to divided-clock pairs are inside their targets at every corner and
-mode; the clock-phase simulation passes on RTL; every scan chain shifts end
+mode; the clock-phase simulation passes on RTL and on the final netlists
+with SDF at SS and FF; every scan chain shifts end
 to end on both final netlists. The flow's own sessions read the clock-gate
 views that sign-off reads, so the top's ECO now times the registers behind
 clock gates in `shift` (runs/016).
