@@ -145,9 +145,10 @@ top-route: top-groute-hold
 	  -- $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
 	    -log $(TOP_BUILD)/route/route.log $(TOP_SCRIPTS)/top_route.tcl
 
-# hold and slew ECO on the routed top in two rounds: endpoint slacks and slew
-# on extracted parasitics in each mode and corner, the buffers and their
-# routes, then the same again on the first round's result
+# clock trim, hold and slew ECO on the routed top in three rounds: endpoint
+# slacks, slew and clock arrivals on extracted parasitics in each mode and
+# corner, then the lag trims, then hold and slew buffers twice, each round
+# with its routes and on the result of the round before
 TOP_SHIFT_SDC ?= $(TOP_ROOT)/flow/constraints/lrx_top.shift.sdc
 TOP_ECO_SCAN = for session in "func slow" "func fast" "shift slow" "shift fast"; do \
 	  set -- $$session; \
@@ -164,6 +165,9 @@ top-eco: top-route
 	  --input "$(TOP_BUILD)/route/route.odb $(TOP_COMMON) $(TOP_BACKEND) $(TOP_SHIFT_SDC) \
 	           $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_eco_scan.tcl" \
 	  -- bash -c '$(call TOP_ECO_SCAN,route) && \
+	            ECO_ROUND=0 $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	              -log $(TOP_BUILD)/eco/eco_round0.log $(TOP_SCRIPTS)/top_eco.tcl && \
+	            $(call TOP_ECO_SCAN,eco_lag) && \
 	            ECO_ROUND=1 $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
 	              -log $(TOP_BUILD)/eco/eco_round1.log $(TOP_SCRIPTS)/top_eco.tcl && \
 	            $(call TOP_ECO_SCAN,eco_first) && \

@@ -1,16 +1,17 @@
-# lrx_top hold ECO on the routed top
+# lrx_top clock trim and hold ECO on the routed top
 
 source [file dirname [info script]]/top_common.tcl
 source [file dirname $::env(DESIGN_SETTINGS)]/backend.tcl
 source [file dirname [info script]]/top_backend.tcl
 load_corner slow
 
-# The first round reads the routed top, the second the first round's result.
-# Only the first delays the top's lclk registers, because that moves the
+# Round 0 trims the divided clocks' lag at the partition pins on the routed
+# top, and rounds 1 and 2 fix hold, each on the result of the round before.
+# Only round 1 delays the top's lclk registers, because that moves the
 # reference of the scan ports' budgets and so needs a hold round after it.
 set round $::env(ECO_ROUND)
-set input [dict get {1 route 2 eco_first} $round]
-set output_stage [dict get {1 eco_first 2 eco} $round]
+set input [dict get {0 route 1 eco_lag 2 eco_first} $round]
+set output_stage [dict get {0 eco_lag 1 eco_first 2 eco} $round]
 read_top_stage $input
 set report_dir $build_dir/eco
 set block [ord::get_db_block]
@@ -20,6 +21,7 @@ set block [ord::get_db_block]
 set needed [dict create]
 set setup_slack [dict create]
 set slew_pins [dict create]
+set arrivals [dict create]
 foreach mode {func shift} {
   foreach corner {slow fast} {
     set file_name $report_dir/${input}_${mode}_$corner.txt
@@ -43,6 +45,8 @@ foreach mode {func shift} {
         }
       } elseif { $kind eq "slew" } {
         dict set slew_pins $key $slack
+      } elseif { $kind eq "arrival" } {
+        dict set arrivals $mode {*}$key $slack
       } else {
         fail "unreadable line in $file_name: $line"
       }
@@ -51,6 +55,81 @@ foreach mode {func shift} {
   }
 }
 stage_log "[dict size $needed] endpoints need hold delay"
+
+# Read the divided clocks' lag behind lclk at each partition's pins in both
+# modes at SS. The flat clock script, which reads the partition's own netlist
+# and parasitics behind the pins, reads the lags 3.8 to 4.4 ps longer than
+# this timing on the partition's view at all eight pins (runs/016), so the
+# lags here take that difference on.
+set flat_lag_offset 4.0
+source $::env(PROJECT_ROOT)/flow/constraints/link_clock_arrival.tcl
+proc pin_lag { mode link clock } {
+  global arrivals flat_lag_offset
+  foreach name [list lclk $clock] {
+    if { ![dict exists $arrivals $mode $link $name] } {
+      fail "no $name arrival at $link in $mode"
+    }
+  }
+  return [expr { [dict get $arrivals $mode $link $clock] - [dict get $arrivals $mode $link lclk] + $flat_lag_offset }]
+}
+foreach column {0 1 2 3} {
+  set link u_link$column
+  set text {}
+  foreach mode {func shift} {
+    foreach clock {lclk_d2 lclk_d4} {
+      lappend text [format "%s %s %.1f" $mode $clock [pin_lag $mode $link $clock]]
+    }
+  }
+  stage_log "$link lags at SS: [join $text {, }] ps"
+}
+
+# Centre each column's lags in the window of both modes in round 0. A trim
+# buffer ahead of a pin driver delays that clock at the pin by about one trim
+# step in both modes. The choice with the widest margin to the window's edges
+# over both modes and both divided clocks wins, and the fewest buffers among
+# equal ones. Detailed routes put up to 6.5 ps on the lag that global routes
+# did not show, most of it in the lclk_d2 mux's stage (runs/016), so the
+# trims on global routes cannot be the last.
+set lag_trims [dict create]
+if { $round == 0 } {
+  set needed [dict create]
+  set slew_pins [dict create]
+  foreach column {0 1 2 3} {
+    set link u_link$column
+    set choices {}
+    for { set lclk_count 0 } { $lclk_count <= 2 } { incr lclk_count } {
+      for { set d2_count 0 } { $d2_count <= 2 } { incr d2_count } {
+        for { set d4_count 0 } { $d4_count <= 2 } { incr d4_count } {
+          set margin 1e9
+          foreach mode {func shift} {
+            lassign [dict get $divided_lag $mode SS] lag_early lag_late
+            foreach {clock count} [list lclk_d2 $d2_count lclk_d4 $d4_count] {
+              set lag [expr { [pin_lag $mode $link $clock] + ($count - $lclk_count) * $trim_step }]
+              set margin [expr { min($margin, $lag - $lag_early, $lag_late - $lag) }]
+            }
+          }
+          lappend choices [list $margin [expr { $lclk_count + $d2_count + $d4_count }] $lclk_count $d2_count $d4_count]
+        }
+      }
+    }
+
+    # take a further buffer only for 2 ps more margin
+    set choices [lsort -integer -index 1 $choices]
+    set best [lindex $choices 0]
+    set untrimmed [lindex $best 0]
+    foreach choice [lrange $choices 1 end] {
+      if { [lindex $choice 0] > [lindex $best 0] + 2.0 } {
+        set best $choice
+      }
+    }
+    lassign $best margin buffers lclk_count d2_count d4_count
+    dict set lag_trims lclk $column $lclk_count
+    dict set lag_trims lclk_d2 $column $d2_count
+    dict set lag_trims lclk_d4 $column $d4_count
+    stage_log [format "%s: trim buffers lclk %d, lclk_d2 %d, lclk_d4 %d, margin to the lag window %.1f ps (%.1f ps untrimmed)" \
+      $link $lclk_count $d2_count $d4_count $margin $untrimmed]
+  }
+}
 
 # Give the first flop of each of the top's own scan chains a fixed delay
 # behind its scan_in port in the first round. Sign-off times these paths from
@@ -262,9 +341,48 @@ foreach entry $slew_left {
   stage_log "  left: $entry"
 }
 
+# Put the trim buffers ahead of the pin drivers, on the driver's site for the
+# legalizer to move
+set trim_master [[ord::get_db] findMaster $trim_buffer]
+dict for {clock columns} $lag_trims {
+  dict for {column count} $columns {
+    set driver [$block findInst ctrunk_${clock}_pin$column]
+    if { $driver eq "NULL" } {
+      fail "no pin driver ctrunk_${clock}_pin$column"
+    }
+    lassign [$driver getLocation] x y
+    for { set index 0 } { $index < $count } { incr index } {
+      set load [$driver findITerm A]
+      set net [$load getNet]
+      set kept [list [$driver isDoNotTouch] [$net isDoNotTouch]]
+      $driver setDoNotTouch 0
+      $net setDoNotTouch 0
+      set name eco_${clock}_trim${column}_$index
+      set buffer [odb::dbInst_create $block $trim_master $name]
+      set output [odb::dbNet_create $block $name]
+      if { $buffer eq "NULL" || $output eq "NULL" } {
+        fail "could not create $name"
+      }
+      $output setSigType CLOCK
+      $load disconnect
+      $load connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach object [list $driver $net $buffer $output] flag [concat $kept $kept] {
+        $object setDoNotTouch $flag
+      }
+      incr added
+    }
+  }
+}
+
 # Delay the top's lclk registers where the PHY outputs, which are timed from
 # their mean arrival, miss setup at SS. The lclk pins of the partitions were
-# trimmed later on global routes, and the outputs leave from there.
+# trimmed later on global routes and in round 0, and the outputs leave from there.
 set phy_setup 1e9
 dict for {key slack} $setup_slack {
   if { [lindex $key 0] eq "port" && [regexp {^phy\d+_(train|lane_off)} [lindex $key 1]] } {
