@@ -46,7 +46,7 @@ foreach mode {func shift} {
       } elseif { $kind eq "slew" } {
         dict set slew_pins $key $slack
       } elseif { $kind eq "arrival" } {
-        dict set arrivals $mode {*}$key $slack
+        dict set arrivals $mode $corner {*}$key $slack
       } else {
         fail "unreadable line in $file_name: $line"
       }
@@ -57,55 +57,73 @@ foreach mode {func shift} {
 stage_log "[dict size $needed] endpoints need hold delay"
 
 # Read the divided clocks' lag behind lclk at each partition's pins in both
-# modes at SS. The flat clock script, which reads the partition's own netlist
-# and parasitics behind the pins, reads the lags 3.8 to 4.4 ps longer than
-# this timing on the partition's view at all eight pins (runs/016), so the
-# lags here take that difference on.
-set flat_lag_offset 4.0
+# modes at SS and FF. The flat clock script, which reads the arrivals at the
+# pin drivers with the partition's own netlist and parasitics behind them,
+# reads the lags longer than this timing on the partition's view: by 3.8 to
+# 4.4 ps at SS at all eight pins (runs/016), and by 1.9 to 3.7 ps at FF on
+# the routed top (runs/017). The lags here take those differences on.
+set flat_lag_offset {slow 4.0 fast 2.7}
 source $::env(PROJECT_ROOT)/flow/constraints/link_clock_arrival.tcl
-proc pin_lag { mode link clock } {
+proc pin_lag { mode corner link clock } {
   global arrivals flat_lag_offset
   foreach name [list lclk $clock] {
-    if { ![dict exists $arrivals $mode $link $name] } {
-      fail "no $name arrival at $link in $mode"
+    if { ![dict exists $arrivals $mode $corner $link $name] } {
+      fail "no $name arrival at $link in $mode at $corner"
     }
   }
-  return [expr { [dict get $arrivals $mode $link $clock] - [dict get $arrivals $mode $link lclk] + $flat_lag_offset }]
+  return [expr { [dict get $arrivals $mode $corner $link $clock] - [dict get $arrivals $mode $corner $link lclk]
+                 + [dict get $flat_lag_offset $corner] }]
 }
 foreach column {0 1 2 3} {
   set link u_link$column
   set text {}
-  foreach mode {func shift} {
-    foreach clock {lclk_d2 lclk_d4} {
-      lappend text [format "%s %s %.1f" $mode $clock [pin_lag $mode $link $clock]]
+  foreach corner {slow fast} {
+    foreach mode {func shift} {
+      foreach clock {lclk_d2 lclk_d4} {
+        lappend text [format "%s %s %s %.1f" $corner $mode $clock [pin_lag $mode $corner $link $clock]]
+      }
     }
   }
-  stage_log "$link lags at SS: [join $text {, }] ps"
+  stage_log "$link lags: [join $text {, }] ps"
 }
 
-# Centre each column's lags in the window of both modes in round 0. A trim
-# buffer ahead of a pin driver delays that clock at the pin by about one trim
-# step in both modes. The choice with the widest margin to the window's edges
-# over both modes and both divided clocks wins, and the fewest buffers among
-# equal ones. Detailed routes put up to 6.5 ps on the lag that global routes
-# did not show, most of it in the lclk_d2 mux's stage (runs/016), so the
-# trims on global routes cannot be the last.
+# Centre each column's lags in the windows of both modes at SS and FF in
+# round 0. A trim buffer ahead of a pin driver delays that clock at the pin
+# by its step in both modes. The choice with the widest margin to the
+# windows' edges wins, and a further buffer must add 2 ps of margin. Detailed
+# routes put up to 6.5 ps on the lag that global routes did not show, most of
+# it in the lclk_d2 mux's stage (runs/016), so the trims on global routes
+# cannot be the last. Each lclk trim adds its step to the lclk insertion,
+# which stood at 561.6 ps against 595 ps, so lclk takes at most one.
+#
+# The steps are the lag changes that one trim made on the routed top
+# (runs/017). The lclk_d2 trim moves its lag further than the others, since
+# the mux's net then ends at the small trim buffer and the pin driver's
+# input is driven from there.
 set lag_trims [dict create]
+set eco_trim_step {
+  slow {lclk 14.2 lclk_d2 21.9 lclk_d4 15.2}
+  fast {lclk 8.6 lclk_d2 11.2 lclk_d4 9.2}
+}
 if { $round == 0 } {
   set needed [dict create]
   set slew_pins [dict create]
   foreach column {0 1 2 3} {
     set link u_link$column
     set choices {}
-    for { set lclk_count 0 } { $lclk_count <= 2 } { incr lclk_count } {
+    for { set lclk_count 0 } { $lclk_count <= 1 } { incr lclk_count } {
       for { set d2_count 0 } { $d2_count <= 2 } { incr d2_count } {
         for { set d4_count 0 } { $d4_count <= 2 } { incr d4_count } {
           set margin 1e9
-          foreach mode {func shift} {
-            lassign [dict get $divided_lag $mode SS] lag_early lag_late
-            foreach {clock count} [list lclk_d2 $d2_count lclk_d4 $d4_count] {
-              set lag [expr { [pin_lag $mode $link $clock] + ($count - $lclk_count) * $trim_step }]
-              set margin [expr { min($margin, $lag - $lag_early, $lag_late - $lag) }]
+          foreach {corner window} {slow SS fast FF} {
+            set steps [dict get $eco_trim_step $corner]
+            foreach mode {func shift} {
+              lassign [dict get $divided_lag $mode $window] lag_early lag_late
+              foreach {clock count} [list lclk_d2 $d2_count lclk_d4 $d4_count] {
+                set lag [expr { [pin_lag $mode $corner $link $clock] + $count * [dict get $steps $clock]
+                                - $lclk_count * [dict get $steps lclk] }]
+                set margin [expr { min($margin, $lag - $lag_early, $lag_late - $lag) }]
+              }
             }
           }
           lappend choices [list $margin [expr { $lclk_count + $d2_count + $d4_count }] $lclk_count $d2_count $d4_count]
@@ -126,7 +144,7 @@ if { $round == 0 } {
     dict set lag_trims lclk $column $lclk_count
     dict set lag_trims lclk_d2 $column $d2_count
     dict set lag_trims lclk_d4 $column $d4_count
-    stage_log [format "%s: trim buffers lclk %d, lclk_d2 %d, lclk_d4 %d, margin to the lag window %.1f ps (%.1f ps untrimmed)" \
+    stage_log [format "%s: trim buffers lclk %d, lclk_d2 %d, lclk_d4 %d, margin to the lag windows %.1f ps (%.1f ps untrimmed)" \
       $link $lclk_count $d2_count $d4_count $margin $untrimmed]
   }
 }

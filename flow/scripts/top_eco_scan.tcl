@@ -44,19 +44,17 @@ if { $corner eq "slow" } {
   }
 }
 
-# At the slow corner, write the clocks' mean arrivals at the partition pins
-if { $corner eq "slow" } {
-  foreach column {0 1 2 3} {
-    set link u_link$column
-    foreach clock {lclk lclk_d2 lclk_d4} {
-      set pin [get_pins $link/$clock]
-      set early [get_property $pin arrival_min_rise]
-      set late [get_property $pin arrival_max_rise]
-      if { ![string is double -strict $early] || ![string is double -strict $late] } {
-        fail "no $clock arrival at $link"
-      }
-      puts $out [list arrival [format %.2f [expr { ($early + $late) / 2.0 }]] $link $clock]
+# Write the clocks' mean arrivals at the partition pins
+foreach column {0 1 2 3} {
+  set link u_link$column
+  foreach clock {lclk lclk_d2 lclk_d4} {
+    set pin [get_pins $link/$clock]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $early] || ![string is double -strict $late] } {
+      fail "no $clock arrival at $link"
     }
+    puts $out [list arrival [format %.2f [expr { ($early + $late) / 2.0 }]] $link $clock]
   }
 }
 
