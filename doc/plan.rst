@@ -470,7 +470,14 @@ values for each corner and mode, and ``lclk`` none, since the trunk is common
 to all three. The values are listed in :doc:`constraints`. The partition's
 timing views are written without them, because the top's own tree delivers
 the real arrivals at the pins. The top's clock script checks that the built
-tree delivers each *D* inside its early and late values.
+tree delivers each *D* inside its early and late values. The top sets each column's *D*
+three times: the tree stage delays the later clocks at the partition pins
+toward the window's middle, global routing trims them again, and a scripted
+round of the top's ECO on the routed layout makes the last choice. That
+round reads the arrivals at the pins in both modes at SS and FF and adds the
+trim buffers that leave the widest margin to both corners' windows, because
+detailed routes moved *D* by up to 5.5 ps after the last trim on global
+routes (runs/016).
 
 In ``shift`` the muxes pass the column tap's ``lclk``. The mux's test input
 takes it through a delay that matches the divider flop and its inverter, so

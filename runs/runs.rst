@@ -220,5 +220,35 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,643
      - 016-clean-signoff.rst
+   * - top ECO round 0 on the routed top of runs/016, trims for SS and FF
+     - lrx_top
+     - GDS, whole sign-off, SIGNOFF PASS; clock report passed
+     - +23.7
+     - 0
+     - +8.7 (func FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,643
+     - 017-clean-signoff.rst
+   * - clean make signoff of 0bcb53c: lag trims on the routed top
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +19.2 (rxclk capture)
+     - 0
+     - +4.9 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,701
+     - 017-clean-signoff.rst
+   * - clean make signoff of 0bcb53c
+     - lrx_top
+     - GDS, whole sign-off, SIGNOFF PASS; every project script passed
+     - +22.2
+     - 0
+     - +10.8 (func FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,636
+     - 017-clean-signoff.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.

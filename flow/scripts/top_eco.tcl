@@ -91,7 +91,7 @@ foreach column {0 1 2 3} {
 # round 0. A trim buffer ahead of a pin driver delays that clock at the pin
 # by its step in both modes. The choice with the widest margin to the
 # windows' edges wins, and a further buffer must add 2 ps of margin. Detailed
-# routes put up to 6.5 ps on the lag that global routes did not show, most of
+# routes put up to 5.5 ps on the lag that global routes did not show, most of
 # it in the lclk_d2 mux's stage (runs/016), so the trims on global routes
 # cannot be the last. Each lclk trim adds its step to the lclk insertion,
 # which stood at 561.6 ps against 595 ps, so lclk takes at most one.

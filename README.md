@@ -11,25 +11,24 @@ the top (`lrx_top`), which holds the receive buffers on 16 two-port SRAMs, the
 switch ports, the training sequencers, the register-ring node and one clock
 divider in each link column.
 
-The figures in this README come from `make signoff` of commit b6d2f1c,
-built from a clean checkout with an empty build folder (runs/016, 3 h 49 min).
-In that run both levels gave SIGNOFF PASS: the partition with 28 checks and
-the top with 30, each timed in both modes at SS and FF. Every project check
-passed except the clock report, which reads the lag of `lclk_d2` behind
-`lclk` at two partition pins above the window that the partition is closed
-against (121.7 ps at `u_link3` against 85 to 117 ps at SS). Flat timing,
-which times the real arrivals through both levels, passes in both modes at
-SS and FF. That row stays in `signoff/pending`, so the design is not yet
-signed off by the project's own definition, which also needs every project
-script to pass. Release 1.0 (commit 218c010, runs/015) is the previous
-clean run.
+The figures in this README come from `make signoff` of commit 0bcb53c,
+built from a clean checkout with an empty build folder (runs/017, 3 h 51 min).
+In that run both levels gave SIGNOFF PASS, the partition with 28 checks and
+the top with 30, each timed in both modes at SS and FF, and every project
+script passed. The checkout was cloned at c040b3b and moved to 0bcb53c
+before any stage read the two files in which they differ (runs/017). The
+design is signed off. Later commits change only
+documents, run records, the layout pictures, the recorded figures
+(`runs/signoff.csv`), `signoff/pending` (now empty) and one comment in
+`flow/scripts/top_eco.tcl`. Release 1.0 (commit 218c010, runs/015) is an
+earlier clean run.
 
-| Step of `make signoff` | Verdict in the clean run of b6d2f1c |
+| Step of `make signoff` | Verdict in the clean run of 0bcb53c |
 |---|---|
 | `link-signoff` | SIGNOFF PASS, 28 passed |
 | `top-signoff` | SIGNOFF PASS, 30 passed |
 | `flat-timing` | PASS, both modes at SS and FF |
-| `clock-report` | FAIL, `lclk_d2` lag at `u_link3` 121.7 ps and at `u_link2` 117.6 ps against 85 to 117 at SS in func, 86.0 ps against 60 to 84 at TT; all else passes, rxclk skew 63.6 ps |
+| `clock-report` | PASS at SS, TT and FF in both modes |
 | `fourstate` | 73 passed, 0 failed |
 | `clkphase` | 618 passed, 0 failed |
 | `scan-final` | 16 and 80 chains passed |
@@ -38,8 +37,8 @@ clean run.
 | `level-report-test` | 7 passed, 0 failed |
 
 The clock-phase run on the final netlists (`make clkphase-netlist`, not a
-step of `make signoff`) passed on the same build, 680 checks at each of SS
-and FF (1 h 40 min, run beside the target).
+step of `make signoff`) was not run on this build. On the build of runs/016
+it passed 680 checks at each of SS and FF.
 
 ![The routed top: four link partitions along the south edge, each link's four
 SRAMs standing in the strip above them, the reset controller and ring node at
@@ -47,11 +46,11 @@ the west end](runs/lrx_top_final.png)
 
 ## Targets and results
 
-Figures come from the clean `make signoff` of commit b6d2f1c (runs/016,
-runs/016-clean-signoff.rst), whose RTL last changed in 1c5f6fa. Both levels
+Figures come from the clean `make signoff` of commit 0bcb53c (runs/017,
+runs/017-clean-signoff.rst), whose RTL last changed in 1c5f6fa. Both levels
 were built from synthesis in an empty build folder. The partition's figures
 come from its whole sign-off run on the routed layout after its capture ECO.
-The top's come from its whole sign-off run on the layout after its two ECO
+The top's come from its whole sign-off run on the layout after its three ECO
 rounds, timed on the partition's routed timing views, so they are estimates
 wherever a path enters a partition. Flat timing and the clock figures come
 from the project's scripts on both final layouts with sign-off's parasitics.
@@ -62,37 +61,37 @@ SRAM is an estimate too.
 |---|---|---|---|
 | Throughput, four links | 512 bits per lclk cycle | 512 | bench `workload` |
 | Latency, PHY pin to switch port, less fill and deskew | at most 24 lclk cycles | 20, and the exact latency of every beat phase checked | bench `workload`, `skew` |
-| Bench runs | all pass | 12 of 12 on RTL at each level, 24 of 24 gate-level runs at each level | runs/016 |
-| Mutants caught, top draw | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | runs/016 |
-| Mutants caught, partition draw | the same | 28 of 30, 15 of 20 | runs/016 |
-| Coverage, lines and branches | 90% | top 99.7% and 98.4%, partition 99.4% and 97.9% | runs/016 |
-| Partition cells | about 24,000 | 23,983 synthesized, 22,463 logic cells final | runs/016 |
-| Top cells of its own | 25,000 (ceiling 50,000) | 25,628 synthesized, 23,062 logic cells final | runs/016 |
-| Partition outline and utilization | 2:1, 54% start, at most 7,520 um2 | 122.58 x 61.29 um (7,513 um2), 66.4% final | runs/016 |
-| Top outline | partitions in a row, channels at most 12 um, at most 57,600 um2 | 542.48 x 106.11 um (57,563 um2), 10.48 um channels | runs/016, `make level-report` |
-| Partition setup / hold, func and shift, every corner | 0 | +16.1 ps (`phy_rxd` capture, SS) / +5.5 ps (FF, a scan input in `u_xbar`) | runs/016 |
-| Receive capture window, per bit | centred | setup at SS +16.1 ps, hold at FF +26.3 ps at the worst bits after the partition's ECO, on the flow's extraction | runs/016 |
-| Partition static IR drop | 1.0% | 0.36% VDD, 0.36% VSS | runs/016 |
-| Partition DRC, LVS, whole sign-off | clean, SIGNOFF PASS | passed, SIGNOFF PASS with 28 checks | runs/016 |
-| Partition power at the workload (TT) | | 17.30 mW | runs/016 |
-| Top setup, func and shift, every corner | 0 | +16.3 ps (the output `phy0_lane_off[0]`, func SS) | runs/016 |
-| Top hold, func and shift, every corner | 0 | +9.6 ps (func and shift FF) | runs/016 |
-| Top electrical | within Liberty and the SDC, a buffer at each port | every switching port buffered; no pin over the limits, worst slew 0.3037 ns against 0.32 at SS | runs/016 |
-| Top static IR drop | 2.0% | VDD 1.67% (at `u_link1`), VSS 1.22% (estimate) | runs/016 |
-| Top DRC, LVS, equivalence, netlist against the RTL | clean, matches | passed | runs/016 |
-| Top crossings | every crossing listed and of its scheme | passed | runs/016 |
-| Top power at the workload, partitions and SRAMs included | | 126.9 mW (typical-only SRAM view, estimate) | runs/016 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, in the clean `make signoff` of b6d2f1c | runs/016 |
-| Flat timing, func SS / FF | 0 | setup +27.8 / +158.5 ps; hold +33.3 / +5.5 ps (a scan input in `u_link0/u_xbar`); `phy<n>_rxd` setup +64.3 ps at SS, hold +31.1 ps at FF from the top's ports | runs/016, `make flat-timing` |
-| Flat timing, shift SS / FF | 0 | setup +396.6 / +637.6 ps; hold +33.3 / +5.5 ps (a scan input in `u_link0/u_xbar`) | runs/016 |
-| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 561.6 / 613.8 / 616.8 ps in func, 561.6 / 602.0 / 610.4 ps in shift; rxclk 273.6 ps against 350 | runs/016, `scripts/flat_sta.sh clock_report` |
-| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 70.0 / 41.9 / 63.8 / 63.6 ps in func (shift 70.0 / 41.9 / 62.2 / 63.6, FF in shift 38.9 / 28.0 / 46.1 / 37.4) | runs/016 |
-| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 62.3 and 60.8 ps; shift SS 53.3 and 54.4 ps, FF 21.7 and 25.3 ps | runs/016 |
-| Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 46 to 66 ps at FF) | func SS 101.8 to 121.7 ps, over the window at `u_link2` (117.6) and `u_link3` (121.7), and 86.0 ps at `u_link3` at TT; shift SS 97.3 to 114.3 ps, shift FF 53.3 to 60.6 ps; open | runs/016 |
-| Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | runs/016, `make scan-final` |
-| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; 680 of 680 at SS and 680 of 680 at FF on both final netlists with SDF from sign-off's parasitics, after reset, after leaving shift with and without a reset, and for minimum and short resets | runs/016, `make clkphase`, `make clkphase-netlist` |
-| No unknown control output after reset | none | 73 of 73 checks | runs/016, `make fourstate` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts of this run | runs/016, `make handoff` |
+| Bench runs | all pass | 12 of 12 on RTL at each level, 24 of 24 gate-level runs at each level | runs/017 |
+| Mutants caught, top draw | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | runs/017 |
+| Mutants caught, partition draw | the same | 28 of 30, 15 of 20 | runs/017 |
+| Coverage, lines and branches | 90% | top 99.7% and 98.4%, partition 99.4% and 97.9% | runs/017 |
+| Partition cells | about 24,000 | 23,983 synthesized, 22,463 logic cells final | runs/017 |
+| Top cells of its own | 25,000 (ceiling 50,000) | 25,628 synthesized, 23,062 logic cells final | runs/017 |
+| Partition outline and utilization | 2:1, 54% start, at most 7,520 um2 | 122.58 x 61.29 um (7,513 um2), 66.4% final | runs/017 |
+| Top outline | partitions in a row, channels at most 12 um, at most 57,600 um2 | 542.48 x 106.11 um (57,563 um2), 10.48 um channels | runs/017, `make level-report` |
+| Partition setup / hold, func and shift, every corner | 0 | +19.2 ps (`phy_rxd` capture, SS) / +4.9 ps (FF, a scan input in `u_xbar`) | runs/017 |
+| Receive capture window, per bit | centred | setup at SS +19.2 ps, hold at FF +25.6 ps at the worst bits after the partition's ECO, on the flow's extraction | runs/017 |
+| Partition static IR drop | 1.0% | 0.36% VDD, 0.36% VSS | runs/017 |
+| Partition DRC, LVS, whole sign-off | clean, SIGNOFF PASS | passed, SIGNOFF PASS with 28 checks | runs/017 |
+| Partition power at the workload (TT) | | 17.30 mW | runs/017 |
+| Top setup, func and shift, every corner | 0 | +22.2 ps (the divider hold path into `g_col[3]`, func SS); the PHY output `phy3_lane_off[0]` +23.5 ps | runs/017 |
+| Top hold, func and shift, every corner | 0 | +10.8 ps (func FF), +11.8 ps (shift FF) | runs/017 |
+| Top electrical | within Liberty and the SDC, a buffer at each port | every switching port buffered; no pin over the limits, worst slew 0.30 ns against 0.32 at SS | runs/017 |
+| Top static IR drop | 2.0% | VDD 1.67% (at `u_link1`), VSS 1.22% (estimate) | runs/017 |
+| Top DRC, LVS, equivalence, netlist against the RTL | clean, matches | passed | runs/017 |
+| Top crossings | every crossing listed and of its scheme | passed | runs/017 |
+| Top power at the workload, partitions and SRAMs included | | 126.9 mW (typical-only SRAM view, estimate) | runs/017 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, in the clean `make signoff` of 0bcb53c | runs/017 |
+| Flat timing, func SS / FF | 0 | setup +18.6 / +151.1 ps (`phy3_lane_off[0]`); hold +31.6 / +4.9 ps (a scan input in `u_link0/u_xbar`); `phy<n>_rxd` setup +65.7 ps at SS, hold +30.7 ps at FF from the top's ports | runs/017, `make flat-timing` |
+| Flat timing, shift SS / FF | 0 | setup +399.1 / +638.7 ps; hold +36.3 / +4.9 ps (a scan input in `u_link0/u_xbar`) | runs/017 |
+| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 586.2 / 615.6 / 625.8 ps in func, 586.2 / 603.4 / 622.0 ps in shift; rxclk 272.2 ps against 350 | runs/017, `scripts/flat_sta.sh clock_report` |
+| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 94.1 / 46.2 / 58.9 / 61.3 ps in func (shift 94.1 / 42.9 / 62.6 / 61.3, FF in shift 57.1 / 28.6 / 42.8 / 35.9) | runs/017 |
+| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 52.5 and 60.1 ps; shift SS 44.2 and 56.3 ps, FF 17.7 and 24.4 ps | runs/017 |
+| Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 60 to 84 at TT, 46 to 66 ps at FF) | func SS 99.5 to 112.7 ps, shift SS 96.4 to 107.0 ps, TT 66.8 to 81.2 ps, FF 49.8 to 63.6 ps | runs/017 |
+| Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | runs/017, `make scan-final` |
+| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL (runs/017); on the final netlists with SDF from sign-off's parasitics, after reset, after leaving shift with and without a reset, and for minimum and short resets, 680 of 680 at SS and at FF on the build of runs/016, not run on this build | runs/017, runs/016, `make clkphase`, `make clkphase-netlist` |
+| No unknown control output after reset | none | 73 of 73 checks | runs/017, `make fourstate` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts of this run | runs/017, `make handoff` |
 
 ## State
 
@@ -103,26 +102,26 @@ RTL of both levels, the sign-off bench with its extra runs for test mode,
 resets and meeting requests, mutants and coverage (both in CI), the
 constraints of both modes at both levels, the post-route extraction that
 agrees with sign-off's (runs/012), and a clean `make signoff` in which both
-levels give SIGNOFF PASS (runs/016). Flat timing passes in both modes at SS
-and FF; the clock insertion, the skew of every domain (rxclk included), and
-the lclk to divided-clock pairs are inside their targets at every corner and
-mode; the clock-phase simulation passes on RTL and on the final netlists
-with SDF at SS and FF; every scan chain shifts end
-to end on both final netlists. The flow's own sessions read the clock-gate
-views that sign-off reads, so the top's ECO now times the registers behind
-clock gates in `shift` (runs/016).
+levels give SIGNOFF PASS and every project script passes (runs/017). Flat
+timing passes in both modes at SS and FF; the clock insertion, the skew of
+every domain (rxclk included), the lclk to divided-clock pairs and the
+divided clocks' lag at the partition pins are inside their targets at every
+corner and mode; the clock-phase simulation passes on RTL; every scan chain
+shifts end to end on both final netlists. The top's ECO sets the lag at the
+partition pins last, on the routed layout (runs/017).
 
-Open, a row of `signoff/pending` with its figure:
+Open: nothing in `signoff/pending`. Weaknesses that the run showed:
 
-- `clock_report`: the lag of `lclk_d2` behind `lclk` at the partition pins
-  is 121.7 ps at `u_link3` and 117.6 ps at `u_link2` at SS in func, against
-  the 85 to 117 ps that the partition's constraints state (86.0 ps at TT
-  against 60 to 84). Global route read column 3's lag at 110.8 ps, under the
-  114 ps at which its trim acts, and the final layout added 10.9 ps to it.
-  Flat timing with the real arrivals passes.
-
-The design is not signed off: the clock script fails on that lag, so not
-every project script passes.
+- The `lclk` trim at `u_link3` leaves `lclk` insertion at 586.2 ps against
+  595 ps and its skew at 94.1 ps against 100 ps at SS (runs/016: 561.6 and
+  70.0 ps).
+- The narrowest lag margins are 2.4 ps at FF and 2.8 ps at TT, at
+  `u_link1`, which no trim widens.
+- The partition's flow gave a slightly different layout from the same
+  inputs as runs/016 (setup +19.2 against +16.1 ps); the cause was not
+  traced.
+- The clock-phase simulation on the final netlists was not run on this
+  build (it passed on the build of runs/016).
 
 RTL freeze: the RTL is frozen at 1c5f6fa. Its last change packed the
 sequencer's fold registers and the ring node's delay line, for the `rtl`
@@ -164,7 +163,8 @@ and ends with a line `N passed, N failed`.
 Other targets: `make link-place`, `make top-place` (each level to placement),
 `make link-final`, `make top-final` (each level to GDS, each through its
 scripted ECO on the routed database: `link-eco` centres the receive capture,
-`top-eco` repairs hold and slew in two rounds), `make bench`, `make clkphase`, `make fourstate`, and
+`top-eco` trims the divided clocks' lag at the partition pins and then
+repairs hold and slew in two rounds), `make bench`, `make clkphase`, `make fourstate`, and
 `make clkphase-netlist` (the clock-phase simulation on both final netlists
 with SDF from sign-off's parasitics at SS and FF, six simulations side by
 side that took 1 h 42 min on the layouts of runs/015).
@@ -193,9 +193,9 @@ Only SIGNOFF PASS from the `signoff` command is signed off; the project's own
 checks stand beside it and are not part of it.
 
 From an empty build folder at 4 threads a level (8 for the partition), the
-run of runs/016 finished the partition's sign-off after 57 min, the top's
-after 3 h 18 min, flat timing after 3 h 25 min and the whole target after
-3 h 49 min. The clock report's six sessions (two modes, three
+run of runs/017 finished the partition's sign-off after 1 h 04 min, the top's
+after 3 h 14 min, flat timing after 3 h 28 min and the whole target after
+3 h 51 min. The clock report's six sessions (two modes, three
 corners) and flat timing's four now run side by side at 2 threads each
 (`FLAT_JOBS`, about 2.5 GB a session); `FLAT_MODES` and `FLAT_CORNERS` pick
 a subset.
