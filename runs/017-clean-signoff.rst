@@ -57,7 +57,8 @@ view, where the ``lclk`` pin is a lumped 16.9 fF, and reads the arrival at
 the pin itself. With the partition's own load the ``lclk`` driver comes out
 about 3 ps earlier, and the wire from it to the pin adds about 2 ps in the
 flow's reading, so the clock script reads the lags 3.8 to 4.4 ps longer at
-all eight pins at SS. At FF the difference is 1.9 to 3.7 ps.
+all eight pins at SS. At FF the routed top read the lags 1.9 to 3.7 ps
+shorter than the clock script read them on runs/016's final layout.
 
 The fix
 -------
@@ -160,6 +161,12 @@ The clock script on the final layouts then read these lags (ps):
      - 60 to 84
      - 46 to 66
      - 46 to 66
+
+The ECO's second hold round logs the lags that it reads on the first
+round's result, with the differences added. They came within 0.5 ps of the
+clock script's figures on the final layout at every pin compared (for
+example ``u_link3`` ``lclk_d2`` in func at SS, 106.8 against 107.0 ps, and
+``u_link1`` ``lclk_d4`` in func at FF, 63.6 against 63.6 ps).
 
 The ``lclk`` trim at ``u_link3`` made that partition's ``lclk`` leaves the
 latest of the tree. ``lclk`` insertion at SS rose from 561.6 to 586.2 ps and
