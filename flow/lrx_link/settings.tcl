@@ -43,3 +43,19 @@ set config_rows 6
 # placement
 set place_density 0.62
 set cell_padding 0
+
+# spare cells: the mix of one group, type {master count}, and the grid pitch (um)
+set spare_mix {
+  inv   {INVx2_ASAP7_75t_L 2}
+  buf   {BUFx2_ASAP7_75t_L 1}
+  nand2 {NAND2x1_ASAP7_75t_L 2}
+  nor2  {NOR2x1_ASAP7_75t_L 1}
+  aoi21 {AOI21x1_ASAP7_75t_L 1}
+  oai21 {OAI21x1_ASAP7_75t_L 1}
+  xor2  {XOR2x2_ASAP7_75t_L 1}
+  xnor2 {XNOR2x2_ASAP7_75t_L 1}
+  mux2  {AO22x1_ASAP7_75t_L 1}
+  dff   {SDFHx1_ASAP7_75t_L 1}
+}
+set spare_tie   TIELOx1_ASAP7_75t_L
+set spare_pitch {15.0 15.0}

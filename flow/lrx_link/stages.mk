@@ -39,7 +39,7 @@ define link_stage
 endef
 
 .PHONY: link-synth link-floorplan link-pins link-taps link-pdn link-scan link-gplace link-scan-stitch link-place link-abstract link-ci link-check scan-sim-link \
-        link-cts link-groute link-route link-final link-views link-signoff
+        link-spares link-cts link-groute link-route link-final link-views link-signoff
 
 link-synth:
 	@mkdir -p $(LINK_BUILD)/synth
@@ -95,8 +95,12 @@ link-abstract: link-place
 LINK_ROUTE_SCRIPTS := $(LINK_ROOT)/flow/lrx_link/backend.tcl $(LINK_FUNC_SDC) $(LINK_FLOW_SDC) $(LINK_ARRIVAL) $(LINK_SCRIPTS)/checks.tcl $(LINK_SCRIPTS)/stage_summary.tcl \
                       $(LINK_SCRIPTS)/extract.tcl $(LINK_SCRIPTS)/clock_tree.tcl $(LINK_SCRIPTS)/finish.tcl
 
-link-cts: link-place
-	$(call link_stage,cts,$(LINK_BUILD)/place/place.odb $(LINK_ROUTE_SCRIPTS))
+# spare cell groups, legalized and held before the tree
+link-spares: link-place
+	$(call link_stage,spares,$(LINK_BUILD)/place/place.odb $(LINK_SCRIPTS)/checks.tcl $(LINK_SCRIPTS)/spare_cells.tcl)
+
+link-cts: link-spares
+	$(call link_stage,cts,$(LINK_BUILD)/spares/spares.odb $(LINK_ROUTE_SCRIPTS))
 
 link-groute: link-cts
 	$(call link_stage,groute,$(LINK_BUILD)/cts/cts.odb $(LINK_ROUTE_SCRIPTS))

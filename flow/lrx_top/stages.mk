@@ -47,7 +47,7 @@ define top_stage
 	  -- $(TOP_OPENROAD) -log $(TOP_BUILD)/$(1)/$(1).log $(TOP_SCRIPTS)/top_$(1).tcl
 endef
 
-.PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-taps top-place top-scan-stitch top-scan-place scan-sim-top
+.PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-taps top-place top-scan-stitch top-scan-place top-spares scan-sim-top
 
 top-synth:
 	@mkdir -p $(TOP_BUILD)/synth
@@ -93,6 +93,10 @@ top-scan-place: top-scan-stitch
 	  --input "$(TOP_BUILD)/scan_stitch/scan_stitch.odb $(TOP_COMMON) $(TOP_SCRIPTS)/top_place.tcl $(TOP_FUNC_SDC) $(TOP_LINK_VIEWS) $(TOP_SCRIPTS)/top_image.py" \
 	  -- env PLACE_STAGE=scan_place $(TOP_OPENROAD) -log $(TOP_BUILD)/scan_place/scan_place.log $(TOP_SCRIPTS)/top_place.tcl
 
+# spare cell groups in the logic strip and the west end, before the tree
+top-spares: top-scan-place
+	$(call top_stage,spares,$(TOP_BUILD)/scan_place/scan_place.odb $(TOP_SCRIPTS)/spare_cells.tcl)
+
 # scan shift simulation of every chain, partitions included
 scan-sim-top: top-scan-stitch link-scan-stitch
 	cd $(TOP_ROOT) && bash tests/scan/run.sh lrx_top
@@ -124,8 +128,8 @@ TOP_BACKEND := $(TOP_ROOT)/flow/lrx_top/backend.tcl $(TOP_FUNC_SDC) $(TOP_FLOW_S
 
 # Each stage loads one corner: the tree and setup repair at the slow corner,
 # hold repair at the fast one.
-top-cts: top-scan-place
-	$(call top_backend_stage,cts,$(TOP_BUILD)/scan_place/scan_place.odb)
+top-cts: top-spares
+	$(call top_backend_stage,cts,$(TOP_BUILD)/spares/spares.odb)
 
 top-cts-hold: top-cts
 	$(call top_backend_stage,cts_hold,$(TOP_BUILD)/cts/cts.odb)

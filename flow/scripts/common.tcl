@@ -96,3 +96,53 @@ proc read_constraints { sdc } {
   }
   source $platform_dir/setRC.tcl
 }
+
+# Mirror cells in name order where that shortens their nets, since
+# optimize_mirroring visits nets of equal length in an order that follows
+# memory addresses and so flips different cells from one run to the next.
+# Nets of more pins than max_pins (clocks, resets) are left out.
+proc mirror_cells { {max_pins 100} } {
+  set block [ord::get_db_block]
+  set flip {R0 MY MY R0 MX R180 R180 MX}
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] || ![[$inst getMaster] isCore] } {
+      continue
+    }
+    lappend candidates [list [$inst getName] $inst]
+  }
+  set mirrored 0
+  foreach entry [lsort -index 0 $candidates] {
+    set inst [lindex $entry 1]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+           || [llength [$net getITerms]] > $max_pins } {
+        continue
+      }
+      lappend nets $net
+    }
+    if { [llength $nets] == 0 } {
+      continue
+    }
+    set before 0
+    foreach net $nets {
+      set box [$net getTermBBox]
+      incr before [expr { [$box dx] + [$box dy] }]
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flip $orient]
+    set after 0
+    foreach net $nets {
+      set box [$net getTermBBox]
+      incr after [expr { [$box dx] + [$box dy] }]
+    }
+    if { $after < $before } {
+      incr mirrored
+    } else {
+      $inst setLocationOrient $orient
+    }
+  }
+  puts "mirror_cells: $mirrored of [llength $candidates] cells mirrored"
+}

@@ -6,7 +6,7 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage_summary.tcl
 source [file dirname [info script]]/clock_tree.tcl
 read_libraries {slow fast}
-read_stage place
+read_stage spares
 
 read_constraints $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -339,7 +339,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
-optimize_mirroring
+mirror_cells
 global_connect
 
 # Check the legal placement and the supplies

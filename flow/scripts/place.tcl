@@ -22,7 +22,7 @@ report_worst_slack -max
 report_tns
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
-optimize_mirroring
+mirror_cells
 global_connect
 
 # Check the legal placement and the supplies

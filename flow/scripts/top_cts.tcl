@@ -7,7 +7,7 @@ source [file dirname [info script]]/clock_tree.tcl
 # The tree is built and balanced at the slow corner alone; hold is repaired
 # in a fast-corner session of its own (top_cts_hold.tcl).
 load_corner slow
-read_top_stage scan_place
+read_top_stage spares
 read_constraints $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -617,7 +617,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # and lclk trees grows with delay, so some hold misses are worst at SS.
 repair_hold
 detailed_placement
-optimize_mirroring
+mirror_cells
 global_connect
 check_placement -verbose
 check_supplies 1
