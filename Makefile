@@ -7,7 +7,7 @@ JOBS ?= 8
 export PROJECT_ROOT := $(CURDIR)
 
 .PHONY: all test model bench bench-link bench-top mutants clkphase clkphase-netlist fourstate check-floorplan early-link early-top clock-report flat-timing \
-        scan-final scan-final-link scan-final-top level-report level-report-test signoff clean
+        scan-final scan-final-link scan-final-top level-report level-report-test spare-list-test signoff clean
 
 all: test
 
@@ -89,11 +89,15 @@ level-report: link-final top-final
 level-report-test:
 	bash tests/cases/level_report/run.sh
 
+# the spare list on broken layouts, and on the final layouts
+spare-list-test:
+	bash tests/cases/spare_list/run.sh
+
 # Whole sign-off of both levels and the project's own checks on the final
 # layouts. Every step runs, and the target fails if any did.
 signoff:
 	@failed=""; \
-	for step in link-signoff top-signoff flat-timing clock-report fourstate clkphase scan-final level-report handoff level-report-test; do \
+	for step in link-signoff top-signoff flat-timing clock-report fourstate clkphase scan-final level-report handoff level-report-test spare-list-test; do \
 	  echo "=== signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

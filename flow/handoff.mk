@@ -29,7 +29,7 @@ HANDOFF_LINK_LIBS := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_LINK_VIEWS)/lrx_l
 
 HANDOFF_FILES := \
   $(foreach level,$(HANDOFF_LEVELS), \
-    $(level)/$(level).lef $(level)/$(level).v $(level)/$(level).ports.csv \
+    $(level)/$(level).lef $(level)/$(level).v $(level)/$(level).ports.csv $(level)/$(level).spares.csv \
     $(foreach view,$(HANDOFF_VIEWS),$(level)/$(level)_$(view).lib) \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level).$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(level)/$(level).$(mode).sdc)) \
@@ -48,7 +48,8 @@ HANDOFF_OPENROAD := openroad -exit -no_init -no_splash -threads 2
 
 .PHONY: handoff handoff-parts handoff-copy handoff-gds handoff-top-lef \
         $(foreach view,$(HANDOFF_VIEWS),handoff-top-lib-$(view)) \
-        $(foreach level,$(HANDOFF_LEVELS),handoff-ports-$(level) $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode)))
+        $(foreach level,$(HANDOFF_LEVELS),handoff-ports-$(level) handoff-spares-$(level) \
+          $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode)))
 
 handoff:
 	@$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/handoff.py check \
@@ -76,7 +77,8 @@ handoff:
 	@echo "handoff: $(HANDOFF_DIR) complete, $(words $(HANDOFF_FILES)) files listed in $(HANDOFF_DIR)/MANIFEST.txt"
 
 handoff-parts: handoff-copy handoff-gds handoff-top-lef $(foreach view,$(HANDOFF_VIEWS),handoff-top-lib-$(view)) \
-               $(foreach level,$(HANDOFF_LEVELS),handoff-ports-$(level) $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode)))
+               $(foreach level,$(HANDOFF_LEVELS),handoff-ports-$(level) handoff-spares-$(level) \
+                 $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode)))
 
 # netlists, SPEF, the partition's views and the top's GDS as the flow wrote them
 handoff-copy:
@@ -101,7 +103,7 @@ handoff-gds:
 define handoff_session
 	@echo "handoff: $(1)"
 	@$(2) > $(HANDOFF_LOG)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOG)/$(1).log; echo "handoff: $(1) failed, log $(HANDOFF_LOG)/$(1).log"; exit 1; }
-	@grep "^handoff: \|^port_budgets: wrote" $(HANDOFF_LOG)/$(1).log | tail -1
+	@grep "^handoff: \|^port_budgets: wrote\|^spare_list: wrote" $(HANDOFF_LOG)/$(1).log | tail -1
 endef
 
 # the top's LEF abstract and Liberty views, one session per view, on the final
@@ -133,3 +135,8 @@ $(foreach level,$(HANDOFF_LEVELS),handoff-ports-$(level)): handoff-ports-%:
 	$(call handoff_session,ports_$*,openroad -exit -no_init -no_splash -python $(CURDIR)/scripts/port_budgets.py \
 	  --level $* --odb $(call handoff_final,$*)/6_final.odb --spef $(call handoff_spef,$*)/SS.spef \
 	  --sdc $(HANDOFF_SDC_DIR)/$*.func.sdc --link-views $(HANDOFF_LINK_VIEWS) --out $(HANDOFF_STAGE)/$*/$*.ports.csv)
+
+# place, type and tie net of every spare cell, checked against the level's spare mix
+$(foreach level,$(HANDOFF_LEVELS),handoff-spares-$(level)): handoff-spares-%:
+	$(call handoff_session,spares_$*,openroad -exit -no_init -no_splash -python $(CURDIR)/scripts/spare_list.py \
+	  --level $* --odb $(call handoff_final,$*)/6_final.odb --out $(HANDOFF_STAGE)/$*/$*.spares.csv)

@@ -206,8 +206,8 @@ top-final: top-eco
 	              -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
 	              -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/final/gds.log 2>&1 && \
 	            tail -3 $(TOP_BUILD)/final/gds.log && \
-	            $(PYTHON_EXE) $(TOP_SCRIPTS)/top_layout_image.py $(TOP_BUILD)/final/6_final.gds \
-	              $(TOP_BUILD)/final/layout.png'
+	            $(PYTHON_EXE) $(TOP_SCRIPTS)/top_layout_image.py $(TOP_BUILD)/final/6_final.def \
+	              $(TOP_LEFS) $(TOP_BUILD)/final/layout.png'
 
 # functional timing of a stage, one corner a session (top-report-cts, -groute, -route, -final)
 top-report-%:

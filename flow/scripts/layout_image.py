@@ -8,6 +8,7 @@ import klayout.lay as lay
 
 COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
            0xe377c2, 0x7b4173, 0xbcbd22, 0x17becf, 0x393b79, 0xad494a]
+SPARE_COLOUR = 0xff00ff
 
 
 def unit_name(name):
@@ -37,18 +38,47 @@ def main():
     layout = view.cellview(index).layout()
     top = layout.top_cell()
 
+    # Find the spare cells in a second read, by instance name. The view's LEF
+    # cells are empty ghosts, so this read takes the macros' outlines from LEF.
+    names = db.LoadLayoutOptions()
+    config = names.lefdef_config
+    config.lef_files = lef_files
+    config.macro_resolution_mode = 1
+    config.instance_property_name = 1
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "OUTLINE (97/0)"
+    design = db.Layout()
+    design.read(def_file, names)
+    cell_outline = design.layer(db.LayerInfo(97, 0))
+    spares = db.Region()
+    for instance in design.top_cell().each_inst():
+        if str(instance.property(1)).startswith("spare_"):
+            spares.insert(instance.bbox_per_layer(cell_outline))
+    print(f"spare cells: {spares.count()}")
+
     # draw each cell as a box on its unit's layer
     dbu = layout.dbu
     layers = {}
     with open(units_file) as handle:
         for line in handle:
             unit, x0, y0, x1, y1 = line.split()
+            if unit.startswith("spare_"):
+                continue
             unit = unit_name(unit)
             if unit not in layers:
                 layers[unit] = layout.layer(db.LayerInfo(100 + len(layers), 0, unit))
             box = db.Box(int(float(x0) / dbu), int(float(y0) / dbu),
                          int(float(x1) / dbu), int(float(y1) / dbu))
             top.shapes(layers[unit]).insert(box)
+
+    # Draw the spare cells and frame each cluster of them. The frames are
+    # clipped to the layout, so that they never widen the die's box below.
+    legend = {unit: layers[unit] for unit in sorted(layers)}
+    if not spares.is_empty():
+        legend["spare cells"] = layout.layer(db.LayerInfo(97, 0, "spare cells"))
+        top.shapes(legend["spare cells"]).insert(spares)
+        frame = layout.layer(db.LayerInfo(96, 0, "spare frames"))
+        top.shapes(frame).insert(spares.sized(int(1.0 / dbu)).merged() & db.Region(top.bbox()))
 
     # outline the die and add a legend under it: a swatch in the unit's colour
     # and its name in black, placed by the width of each name and wrapped at
@@ -60,13 +90,13 @@ def main():
     size = die.height() // 20
     generator = db.TextGenerator.default_generator()
     x, row = die.left, 0
-    for unit in sorted(layers):
+    for unit, layer in legend.items():
         label = generator.text(unit, dbu, size * dbu)
         width = 3 * size // 2 + label.bbox().width()
         if x > die.left and x + width > die.right:
             x, row = die.left, row + 1
         y = die.bottom - (2 + 2 * row) * size
-        top.shapes(layers[unit]).insert(db.Box(x, y, x + size, y + size))
+        top.shapes(layer).insert(db.Box(x, y, x + size, y + size))
         top.shapes(text_layer).insert(label.moved(x + 3 * size // 2, y))
         x += width + 2 * size
 
@@ -88,6 +118,15 @@ def main():
         properties.frame_color = colour
         properties.dither_pattern = pattern
         view.insert_layer(view.end_layers(), properties)
+    if not spares.is_empty():
+        for source, pattern in (("97/0", 0), ("96/0", 1)):
+            properties = lay.LayerProperties()
+            properties.source = source + "@1"
+            properties.fill_color = SPARE_COLOUR
+            properties.frame_color = SPARE_COLOUR
+            properties.dither_pattern = pattern
+            properties.width = 2
+            view.insert_layer(view.end_layers(), properties)
 
     view.max_hier()
     view.zoom_fit()

@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# Spare list on the final layouts and on broken copies
+set -uo pipefail
+
+cd "$(dirname "$0")/../../.."
+CASES=tests/cases/spare_list
+WORK=${SPARE_LIST_DIR:-build/spare_list/test}
+LINK_ODB=${LINK_ODB:-build/lrx_link/final/6_final.odb}
+TOP_ODB=${TOP_ODB:-build/lrx_top/final/6_final.odb}
+BARE_ODB=${BARE_ODB:-build/lrx_link/place/place.odb}
+OPENROAD=(openroad -exit -no_init -no_splash -python)
+
+# check the inputs
+missing=0
+for file in "$LINK_ODB" "$TOP_ODB" "$BARE_ODB"; do
+  if [[ ! -f $file ]]; then
+    echo "spare_list test: input $file not found"
+    missing=1
+  fi
+done
+if [[ $missing == 1 ]]; then
+  echo "spare_list test: FAIL, inputs missing"
+  exit 1
+fi
+
+mkdir -p "$WORK"
+passed=0
+failed=0
+
+# Run the list once and hold it to the verdict expected: PASS, or FAIL with
+# a reason. A passing run must leave a list, a failing one none.
+run_case() {
+  local name=$1 expect=$2 reason=$3
+  shift 3
+  local out=$WORK/$name.csv log=$WORK/$name.log status=0
+  echo "spare_list test: $name, expecting $expect${reason:+ ($reason)}"
+  "${OPENROAD[@]}" scripts/spare_list.py "$@" --out "$out" >"$log" 2>&1 || status=$?
+  local printed
+  printed=$(tail -n 1 "$log")
+
+  # check the verdict, the exit code and the list
+  local good=0
+  if [[ $expect == PASS ]]; then
+    [[ $status == 0 && $printed == "spare_list: PASS" && -s $out ]] && good=1
+  else
+    [[ $status != 0 && $printed == "spare_list: FAIL ("* && $printed == *"$reason"* && ! -e $out ]] && good=1
+  fi
+  echo "  exit $status: $printed"
+  if [[ $good == 1 ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "  not as expected; last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/    /'
+  fi
+}
+
+# run the final layouts
+link=(--level lrx_link --odb "$LINK_ODB")
+run_case link_final PASS "" "${link[@]}"
+run_case top_final PASS "" --level lrx_top --odb "$TOP_ODB"
+
+# run bad arguments and inputs
+run_case link_no_spares FAIL "no spare groups" --level lrx_link --odb "$BARE_ODB"
+run_case link_as_top FAIL "database holds lrx_link, not lrx_top" --level lrx_top --odb "$LINK_ODB"
+run_case unknown_level FAIL "unknown level lrx_core" --level lrx_core --odb "$LINK_ODB"
+run_case no_database FAIL "not found" --level lrx_link --odb $WORK/absent.odb
+run_case bad_mix FAIL "cannot parse spare_mix" "${link[@]}" --settings $CASES/bad_mix.tcl
+
+# Make broken copies of the partition's database. A copy that cannot be
+# made leaves its case without a database, so the case fails.
+edits=(input_moved output_connected clock_pin tie_open spare_missing not_firm)
+for edit in "${edits[@]}"; do
+  echo "spare_list test: making $WORK/$edit.odb"
+  rm -f "$WORK/$edit.odb"
+  "${OPENROAD[@]}" $CASES/edit_spares.py --odb "$LINK_ODB" --edit "$edit" --out "$WORK/$edit.odb" \
+    >"$WORK/$edit.edit.log" 2>&1 || echo "  could not make it, last lines of $WORK/$edit.edit.log:"
+  grep "^edit_spares: \|ERROR" "$WORK/$edit.edit.log" | tail -n 3 | sed 's/^/  /'
+done
+
+# run the broken copies
+run_case input_moved FAIL "_nand2_0/B is on" --level lrx_link --odb $WORK/input_moved.odb
+run_case output_connected FAIL "_inv_0/Y is connected to spare_test_load" --level lrx_link --odb $WORK/output_connected.odb
+run_case clock_pin FAIL "_dff_0/CLK is on clock net" --level lrx_link --odb $WORK/clock_pin.odb
+run_case tie_open FAIL "_tie_lo is driven by nothing" --level lrx_link --odb $WORK/tie_open.odb
+run_case spare_missing FAIL "holds 1 inv, spare_mix asks for 2" --level lrx_link --odb $WORK/spare_missing.odb
+run_case not_firm FAIL "_nand2_0 is PLACED, not FIRM" --level lrx_link --odb $WORK/not_firm.odb
+
+echo "$passed passed, $failed failed"
+[[ $failed == 0 ]]
