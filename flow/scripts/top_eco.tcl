@@ -87,52 +87,110 @@ foreach column {0 1 2 3} {
   stage_log "$link lags: [join $text {, }] ps"
 }
 
-# Centre each column's lags in the windows of both modes at SS and FF in
-# round 0. A trim buffer ahead of a pin driver delays that clock at the pin
-# by its step in both modes. The choice with the widest margin to the
-# windows' edges wins, and a further buffer must add 2 ps of margin. Detailed
-# routes put up to 5.5 ps on the lag that global routes did not show, most of
-# it in the lclk_d2 mux's stage (runs/016), so the trims on global routes
-# cannot be the last. Each lclk trim adds its step to the lclk insertion,
-# which stood at 561.6 ps against 595 ps, so lclk takes at most one.
+# Centre each column's lags in the windows of both modes at SS, TT and FF in
+# round 0. A clock's pin takes trim buffers ahead of its pin driver, or the
+# driver in a slower threshold flavour, which has the same footprint and pins
+# and so needs no new routing. The choice with the widest margin to the
+# windows' edges wins, and every further buffer or swap must add 2 ps of
+# margin. Detailed routes put up to 5.5 ps on the lag that global routes did
+# not show, most of it in the lclk_d2 mux's stage (runs/016), so the trims on
+# global routes cannot be the last. An lclk trim or slower lclk driver adds to
+# the lclk insertion, which stood at 586.2 ps against 595 ps at SS with one
+# trim (runs/017), so each column takes at most one of them.
 #
-# The steps are the lag changes that one trim made on the routed top
+# A driver is swapped only on a clock that takes no trim here. Behind the
+# trims of u_link3 the swap moved lclk and lclk_d4 within 0.4 ps of the steps
+# below, but lclk_d2 was not measured there, and its driver's large step
+# points to the slow edge of the mux's net, which a trim takes away.
+#
+# The trim steps are the lag changes that one trim made on the routed top
 # (runs/017). The lclk_d2 trim moves its lag further than the others, since
 # the mux's net then ends at the small trim buffer and the pin driver's
 # input is driven from there.
 set lag_trims [dict create]
+set lag_flavours [dict create]
 set eco_trim_step {
   slow {lclk 14.2 lclk_d2 21.9 lclk_d4 15.2}
   fast {lclk 8.6 lclk_d2 11.2 lclk_d4 9.2}
 }
+
+# delay that a pin driver swap from SL added at its pin, columns 0 to 3, on the routed top of runs/017 (ps)
+set eco_flavour_step {
+  slow {
+    lclk    {L {3.64 3.66 3.72 3.66} R {10.05 10.10 10.18 10.09}}
+    lclk_d2 {L {6.66 7.44 7.77 8.23} R {18.76 21.22 22.31 23.75}}
+    lclk_d4 {L {6.58 3.05 3.02 3.01} R {18.48 8.53 8.46 8.46}}
+  }
+  fast {
+    lclk    {L {1.10 1.13 1.21 1.10} R {3.18 3.22 3.33 3.19}}
+    lclk_d2 {L {2.02 2.23 2.31 2.44} R {6.48 7.21 7.51 7.95}}
+    lclk_d4 {L {2.00 0.91 0.90 0.90} R {6.41 2.74 2.72 2.71}}
+  }
+}
+
+# The TT lag is not scanned. The flat clock script's lags of runs/017 give
+# TT = 0.389 SS + 0.589 FF within 0.2 ps at all 16 pins and modes.
+set tt_lag_weight {slow 0.389 fast 0.589}
 if { $round == 0 } {
   set needed [dict create]
   set slew_pins [dict create]
+  set options {
+    lclk    {{0 SL} {0 L} {0 R} {1 SL}}
+    lclk_d2 {{0 SL} {0 L} {0 R} {1 SL} {2 SL}}
+    lclk_d4 {{0 SL} {0 L} {0 R} {1 SL} {2 SL}}
+  }
   foreach column {0 1 2 3} {
     set link u_link$column
     set choices {}
-    for { set lclk_count 0 } { $lclk_count <= 1 } { incr lclk_count } {
-      for { set d2_count 0 } { $d2_count <= 2 } { incr d2_count } {
-        for { set d4_count 0 } { $d4_count <= 2 } { incr d4_count } {
-          set margin 1e9
-          foreach {corner window} {slow SS fast FF} {
-            set steps [dict get $eco_trim_step $corner]
+    foreach lclk_option [dict get $options lclk] {
+      foreach d2_option [dict get $options lclk_d2] {
+        foreach d4_option [dict get $options lclk_d4] {
+          set choice [dict create lclk $lclk_option lclk_d2 $d2_option lclk_d4 $d4_option]
+          set changes 0
+          dict for {clock option} $choice {
+            lassign $option count flavour
+            incr changes [expr { $count + ($flavour ne "SL") }]
+          }
+
+          # predict every lag at SS and FF, then TT from those
+          set lags [dict create]
+          foreach corner {slow fast} {
+            set delay [dict create]
+            dict for {clock option} $choice {
+              lassign $option count flavour
+              set shift [expr { $count * [dict get $eco_trim_step $corner $clock] }]
+              if { $flavour ne "SL" } {
+                set shift [expr { $shift + [lindex [dict get $eco_flavour_step $corner $clock $flavour] $column] }]
+              }
+              dict set delay $clock $shift
+            }
             foreach mode {func shift} {
-              lassign [dict get $divided_lag $mode $window] lag_early lag_late
-              foreach {clock count} [list lclk_d2 $d2_count lclk_d4 $d4_count] {
-                set lag [expr { [pin_lag $mode $corner $link $clock] + $count * [dict get $steps $clock]
-                                - $lclk_count * [dict get $steps lclk] }]
+              foreach clock {lclk_d2 lclk_d4} {
+                dict set lags $mode $corner $clock [expr { [pin_lag $mode $corner $link $clock]
+                  + [dict get $delay $clock] - [dict get $delay lclk] }]
+              }
+            }
+          }
+          set margin 1e9
+          foreach mode {func shift} {
+            foreach clock {lclk_d2 lclk_d4} {
+              set slow_lag [dict get $lags $mode slow $clock]
+              set fast_lag [dict get $lags $mode fast $clock]
+              set typical_lag [expr { [dict get $tt_lag_weight slow] * $slow_lag
+                                      + [dict get $tt_lag_weight fast] * $fast_lag }]
+              foreach {window lag} [list SS $slow_lag TT $typical_lag FF $fast_lag] {
+                lassign [dict get $divided_lag $mode $window] lag_early lag_late
                 set margin [expr { min($margin, $lag - $lag_early, $lag_late - $lag) }]
               }
             }
           }
-          lappend choices [list $margin [expr { $lclk_count + $d2_count + $d4_count }] $lclk_count $d2_count $d4_count]
+          lappend choices [list $margin $changes $choice $lags]
         }
       }
     }
 
-    # take a further buffer only for 2 ps more margin
-    set choices [lsort -integer -index 1 $choices]
+    # take each further buffer or swap only for 2 ps more margin
+    set choices [lsort -integer -index 1 [lsort -real -decreasing -index 0 $choices]]
     set best [lindex $choices 0]
     set untrimmed [lindex $best 0]
     foreach choice [lrange $choices 1 end] {
@@ -140,12 +198,25 @@ if { $round == 0 } {
         set best $choice
       }
     }
-    lassign $best margin buffers lclk_count d2_count d4_count
-    dict set lag_trims lclk $column $lclk_count
-    dict set lag_trims lclk_d2 $column $d2_count
-    dict set lag_trims lclk_d4 $column $d4_count
-    stage_log [format "%s: trim buffers lclk %d, lclk_d2 %d, lclk_d4 %d, margin to the lag windows %.1f ps (%.1f ps untrimmed)" \
-      $link $lclk_count $d2_count $d4_count $margin $untrimmed]
+    lassign $best margin changes choice lags
+    set text {}
+    dict for {clock option} $choice {
+      lassign $option count flavour
+      dict set lag_trims $clock $column $count
+      dict set lag_flavours $clock $column $flavour
+      lappend text "$clock $count $flavour"
+    }
+    stage_log [format "%s: trim buffers and pin driver flavour %s, margin to the lag windows %.1f ps (%.1f ps untrimmed)" \
+      $link [join $text {, }] $margin $untrimmed]
+    set text {}
+    foreach corner {slow fast} {
+      foreach mode {func shift} {
+        foreach clock {lclk_d2 lclk_d4} {
+          lappend text [format "%s %s %s %.1f" $corner $mode $clock [dict get $lags $mode $corner $clock]]
+        }
+      }
+    }
+    stage_log "$link predicted lags: [join $text {, }] ps"
   }
 }
 
@@ -357,6 +428,31 @@ dict for {name objects} $slew_nets {
 stage_log "[dict size $slew_pins] pins over the slew limit on [dict size $slew_nets] nets, $relieved buffers added, [llength $slew_left] nets left"
 foreach entry $slew_left {
   stage_log "  left: $entry"
+}
+
+# Swap the pin drivers' flavour in place
+dict for {clock columns} $lag_flavours {
+  dict for {column flavour} $columns {
+    if { $flavour eq "SL" } {
+      continue
+    }
+    set driver [$block findInst ctrunk_${clock}_pin$column]
+    if { $driver eq "NULL" } {
+      fail "no pin driver ctrunk_${clock}_pin$column"
+    }
+    set master_name [regsub {_SL$} $trunk_buffer _$flavour]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $master eq "NULL" } {
+      fail "no $master_name"
+    }
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    if { ![$driver swapMaster $master] } {
+      fail "could not swap ctrunk_${clock}_pin$column to $master_name"
+    }
+    $driver setDoNotTouch $kept
+    stage_log "ctrunk_${clock}_pin$column swapped to $master_name"
+  }
 }
 
 # Put the trim buffers ahead of the pin drivers, on the driver's site for the
