@@ -620,6 +620,119 @@ apart, and the east end of the band dropped 32.2% (runs/014).
 
 SLVT cells are held to 32% of the cells at every level.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a functional
+change after tape-out can be made in metal alone. The spares are placed in
+groups, and every group holds the whole mix and one tie cell. The mix
+follows the changes that this logic is likely to need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In a group
+     - Use
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity fixes, and the select of a multiplexer
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - delay and fanout fixes
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - an added enable or qualifying term
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - the same in the other polarity
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - a two-level condition in control logic in one cell
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2_ASAP7_75t_L``, ``XNOR2x2_ASAP7_75t_L``
+     - 1 each
+     - the DBI decode and the parity checks
+   * - ``mux2``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a two-way select, with one of the group's inverters
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - an added register, of the scan flop that the design uses
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every input of the group low
+
+The kit's 7.5-track library has no two-input multiplexer cell. Synthesis
+maps the design's multiplexers to ``AO22x1`` with an inverted select (1,794
+of them in the partition), so the ``mux2`` spare is an ``AO22x1`` that takes
+its select from a spare inverter. The spares are LVT, between the RVT cells
+that most of the design uses and the SLVT cells of its critical paths, so
+that a patch on a path with little slack can still close while leaking
+little.
+
+A group is 5.724 um of row (1.545 um\ :sup:`2`). Its 12 spares are 1.6% of
+each level's synthesized cells at the group counts below, inside the planned
+1% to 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Grid
+     - Pitch (um)
+     - Groups
+     - Spares
+   * - ``lrx_link``
+     - the core between the capture band and the configuration rows
+     - 8 x 4
+     - 15.05 x 14.18
+     - 32
+     - 384, 1.6% of 23,983
+   * - ``lrx_top``
+     - the logic strip above the partitions
+     - 16 x 2
+     - 33.64 x 19.44
+     - 32
+     -
+   * - ``lrx_top``
+     - the west end beside ``u_link0``
+     - 1 x 3
+     - 15.34 x 20.43
+     - 3
+     - 420 in all, 1.6% of 25,628
+
+The spares stage of each level finds its regions in the database: the core
+and its bands in the partition, and the partitions' outlines with their
+halos at the top. It lays a grid of group centres over each region, puts
+each group on the nearest row that no macro or blockage covers, legalizes,
+and holds the spares in place (FIRM) before the clock tree is built, so the
+trees, the repairs and the routes see them. A point of the grid lies at most
+half a pitch from a group centre in each direction, which gives
+7.5 + 7.1 = 14.6 um (Manhattan) in the partition and
+16.8 + 9.7 = 26.5 um in the top's strip. The capture band and the
+configuration rows, and the top's SRAM rows, push a group or a register
+somewhat further, so the stage measures the distance from every register to
+its nearest group and reports the largest. Every spare type lies within
+16 um of any register in the partition and within 28 um at the top
+(runs/018).
+
+Every input of a spare, the flop's ``D``, ``SI``, ``SE`` and ``CLK``
+included, is on its group's tie net, and every output is open. No spare is
+on a clock. The spare gates and the tie nets are dont_touch, so repair never
+takes them. The spare flop is not, because a dont_touch flop stops the tree
+builder, and repair leaves it alone since it has no timed path.
+
 Test
 ----
 
