@@ -14,6 +14,16 @@ file mkdir $final_dir
 # Rename nets apart from instances, fill, and write the views
 puts "final: [rename_instance_nets] nets renamed"
 place_fill
+
+# Drop the routers' pin access points. Two routes of one database stored
+# them at the same places and layers but with other bytes, since pin access
+# runs in threads, and a later router run makes them again.
+set access_points 0
+foreach access_point [[ord::get_db_block] getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+  incr access_points
+}
+puts "final: $access_points pin access points dropped"
 set physical_only [write_final_views $final_dir]
 
 # Draw the routed block, cells coloured by unit

@@ -33,6 +33,16 @@ foreach bterm [$block getBTerms] {
 }
 stage_log "$renamed port nets renamed after their ports"
 
+# Drop the routers' pin access points. Two routes of one database stored
+# them at the same places and layers but with other bytes, since pin access
+# runs in threads, and a later router run makes them again.
+set access_points 0
+foreach access_point [[ord::get_db_block] getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+  incr access_points
+}
+stage_log "$access_points pin access points dropped"
+
 # Write the database, DEF and netlist ahead of extraction
 set physical_only [write_final_views $final_dir]
 stage_log "wrote 6_final.odb, DEF and netlist"
