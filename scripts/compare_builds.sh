@@ -20,19 +20,26 @@ stages[lrx_link]="floorplan pins taps pdn scan gplace scan_stitch place spares c
 stages[lrx_top]="floorplan macros pins pdn taps place scan_stitch scan_place spares cts cts_hold groute groute_hold route eco_lag eco_first eco"
 
 same=0
+access=0
 differ=0
 missing=0
 
-# Write a database out as DEF
-write_def() {
-  local odb=$1 def=$2
+# Write a database out as DEF, and again without its pin access points
+write_views() {
+  local odb=$1 out=$2
   echo "read_db $odb
-write_def $def" > "$work/write_def.tcl"
-  openroad -exit -no_init -no_splash "$work/write_def.tcl" > "$def.log" 2>&1
+write_def $out.def
+foreach access_point [[ord::get_db_block] getAccessPoints] {
+  odb::dbAccessPoint_destroy \$access_point
+}
+write_db $out.bare.odb" > "$work/write_views.tcl"
+  openroad -exit -no_init -no_splash "$work/write_views.tcl" > "$out.log" 2>&1
 }
 
-# Compare one pair of files. Databases that differ are written out as DEF to
-# show where, and the SPEF's date line is left out.
+# Compare one pair of files. The SPEF's date line is left out. Databases that
+# differ are compared again without the routers' pin access points, whose
+# bytes follow the order of the router's threads, and as DEF to show where.
+# The final databases carry no access points, so they must be equal.
 compare() {
   local name=$1 a=$2 b=$3 kind=$4
   if [[ ! -f $a || ! -f $b ]]; then
@@ -51,16 +58,24 @@ compare() {
     same=$((same + 1))
     return
   fi
-  differ=$((differ + 1))
   local left=$a right=$b
-  if [[ $kind == odb ]]; then
-    left=$work/${name//\//_}.a.def
-    right=$work/${name//\//_}.b.def
-    if ! write_def "$a" "$left" || ! write_def "$b" "$right"; then
-      echo "compare: $name differs, and a DEF could not be written (logs in $work)"
+  if [[ $kind == odb* ]]; then
+    left=$work/${name//\//_}.a
+    right=$work/${name//\//_}.b
+    if ! write_views "$a" "$left" || ! write_views "$b" "$right"; then
+      echo "compare: $name differs, and its views could not be written (logs in $work)"
+      differ=$((differ + 1))
       return
     fi
+    if [[ $kind == odb ]] && cmp -s "$left.bare.odb" "$right.bare.odb"; then
+      echo "compare: $name differs only in its pin access points"
+      access=$((access + 1))
+      return
+    fi
+    left=$left.def
+    right=$right.def
   fi
+  differ=$((differ + 1))
   local lines
   lines=$(diff "$left" "$right" | grep -c '^[<>]')
   echo "compare: $name differs, $lines lines of $(basename "$left") differ; first of them:"
@@ -76,13 +91,13 @@ for level in "${levels[@]}"; do
   for stage in ${stages[$level]}; do
     compare "$level/$stage" "$first/$level/$stage/$stage.odb" "$second/$level/$stage/$stage.odb" odb
   done
-  compare "$level/final/6_final.odb" "$first/$level/final/6_final.odb" "$second/$level/final/6_final.odb" odb
+  compare "$level/final/6_final.odb" "$first/$level/final/6_final.odb" "$second/$level/final/6_final.odb" odb_final
   compare "$level/final/6_final.v" "$first/$level/final/6_final.v" "$second/$level/final/6_final.v" text
   compare "$level/final/6_final.def" "$first/$level/final/6_final.def" "$second/$level/final/6_final.def" text
   compare "$level/final/6_final.spef" "$first/$level/final/6_final.spef" "$second/$level/final/6_final.spef" spef
 done
 
-echo "compare: $same same, $differ differ, $missing missing"
+echo "compare: $same same, $access differ only in pin access points, $differ differ, $missing missing"
 if [[ $differ -ne 0 || $missing -ne 0 || $same -eq 0 ]]; then
   echo "compare: FAIL"
   exit 1
