@@ -80,6 +80,52 @@ foreach name [dict keys $capture_flops] {
   }
 }
 puts "eco: $removed matching buffers taken out"
+
+# Delay each scan input by two buffers ahead of its chain's first flop.
+# Sign-off times these ports from a reference register that it picks by
+# arrival, with OCV and without common-path credit, and read scan_in[13] at
+# -2.1 ps of hold at FF where the flow had repaired it to 10 ps (runs/018).
+# Setup is not timed on these ports in func and has about 5 ns in shift.
+set master [[ord::get_db] findMaster $port_buffer]
+set scan_delays 0
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_in* [$bterm getName]] } {
+    continue
+  }
+  foreach port_load [[$bterm getNet] getITerms] {
+    if { ![$port_load isInputSignal] } {
+      continue
+    }
+    set output [[[$port_load getInst] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    foreach stage {0 1} {
+      set name scan_in_delay_${scan_delays}
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set loads [list [$buffer findITerm A]]
+      incr scan_delays
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+puts "eco: $scan_delays scan input delay buffers"
 global_route -end_incremental
 
 # Route every signal net again on the guides. Rerouting only the changed nets
