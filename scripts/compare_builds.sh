@@ -36,7 +36,8 @@ write_db $out.bare.odb" > "$work/write_views.tcl"
   openroad -exit -no_init -no_splash "$work/write_views.tcl" > "$out.log" 2>&1
 }
 
-# Compare one pair of files. The SPEF's date line is left out. Databases that
+# Compare one pair of files. The SPEF's date line is left out, and GDS files
+# are compared cell by cell, since their headers hold the time. Databases that
 # differ are compared again without the routers' pin access points, whose
 # bytes follow the order of the router's threads, and as DEF to show where.
 # The final databases carry no access points, so they must be equal.
@@ -53,6 +54,21 @@ compare() {
       same=$((same + 1))
       return
     fi
+  elif [[ $kind == gds ]]; then
+    if "${PYTHON_EXE:-python3}" -c '
+import sys
+import klayout.db as db
+first, second = db.Layout(), db.Layout()
+first.read(sys.argv[1])
+second.read(sys.argv[2])
+sys.exit(0 if db.LayoutDiff().compare(first, second, 0) else 1)' "$a" "$b"; then
+      echo "compare: $name same in every cell and shape"
+      same=$((same + 1))
+    else
+      echo "compare: $name differs"
+      differ=$((differ + 1))
+    fi
+    return
   elif cmp -s "$a" "$b"; then
     echo "compare: $name same"
     same=$((same + 1))
@@ -95,6 +111,7 @@ for level in "${levels[@]}"; do
   compare "$level/final/6_final.v" "$first/$level/final/6_final.v" "$second/$level/final/6_final.v" text
   compare "$level/final/6_final.def" "$first/$level/final/6_final.def" "$second/$level/final/6_final.def" text
   compare "$level/final/6_final.spef" "$first/$level/final/6_final.spef" "$second/$level/final/6_final.spef" spef
+  compare "$level/final/6_final.gds" "$first/$level/final/6_final.gds" "$second/$level/final/6_final.gds" gds
 done
 
 echo "compare: $same same, $access differ only in pin access points, $differ differ, $missing missing"
