@@ -231,6 +231,12 @@ Results
      - every check passed at SS and FF, 680 at each corner
      - ``tests/clkphase/run_netlist.sh`` in the clean checkout of b6d2f1c on
        its own build, 1 h 40 min
+   * - Final netlists, one divider a column, runs/018 (release 1.1)
+     - every check passed at SS and FF, 680 at each corner (181 in the shift
+       group, 156 in the minimum resets, 343 in the short pulses)
+     - ``make clkphase-netlist`` in the second build of 756b2e2, whose
+       final netlists and sign-off parasitics equal those of the clean run
+       (runs/018)
    * - Final netlists, single divider of the first full pass (mechanics)
      - no result: the 29 checks it had printed when this page was written
        (all of the first scenario, after reset, but its hold length) passed

@@ -473,11 +473,14 @@ the real arrivals at the pins. The top's clock script checks that the built
 tree delivers each *D* inside its early and late values. The top sets each column's *D*
 three times: the tree stage delays the later clocks at the partition pins
 toward the window's middle, global routing trims them again, and a scripted
-round of the top's ECO on the routed layout makes the last choice. That
-round reads the arrivals at the pins in both modes at SS and FF and adds the
-trim buffers that leave the widest margin to both corners' windows, because
+round of the top's ECO on the routed layout makes the last choice, because
 detailed routes moved *D* by up to 5.5 ps after the last trim on global
-routes (runs/016).
+routes (runs/016). That round reads the arrivals at the pins in both modes at
+SS and FF, estimates TT from them, and picks for each clock's pin driver one
+or two trim buffers or a slower threshold flavour of the driver itself. A
+trim moves *D* by 14 to 22 ps at SS, and a driver swap by 3 to 24 ps, on the
+same footprint and without new routing. The choice with the widest margin to
+the windows of all three corners wins.
 
 In ``shift`` the muxes pass the column tap's ``lclk``. The mux's test input
 takes it through a delay that matches the divider flop and its inverter, so
@@ -724,14 +727,17 @@ half a pitch from a group centre in each direction, which gives
 configuration rows, and the top's SRAM rows, push a group or a register
 somewhat further, so the stage measures the distance from every register to
 its nearest group and reports the largest. Every spare type lies within
-16 um of any register in the partition and within 28 um at the top
+15.8 um of any register in the partition and within 26.3 um at the top
 (runs/018).
 
 Every input of a spare, the flop's ``D``, ``SI``, ``SE`` and ``CLK``
 included, is on its group's tie net, and every output is open. No spare is
 on a clock. The spare gates and the tie nets are dont_touch, so repair never
 takes them. The spare flop is not, because a dont_touch flop stops the tree
-builder, and repair leaves it alone since it has no timed path.
+builder, and repair leaves it alone since it has no timed path. Every
+sign-off check, equivalence and the netlist against the RTL included, takes
+the spares and the tied flop without an entry in either configuration
+(runs/018).
 
 Test
 ----

@@ -250,5 +250,25 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,636
      - 017-clean-signoff.rst
+   * - release 1.1, clean make signoff of 756b2e2, with spares
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +21.4 (rxclk capture)
+     - 0
+     - +7.5 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,756
+     - 018-release-1.1.rst
+   * - release 1.1, clean make signoff of 756b2e2, with spares
+     - lrx_top
+     - GDS, whole sign-off, SIGNOFF PASS; every project script passed
+     - +19.0
+     - 0
+     - +8.7 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,678
+     - 018-release-1.1.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.

@@ -1,31 +1,31 @@
 name,figure,value
 lrx_link,bench_latency_cycles,20
 lrx_link,bench_rx_bits_per_cycle,512
-lrx_link,cell_area_um2,4701.23
+lrx_link,cell_area_um2,4755.54
 lrx_link,core_area_um2,7120.43
 lrx_link,die_area_um2,7512.93
 lrx_link,excepted_endpoints,916
 lrx_link,exceptions,18
-lrx_link,hold_slack_ns,0.004862
+lrx_link,hold_slack_ns,0.007454
 lrx_link,max_delays_ns,0.8889
 lrx_link,period_ns,0.8889
-lrx_link,power_mw,17.3001
-lrx_link,setup_slack_ns,0.019219
+lrx_link,power_mw,17.3632
+lrx_link,setup_slack_ns,0.021434
 lrx_link,synth_cells,23983
 lrx_link,timed_endpoints,24918
-lrx_link,wire_length_um,184100
+lrx_link,wire_length_um,186807
 lrx_top,bench_latency_cycles,20
 lrx_top,bench_rx_bits_per_cycle,512
-lrx_top,cell_area_um2,4635.61
+lrx_top,cell_area_um2,4678.26
 lrx_top,core_area_um2,56232.8
 lrx_top,die_area_um2,57563
 lrx_top,excepted_endpoints,490
 lrx_top,exceptions,22
-lrx_top,hold_slack_ns,0.010826
+lrx_top,hold_slack_ns,0.008672
 lrx_top,max_delays_ns,4.4445
 lrx_top,period_ns,0.8889
-lrx_top,power_mw,126.921
-lrx_top,setup_slack_ns,0.022158
+lrx_top,power_mw,127.141
+lrx_top,setup_slack_ns,0.018958
 lrx_top,synth_cells,25628
 lrx_top,timed_endpoints,31689
-lrx_top,wire_length_um,322004
+lrx_top,wire_length_um,319373

@@ -11,19 +11,18 @@ the top (`lrx_top`), which holds the receive buffers on 16 two-port SRAMs, the
 switch ports, the training sequencers, the register-ring node and one clock
 divider in each link column.
 
-The figures in this README come from `make signoff` of commit 0bcb53c,
-built from a clean checkout with an empty build folder (runs/017, 3 h 51 min).
-In that run both levels gave SIGNOFF PASS, the partition with 28 checks and
-the top with 30, each timed in both modes at SS and FF, and every project
-script passed. The checkout was cloned at c040b3b and moved to 0bcb53c
-before any stage read the two files in which they differ (runs/017). The
-design is signed off. Later commits change only
-documents, run records, the layout pictures, the recorded figures
-(`runs/signoff.csv`), `signoff/pending` (now empty) and one comment in
-`flow/scripts/top_eco.tcl`. Release 1.0 (commit 218c010, runs/015) is an
-earlier clean run.
+Release 1.1 is commit 756b2e2. Its `make signoff`, run from a clean checkout
+with an empty build folder (runs/018), gave SIGNOFF PASS at both levels, the
+partition with 28 checks and the top with 30, each timed in both modes at
+SS, TT and FF, and every project script passed. Both levels now hold spare
+cells in their base layers for changes in metal alone, and a second build of
+the same commit gave the same final databases, netlists, DEFs, SPEFs and GDS
+at both levels. Later commits change only documents, run records, the layout
+pictures, the recorded figures (`runs/signoff.csv`) and
+`scripts/compare_builds.sh`, which no step of `make signoff` runs. Release
+1.0 (218c010, runs/015) is an earlier build that was not signed off.
 
-| Step of `make signoff` | Verdict in the clean run of 0bcb53c |
+| Step of `make signoff` | Verdict in the clean run of 756b2e2 |
 |---|---|
 | `link-signoff` | SIGNOFF PASS, 28 passed |
 | `top-signoff` | SIGNOFF PASS, 30 passed |
@@ -33,21 +32,24 @@ earlier clean run.
 | `clkphase` | 618 passed, 0 failed |
 | `scan-final` | 16 and 80 chains passed |
 | `level-report` | PASS at both levels |
-| `handoff` | 24 files built and listed in the manifest |
+| `handoff` | 26 files built and listed in the manifest |
 | `level-report-test` | 7 passed, 0 failed |
+| `spare-list-test` | 13 passed, 0 failed |
 
-The clock-phase run on the final netlists (`make clkphase-netlist`, not a
-step of `make signoff`) was not run on this build. On the build of runs/016
-it passed 680 checks at each of SS and FF.
+The clock-phase simulation on the final netlists (`make clkphase-netlist`,
+not a step of `make signoff`) passed 680 checks at each of SS and FF. It ran
+in the second build of 756b2e2, whose final netlists and sign-off parasitics
+equal the clean run's (runs/018).
 
-![The routed top: four link partitions along the south edge, each link's four
-SRAMs standing in the strip above them, the reset controller and ring node at
-the west end](runs/lrx_top_final.png)
+![The routed top: four link partitions along the south edge, each link's
+column of logic and four SRAMs in the strip above them, the column dividers,
+the reset controller at the west end and the spare cell groups in
+magenta](runs/lrx_top_final.png)
 
 ## Targets and results
 
-Figures come from the clean `make signoff` of commit 0bcb53c (runs/017,
-runs/017-clean-signoff.rst), whose RTL last changed in 1c5f6fa. Both levels
+Figures come from the clean `make signoff` of commit 756b2e2, release 1.1
+(runs/018, runs/018-release-1.1.rst), whose RTL last changed in 1c5f6fa. Both levels
 were built from synthesis in an empty build folder. The partition's figures
 come from its whole sign-off run on the routed layout after its capture ECO.
 The top's come from its whole sign-off run on the layout after its three ECO
@@ -61,37 +63,38 @@ SRAM is an estimate too.
 |---|---|---|---|
 | Throughput, four links | 512 bits per lclk cycle | 512 | bench `workload` |
 | Latency, PHY pin to switch port, less fill and deskew | at most 24 lclk cycles | 20, and the exact latency of every beat phase checked | bench `workload`, `skew` |
-| Bench runs | all pass | 12 of 12 on RTL at each level, 24 of 24 gate-level runs at each level | runs/017 |
-| Mutants caught, top draw | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | runs/017 |
-| Mutants caught, partition draw | the same | 28 of 30, 15 of 20 | runs/017 |
-| Coverage, lines and branches | 90% | top 99.7% and 98.4%, partition 99.4% and 97.9% | runs/017 |
-| Partition cells | about 24,000 | 23,983 synthesized, 22,463 logic cells final | runs/017 |
-| Top cells of its own | 25,000 (ceiling 50,000) | 25,628 synthesized, 23,062 logic cells final | runs/017 |
-| Partition outline and utilization | 2:1, 54% start, at most 7,520 um2 | 122.58 x 61.29 um (7,513 um2), 66.4% final | runs/017 |
-| Top outline | partitions in a row, channels at most 12 um, at most 57,600 um2 | 542.48 x 106.11 um (57,563 um2), 10.48 um channels | runs/017, `make level-report` |
-| Partition setup / hold, func and shift, every corner | 0 | +19.2 ps (`phy_rxd` capture, SS) / +4.9 ps (FF, a scan input in `u_xbar`) | runs/017 |
-| Receive capture window, per bit | centred | setup at SS +19.2 ps, hold at FF +25.6 ps at the worst bits after the partition's ECO, on the flow's extraction | runs/017 |
-| Partition static IR drop | 1.0% | 0.36% VDD, 0.36% VSS | runs/017 |
-| Partition DRC, LVS, whole sign-off | clean, SIGNOFF PASS | passed, SIGNOFF PASS with 28 checks | runs/017 |
-| Partition power at the workload (TT) | | 17.30 mW | runs/017 |
-| Top setup, func and shift, every corner | 0 | +22.2 ps (the divider hold path into `g_col[3]`, func SS); the PHY output `phy3_lane_off[0]` +23.5 ps | runs/017 |
-| Top hold, func and shift, every corner | 0 | +10.8 ps (func FF), +11.8 ps (shift FF) | runs/017 |
-| Top electrical | within Liberty and the SDC, a buffer at each port | every switching port buffered; no pin over the limits, worst slew 0.30 ns against 0.32 at SS | runs/017 |
-| Top static IR drop | 2.0% | VDD 1.67% (at `u_link1`), VSS 1.22% (estimate) | runs/017 |
-| Top DRC, LVS, equivalence, netlist against the RTL | clean, matches | passed | runs/017 |
-| Top crossings | every crossing listed and of its scheme | passed | runs/017 |
-| Top power at the workload, partitions and SRAMs included | | 126.9 mW (typical-only SRAM view, estimate) | runs/017 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, in the clean `make signoff` of 0bcb53c | runs/017 |
-| Flat timing, func SS / FF | 0 | setup +18.6 / +151.1 ps (`phy3_lane_off[0]`); hold +31.6 / +4.9 ps (a scan input in `u_link0/u_xbar`); `phy<n>_rxd` setup +65.7 ps at SS, hold +30.7 ps at FF from the top's ports | runs/017, `make flat-timing` |
-| Flat timing, shift SS / FF | 0 | setup +399.1 / +638.7 ps; hold +36.3 / +4.9 ps (a scan input in `u_link0/u_xbar`) | runs/017 |
-| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 586.2 / 615.6 / 625.8 ps in func, 586.2 / 603.4 / 622.0 ps in shift; rxclk 272.2 ps against 350 | runs/017, `scripts/flat_sta.sh clock_report` |
-| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 94.1 / 46.2 / 58.9 / 61.3 ps in func (shift 94.1 / 42.9 / 62.6 / 61.3, FF in shift 57.1 / 28.6 / 42.8 / 35.9) | runs/017 |
-| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 52.5 and 60.1 ps; shift SS 44.2 and 56.3 ps, FF 17.7 and 24.4 ps | runs/017 |
-| Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 60 to 84 at TT, 46 to 66 ps at FF) | func SS 99.5 to 112.7 ps, shift SS 96.4 to 107.0 ps, TT 66.8 to 81.2 ps, FF 49.8 to 63.6 ps | runs/017 |
-| Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | runs/017, `make scan-final` |
-| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL (runs/017); on the final netlists with SDF from sign-off's parasitics, after reset, after leaving shift with and without a reset, and for minimum and short resets, 680 of 680 at SS and at FF on the build of runs/016, not run on this build | runs/017, runs/016, `make clkphase`, `make clkphase-netlist` |
-| No unknown control output after reset | none | 73 of 73 checks | runs/017, `make fourstate` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 24 files built from the final layouts of this run | runs/017, `make handoff` |
+| Bench runs | all pass | 12 of 12 on RTL at each level, 24 of 24 gate-level runs at each level | runs/018 |
+| Mutants caught, top draw | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | runs/018 |
+| Mutants caught, partition draw | the same | 28 of 30, 15 of 20 | runs/018 |
+| Coverage, lines and branches | 90% | top 99.7% and 98.4%, partition 99.4% and 97.9% | runs/018 |
+| Partition cells | about 24,000 | 23,983 synthesized, 22,463 logic cells final, and 384 spares with 32 tie cells | runs/018 |
+| Top cells of its own | 25,000 (ceiling 50,000) | 25,628 synthesized, 23,062 logic cells final, and 420 spares with 35 tie cells | runs/018 |
+| Spare cells | 1% to 2% of each level's cells, near every register | 12 a group (INV, BUF, NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2, AO22 as MUX2, SDFHx1) and a tie cell; 32 groups in the partition within 15.8 um of every register, 35 at the top within 26.3 um; 1.6% at each level | runs/018, `make spare-list-test` |
+| Partition outline and utilization | 2:1, 54% start, at most 7,520 um2 | 122.58 x 61.29 um (7,513 um2), 67.1% final | runs/018 |
+| Top outline | partitions in a row, channels at most 12 um, at most 57,600 um2 | 542.48 x 106.11 um (57,563 um2), 10.48 um channels | runs/018, `make level-report` |
+| Partition setup / hold, func and shift, every corner | 0 | +21.4 ps (`phy_rxd` capture, SS) / +7.5 ps (FF, `u_align` into `u_deskew`) | runs/018 |
+| Receive capture window, per bit | centred | setup at SS +21.4 ps, hold at FF +30.3 ps at the worst bits after the partition's ECO, on the flow's extraction | runs/018 |
+| Partition static IR drop | 1.0% | 0.47% VDD, 0.41% VSS | runs/018 |
+| Partition DRC, LVS, whole sign-off | clean, SIGNOFF PASS | passed, SIGNOFF PASS with 28 checks | runs/018 |
+| Partition power at the workload (TT) | | 17.36 mW | runs/018 |
+| Top setup, func and shift, every corner | 0 | +19.0 ps (the PHY output `phy3_lane_off[20]` from `u_link3`, func SS) | runs/018 |
+| Top hold, func and shift, every corner | 0 | +8.7 ps (func and shift FF, into `g_col[1].u_rxbuf`) | runs/018 |
+| Top electrical | within Liberty and the SDC, a buffer at each port | every switching port buffered; no pin over the limits, worst slew 0.30 ns against 0.32 at SS | runs/018 |
+| Top static IR drop | 2.0% | VDD 1.67%, VSS 1.22% (estimate) | runs/018 |
+| Top DRC, LVS, equivalence, netlist against the RTL | clean, matches | passed, spares included | runs/018 |
+| Top crossings | every crossing listed and of its scheme | passed | runs/018 |
+| Top power at the workload, partitions and SRAMs included | | 127.1 mW (typical-only SRAM view, estimate) | runs/018 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, in the clean `make signoff` of 756b2e2 | runs/018 |
+| Flat timing, func SS / FF | 0 | setup +59.1 / +163.6 ps (`phy3_lane_off[20]` at SS); hold +32.5 / +7.5 ps (a scan input in `u_link1/u_deskew`); `phy<n>_rxd` setup +65.9 ps at SS, hold +36.1 ps at FF from the top's ports | runs/018, `make flat-timing` |
+| Flat timing, shift SS / FF | 0 | setup +391.6 / +635.9 ps; hold +34.5 / +7.5 ps (a scan input in `u_link1/u_deskew`) | runs/018 |
+| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 576.1 / 602.1 / 620.6 ps in func, 576.1 / 591.1 / 612.3 ps in shift; rxclk 270.6 ps against 350 | runs/018, `scripts/flat_sta.sh clock_report` |
+| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 93.1 / 42.3 / 68.4 / 62.7 ps in func (shift 93.1 / 41.0 / 65.0 / 62.7, FF in func 53.5 / 30.0 / 40.1 / 38.0) | runs/018 |
+| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | func SS 71.4 and 66.6 ps; shift SS 57.4 and 58.4 ps, FF 24.8 and 31.5 ps | runs/018 |
+| Divided clocks' lag at the partition pins | within the partition's stated lag (85 to 117 ps at SS, 60 to 84 at TT, 46 to 66 ps at FF) | SS 95.5 to 111.3 ps, TT 69.3 to 79.3 ps, FF 52.2 to 61.2 ps over both modes; narrowest margins 5.7 ps at SS, 4.7 at TT and 4.8 at FF | runs/018 |
+| Scan chains | within one domain, about 400 flops | 16 partition chains and 80 top chains shift end to end on the final netlists | runs/018, `make scan-final` |
+| Clock phases of lclk_d2 and lclk_d4 | on the assumed lclk edges at all four partitions | 618 of 618 checks on RTL; on the final netlists with SDF from sign-off's parasitics, after reset, after leaving shift with and without a reset, and for minimum and short resets, 680 of 680 at SS and at FF | runs/018, `make clkphase`, `make clkphase-netlist` |
+| No unknown control output after reset | none | 73 of 73 checks | runs/018, `make fourstate` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 26 files built from the final layouts of this run, the spare lists of both levels among them | runs/018, `make handoff` |
 
 ## State
 
@@ -101,27 +104,29 @@ to CR-08 (doc/design_review.rst), the reference model and its 106 tests, the
 RTL of both levels, the sign-off bench with its extra runs for test mode,
 resets and meeting requests, mutants and coverage (both in CI), the
 constraints of both modes at both levels, the post-route extraction that
-agrees with sign-off's (runs/012), and a clean `make signoff` in which both
-levels give SIGNOFF PASS and every project script passes (runs/017). Flat
-timing passes in both modes at SS and FF; the clock insertion, the skew of
-every domain (rxclk included), the lclk to divided-clock pairs and the
-divided clocks' lag at the partition pins are inside their targets at every
-corner and mode; the clock-phase simulation passes on RTL; every scan chain
-shifts end to end on both final netlists. The top's ECO sets the lag at the
-partition pins last, on the routed layout (runs/017).
+agrees with sign-off's (runs/012), and release 1.1, a clean `make signoff`
+in which both levels give SIGNOFF PASS and every project script passes
+(runs/018). Flat timing passes in both modes at SS and FF; the clock
+insertion, the skew of every domain (rxclk included), the lclk to
+divided-clock pairs and the divided clocks' lag at the partition pins are
+inside their targets at every corner and mode; the clock-phase simulation
+passes on RTL and on the final netlists; every scan chain shifts end to end
+on both final netlists. Both levels hold spare cells, listed in the hand-off
+(doc/plan.rst, doc/integration.rst). Two builds of one commit give the same
+final databases and GDS at both levels (`scripts/compare_builds.sh`,
+runs/018).
 
 Open: nothing in `signoff/pending`. Weaknesses that the run showed:
 
-- The `lclk` trim at `u_link3` leaves `lclk` insertion at 586.2 ps against
-  595 ps and its skew at 94.1 ps against 100 ps at SS (runs/016: 561.6 and
-  70.0 ps).
-- The narrowest lag margins are 2.4 ps at FF and 2.8 ps at TT, at
-  `u_link1`, which no trim widens.
-- The partition's flow gave a slightly different layout from the same
-  inputs as runs/016 (setup +19.2 against +16.1 ps); the cause was not
-  traced.
-- The clock-phase simulation on the final netlists was not run on this
-  build (it passed on the build of runs/016).
+- The `lclk` trim at `u_link3` leaves `lclk` insertion at 576.1 ps against
+  595 ps and its skew at 93.1 ps against 100 ps at SS.
+- The steps of the top's lag trims and driver swaps come from one routed top
+  (runs/017), and TT is estimated in the ECO from SS and FF by a fit to that
+  build. The clock script times TT itself.
+- The exact rebuild was shown on one machine only.
+- Flat timing reads the top's worst setup path (`phy3_lane_off[20]`) 40 ps
+  better than sign-off does on the partition's timing view (+59.1 against
+  +19.0 ps); the view's arc was not compared with the flat path.
 
 RTL freeze: the RTL is frozen at 1c5f6fa. Its last change packed the
 sequencer's fold registers and the ring node's delay line, for the `rtl`
@@ -161,10 +166,11 @@ simulation, and `signoff run --early` on both levels,
 and ends with a line `N passed, N failed`.
 
 Other targets: `make link-place`, `make top-place` (each level to placement),
-`make link-final`, `make top-final` (each level to GDS, each through its
-scripted ECO on the routed database: `link-eco` centres the receive capture,
-`top-eco` trims the divided clocks' lag at the partition pins and then
-repairs hold and slew in two rounds), `make bench`, `make clkphase`, `make fourstate`, and
+`make link-final`, `make top-final` (each level to GDS, with the spare cells
+placed before the tree by `link-spares` and `top-spares`, and each through
+its scripted ECO on the routed database: `link-eco` centres the receive
+capture and delays the scan inputs, `top-eco` trims the divided clocks' lag
+at the partition pins and then repairs hold and slew in two rounds), `make bench`, `make clkphase`, `make fourstate`, and
 `make clkphase-netlist` (the clock-phase simulation on both final netlists
 with SDF from sign-off's parasitics at SS and FF, six simulations side by
 side that took 1 h 42 min on the layouts of runs/015).
@@ -173,7 +179,12 @@ side that took 1 h 42 min on the layouts of runs/015).
 builds the hand-off set of both levels into `build/handoff/` (`HANDOFF_DIR`)
 from the final databases, the partition's views and sign-off's SPEF: the GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF, flat SDC of both modes, pin and
-budget tables and a manifest, failing on any missing input.
+budget tables, the spare cell lists (`<level>.spares.csv`) and a manifest,
+failing on any missing input.
+
+`scripts/compare_builds.sh BUILD_A BUILD_B` compares two build folders stage
+by stage, the final netlists, DEFs, SPEFs and GDS included, and passes only
+when the final files are equal.
 
 The sign-off target is:
 
@@ -188,14 +199,16 @@ measurement at every corner (`make clock-report`), the four-state and
 clock-phase simulations, scan shift through every chain of both final
 netlists (`make scan-final`), and the level report of threshold-voltage
 share, utilization, channels and IR drop (`make level-report`, with its own
-test on bad inputs). Every step runs, and the target fails if any failed.
+test on bad inputs), the hand-off set, and the spare list's test on bad and
+final layouts (`make spare-list-test`). Every step runs, and the target fails if any failed.
 Only SIGNOFF PASS from the `signoff` command is signed off; the project's own
 checks stand beside it and are not part of it.
 
 From an empty build folder at 4 threads a level (8 for the partition), the
-run of runs/017 finished the partition's sign-off after 1 h 04 min, the top's
-after 3 h 14 min, flat timing after 3 h 28 min and the whole target after
-3 h 51 min. The clock report's six sessions (two modes, three
+run of runs/018 finished the partition's sign-off after 1 h 04 min and the
+top's after 4 h 04 min, and the whole target after TOTAL_TIME, with a
+second build and the clock-phase simulation on the final netlists running
+beside it. The clock report's six sessions (two modes, three
 corners) and flat timing's four now run side by side at 2 threads each
 (`FLAT_JOBS`, about 2.5 GB a session); `FLAT_MODES` and `FLAT_CORNERS` pick
 a subset.
