@@ -4,8 +4,8 @@ Release 1.1: spare cells, an exact rebuild and the clean sign-off of 756b2e2
 This run is ``make signoff`` of commit 756b2e2 from a clean checkout with an
 empty build folder, at 8 threads for the partition and 4 for the top (8 for
 the top's detailed routing and ECO rounds). Both levels gave SIGNOFF PASS (28
-and 30 checks) and every step of the target passed. The commit is release
-1.1. It adds spare cells to both levels, removes the two causes that made
+and 30 checks) and every step of the target passed after 4 h 57 min. The
+commit is release 1.1. It adds spare cells to both levels, removes the two causes that made
 two builds of one commit differ, gives the top's ECO a finer step for the
 divided clocks' lag, and delays the partition's scan inputs for a hold miss
 that the spares brought up. A second build of the same commit, run beside

@@ -206,7 +206,7 @@ checks stand beside it and are not part of it.
 
 From an empty build folder at 4 threads a level (8 for the partition), the
 run of runs/018 finished the partition's sign-off after 1 h 04 min and the
-top's after 4 h 04 min, and the whole target after TOTAL_TIME, with a
+top's after 4 h 04 min, and the whole target after 4 h 57 min, with a
 second build and the clock-phase simulation on the final netlists running
 beside it. The clock report's six sessions (two modes, three
 corners) and flat timing's four now run side by side at 2 threads each
