@@ -517,8 +517,8 @@ cycles.
 ``phy<n>_rst_n`` alone
   Link *n*'s elastic buffer stops; ``lnk_ebuf_ok`` falls and ``lnk_ebuf_err``
   is set. The run state ends with the first invalid word, and the sequencer
-  takes the link back to training. Beats already in the receive buffer still go
-  to the switch. Other links carry on.
+  takes the link back to training and sets LINK_DOWN. Beats already in the
+  receive buffer still go to the switch. Other links carry on.
 
 ``ring_rst_n`` alone
   Frames in the node are lost and no response is sent for them. A write that
@@ -620,7 +620,7 @@ cycles (4 words each).
    ``lnk_run`` rises, at most 64 cycles.
 7. RUN. Stay while ``lnk_run`` is high. If the run state ends (a buffer error
    or a PHY reset), go to COMMIT when ``CTRL.AUTO`` is set and to IDLE with
-   ``cfg_run`` low when it is clear.
+   ``cfg_run`` low when it is clear. Either way ``STATUS.LINK_DOWN`` is set.
 
 ``phy<n>_train`` follows ``cfg_train`` two ``lclk`` cycles after the
 ``lclk_d4`` edge that moves it, so it falls two cycles after the edge that
@@ -719,8 +719,8 @@ answers OK; a read of an unlisted address there returns 0.
      - bits 3:0 state (0 IDLE, 1 COMMIT, 2 LOCK, 3 SKEW, 4 CLEAN, 5 SOD,
        6 RUN, 7 FAIL), bit 4 LOCK_ERR, bit 5 SKEW_ERR, bit 6 CLEAN_ERR,
        bit 7 SOD_ERR, bit 8 EBUF_ERR (sticky), bit 9 RXBUF_OVF (sticky),
-       bits 13:12 attempts of the last training (1 to 3, counted from the
-       start by TRAIN or by AUTO)
+       bit 10 LINK_DOWN (sticky, release 1.2), bits 13:12 attempts of the
+       last training (1 to 3, counted from the start by TRAIN or by AUTO)
    * - ``0x02``
      - DROPPED
      - RO
@@ -745,10 +745,18 @@ answers OK; a read of an unlisted address there returns 0.
 
 *i* is 0 to 19 and *j* 0 to 15. The error flags of STATUS (bits 7:4) show the
 cause of the last failed attempt and clear when training starts. CLEAR sets the
-counters, DROPPED, EBUF_ERR and RXBUF_OVF to 0. When a counter read and an
-increment fall on the same edge the read returns either the value before the
-increment or the value after it. A MAP write during training changes only the
+counters, DROPPED, EBUF_ERR, RXBUF_OVF and LINK_DOWN to 0. When a counter read
+and an increment fall on the same edge the read returns either the value before
+the increment or the value after it. A MAP write during training changes only the
 staged map and takes effect at the next COMMIT.
+
+LINK_DOWN is new in release 1.2, and release 1.1 reads 0 in bit 10. It is
+set on the ``lclk_d4`` edge on which the link's sequencer is in RUN and sees
+``lnk_run`` low, whatever the sequencer steps to on that edge. Under
+``CTRL.AUTO`` a link that drops out of the run state is back in RUN within a
+few microseconds, and this bit is how the host learns that it happened. It
+is set to 0 by CLEAR and by ``lrst_n``. A TRAIN or STOP that takes the
+sequencer out of RUN while ``lnk_run`` is still high is not a drop.
 
 The partition's ``csr_addr`` reaches its counters at 0 to 19 (training errors)
 and 32 to 47 (parity errors); other addresses read 0.
@@ -762,6 +770,9 @@ Where requests meet
   ``phy<n>_train`` is low in the cycle after W and the copy is made on the
   next edge. STOP enters IDLE on W with no copy, and training does not
   resume.
+- A ring write of CTRL.TRAIN or CTRL.STOP whose W is the edge on which the
+  sequencer in RUN sees ``lnk_run`` low: the write is applied instead of the
+  step out of RUN, as above, and LINK_DOWN is set all the same.
 - A ring write of CTRL.AUTO on the edge of a step: the step uses the old
   value, and the new one holds from the next edge.
 - A ring write of MAP\ *i* whose W is the edge of the copy: the commit copies
@@ -779,12 +790,18 @@ Where requests meet
   again in every ``lclk`` cycle while ``phy<n>_rst_n`` is asserted (from the
   third ``lclk`` edge after it falls to the third after it rises), so a
   clear during a PHY reset has no lasting effect.
+- A ring CLEAR and a drop out of the run state: LINK_DOWN is an ``lclk_d4``
+  flop, and CLEAR's internal pulse is the ``lclk_d4`` cycle that begins on W,
+  so LINK_DOWN is 0 from the edge that ends that cycle (W+1), where CLEAR
+  sets RXBUF_OVF to 0. A drop seen on W+1 leaves the bit set, so that no
+  drop is lost. One seen on W or earlier is cleared.
 - ``lrst_n`` asserted while a request for this node is in flight: the
   request is answered, OK if the ``lclk_d4`` side acknowledged it before the
   reset reached it and NOT_READY otherwise. A read answered OK carries the
   value from before the reset. Whatever the answer, every register holds its
   reset value after the release, and a request cut by the reset is never
-  served later.
+  served later. LINK_DOWN is reset with the sequencer, so it reads 0 after
+  the release.
 - A ring read of ID behind another request in flight is answered BUSY like
   any other register, since every register access goes through the node's
   one handshake.
@@ -883,6 +900,10 @@ run, and the exact latency in ``workload`` and ``skew``.
      - ``reset_phy``
    * - ``phy<n>_rst_n`` and a CLEAR during it, on every link
      - ``reset_phy``
+   * - LINK_DOWN set by a drop with ``CTRL.AUTO`` set and with it clear, a
+       drop on W+1 and on W of a CLEAR, a TRAIN and a STOP whose W is the
+       edge of a drop, a later CLEAR
+     - ``reset_phy``
    * - ``phy<n>_rst_n`` in each ``lclk`` cycle of two beats (the elastic
        buffer's crossing), at a random point in the cycle
      - ``reset_all``
@@ -930,6 +951,18 @@ its step, and fails if a kind of write never met its step. The run gave 6 of
 12 MAP writes, 5 of 12 TRAINs and 4 of 12 STOPs on the edge of the copy, 11
 of 12 TRAINs on the step into FAIL and 7 of 12 STOPs on a LOCK timeout (seed
 14), the others on a nearby edge.
+
+The LINK_DOWN checks belong to the release 1.2 bench, which ``make eco-src``
+makes by applying ``eco/tb.diff`` to ``tb/``. Every STATUS read that this
+bench checks also checks LINK_DOWN. ``reset_phy`` finds the edge of a drop
+under ``CTRL.AUTO`` from the rise of ``phy<n>_train`` that follows it, since
+that edge enters COMMIT. It measures the ``lclk_d4`` edges from a PHY reset
+placed 1.3 ``lclk`` cycles after an ``lclk_d4`` edge to the drop, then aims a
+PHY reset and a CLEAR so that the drop falls on W+1 of the CLEAR and, in the
+next try, on W. Each try takes the latency measured in the one before, and
+the run fails if either edge is not met in six tries. A TRAIN and a STOP are
+then aimed at a drop placed from that latency. The run gave a latency of 4
+edges, and every aimed request met its edge at the first try (seed 7).
 
 A counter read and an increment on the same edge are left free in order. In
 the RTL simulation the read returns the value after the increment (*R* - 4),

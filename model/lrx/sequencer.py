@@ -11,6 +11,7 @@ CLEAN_ERR = 1 << 6
 SOD_ERR = 1 << 7
 EBUF_ERR = 1 << 8
 RXBUF_OVF = 1 << 9
+LINK_DOWN = 1 << 10
 
 LOCK_TIMEOUT = 64
 SKEW_WAIT = 2
@@ -63,11 +64,16 @@ class Sequencer:
         self.clear = False
         self.request = None
         self.clear_request = False
+        self.link_down = False
         self.history = []
+
+    def reset(self):
+        self.__init__(self.depth)
 
     @property
     def status(self):
-        return self.state | self.flags | self.sticky | (min(self.attempts, 3) << 12)
+        down = LINK_DOWN if self.link_down else 0
+        return self.state | self.flags | self.sticky | down | (min(self.attempts, 3) << 12)
 
     def lane_setting(self, lane):
         return self.sel[lane] | (self.bitoff[lane] << 5) | (self.delay[lane] << 8)
@@ -100,6 +106,14 @@ class Sequencer:
 
     def step(self, status):
         self.history.append(self.state)
+
+        # LINK_DOWN takes the CLEAR pulse of the cycle that ends on this edge,
+        # and a drop on this edge wins over it
+        dropped = self.state == RUN and not status.run
+        if self.clear:
+            self.link_down = False
+        if dropped:
+            self.link_down = True
         self.clear = False
 
         # ring writes go first
