@@ -28,21 +28,36 @@ bench-link:
 mutants:
 	signoff run signoff/lrx_top.toml --only mutants,coverage --out build/signoff_only/top_mutants -j $(JOBS)
 
-# clock-phase simulation
-clkphase:
-	bash tests/clkphase/run.sh
+# clock-phase simulation of the released RTL
+clkphase: eco-src
+	RTL=$(RELEASE_RTL) bash tests/clkphase/run.sh
 
 # the same on the final netlists of both levels with SDF at SS and FF
 clkphase-netlist:
-	bash tests/clkphase/run_netlist.sh
+	TOP_NETLIST=$(RELEASE_TOP_FINAL)/6_final.v TOP_SIGNOFF_DIR=$(RELEASE_TOP_SIGNOFF) \
+	  bash tests/clkphase/run_netlist.sh
 
-# four-state reset simulation
-fourstate:
-	bash tests/fourstate/run.sh
+# four-state reset simulation of the released RTL
+fourstate: eco-src
+	OVERRIDE="$(RELEASE_RTL_CHANGED)" bash tests/fourstate/run.sh
+
+# The released top is release 1.2's, the LINK_DOWN change in metal on
+# release 1.1's top, which stays buildable as its base.
+RELEASE_TOP_STAGE   := eco-final
+RELEASE_TOP_FINAL   := build/lrx_top_eco/final
+RELEASE_TOP_SIGNOFF := build/signoff/lrx_top_eco
+RELEASE_RTL         := build/lrx_top_eco/src/rtl
+RELEASE_RTL_CHANGED := $(patsubst b/rtl/%,$(RELEASE_RTL)/%,$(shell sed -n 's/^+++ //p' eco/rtl.diff))
+RELEASE_PATCH       := eco/link_down.eco
+
+HANDOFF_TOP_FINAL        := $(RELEASE_TOP_FINAL)
+HANDOFF_TOP_SIGNOFF      := $(RELEASE_TOP_SIGNOFF)
+HANDOFF_SPARE_ARGS_lrx_top := --patch $(RELEASE_PATCH)
 
 # flow stages of each level
 -include flow/lrx_link/stages.mk
 -include flow/lrx_top/stages.mk
+-include flow/lrx_top_eco/stages.mk
 include flow/handoff.mk
 
 # floorplan and scan targets of the placed partition
@@ -57,12 +72,14 @@ early-top: top-synth
 
 # clock tree figures of the final layouts across both levels, one session a
 # mode and corner, side by side
-clock-report: link-final top-final
-	FLAT_JOBS=6 bash scripts/flat_sta.sh clock_report build/clock_report
+clock-report: link-final $(RELEASE_TOP_STAGE)
+	TOP_FINAL_DIR=$(RELEASE_TOP_FINAL) TOP_SIGNOFF_DIR=$(RELEASE_TOP_SIGNOFF) \
+	  FLAT_JOBS=6 bash scripts/flat_sta.sh clock_report build/clock_report
 
 # flat setup and hold across both levels
-flat-timing: link-final top-final
-	FLAT_JOBS=4 bash scripts/flat_sta.sh flat_timing build/flat_timing
+flat-timing: link-final $(RELEASE_TOP_STAGE)
+	TOP_FINAL_DIR=$(RELEASE_TOP_FINAL) TOP_SIGNOFF_DIR=$(RELEASE_TOP_SIGNOFF) \
+	  FLAT_JOBS=4 bash scripts/flat_sta.sh flat_timing build/flat_timing
 
 # scan shift through every chain of the final netlists
 scan-final: scan-final-link scan-final-top
@@ -70,34 +87,39 @@ scan-final: scan-final-link scan-final-top
 scan-final-link: link-final
 	NETLIST=build/lrx_link/final/6_final.v SCAN_SIM_DIR=build/scan_final/lrx_link bash tests/scan/run.sh lrx_link
 
-scan-final-top: link-final top-final
-	NETLIST=build/lrx_top/final/6_final.v LINK_NETLIST=build/lrx_link/final/6_final.v \
+scan-final-top: link-final $(RELEASE_TOP_STAGE)
+	NETLIST=$(RELEASE_TOP_FINAL)/6_final.v LINK_NETLIST=build/lrx_link/final/6_final.v \
 	  SCAN_SIM_DIR=build/scan_final/lrx_top bash tests/scan/run.sh lrx_top
 
 # Vt mix, utilization, channels and IR drop of each level, IR from the
 # whole sign-off runs
-level-report: link-final top-final
+level-report: link-final $(RELEASE_TOP_STAGE)
 	mkdir -p build/level_report
 	openroad -exit -no_init -no_splash -python scripts/level_report.py --level lrx_link \
 	  --odb build/lrx_link/final/6_final.odb --signoff-report build/signoff/lrx_link/report.json \
 	  --out build/level_report/lrx_link.txt
 	openroad -exit -no_init -no_splash -python scripts/level_report.py --level lrx_top \
-	  --odb build/lrx_top/final/6_final.odb --signoff-report build/signoff/lrx_top/report.json \
+	  --odb $(RELEASE_TOP_FINAL)/6_final.odb --signoff-report $(RELEASE_TOP_SIGNOFF)/report.json \
 	  --out build/level_report/lrx_top.txt
 
 # the level report on bad inputs, and on the final layouts
 level-report-test:
-	bash tests/cases/level_report/run.sh
+	TOP_ODB=$(RELEASE_TOP_FINAL)/6_final.odb TOP_REPORT=$(RELEASE_TOP_SIGNOFF)/report.json \
+	  bash tests/cases/level_report/run.sh
 
 # the spare list on broken layouts, and on the final layouts
 spare-list-test:
-	bash tests/cases/spare_list/run.sh
+	TOP_ECO_ODB=$(RELEASE_TOP_FINAL)/6_final.odb ECO_PATCH=$(RELEASE_PATCH) \
+	  bash tests/cases/spare_list/run.sh
 
-# Whole sign-off of both levels and the project's own checks on the final
-# layouts. Every step runs, and the target fails if any did.
+# Whole sign-off of the partition and the released top, and the project's
+# own checks on the final layouts. Release 1.1's top is rebuilt as the base
+# and held to its committed digests in place of a sign-off run of its own.
+# Every step runs, and the target fails if any did.
 signoff:
 	@failed=""; \
-	for step in link-signoff top-signoff flat-timing clock-report fourstate clkphase scan-final level-report handoff level-report-test spare-list-test; do \
+	for step in link-signoff eco-base-check eco-signoff flat-timing clock-report fourstate clkphase scan-final level-report handoff \
+	            level-report-test spare-list-test base-digests-test eco-patch-test; do \
 	  echo "=== signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -139,4 +139,4 @@ $(foreach level,$(HANDOFF_LEVELS),handoff-ports-$(level)): handoff-ports-%:
 # place, type and tie net of every spare cell, checked against the level's spare mix
 $(foreach level,$(HANDOFF_LEVELS),handoff-spares-$(level)): handoff-spares-%:
 	$(call handoff_session,spares_$*,openroad -exit -no_init -no_splash -python $(CURDIR)/scripts/spare_list.py \
-	  --level $* --odb $(call handoff_final,$*)/6_final.odb --out $(HANDOFF_STAGE)/$*/$*.spares.csv)
+	  --level $* --odb $(call handoff_final,$*)/6_final.odb $(HANDOFF_SPARE_ARGS_$*) --out $(HANDOFF_STAGE)/$*/$*.spares.csv)

@@ -76,6 +76,11 @@ EOF
 find_views() {
   local level=$1 corner=$2 db_variable=${3}
   local signoff=$root/build/signoff/$level final=$root/build/$level/final
+  # the released top may be another configuration's layout
+  if [[ $level == lrx_top ]]; then
+    signoff=$root/${TOP_SIGNOFF_DIR:-build/signoff/lrx_top}
+    final=$root/${TOP_FINAL_DIR:-build/lrx_top/final}
+  fi
   if [[ -n ${!db_variable:-} ]]; then
     echo "$out/inputs/$level.v $out/inputs/$level.spef"
   elif [[ -f $signoff/layout/final.v ]]; then

@@ -17,6 +17,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPT = "scripts/spare_list.py"
 LEVELS = ("lrx_link", "lrx_top")
 COLUMNS = ["group", "instance", "type", "master", "x_um", "y_um", "orient", "tie_net"]
+PATCH_COLUMNS = ["use", "connections"]
+PATCH_FIELDS = {"net": 1, "spare": 3, "move": 4}
 SPARE_NAME = re.compile(r"^(?P<group>spare_.+)_(?P<type>[a-z0-9]+)_(?P<index>\d+)$")
 MIX_ENTRY = re.compile(r"(\w+)\s+\{\s*(\S+)\s+(\d+)\s*\}")
 SUPPLY = ("POWER", "GROUND")
@@ -93,6 +95,79 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def plain(name):
+    """A database name without its Verilog escapes, as a patch writes it."""
+    return name.replace("\\", "")
+
+
+def read_patch(path):
+    """Return the statements of a metal patch as (line, kind, names)."""
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise Stop(f"patch {path} not found")
+    try:
+        lines = path.read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Stop(f"cannot read patch {path}: {error}")
+    statements = []
+    for number, text in enumerate(lines, 1):
+        words = text.split("#", 1)[0].split()
+        if not words:
+            continue
+        kind, names = words[0], words[1:]
+        if kind not in PATCH_FIELDS or len(names) != PATCH_FIELDS[kind]:
+            fail(f"patch line {number} cannot be read: '{text.strip()[:60]}'")
+            continue
+        statements.append((number, kind, names))
+    if failures:
+        raise Stop(f"patch {path} cannot be read in full")
+    if not statements:
+        raise Stop(f"patch {path} holds no statement")
+    return statements
+
+
+def patch_uses(block, statements, ties):
+    """Check the patch's names against the layout and return the spares it
+    uses as {instance: {pin: (net, line)}}."""
+    insts = {plain(inst.getName()): inst for inst in block.getInsts()}
+    nets = {plain(net.getName()) for net in block.getNets()}
+    used = collections.defaultdict(dict)
+    declared = {}
+    for line, kind, names in statements:
+        if kind == "net":
+            if names[0] in declared:
+                fail(f"patch line {line} declares net {names[0]} again (line {declared[names[0]]})")
+            elif names[0] not in nets:
+                fail(f"patch line {line} declares net {names[0]}, which the layout does not hold")
+            declared[names[0]] = line
+            continue
+        name, pin = names[0], names[1]
+        match = SPARE_NAME.match(name)
+        spare = match is not None and match["group"] in ties
+        inst = insts.get(name)
+        if kind == "move":
+            if spare:
+                fail(f"patch line {line} moves a pin of spare {name}, which takes 'spare', not 'move'")
+            elif inst is None:
+                fail(f"patch line {line} moves a pin of {name}, which the layout does not hold")
+            continue
+        if not spare:
+            fail(f"patch line {line} names {name}, which is not a spare cell")
+            continue
+        if inst is None:
+            fail(f"patch line {line} names spare {name}, which the layout does not hold")
+            continue
+        iterm = inst.findITerm(pin)
+        if iterm is None or iterm.getMTerm().getSigType() in SUPPLY:
+            fail(f"patch line {line} names {name}/{pin}, which is no signal pin of {inst.getMaster().getName()}")
+            continue
+        if pin in used[name]:
+            fail(f"patch line {line} names {name}/{pin} again (line {used[name][pin][1]})")
+            continue
+        used[name][pin] = (names[2], line)
+    return used
+
+
 def check_tie(block, group, tie, tie_master):
     """Check a group's tie cell and return the name of its net."""
     net_name = f"{group}_tie_lo"
@@ -114,28 +189,38 @@ def check_tie(block, group, tie, tie_master):
     return net_name
 
 
-def check_spare(inst, kind, mix, net_name, clocks):
+def check_spare(inst, kind, mix, net_name, clocks, named=None, patch=False):
+    """Check a spare, whose pins the patch connects as named {pin: (net, line)}."""
     name = inst.getName()
     master = inst.getMaster().getName()
     if kind in mix and master != mix[kind][0]:
         fail(f"{name} is {master}, spare_mix has {mix[kind][0]} for {kind}")
     if inst.getPlacementStatus() != "FIRM":
         fail(f"{name} is {inst.getPlacementStatus()}, not FIRM")
+    unnamed = ", and the patch does not name the spare" if patch and not named else ""
 
-    # inputs on the tie net, outputs open, no clock
+    # named pins on the patch's nets
+    named = named or {}
+    for pin_name, (wanted, line) in named.items():
+        net = inst.findITerm(pin_name).getNet()
+        if net is None or plain(net.getName()) != wanted:
+            on = f"on {plain(net.getName())}" if net is not None else "open"
+            fail(f"{name}/{pin_name} is {on}, not on {wanted} as patch line {line} says")
+
+    # other inputs on the tie net, other outputs open, no clock
     for iterm in inst.getITerms():
         mterm = iterm.getMTerm()
-        if mterm.getSigType() in SUPPLY:
+        if mterm.getSigType() in SUPPLY or mterm.getName() in named:
             continue
         pin = f"{name}/{mterm.getName()}"
         net = iterm.getNet()
         if mterm.getIoType() == "INPUT":
             if net is None:
-                fail(f"input {pin} is open, not on {net_name}")
+                fail(f"input {pin} is open, not on {net_name}{unnamed}")
             elif net.getName() != net_name:
-                fail(f"input {pin} is on {net.getName()}, not on {net_name}")
+                fail(f"input {pin} is on {net.getName()}, not on {net_name}{unnamed}")
         elif net is not None:
-            fail(f"output {pin} is connected to {net.getName()}")
+            fail(f"output {pin} is connected to {net.getName()}{unnamed}")
         if net is not None and is_clock(net, clocks):
             fail(f"{pin} is on clock net {net.getName()}")
 
@@ -147,9 +232,14 @@ def list_spares(arguments):
     settings = pathlib.Path(arguments.settings or ROOT / "flow" / level / "settings.tcl")
     odb_path = pathlib.Path(arguments.odb)
 
-    # read the mix
+    # read the mix, and the patch before the database
     mix, tie_master = read_mix(settings)
     progress(f"spare_mix of {settings}: " + ", ".join(f"{count} {kind}" for kind, (_, count) in mix.items()))
+    statements = None
+    if arguments.patch:
+        statements = read_patch(arguments.patch)
+        kinds = collections.Counter(kind for _, kind, _ in statements)
+        progress(f"patch {arguments.patch}: " + ", ".join(f"{kinds[kind]} {kind}" for kind in PATCH_FIELDS))
 
     # read the database
     if not odb_path.is_file():
@@ -184,6 +274,10 @@ def list_spares(arguments):
         fail(f"{len(members[group])} spares of {group} have no tie cell {group}_tie")
     if not ties:
         raise Stop(f"no spare groups in {odb_path}")
+    used = {}
+    if statements is not None:
+        used = patch_uses(block, statements, ties)
+        progress(f"the patch uses {len(used)} spares: {', '.join(sorted(used, key=natural)) or 'none'}")
     progress(f"checking {len(ties)} groups")
 
     # check every group against the mix
@@ -201,13 +295,20 @@ def list_spares(arguments):
         totals.update(counts)
         spares = sorted(members[group], key=lambda member: (order.get(member[0], len(order)), member[0], member[1]))
         for kind, _, inst in spares:
-            check_spare(inst, kind, mix, net_name, clocks)
+            named = used.get(inst.getName())
+            check_spare(inst, kind, mix, net_name, clocks, named, statements is not None)
             box = inst.getBBox()
-            rows.append([group, inst.getName(), kind, inst.getMaster().getName(),
-                         f"{box.xMin() / dbu:.3f}", f"{box.yMin() / dbu:.3f}", inst.getOrient(), net_name])
+            row = [group, inst.getName(), kind, inst.getMaster().getName(),
+                   f"{box.xMin() / dbu:.3f}", f"{box.yMin() / dbu:.3f}", inst.getOrient(), net_name]
+            if statements is not None:
+                pins = [mterm.getName() for mterm in inst.getMaster().getMTerms() if mterm.getName() in (named or {})]
+                row += ["used" if named else "free", " ".join(f"{pin}={named[pin][0]}" for pin in pins)]
+            rows.append(row)
 
     # summary
     progress(f"{len(ties)} groups, {len(rows)} spares, {len(ties)} tie cells")
+    if statements is not None:
+        progress(f"{len(used)} spares used by the patch, {len(rows) - len(used)} free")
     for kind in list(mix) + sorted(set(totals) - set(mix)):
         progress(f"  {kind:6s} {mix.get(kind, ('-',))[0]:22s} {totals[kind]:5d}")
 
@@ -217,9 +318,10 @@ def list_spares(arguments):
     out = pathlib.Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     with open(out, "w", newline="") as stream:
-        stream.write(f"# spare cells of {level}, generated by {SCRIPT} from {odb_path}\n")
+        patch = f" and the patch {arguments.patch}" if statements is not None else ""
+        stream.write(f"# spare cells of {level}, generated by {SCRIPT} from {odb_path}{patch}\n")
         writer = csv.writer(stream)
-        writer.writerow(COLUMNS)
+        writer.writerow(COLUMNS + (PATCH_COLUMNS if statements is not None else []))
         writer.writerows(rows)
     progress(f"wrote {out}, {len(rows)} spares in {len(ties)} groups")
 
@@ -230,6 +332,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True, help="CSV file")
     parser.add_argument("--settings", help="settings holding spare_mix, flow/<level>/settings.tcl unless given")
+    parser.add_argument("--patch", help="metal patch whose spare statements use spares")
     arguments = parser.parse_args()
 
     # Remove the last list first, so that a failed run leaves none behind.

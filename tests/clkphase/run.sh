@@ -3,29 +3,30 @@
 set -euo pipefail
 
 BUILD=${BUILD:-build/clkphase}
-CLKGEN=${CLKGEN:-rtl/lrx_clkgen.sv}
+RTL=${RTL:-rtl}
+CLKGEN=${CLKGEN:-$RTL/lrx_clkgen.sv}
 
 mkdir -p "$BUILD"
 
-echo "clkphase: building in $BUILD with $CLKGEN"
+echo "clkphase: building in $BUILD from $RTL with $CLKGEN"
 printf '+timescale+1ps/1fs\n' > "$BUILD/timescale.cf"
 iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-vector -Wno-sensitivity-entire-array \
   -c "$BUILD/timescale.cf" -I tests/clkphase -s clkphase_tb -o "$BUILD/clkphase.vvp" \
   tests/clkphase/INVx2_ASAP7_75t_R.sv \
   tests/clkphase/AO22x2_ASAP7_75t_R.sv \
   tests/clkphase/ICGx1_ASAP7_75t_R.sv \
-  rtl/lrx_pkg.sv \
-  rtl/lrx_sync2.sv \
-  rtl/lrx_rstsync.sv \
-  rtl/lrx_clkgate.sv \
-  rtl/lrx_clkmux.sv \
+  "$RTL"/lrx_pkg.sv \
+  "$RTL"/lrx_sync2.sv \
+  "$RTL"/lrx_rstsync.sv \
+  "$RTL"/lrx_clkgate.sv \
+  "$RTL"/lrx_clkmux.sv \
   "$CLKGEN" \
-  rtl/lrx_ram_64x64.sv \
-  rtl/macro/fakeregfile_64x64.sv \
-  rtl/link_*.sv \
-  rtl/lrx_link.sv \
-  rtl/top_*.sv \
-  rtl/lrx_top.sv \
+  "$RTL"/lrx_ram_64x64.sv \
+  "$RTL"/macro/fakeregfile_64x64.sv \
+  "$RTL"/link_*.sv \
+  "$RTL"/lrx_link.sv \
+  "$RTL"/top_*.sv \
+  "$RTL"/lrx_top.sv \
   tests/clkphase/clkphase_check.sv \
   tests/clkphase/clkphase_tb.sv
 

@@ -4,6 +4,8 @@
 # the kit's cell models. Run from the repository root.
 #
 #   BUILD             work folder (build/clkphase_netlist)
+#   TOP_NETLIST, LINK_NETLIST, SIGNOFF_DIR, TOP_SIGNOFF_DIR, LINK_VIEWS
+#                     the levels' final netlists, sign-off folders and views
 #   CORNERS           corners to run (SS FF)
 #   CLKPHASE_DIVIDER  column: one divider a column (the design);
 #                     single: the first full pass's u_clkgen (old layouts)
@@ -18,6 +20,7 @@ PARTS=${CLKPHASE_PARTS:-shift minimum short}
 TOP_NETLIST=${TOP_NETLIST:-build/lrx_top/final/6_final.v}
 LINK_NETLIST=${LINK_NETLIST:-build/lrx_link/final/6_final.v}
 SIGNOFF=${SIGNOFF_DIR:-build/signoff}
+TOP_SIGNOFF=${TOP_SIGNOFF_DIR:-$SIGNOFF/lrx_top}
 VIEWS=${LINK_VIEWS:-build/lrx_link/views}
 SRAM=rtl/macro/fakeregfile_64x64.sv
 MODELS=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
@@ -43,7 +46,7 @@ for corner in $CORNERS; do
     FF) view=fast ;;
     *) fail "no corner $corner (SS or FF)" ;;
   esac
-  inputs+=("$SIGNOFF/lrx_top/parasitics/$corner.spef" "$SIGNOFF/lrx_link/parasitics/$corner.spef"
+  inputs+=("$TOP_SIGNOFF/parasitics/$corner.spef" "$SIGNOFF/lrx_link/parasitics/$corner.spef"
            "$VIEWS/lrx_link_$view.lib")
   for vt in RVT LVT SLVT; do
     inputs+=("$NLDM"/asap7sc7p5t_{AO,OA,SIMPLE}_${vt}_${corner}_nldm_211120.lib.gz
@@ -57,8 +60,8 @@ done
 
 # Parasitics older than their netlist belong to an earlier layout
 for corner in $CORNERS; do
-  [[ $SIGNOFF/lrx_top/parasitics/$corner.spef -nt $TOP_NETLIST ]] \
-    || fail "$SIGNOFF/lrx_top/parasitics/$corner.spef is older than $TOP_NETLIST"
+  [[ $TOP_SIGNOFF/parasitics/$corner.spef -nt $TOP_NETLIST ]] \
+    || fail "$TOP_SIGNOFF/parasitics/$corner.spef is older than $TOP_NETLIST"
   [[ $SIGNOFF/lrx_link/parasitics/$corner.spef -nt $LINK_NETLIST ]] \
     || fail "$SIGNOFF/lrx_link/parasitics/$corner.spef is older than $LINK_NETLIST"
 done
@@ -90,10 +93,14 @@ for corner in $CORNERS; do
   [[ $corner == SS ]] && view=slow || view=fast
   for level in lrx_link lrx_top; do
     netlist=$TOP_NETLIST
-    [[ $level == lrx_link ]] && netlist=$LINK_NETLIST
+    parasitics=$TOP_SIGNOFF/parasitics
+    if [[ $level == lrx_link ]]; then
+      netlist=$LINK_NETLIST
+      parasitics=$SIGNOFF/lrx_link/parasitics
+    fi
     (
       SDF_LEVEL=$level SDF_CORNER=$corner SDF_NETLIST=$netlist \
-      SDF_SPEF=$SIGNOFF/$level/parasitics/$corner.spef SDF_LINK_LIB=$VIEWS/lrx_link_$view.lib \
+      SDF_SPEF=$parasitics/$corner.spef SDF_LINK_LIB=$VIEWS/lrx_link_$view.lib \
       SDF_OUT=$BUILD/sdf/$level.$corner.raw.sdf \
         sta -no_init -no_splash -exit tests/clkphase/write_sdf.tcl > "$BUILD/sdf/$level.$corner.log" 2>&1 \
         || { echo "clkphase-netlist: OpenSTA failed, see $BUILD/sdf/$level.$corner.log" >&2; exit 1; }

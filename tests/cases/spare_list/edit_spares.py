@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Broken copies of a database with spares."""
+"""Broken and patched copies of a database with spares."""
 
 import argparse
 import os
@@ -10,14 +10,57 @@ import sys
 import odb
 from openroad import Design, Tech
 
-EDITS = ("input_moved", "output_connected", "clock_pin", "tie_open", "spare_missing", "not_firm")
+EDITS = ("input_moved", "output_connected", "clock_pin", "tie_open", "spare_missing", "not_firm", "patch")
 
 
 def say(text):
     print(f"edit_spares: {text}", flush=True)
 
 
-def edit(block, kind):
+def plain(name):
+    return name.replace("\\", "")
+
+
+def apply_patch(block, path):
+    """Connect the pins as a metal patch says, without routing."""
+    insts = {plain(inst.getName()): inst for inst in block.getInsts()}
+    nets = {plain(net.getName()): net for net in block.getNets()}
+    for number, text in enumerate(open(path).read().splitlines(), 1):
+        words = text.split("#", 1)[0].split()
+        if not words:
+            continue
+        kind, names = words[0], words[1:]
+        if kind == "net" and len(names) == 1:
+            nets[names[0]] = odb.dbNet_create(block, names[0])
+            say(f"net {names[0]} created")
+            continue
+        if kind not in ("spare", "move") or len(names) != {"spare": 3, "move": 4}[kind]:
+            raise SystemExit(f"edit_spares: {path} line {number} cannot be read")
+        inst = insts.get(names[0])
+        net = nets.get(names[-1])
+        if inst is None or net is None or inst.findITerm(names[1]) is None:
+            raise SystemExit(f"edit_spares: {path} line {number} names a pin or net that the database lacks")
+        iterm = inst.findITerm(names[1])
+        old = iterm.getNet()
+
+        # Lift dont_touch for the edit, because odb refuses to rewire a
+        # dont_touch cell or net.
+        held = [item for item in (inst, net, old) if item is not None and item.isDoNotTouch()]
+        for item in held:
+            item.setDoNotTouch(False)
+        iterm.connect(net)
+        for item in held:
+            item.setDoNotTouch(True)
+        say(f"{names[0]}/{names[1]} moved from {plain(old.getName()) if old else '(open)'} to {names[-1]}")
+
+
+def edit(block, kind, patch=None):
+    if kind == "patch":
+        if patch is None:
+            raise SystemExit("edit_spares: the patch edit needs --patch")
+        apply_patch(block, patch)
+        return
+
     # pick the first two groups by their tie cells
     groups = sorted(inst.getName()[:-len("_tie")] for inst in block.getInsts()
                     if re.match(r"spare_.*_tie$", inst.getName()))
@@ -71,16 +114,17 @@ def edit(block, kind):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Broken copies of a database with spares")
+    parser = argparse.ArgumentParser(description="Broken and patched copies of a database with spares")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--edit", required=True, choices=EDITS)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--patch", help="metal patch for the patch edit")
     arguments = parser.parse_args()
 
     tech = Tech()
     design = Design(tech)
     design.readDb(arguments.odb)
-    edit(design.getBlock(), arguments.edit)
+    edit(design.getBlock(), arguments.edit, arguments.patch)
     design.evalTclString(f"write_db {{{arguments.out}}}")
     say(f"wrote {arguments.out}")
     return 0

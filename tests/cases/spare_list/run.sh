@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Spare list on the final layouts and on broken copies
+# Spare list on the final layouts, on broken copies and on patched copies
 set -uo pipefail
 
 cd "$(dirname "$0")/../../.."
@@ -8,16 +8,22 @@ WORK=${SPARE_LIST_DIR:-build/spare_list/test}
 LINK_ODB=${LINK_ODB:-build/lrx_link/final/6_final.odb}
 TOP_ODB=${TOP_ODB:-build/lrx_top/final/6_final.odb}
 BARE_ODB=${BARE_ODB:-build/lrx_link/place/place.odb}
+TOP_ECO_ODB=${TOP_ECO_ODB:-}
+ECO_PATCH=${ECO_PATCH:-}
 OPENROAD=(openroad -exit -no_init -no_splash -python)
 
 # check the inputs
 missing=0
-for file in "$LINK_ODB" "$TOP_ODB" "$BARE_ODB"; do
+for file in "$LINK_ODB" "$TOP_ODB" "$BARE_ODB" $CASES/used.eco ${TOP_ECO_ODB:+"$TOP_ECO_ODB"} ${ECO_PATCH:+"$ECO_PATCH"}; do
   if [[ ! -f $file ]]; then
     echo "spare_list test: input $file not found"
     missing=1
   fi
 done
+if [[ -n $TOP_ECO_ODB$ECO_PATCH && ( -z $TOP_ECO_ODB || -z $ECO_PATCH ) ]]; then
+  echo "spare_list test: TOP_ECO_ODB and ECO_PATCH must be set together"
+  missing=1
+fi
 if [[ $missing == 1 ]]; then
   echo "spare_list test: FAIL, inputs missing"
   exit 1
@@ -85,6 +91,51 @@ run_case clock_pin FAIL "_dff_0/CLK is on clock net" --level lrx_link --odb $WOR
 run_case tie_open FAIL "_tie_lo is driven by nothing" --level lrx_link --odb $WORK/tie_open.odb
 run_case spare_missing FAIL "holds 1 inv, spare_mix asks for 2" --level lrx_link --odb $WORK/spare_missing.odb
 run_case not_firm FAIL "_nand2_0 is PLACED, not FIRM" --level lrx_link --odb $WORK/not_firm.odb
+
+# Make patches from the trial patch: one without the NAND2, one naming a
+# cell that is not a spare, one with a line cut short.
+echo "spare_list test: making patches in $WORK from $CASES/used.eco"
+made="# made by tests/cases/spare_list/run.sh from $CASES/used.eco"
+{ echo "$made"; grep -v "nand2\|^move" $CASES/used.eco; } >"$WORK/dff_only.eco"
+{ echo "$made"; cat $CASES/used.eco; echo "spare u_ring/_0916_ A eco_trial_q"; } >"$WORK/not_spare.eco"
+{ echo "$made"; cat $CASES/used.eco; echo "spare spare_strip_r0c0_inv_0 A"; } >"$WORK/bad_line.eco"
+bad_line=$(wc -l <"$WORK/bad_line.eco")
+
+# wire copies of the top's database as the trial patches say
+for patch in $CASES/used.eco $WORK/dff_only.eco; do
+  name=top_$(basename "$patch" .eco)
+  echo "spare_list test: making $WORK/$name.odb from $patch"
+  rm -f "$WORK/$name.odb"
+  "${OPENROAD[@]}" $CASES/edit_spares.py --odb "$TOP_ODB" --edit patch --patch "$patch" --out "$WORK/$name.odb" \
+    >"$WORK/$name.edit.log" 2>&1 || echo "  could not make it, last lines of $WORK/$name.edit.log:"
+  grep "^edit_spares: \|ERROR" "$WORK/$name.edit.log" | tail -n 3 | sed 's/^/  /'
+done
+
+# run the patched copies
+top_used=(--level lrx_top --odb $WORK/top_used.odb)
+run_case patch_wired PASS "" "${top_used[@]}" --patch $CASES/used.eco
+uses=$(grep -c ",used," $WORK/patch_wired.csv 2>/dev/null)
+echo "  $uses spares listed as used in $WORK/patch_wired.csv, expecting 2"
+if [[ $uses != 2 ]]; then
+  echo "  not as expected"
+  failed=$((failed + 1))
+fi
+run_case used_without_patch FAIL "input spare_strip_r0c0_nand2_0/A is on u_ring/_0414_, not on spare_strip_r0c0_tie_lo" \
+  "${top_used[@]}"
+run_case used_not_named FAIL "spare_strip_r0c0_nand2_0/A is on u_ring/_0414_, not on spare_strip_r0c0_tie_lo, and the patch does not name the spare" \
+  "${top_used[@]}" --patch $WORK/dff_only.eco
+run_case named_on_tie FAIL "spare_strip_r0c0_nand2_0/A is on spare_strip_r0c0_tie_lo, not on u_ring/_0414_ as patch line" \
+  --level lrx_top --odb $WORK/top_dff_only.odb --patch $CASES/used.eco
+run_case patch_not_spare FAIL "names u_ring/_0916_, which is not a spare cell" "${top_used[@]}" --patch $WORK/not_spare.eco
+run_case patch_bad_line FAIL "patch line $bad_line cannot be read" "${top_used[@]}" --patch $WORK/bad_line.eco
+run_case patch_absent FAIL "patch $WORK/absent.eco not found" "${top_used[@]}" --patch $WORK/absent.eco
+
+# run the changed top with its patch, when both are given
+if [[ -n $TOP_ECO_ODB ]]; then
+  run_case top_eco PASS "" --level lrx_top --odb "$TOP_ECO_ODB" --patch "$ECO_PATCH"
+else
+  echo "spare_list test: top_eco not run, since TOP_ECO_ODB and ECO_PATCH are not set"
+fi
 
 echo "$passed passed, $failed failed"
 [[ $failed == 0 ]]

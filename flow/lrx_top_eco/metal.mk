@@ -1,0 +1,70 @@
+# lrx_top metal-only ECO on release 1.1's routed top
+
+ECO_BUILD  ?= $(TOP_ROOT)/build/lrx_top_eco
+ECO_PATCH  ?= $(TOP_ROOT)/eco/link_down.eco
+ECO_START  ?= $(TOP_BUILD)/final/6_final.odb
+ECO_METAL  := $(ECO_BUILD)/metal
+ECO_FINAL  := $(ECO_BUILD)/final
+ECO_SCRIPT := $(TOP_SCRIPTS)/eco_metal.py
+
+# OpenROAD's Python leaves Tcl out with -no_init, and the scratch routing
+# session needs it for the routers' commands.
+ECO_PYTHON       := openroad -exit -no_init -no_splash -python $(ECO_SCRIPT)
+ECO_ROUTE_PYTHON := openroad -exit -no_splash -threads 8 -python $(ECO_SCRIPT)
+ECO_FINAL_OPENROAD = $(subst BUILD_DIR=$(TOP_BUILD),BUILD_DIR=$(ECO_BUILD),$(TOP_BACKEND_OPENROAD))
+
+.PHONY: eco-metal eco-final eco-patch-test
+
+# Check and apply the patch, route its nets in a scratch session with every
+# other net held as special wiring, splice the routes into the patched
+# database and compare it with the start. The result is kept only if the
+# comparison passes.
+eco-metal:
+	@mkdir -p $(ECO_METAL)
+	@$(TOP_RERUN) --stage eco-metal --stamp $(ECO_METAL)/inputs.sha256 \
+	  --output $(ECO_METAL)/metal.odb --output $(ECO_METAL)/metal_report.txt \
+	  --input "$(ECO_START) $(ECO_PATCH) $(ECO_SCRIPT) $(TOP_ROOT)/flow/lrx_top/backend.tcl $(TOP_LEFS)" \
+	  -- bash -c 'set -o pipefail && \
+	    rm -f $(ECO_METAL)/metal.odb $(ECO_METAL)/metal_report.txt $(ECO_METAL)/spliced.odb && \
+	    $(ECO_PYTHON) apply --start $(ECO_START) --patch $(ECO_PATCH) --odb $(ECO_METAL)/patched.odb \
+	      --def $(ECO_METAL)/patched.def --plan $(ECO_METAL)/plan.json 2>&1 | tee $(ECO_METAL)/apply.log && \
+	    ( $(ECO_ROUTE_PYTHON) route --def $(ECO_METAL)/patched.def $(addprefix --lef ,$(TOP_LEFS)) \
+	        --settings $(TOP_ROOT)/flow/lrx_top/backend.tcl --plan $(ECO_METAL)/plan.json \
+	        --wires $(ECO_METAL)/wires.json --drc $(ECO_METAL)/drc.rpt --antennas $(ECO_METAL)/antennas.rpt \
+	        > $(ECO_METAL)/route.log 2>&1; status=$$?; \
+	      grep -E "^eco_metal:|DRT-0199|ANT-|ERROR" $(ECO_METAL)/route.log; exit $$status ) && \
+	    $(ECO_PYTHON) splice --odb $(ECO_METAL)/patched.odb --wires $(ECO_METAL)/wires.json \
+	      --out $(ECO_METAL)/spliced.odb 2>&1 | tee $(ECO_METAL)/splice.log && \
+	    $(ECO_PYTHON) check --start $(ECO_START) --result $(ECO_METAL)/spliced.odb --plan $(ECO_METAL)/plan.json \
+	      --drc $(ECO_METAL)/drc.rpt --routed $(ECO_METAL)/wires.json --report $(ECO_METAL)/metal_report.txt \
+	      2>&1 | tee $(ECO_METAL)/check.log && \
+	    mv $(ECO_METAL)/spliced.odb $(ECO_METAL)/metal.odb'
+
+# netlist, DEF, SPEF, SDC and GDS of the patched top, as top-final writes
+# them, without its fill and renaming, and the picture with the used spares
+eco-final: eco-metal
+	@mkdir -p $(ECO_FINAL)
+	@$(TOP_RERUN) --stage eco-final --stamp $(ECO_FINAL)/inputs.sha256 \
+	  --output $(ECO_FINAL)/6_final.odb --output $(ECO_FINAL)/6_final.def --output $(ECO_FINAL)/6_final.v \
+	  --output $(ECO_FINAL)/6_final.gds \
+	  --output $(ECO_FINAL)/6_final.spef --output $(ECO_FINAL)/6_final.sdc \
+	  --output $(ECO_FINAL)/layout.png \
+	  --input "$(ECO_METAL)/metal.odb $(TOP_BACKEND) $(TOP_COMMON) $(TOP_LINK_GDS) \
+	           $(TOP_SCRIPTS)/eco_final.tcl $(TOP_SCRIPTS)/top_layout_image.py $(TOP_SCRIPTS)/eco_layout_image.py $(ECO_PATCH)" \
+	  -- sh -c 'rm -f $(ECO_FINAL)/6_final.* && \
+	            $(ECO_FINAL_OPENROAD) -log $(ECO_FINAL)/final.log $(TOP_SCRIPTS)/eco_final.tcl && \
+	            $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	              --template $(TOP_PLATFORM)/KLayout/asap7.lyt --output $(ECO_FINAL)/klayout.lyt \
+	              --lef-files $(TOP_LEFS) --reference-dir $(ECO_FINAL) && \
+	            GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=lrx_top \
+	              -rd in_def=$(ECO_FINAL)/6_final.def -rd in_files="$(TOP_GDS)" \
+	              -rd seal_file="" -rd layer_map="" -rd out_file=$(ECO_FINAL)/6_final.gds \
+	              -rd tech_file=$(ECO_FINAL)/klayout.lyt \
+	              -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FINAL)/gds.log 2>&1 && \
+	            tail -3 $(ECO_FINAL)/gds.log && \
+	            $(PYTHON_EXE) $(TOP_SCRIPTS)/eco_layout_image.py $(ECO_PATCH) $(ECO_FINAL)/6_final.def \
+	              $(TOP_LEFS) $(ECO_FINAL)/layout.png'
+
+# the stage's checks on bad patches and a moved cell
+eco-patch-test:
+	cd $(TOP_ROOT) && ECO_START=$(ECO_START) ECO_TEST_DIR=$(ECO_BUILD)/patch_test bash tests/cases/eco_patch/run.sh

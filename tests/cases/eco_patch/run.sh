@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# Metal ECO stage on bad patches and edited databases
+set -uo pipefail
+
+cd "$(dirname "$0")/../../.."
+CASES=tests/cases/eco_patch
+WORK=${ECO_TEST_DIR:-build/lrx_top_eco/patch_test}
+START=${ECO_START:-build/lrx_top/final/6_final.odb}
+OPENROAD=(openroad -exit -no_init -no_splash -python)
+STAGE=flow/scripts/eco_metal.py
+
+if [[ ! -f $START ]]; then
+  echo "eco_patch test: FAIL, start $START not found"
+  exit 1
+fi
+mkdir -p "$WORK"
+passed=0
+failed=0
+
+# Run one step of the stage and hold it to the verdict expected: PASS, or
+# FAIL with a reason. A passing step must leave its output, and a failing
+# one none, where an output is given.
+run_case() {
+  local name=$1 command=$2 expect=$3 reason=$4 output=$5
+  shift 5
+  local log=$WORK/$name.log status=0
+  echo "eco_patch test: $name, expecting $expect${reason:+ ($reason)}"
+  [[ -n $output ]] && rm -f "$output"
+  "${OPENROAD[@]}" $STAGE "$command" "$@" >"$log" 2>&1 || status=$?
+  local printed
+  printed=$(tail -n 1 "$log")
+
+  # check the verdict, the exit code, the reason and the output
+  local good=0
+  if [[ $expect == PASS ]]; then
+    [[ $status == 0 && $printed == "eco_metal: $command PASS" && -s $output ]] && good=1
+  else
+    [[ $status != 0 && $printed == "eco_metal: $command FAIL ("* ]] && grep -qF -- "$reason" "$log" \
+      && [[ -z $output || ! -e $output ]] && good=1
+  fi
+  echo "  exit $status: $printed"
+  if [[ $good == 1 ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "  not as expected; last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/    /'
+  fi
+}
+
+# apply one patch to a start
+apply_case() {
+  local name=$1 start=$2 expect=$3 reason=$4
+  run_case "$name" apply "$expect" "$reason" "$WORK/$name.odb" --start "$start" \
+    --patch "$CASES/${5:-$name}.eco" --odb "$WORK/$name.odb" --def "$WORK/$name.def" --plan "$WORK/$name.json"
+}
+
+# run the patches
+apply_case good "$START" PASS ""
+apply_case good_move "$START" PASS ""
+apply_case not_spare "$START" FAIL "is not a spare cell"
+apply_case move_spare "$START" FAIL "spare_strip_r0c2_inv_0 is a spare cell, which takes 'spare', not 'move'"
+apply_case pin_twice "$START" FAIL "spare_strip_r0c2_inv_0/A is named twice (line 2)"
+apply_case missing_net "$START" FAIL "net eco_test_undeclared does not exist and is not declared"
+apply_case net_exists "$START" FAIL "declared net lnk_run[0] exists already"
+apply_case move_from "$START" FAIL "is on g_col[0].u_seq/_0187_, not on lnk_run[0]"
+apply_case two_drivers "$START" FAIL "would be driven by"
+apply_case bad_line "$START" FAIL "line 2: unknown statement 'connect'"
+apply_case spare_used "$WORK/good.odb" FAIL "spare_strip_r0c2_inv_0/A is already off its tie net (on lnk_run[0])" good
+
+# Make edited copies of the start. A copy that cannot be made leaves its
+# case without a database, so the case fails.
+for edit in move unwire; do
+  echo "eco_patch test: making $WORK/$edit.odb"
+  rm -f "$WORK/$edit.odb"
+  "${OPENROAD[@]}" $CASES/edit_copy.py --odb "$START" --edit $edit --out "$WORK/$edit.odb" \
+    >"$WORK/$edit.edit.log" 2>&1 || echo "  could not make it, last lines of $WORK/$edit.edit.log:"
+  grep "^edit_copy: \|ERROR" "$WORK/$edit.edit.log" | tail -n 3 | sed 's/^/  /'
+done
+
+# compare databases with the start
+check_case() {
+  local name=$1 result=$2 expect=$3 reason=$4 report=$WORK/check_$1.txt
+  shift 4
+  # a failing comparison keeps its report, which lists the differences
+  run_case "check_$name" check "$expect" "$reason" "$([[ $expect == PASS ]] && echo "$report")" \
+    --start "$START" --result "$result" --report "$report" "$@"
+}
+check_case same "$START" PASS ""
+check_case moved "$WORK/move.odb" FAIL "instance g_col[0].u_seq/state[1]\$_SDFFE_PP0P_: location"
+check_case unwired "$WORK/unwire.odb" FAIL "net g_col[0].u_seq/_0187_ is not a patch net and its wiring changed"
+check_case unrouted "$WORK/good.odb" FAIL "patch net lnk_run[0] leaves 8 terms open" --plan "$WORK/good.json"
+check_case markers "$START" FAIL "2 router DRC markers in $CASES/drc_markers.rpt" --drc $CASES/drc_markers.rpt
+check_case no_report "$START" FAIL "router report $WORK/absent.rpt not found" --drc "$WORK/absent.rpt"
+check_case antennas "$START" FAIL "antenna check of the patch nets gave 3" --routed $CASES/antennas.json
+
+echo "$passed passed, $failed failed"
+[[ $failed == 0 ]]
