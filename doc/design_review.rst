@@ -327,3 +327,68 @@ in ``signoff/pending``.
        ``lrst_n`` released in each ``lclk_d4`` phase, and with a reset in
        shift.
      - ``tests/clkphase`` on the final netlists
+
+Release 1.2 change order
+------------------------
+
+Release 1.2 adds STATUS.LINK_DOWN to release 1.1 in metal alone. Before it was
+built, the order for that change was read against the requirements, the
+sign-off command's notes and release 1.1's sources, by a reader who had no
+part in it, looking for ways in which the order as written would fail. Rows
+ER-01 to ER-05 come from that reading, and the order was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ER-01
+     - Incremental global and detailed routing of the final database moves
+       neighbouring nets and the clock trunks. The divided clocks' lag at the
+       partition pins has 4.7 to 5.7 ps of margin, detailed routing alone has
+       moved it by 5.5 to 6.5 ps before, and a metal-only change cannot trim
+       it again.
+     - serious
+     - Only the patch's nets are routed, and every other net keeps its
+       wiring. ``nets_rerouted`` is a goal of the changed top's sign-off at
+       the patch's own net count, and the supply layers above the signal
+       layers are listed in ``[frozen] layers``.
+     - the changed top's ``frozen`` check and goals; ``make clock-report``
+   * - ER-02
+     - A patch that reuses gate and net names from synthesis fails on the
+       final database, which holds the scan flops, three ECO rounds and the
+       final stage's renamed nets.
+     - serious
+     - ``scripts/eco_terms.py`` finds each term that the patch needs by
+       function in release 1.1's final netlist, from registers whose names
+       survive, and ``equiv`` runs on the patched netlist.
+     - ``equiv`` of the changed top
+   * - ER-03
+     - The first change planned, a flag for drops past a saturated 16-bit
+       counter, needs 65,536 drops (about 233 us of simulation in every
+       gate-level and mutant run) and a thirteenth bench run, where twelve
+       is the limit.
+     - serious
+     - The change is a flag set when a running link drops out of RUN, which
+       a short run reaches. Its sequence is part of one of the twelve runs.
+     - the bench on the patched RTL and on the changed top's final netlist
+   * - ER-04
+     - The spare list fails any spare that has left its tie net, which is
+       what a used spare looks like, so the hand-off and the spare list test
+       fail on the changed top.
+     - serious
+     - The spare list reads the committed patch and takes as used exactly
+       the spares that it names, wired as it says. New bad cases cover a used
+       spare that the patch leaves out and a named spare still on its tie.
+     - ``make spare-list-test`` and ``make handoff``
+   * - ER-05
+     - The changed top's configuration has no rows in ``runs/signoff.csv``,
+       so its ``record`` check cannot run and a clean run fails.
+     - serious
+     - The rows are recorded from the first complete ECO build and committed
+       before the clean run.
+     - ``record`` in the clean run

@@ -27,5 +27,5 @@ lrx_top,period_ns,0.8889
 lrx_top,power_mw,127.141
 lrx_top,setup_slack_ns,0.018958
 lrx_top,synth_cells,25628
-lrx_top,timed_endpoints,31689
+lrx_top,timed_endpoints,31683
 lrx_top,wire_length_um,319373
