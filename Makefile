@@ -119,7 +119,7 @@ spare-list-test:
 signoff:
 	@failed=""; \
 	for step in link-signoff eco-base-check eco-signoff flat-timing clock-report fourstate clkphase scan-final level-report handoff \
-	            level-report-test spare-list-test base-digests-test eco-patch-test; do \
+	            eco-masks level-report-test spare-list-test base-digests-test eco-patch-test mask-diff-test; do \
 	  echo "=== signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -122,11 +122,13 @@ timescale = "1ns/1ps"
 
 # Release 1.2 is release 1.1's routed top with the LINK_DOWN patch in metal.
 # The start is the rebuilt 1.1 database, which the ECO's first stage holds to
-# the committed digests in eco/base_digests.txt.
+# the committed digests in eco/base_digests.txt. The patch routes on M2 to M7,
+# so the layers held are M1 with its rails, and V7 to M9, which carry only
+# the supply mesh.
 [frozen]
 start = "build/lrx_top/final/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V8"]
+layers = ["M1", "V7", "M8", "V8", "M9"]
 reason = "a functional change in metal alone on the base layers of release 1.1"
 
 [[goal]]

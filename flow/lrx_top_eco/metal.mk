@@ -11,30 +11,46 @@ ECO_SCRIPT := $(TOP_SCRIPTS)/eco_metal.py
 # session needs it for the routers' commands.
 ECO_PYTHON       := openroad -exit -no_init -no_splash -python $(ECO_SCRIPT)
 ECO_ROUTE_PYTHON := openroad -exit -no_splash -threads 8 -python $(ECO_SCRIPT)
+ECO_DRC_PYTHON   := openroad -exit -no_splash -threads 4 -python $(ECO_SCRIPT)
+
+# Routing rounds: each blocks the places of the rule markers that the check of
+# the round before found on patch nets.
+ECO_ROUNDS := 3
 ECO_FINAL_OPENROAD = $(subst BUILD_DIR=$(TOP_BUILD),BUILD_DIR=$(ECO_BUILD),$(TOP_BACKEND_OPENROAD))
 
 .PHONY: eco-metal eco-final eco-patch-test
 
 # Check and apply the patch, route its nets in a scratch session with every
 # other net held as special wiring, splice the routes into the patched
-# database and compare it with the start. The result is kept only if the
-# comparison passes.
+# database, check the rules around the patch nets as sign-off does (again,
+# with the markers' places blocked, until none is left), and compare the
+# result with the start. The result is kept only if the comparison passes.
 eco-metal:
 	@mkdir -p $(ECO_METAL)
 	@$(TOP_RERUN) --stage eco-metal --stamp $(ECO_METAL)/inputs.sha256 \
 	  --output $(ECO_METAL)/metal.odb --output $(ECO_METAL)/metal_report.txt \
 	  --input "$(ECO_START) $(ECO_PATCH) $(ECO_SCRIPT) $(TOP_ROOT)/flow/lrx_top/backend.tcl $(TOP_LEFS)" \
+	  --setting "rounds $(ECO_ROUNDS)" \
 	  -- bash -c 'set -o pipefail && \
-	    rm -f $(ECO_METAL)/metal.odb $(ECO_METAL)/metal_report.txt $(ECO_METAL)/spliced.odb && \
+	    rm -f $(ECO_METAL)/metal.odb $(ECO_METAL)/metal_report.txt $(ECO_METAL)/spliced.odb $(ECO_METAL)/avoid.txt && \
 	    $(ECO_PYTHON) apply --start $(ECO_START) --patch $(ECO_PATCH) --odb $(ECO_METAL)/patched.odb \
 	      --def $(ECO_METAL)/patched.def --plan $(ECO_METAL)/plan.json 2>&1 | tee $(ECO_METAL)/apply.log && \
-	    ( $(ECO_ROUTE_PYTHON) route --def $(ECO_METAL)/patched.def $(addprefix --lef ,$(TOP_LEFS)) \
-	        --settings $(TOP_ROOT)/flow/lrx_top/backend.tcl --plan $(ECO_METAL)/plan.json \
-	        --wires $(ECO_METAL)/wires.json --drc $(ECO_METAL)/drc.rpt --antennas $(ECO_METAL)/antennas.rpt \
-	        > $(ECO_METAL)/route.log 2>&1; status=$$?; \
-	      grep -E "^eco_metal:|DRT-0199|ANT-|ERROR" $(ECO_METAL)/route.log; exit $$status ) && \
-	    $(ECO_PYTHON) splice --odb $(ECO_METAL)/patched.odb --wires $(ECO_METAL)/wires.json \
-	      --out $(ECO_METAL)/spliced.odb 2>&1 | tee $(ECO_METAL)/splice.log && \
+	    clean=0 && \
+	    for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	      echo "eco-metal: routing round $$round"; \
+	      ( $(ECO_ROUTE_PYTHON) route --def $(ECO_METAL)/patched.def $(addprefix --lef ,$(TOP_LEFS)) \
+	          --settings $(TOP_ROOT)/flow/lrx_top/backend.tcl --plan $(ECO_METAL)/plan.json --avoid $(ECO_METAL)/avoid.txt \
+	          --wires $(ECO_METAL)/wires.json --drc $(ECO_METAL)/drc.rpt --antennas $(ECO_METAL)/antennas.rpt \
+	          > $(ECO_METAL)/route_$$round.log 2>&1; status=$$?; \
+	        grep -E "^eco_metal:|DRT-0199|ANT-|ERROR" $(ECO_METAL)/route_$$round.log | tail -n 12; exit $$status ) || exit 1; \
+	      $(ECO_PYTHON) splice --odb $(ECO_METAL)/patched.odb --wires $(ECO_METAL)/wires.json \
+	        --out $(ECO_METAL)/spliced.odb > $(ECO_METAL)/splice.log 2>&1 || { tail -n 20 $(ECO_METAL)/splice.log; exit 1; }; \
+	      $(ECO_DRC_PYTHON) drc --odb $(ECO_METAL)/spliced.odb --plan $(ECO_METAL)/plan.json \
+	        --report $(ECO_METAL)/rules.rpt --places $(ECO_METAL)/avoid.txt > $(ECO_METAL)/rules_$$round.log 2>&1; status=$$?; \
+	      grep "^eco_metal:" $(ECO_METAL)/rules_$$round.log | tail -n 25; \
+	      if [ $$status = 0 ]; then clean=1; break; fi; \
+	    done; \
+	    [ $$clean = 1 ] || { echo "eco-metal: rule markers on patch nets after $(ECO_ROUNDS) rounds"; exit 1; } && \
 	    $(ECO_PYTHON) check --start $(ECO_START) --result $(ECO_METAL)/spliced.odb --plan $(ECO_METAL)/plan.json \
 	      --drc $(ECO_METAL)/drc.rpt --routed $(ECO_METAL)/wires.json --report $(ECO_METAL)/metal_report.txt \
 	      2>&1 | tee $(ECO_METAL)/check.log && \

@@ -50,3 +50,24 @@ eco-metal: eco-base-check
 .PHONY: eco-signoff
 eco-signoff: eco-final eco-synth link-views
 	cd $(ECO_ROOT) && signoff run signoff/lrx_top_eco.toml --out build/signoff/lrx_top_eco -j $(TOP_THREADS)
+
+# Compare release 1.1's GDS with the changed top's, cell by cell and layer by
+# layer. Only the signal layers and their vias may differ.
+ECO_LAYER_NAMES := 19/0=M1,20/0=M2,30/0=M3,40/0=M4,50/0=M5,60/0=M6,70/0=M7,80/0=M8,90/0=M9,18/0=V0,21/0=V1,25/0=V2,35/0=V3,45/0=V4,55/0=V5,65/0=V6,75/0=V7,85/0=V8,95/0=V9,19/2=M1.LABEL,20/2=M2.LABEL,30/2=M3.LABEL,40/2=M4.LABEL,50/2=M5.LABEL,60/2=M6.LABEL,70/2=M7.LABEL,19/251=M1.PIN,20/251=M2.PIN,30/251=M3.PIN,40/251=M4.PIN,50/251=M5.PIN,60/251=M6.PIN,70/251=M7.PIN
+ECO_SIGNAL_LAYERS := M1,M2,M3,M4,M5,M6,M7,V0,V1,V2,V3,V4,V5,V6
+
+.PHONY: eco-masks mask-diff-test
+eco-masks: eco-final
+	$(PYTHON_EXE) $(ECO_ROOT)/scripts/mask_diff.py --before $(TOP_BUILD)/final/6_final.gds --after $(ECO_BUILD)/final/6_final.gds \
+	  --layer-names "$(ECO_LAYER_NAMES)" --allow "$(ECO_SIGNAL_LAYERS)" --out $(ECO_BUILD)/masks.txt
+
+# the comparison on files that must fail it
+mask-diff-test:
+	cd $(ECO_ROOT) && ECO_LAYER_NAMES="$(ECO_LAYER_NAMES)" bash tests/cases/mask_diff/run.sh
+
+# the terms of the patch, found by function in release 1.1's final netlist
+.PHONY: eco-terms
+eco-terms: top-final
+	@mkdir -p $(ECO_BUILD)/terms
+	$(PYTHON_EXE) $(ECO_ROOT)/scripts/eco_terms.py --netlist $(TOP_BUILD)/final/6_final.v \
+	  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(ECO_BUILD)/terms/terms.txt

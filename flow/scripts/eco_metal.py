@@ -17,6 +17,8 @@ from openroad import Design, Tech
 SPARE_NAME = re.compile(r"^(?P<group>spare_.+)_(?P<type>[a-z0-9]+)_(?P<index>\d+)$")
 SUPPLY = ("POWER", "GROUND")
 REASONS_SHOWN = 5
+CORNER_KEEPOUT_UM = 0.002
+DRC_MARGIN_UM = 1.0
 Decoder = odb.dbWireDecoder
 
 
@@ -34,6 +36,10 @@ def progress(text):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def read_database(path):
@@ -227,7 +233,9 @@ def check_patch(block, statements):
 def apply_edits(block, edits, declared):
     """Connect the pins and return the patch's nets and the edit records."""
     names = Names(block)
-    created = {name: odb.dbNet_create(block, name) for name in declared}
+    # name new nets as the database names the others, with escaped brackets,
+    # so that the netlist and SPEF writers and readers agree on them
+    created = {name: odb.dbNet_create(block, name.replace("[", "\\[").replace("]", "\\]")) for name in declared}
     patch_nets = {}
     records = []
 
@@ -497,6 +505,56 @@ def run_route(arguments):
         if block.findNet(name).getWire() is not None:
             raise Failure(f"patch net {name} still has its old wire")
 
+    # The detailed router checks no corner spacing against special wiring
+    # (M2 and M3 want 20 nm between convex corners where the plain spacing is
+    # 18 nm), so the rule check of the spliced result finds what it leaves.
+    # At each such marker of an earlier round, a 2 nm square of the held net
+    # stands out from its shape's corner, and the router's plain spacing to
+    # it keeps the patch wire's corner far enough away.
+    if arguments.avoid and pathlib.Path(arguments.avoid).is_file():
+        size = int(round(CORNER_KEEPOUT_UM * block.getDbUnitsPerMicron()))
+        plain_patch = {plain(name) for name in patch}
+        squares = 0
+        for line in pathlib.Path(arguments.avoid).read_text().split("\n"):
+            if not line.strip():
+                continue
+            name, x0, y0, x1, y1, *nets = line.split()
+            layer = tech.findLayer(name)
+            if layer is None:
+                raise Failure(f"{arguments.avoid}: no layer {name}")
+            corners = [(int(x), int(y)) for x in (x0, x1) for y in (y0, y1)]
+            found = 0
+            for net_name in nets:
+                if net_name in plain_patch:
+                    continue
+                net = block.findNet(escaped(net_name))
+                if net is None or not net.isSpecial():
+                    continue
+                for swire in net.getSWires():
+                    shapes = []
+                    for box in swire.getWires():
+                        if not box.isVia():
+                            if box.getTechLayer().getName() == name:
+                                shapes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                            continue
+                        via = box.getTechVia() or box.getBlockVia()
+                        x, y = box.getViaXY()
+                        for part in via.getBoxes():
+                            if part.getTechLayer() is not None and part.getTechLayer().getName() == name:
+                                shapes.append((x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()))
+                    for bx0, by0, bx1, by1 in shapes:
+                        for cx, cy in corners:
+                            if cx in (bx0, bx1) and cy in (by0, by1):
+                                dx = 1 if cx == bx1 else -1
+                                dy = 1 if cy == by1 else -1
+                                odb.dbSBox_create(swire, layer, min(cx, cx + dx * size), min(cy, cy + dy * size),
+                                                  max(cx, cx + dx * size), max(cy, cy + dy * size), "NONE")
+                                found += 1
+            if not found:
+                raise Failure(f"{arguments.avoid}: no held shape has a corner at the marker {line.strip()}")
+            squares += found
+        progress(f"{squares} corner squares added at the markers of earlier rounds")
+
     # route the patch nets alone
     design.evalTclString(f"source {{{arguments.settings}}}")
     design.evalTclString("set_routing_layers -signal $signal_layers -clock $clock_layers")
@@ -697,6 +755,73 @@ def compare_nets(start, result, plan):
     return errors, held
 
 
+def run_drc(arguments):
+    """Check the result's rules around the patch nets as sign-off does."""
+    plan = json.loads(pathlib.Path(arguments.plan).read_text())
+    patch = {plain(name) for name in plan["nets"]}
+    tech_views = Tech()
+    design = Design(tech_views)
+    design.readDb(arguments.odb)
+    block = design.getBlock()
+    if block.getGCellGrid() is None:
+        raise Failure(f"{arguments.odb} has no gcell grid for the rule check")
+
+    # one window around each patch net's pins and wires
+    margin = int(DRC_MARGIN_UM * block.getDbUnitsPerMicron())
+    windows = []
+    for net in block.getNets():
+        if plain(net.getName()) not in patch:
+            continue
+        xs, ys = [], []
+        for iterm in net.getITerms():
+            box = iterm.getBBox()
+            xs += [box.xMin(), box.xMax()]
+            ys += [box.yMin(), box.yMax()]
+        wire = net.getWire()
+        if wire is not None:
+            for point in [op for op in decode_wire(wire) if op[0] in ("point", "point_ext")]:
+                xs.append(point[1])
+                ys.append(point[2])
+        if xs:
+            windows.append((min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin))
+    if not windows:
+        raise Failure("no patch net found in the result")
+
+    # check each window, and keep the markers that touch a patch net
+    markers = 0
+    lines = []
+    places = []
+    for number, (x0, y0, x1, y1) in enumerate(sorted(windows)):
+        report = pathlib.Path(f"{arguments.report}.{number}")
+        design.evalTclString(f"drt::check_drc -box {{{x0} {y0} {x1} {y1}}} -output_file {{{report}}} -marker_name eco_{number}")
+        if not report.is_file():
+            raise Failure(f"the rule check wrote no report {report}")
+        text = report.read_text()
+        for marker in re.finditer(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", text):
+            sources = {plain(name[4:]) for name in marker.group(2).split() if name.startswith("net:")}
+            if sources & patch:
+                markers += 1
+                lines.append(f"{marker.group(1)}: {' '.join(sorted(sources))} at {marker.group(3)}")
+                place = re.match(r"\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*on Layer (\S+)",
+                                 marker.group(3).strip())
+                if place is None:
+                    raise Failure(f"cannot read the marker place {marker.group(3)}")
+                unit = block.getDbUnitsPerMicron()
+                places.append(" ".join([place.group(5)] + [str(int(round(float(value) * unit))) for value in place.groups()[:4]]
+                                       + sorted(sources)))
+        report.unlink()
+    lines = sorted(set(lines))
+    pathlib.Path(arguments.report).write_text("".join(line + "\n" for line in lines))
+    if arguments.places:
+        with open(arguments.places, "a") as handle:
+            handle.write("".join(place + "\n" for place in sorted(set(places))))
+    progress(f"rule check of {len(windows)} windows: {len(lines)} markers on patch nets")
+    for line in lines[:20]:
+        progress(f"  {line}")
+    if lines:
+        raise Failure(f"{len(lines)} rule markers on patch nets, see {arguments.report}")
+
+
 def run_check(arguments):
     plan = json.loads(pathlib.Path(arguments.plan).read_text()) if arguments.plan else None
     start_db = read_database(arguments.start)
@@ -794,10 +919,16 @@ def main():
     route.add_argument("--wires", required=True, help="routed wires (JSON)")
     route.add_argument("--drc", required=True, help="router DRC report")
     route.add_argument("--antennas", required=True, help="antenna report")
+    route.add_argument("--avoid", help="marker places to block (layer and box in database units)")
     splice = commands.add_parser("splice", help="copy the routed wires into the patched database")
     splice.add_argument("--odb", required=True)
     splice.add_argument("--wires", required=True)
     splice.add_argument("--out", required=True)
+    drc = commands.add_parser("drc", help="check the rules around the patch nets in a result")
+    drc.add_argument("--odb", required=True)
+    drc.add_argument("--plan", required=True)
+    drc.add_argument("--report", required=True)
+    drc.add_argument("--places", help="file to which the markers' layers and boxes are added")
     check = commands.add_parser("check", help="compare a result with its start")
     check.add_argument("--start", required=True)
     check.add_argument("--result", required=True)
@@ -808,13 +939,14 @@ def main():
     arguments = parser.parse_args()
 
     # remove the outputs first, so that a failed run leaves none behind
-    outputs = {"apply": ["odb", "def_file", "plan"], "route": ["wires"], "splice": ["out"], "check": ["report"]}
+    outputs = {"apply": ["odb", "def_file", "plan"], "route": ["wires"], "splice": ["out"], "drc": ["report"],
+               "check": ["report"]}
     for key in outputs[arguments.command]:
         path = getattr(arguments, key)
         if path and pathlib.Path(path).exists():
             pathlib.Path(path).unlink()
 
-    runner = {"apply": run_apply, "route": run_route, "splice": run_splice, "check": run_check}
+    runner = {"apply": run_apply, "route": run_route, "splice": run_splice, "drc": run_drc, "check": run_check}
     reasons = []
     try:
         runner[arguments.command](arguments)
