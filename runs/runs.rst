@@ -270,5 +270,17 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,678
      - 018-release-1.1.rst
+   * - release 1.2, first ECO build (LINK_DOWN in metal on runs/018's top)
+     - lrx_top_eco
+     - GDS, whole sign-off, SIGNOFF FAIL (28 passed; routing and drc on 21 corner-spacing places)
+     - +19.0
+     - 0
+     - +8.7 (func and shift FF)
+     - 0
+     - 0 router markers, 22 corner-spacing markers in sign-off's routing check
+     - 4,678
+     - 020-release-1.2-eco.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
+runs/019-view-against-flat.rst compares the partition's timing views with
+flat timing on release 1.1's build.

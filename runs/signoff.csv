@@ -29,3 +29,18 @@ lrx_top,setup_slack_ns,0.018958
 lrx_top,synth_cells,25628
 lrx_top,timed_endpoints,31683
 lrx_top,wire_length_um,319373
+lrx_top_eco,bench_latency_cycles,20
+lrx_top_eco,bench_rx_bits_per_cycle,512
+lrx_top_eco,cell_area_um2,4678.26
+lrx_top_eco,core_area_um2,56232.8
+lrx_top_eco,die_area_um2,57563
+lrx_top_eco,excepted_endpoints,490
+lrx_top_eco,exceptions,22
+lrx_top_eco,hold_slack_ns,0.008662
+lrx_top_eco,max_delays_ns,4.4445
+lrx_top_eco,period_ns,0.8889
+lrx_top_eco,power_mw,127.143
+lrx_top_eco,setup_slack_ns,0.01897
+lrx_top_eco,synth_cells,25638
+lrx_top_eco,timed_endpoints,31691
+lrx_top_eco,wire_length_um,319664

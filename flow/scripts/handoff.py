@@ -78,7 +78,9 @@ def check(args):
             problems.append(f"missing {report}: without sign-off's report the SPEF can't be matched to a database")
             continue
         inputs = json.load(open(report)).get("inputs", {})
-        checks = [(databases[level], f"/{level}/", "6_final.odb")]
+        # the level's database by its own path, since a changed top's
+        # sign-off also records the start it was compared with
+        checks = [(databases[level], None, databases[level])]
         if level == "lrx_top":
             checks += [(os.path.join(args.views, name), "/lrx_link/", name)
                        for name in ("lrx_link.lef", "lrx_link_slow.lib", "lrx_link_typical.lib", "lrx_link_fast.lib")]
@@ -86,10 +88,13 @@ def check(args):
         # the mode files sign-off read (it records them, not the files they source)
         checks += [(path, "/", os.path.basename(path)) for key, path in pairs(args.sdc) if key == level]
         for path, where, name in checks:
-            recorded = [digest for key, digest in inputs.items()
-                        if os.path.basename(key) == name and where in f"/{key}"]
+            if where is None:
+                recorded = [digest for key, digest in inputs.items() if os.path.normpath(key) == os.path.normpath(name)]
+            else:
+                recorded = [digest for key, digest in inputs.items()
+                            if os.path.basename(key) == name and where in f"/{key}"]
             if not recorded:
-                problems.append(f"{report} records no {where.strip('/')}/{name}")
+                problems.append(f"{report} records no {name if where is None else where.strip('/') + '/' + name}")
             elif sha256(path) not in recorded:
                 problems.append(f"{path} is not the file {level}'s sign-off in {folder} ran on; run the sign-off "
                                 f"again or point the hand-off at the matching files")

@@ -14,32 +14,47 @@ divider in each link column.
 Release 1.1 is commit 756b2e2. Its `make signoff`, run from a clean checkout
 with an empty build folder (runs/018), gave SIGNOFF PASS at both levels, the
 partition with 28 checks and the top with 30, each timed in both modes at
-SS, TT and FF, and every project script passed. Both levels now hold spare
-cells in their base layers for changes in metal alone, and a second build of
-the same commit gave the same final databases, netlists, DEFs, SPEFs and GDS
-at both levels. Later commits change only documents, run records, the layout
-pictures, the recorded figures (`runs/signoff.csv`) and
-`scripts/compare_builds.sh`, which no step of `make signoff` runs. Release
-1.0 (218c010, runs/015) is an earlier build that was not signed off.
+SS, TT and FF, and every project script passed. Both levels hold spare cells
+in their base layers for changes in metal alone, and two builds of the same
+commit gave the same final files at both levels (a clean run of 3efcc86 on a second machine gave the same digests of
+the final databases, netlists and DEFs). Release 1.0 (218c010, runs/015) is
+an earlier build that was not signed off.
 
-| Step of `make signoff` | Verdict in the clean run of 756b2e2 |
+Release 1.2 adds STATUS.LINK_DOWN to each link in metal alone, on release
+1.1's spares (runs/020, doc/integration.rst). It is not signed off. `make`
+now rebuilds release 1.1, holds its final files at both levels to the
+digests in `eco/base_digests.txt`, and applies the patch
+`eco/link_down.eco` to the top. Release 1.1's top is not signed off again
+when its digests match, since the changed top is signed off in its place
+(`signoff/lrx_top_eco.toml`). The first complete ECO build (runs/020, in the
+build folder of runs/018, with the flow of e149632 and the net naming of
+43fd2f6) passed 28 checks of the
+changed top's sign-off. Its `frozen` check and goals held, with no cell
+added, removed, moved or resized and 50 nets rerouted, the patch's own
+count. `routing` and `drc` failed on 21 corner-spacing places between the
+patch's nets and held nets, and the rows stand in `signoff/pending`. No
+clean `make signoff` of release 1.2 has run, and the stage that applies the
+patch now fails on those markers.
+
+| Step | First ECO build of release 1.2 (runs/020) |
 |---|---|
-| `link-signoff` | SIGNOFF PASS, 28 passed |
-| `top-signoff` | SIGNOFF PASS, 30 passed |
-| `flat-timing` | PASS, both modes at SS and FF |
-| `clock-report` | PASS at SS, TT and FF in both modes |
-| `fourstate` | 73 passed, 0 failed |
-| `clkphase` | 618 passed, 0 failed |
-| `scan-final` | 16 and 80 chains passed |
+| `link-signoff` | SIGNOFF PASS, 28 passed (runs/018, the partition is release 1.1's) |
+| `eco-base-check` | PASS, 8 files and 414 GDS cells equal to release 1.1 |
+| `eco-signoff` | SIGNOFF FAIL, 28 passed; `routing` and `drc` failed (21 corner-spacing places), `record` had no rows, which are now recorded |
+| `flat-timing` | PASS, both modes at SS and FF; func setup +59.2 ps at SS, hold +7.5 ps at FF |
+| `clock-report` | PASS, 150 rows; the lag margins at the partition pins are 5.7, 4.7 and 4.8 ps at SS, TT and FF, as in release 1.1 |
+| `fourstate` | 73 passed, 0 failed, on the patched RTL |
+| `clkphase` | 618 passed, 0 failed, on the patched RTL |
+| `scan-final` | 80 top chains passed on the changed top's netlist (the new flops are on no chain) |
 | `level-report` | PASS at both levels |
-| `handoff` | 26 files built and listed in the manifest |
-| `level-report-test` | 7 passed, 0 failed |
-| `spare-list-test` | 13 passed, 0 failed |
+| `handoff` | 26 files; the top's are the changed top's, and its spare list marks the 22 used spares with their connections |
+| `eco-masks` | PASS: M2 to M7 and V1 to V6 differ, every base layer, M1, V7, M8, V8 and M9 equal |
+| `level-report-test`, `spare-list-test`, `base-digests-test`, `eco-patch-test`, `mask-diff-test` | 7, 21, 8, 18 and 4 passed, none failed |
 
 The clock-phase simulation on the final netlists (`make clkphase-netlist`,
-not a step of `make signoff`) passed 680 checks at each of SS and FF. It ran
-in the second build of 756b2e2, whose final netlists and sign-off parasitics
-equal the clean run's (runs/018).
+not a step of `make signoff`) passed 680 checks at each of SS and FF on
+release 1.1 (runs/018). On the changed top of the first ECO build it was
+started with sign-off's parasitics and CLKPHASE_ECO.
 
 ![The routed top: four link partitions along the south edge, each link's
 column of logic and four SRAMs in the strip above them, the column dividers,
@@ -47,6 +62,11 @@ the reset controller at the west end and the spare cell groups in
 magenta](runs/lrx_top_final.png)
 
 ## Targets and results
+
+The changed top of release 1.2's first ECO build gives the top figures
+below to the printed digit, apart from setup +18.97 ps (SS), hold +8.66 ps
+(FF), 319,664 um of wire and 31,691 timed endpoints against release 1.1's
+31,683 (runs/020). Its routing and DRC are open.
 
 Figures come from the clean `make signoff` of commit 756b2e2, release 1.1
 (runs/018, runs/018-release-1.1.rst), whose RTL last changed in 1c5f6fa. Both levels
@@ -99,8 +119,9 @@ SRAM is an estimate too.
 ## State
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review
-tables with DR-01 to DR-17, SR-1 to SR-5 and, for the column dividers, CR-01
-to CR-08 (doc/design_review.rst), the reference model and its 106 tests, the
+tables with DR-01 to DR-17, SR-1 to SR-5, CR-01 to CR-08 for the column
+dividers and ER-01 to ER-05 for release 1.2 (doc/design_review.rst), the
+reference model and its 120 tests, the
 RTL of both levels, the sign-off bench with its extra runs for test mode,
 resets and meeting requests, mutants and coverage (both in CI), the
 constraints of both modes at both levels, the post-route extraction that
@@ -116,17 +137,27 @@ on both final netlists. Both levels hold spare cells, listed in the hand-off
 final databases and GDS at both levels (`scripts/compare_builds.sh`,
 runs/018).
 
-Open: nothing in `signoff/pending`. Weaknesses that the run showed:
+Open: release 1.2. Its changed top breaks the 20 nm corner-to-corner
+spacing on M2 and M3 at 21 places between the patch's nets and held nets
+(`signoff/pending`, runs/020), so the ECO stage fails and no clean
+`make signoff` of release 1.2 has run. Everything else of the changed top's
+first sign-off passed, its `frozen` check and goals included. Weaknesses:
 
+- The partition's timing views are optimistic for hold at FF by 2.9 to
+  9.9 ps at their outputs and by up to 18.9 ps in their input hold
+  constraints, since `write_timing_model` writes its checks without OCV
+  (runs/019). Every such path still passes in flat timing, which is part of
+  `make signoff`. Flat timing reads the top's worst setup path 40 ps better
+  than sign-off because it takes the mean-arrival budget over both levels'
+  registers; sign-off's +19.0 ps is the budget as specified (runs/019).
 - The `lclk` trim at `u_link3` leaves `lclk` insertion at 576.1 ps against
   595 ps and its skew at 93.1 ps against 100 ps at SS.
 - The steps of the top's lag trims and driver swaps come from one routed top
   (runs/017), and TT is estimated in the ECO from SS and FF by a fit to that
   build. The clock script times TT itself.
-- The exact rebuild was shown on one machine only.
-- Flat timing reads the top's worst setup path (`phy3_lane_off[20]`) 40 ps
-  better than sign-off does on the partition's timing view (+59.1 against
-  +19.0 ps); the view's arc was not compared with the flat path.
+- The LINK_DOWN flops are on no scan chain, and three control mutants
+  (`top_rxbuf.sv:154`, `link_align.sv:126`, `link_dbi.sv:120`) survive, as in
+  release 1.1's draw, with no new test.
 
 RTL freeze: the RTL is frozen at 1c5f6fa. Its last change packed the
 sequencer's fold registers and the ring node's delay line, for the `rtl`
@@ -142,7 +173,8 @@ rtl/ needs such a reason too.
 | `tb/` | self-checking top-level testbench (the sign-off bench) |
 | `model/` | Python reference model of one link and the top's buffering |
 | `tests/` | model tests, clock-phase, four-state and scan shift simulations |
-| `flow/` | ORFS synthesis settings, the Tcl stages of both levels, constraints by mode |
+| `flow/` | ORFS synthesis settings, the Tcl stages of both levels, constraints by mode, and release 1.2's metal ECO stages (`flow/lrx_top_eco`) |
+| `eco/` | release 1.2's RTL and bench patches, its metal patch on the top's spares, and release 1.1's final-file digests |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | the plan, the interface specification, constraints, review table, integration notes |
@@ -159,8 +191,8 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the reference model's tests, the sign-off bench on both levels and its
-mutants, the clock-phase and four-state simulations, the partition's flow
+It runs the reference model's tests, the sign-off bench on both levels and on
+release 1.2's patched RTL, the mutants of the patched RTL, the clock-phase and four-state simulations, the partition's flow
 through global placement with its floorplan check, the partition's scan shift
 simulation, and `signoff run --early` on both levels,
 and ends with a line `N passed, N failed`.
@@ -190,9 +222,12 @@ The sign-off target is:
 
     make signoff
 
-It runs the whole `signoff run` of the partition and then of the top (on the
-partition's routed views), then the project's own checks on the final
-layouts: flat timing across both levels in both modes at SS and FF
+It runs the whole `signoff run` of the partition, rebuilds release 1.1's top
+and holds both levels' final files to `eco/base_digests.txt`
+(`make eco-base-check`), applies release 1.2's metal patch (`make eco-metal`,
+`make eco-final`) and runs the whole `signoff run` of the changed top (on the
+partition's routed views, `make eco-signoff`), then the project's own checks
+on the partition and the changed top: flat timing across both levels in both modes at SS and FF
 (`make flat-timing`, including the `phy<n>_rxd` hold check from the
 partition pin), the clock insertion, skew, divided-clock and clock-slew
 measurement at every corner (`make clock-report`), the four-state and
@@ -200,7 +235,11 @@ clock-phase simulations, scan shift through every chain of both final
 netlists (`make scan-final`), and the level report of threshold-voltage
 share, utilization, channels and IR drop (`make level-report`, with its own
 test on bad inputs), the hand-off set, and the spare list's test on bad and
-final layouts (`make spare-list-test`). Every step runs, and the target fails if any failed.
+final layouts (`make spare-list-test`), the comparison of release 1.1's and
+the changed top's GDS layer by layer (`make eco-masks`), and the tests of the
+base digests, the patch stage and the mask comparison on bad inputs
+(`make base-digests-test`, `make eco-patch-test`, `make mask-diff-test`).
+Every step runs, and the target fails if any failed.
 Only SIGNOFF PASS from the `signoff` command is signed off; the project's own
 checks stand beside it and are not part of it.
 
