@@ -56,10 +56,11 @@ not a step of `make signoff`) passed 680 checks at each of SS and FF on
 release 1.1 (runs/018). On the changed top of the first ECO build it was
 started with sign-off's parasitics and CLKPHASE_ECO.
 
-![The routed top: four link partitions along the south edge, each link's
-column of logic and four SRAMs in the strip above them, the column dividers,
-the reset controller at the west end and the spare cell groups in
-magenta](runs/lrx_top_final.png)
+![The routed top of release 1.2's first ECO build: four link partitions
+along the south edge, each link's column of logic and four SRAMs in the strip
+above them, the column dividers, the reset controller at the west end, the
+spare cell groups in magenta and the 22 spares that the LINK_DOWN patch uses
+framed in black](runs/lrx_top_eco_final.png)
 
 ## Targets and results
 
