@@ -128,17 +128,50 @@ first result that check found the same 22 markers as sign-off. A marker
 fails the round, and the next round routes again with each marker's place
 blocked on its layer, at most three rounds.
 
-In the second ECO build (commit 43fd2f6) the first round again left the 22
-markers. The obstructions that an earlier version of the stage put at the
-markers' places, 10 nm wider than each marker, left 7 to 11 router markers
-(shorts and end-of-line keep-outs on M2) after 36 passes, when that run was
-stopped. A 2 nm square at each held corner (24 squares at the 22 markers)
-brought the second round to 3 router markers (two metal spacings and one
-end-of-line keep-out) within eight passes, where it stood at the time of this
-record. Routing every patch net with 20 nm of spacing on M2 and M3 (a
-non-default rule) and widening every held shape, or only its corners, by
-2 nm were also tried; they started from 757, 1,109 and 1,999 router markers
-and were stopped.
+Every later ECO build gave the same 22 markers in its first round, since the
+first round is the same route. Four ways of steering the second round were
+tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second round
+     - Result
+   * - An obstruction at each marker's place, 10 nm wider than the marker
+     - 7 to 11 router markers (shorts and end-of-line keep-outs on M2) after
+       36 passes, stopped
+   * - Every patch net with 20 nm of spacing on M2 and M3 (a non-default rule)
+     - 757 router markers after the first pass, 193 after three, stopped
+   * - Every held shape 2 nm wider, or a 2 nm square at every corner of every
+       held shape on M2 and M3
+     - 1,109 and 1,999 router markers after the first pass, stopped
+   * - A 2 nm square of the held net at the held corner of each marker
+       (24 squares at the 22 markers)
+     - 4 router markers after 20 passes; the rule check of the spliced
+       result found 6 corner-spacing markers on patch nets, from 22
+
+The last is the committed stage. Its router markers no longer fail a round,
+because they count the squares, which only the scratch session holds, and
+the rule check of the spliced result decides. Four of the six markers left
+lie within 1 nm of a held corner's projection (for example
+``g_col[0].ctrl_train`` and ``net2638`` at 75.587, 74.376 um on M2, 1 nm by
+18 nm), where a 2 nm square does not reach, and two of them are at the same
+places as in the first round. The third round, with squares at all 28 places,
+left 4 markers, two of them the same 1 nm by 18 nm places on M2::
+
+    eco_metal: rule check of 50 windows: 4 markers on patch nets
+    eco_metal:   Corner Spacing: clknet_3_7_0_g_col[0].u_cfg/sel_clk net2635 at (134.0820, 68.2480) - (134.1000, 68.2510) on Layer M3
+    eco_metal:   Corner Spacing: g_col[0].ctrl_train net2638 at (75.5870, 74.3760) - (75.5880, 74.3940) on Layer M2
+    eco_metal:   Corner Spacing: g_col[0].u_swport/_0541_ net2638 at (83.5790, 95.9760) - (83.5800, 95.9940) on Layer M2
+    eco_metal:   Corner Spacing: g_col[1].seq_status[1] g_col[1].u_seq/_0959_ at (162.1000, 69.2460) - (162.1030, 69.2640) on Layer M2
+    eco-metal: rule markers on patch nets after 3 rounds
+    eco-metal: FAILED with exit code 1 after 2459 s
+
+So the stage fails, as it must, and release 1.2 has no routed database that
+passes. The next step is a keep-out that covers the held corner's side
+within 2 nm of the corner as well, or a reroute of the three reset nets
+(``net2635``, ``net2638``) and ``_0959_`` that leaves their old wiring in
+place and routes only the new branch.
 
 The project's checks on the first ECO build, whose routing and DRC are
 open:
@@ -219,9 +252,10 @@ Not done
 
 - The corner-spacing markers are open, so the changed top is not signed off,
   and no clean ``make signoff`` of release 1.2 has run.
-- The clock-phase simulation on the changed top's final netlist was started
-  on the first ECO build's parasitics and had not ended at the time of this
-  record.
+- The clock-phase simulation on the final netlists ran on the first ECO
+  build's parasitics (``make clkphase-netlist``: 181, 156 and 343 checks of
+  the shift, minimum and short scenarios passed at each of SS and FF, 680 at
+  each corner). A later routing of the patch needs it again.
 - The three control mutants that survive (``top_rxbuf.sv:154``,
   ``link_align.sv:126``, ``link_dbi.sv:120``) are the same ones as in release
   1.1's draw and got no new test. Both bars are met (30 of 30, 17 of 20).

@@ -280,6 +280,16 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, 22 corner-spacing markers in sign-off's routing check
      - 4,678
      - 020-release-1.2-eco.rst
+   * - release 1.2, eco-metal with the rule check and three routing rounds
+     - lrx_top_eco
+     - patch routed, stage FAIL on 4 corner-spacing markers (22, 6, 4 by round)
+     - 
+     - 
+     - 
+     - 0
+     - 4 corner-spacing markers in the stage's rule check
+     - 
+     - 020-release-1.2-eco.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with

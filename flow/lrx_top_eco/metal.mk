@@ -52,7 +52,7 @@ eco-metal:
 	    done; \
 	    [ $$clean = 1 ] || { echo "eco-metal: rule markers on patch nets after $(ECO_ROUNDS) rounds"; exit 1; } && \
 	    $(ECO_PYTHON) check --start $(ECO_START) --result $(ECO_METAL)/spliced.odb --plan $(ECO_METAL)/plan.json \
-	      --drc $(ECO_METAL)/drc.rpt --routed $(ECO_METAL)/wires.json --report $(ECO_METAL)/metal_report.txt \
+	      --routed $(ECO_METAL)/wires.json --report $(ECO_METAL)/metal_report.txt \
 	      2>&1 | tee $(ECO_METAL)/check.log && \
 	    mv $(ECO_METAL)/spliced.odb $(ECO_METAL)/metal.odb'
 

@@ -32,15 +32,17 @@ build folder of runs/018, with the flow of e149632 and the net naming of
 changed top's sign-off. Its `frozen` check and goals held, with no cell
 added, removed, moved or resized and 50 nets rerouted, the patch's own
 count. `routing` and `drc` failed on 21 corner-spacing places between the
-patch's nets and held nets, and the rows stand in `signoff/pending`. No
-clean `make signoff` of release 1.2 has run, and the stage that applies the
-patch now fails on those markers.
+patch's nets and held nets, and the rows stand in `signoff/pending`. The
+stage that applies the patch now checks those rules itself and routes again
+around the markers, which took them from 22 to 6 and then 4 in three rounds,
+so it still fails. No clean `make signoff` of release 1.2 has run.
 
 | Step | First ECO build of release 1.2 (runs/020) |
 |---|---|
 | `link-signoff` | SIGNOFF PASS, 28 passed (runs/018, the partition is release 1.1's) |
 | `eco-base-check` | PASS, 8 files and 414 GDS cells equal to release 1.1 |
 | `eco-signoff` | SIGNOFF FAIL, 28 passed; `routing` and `drc` failed (21 corner-spacing places), `record` had no rows, which are now recorded |
+| `eco-metal` (after the first ECO build) | FAIL: the stage's own rule check leaves 4 corner-spacing markers after three routing rounds (22, 6, 4) |
 | `flat-timing` | PASS, both modes at SS and FF; func setup +59.2 ps at SS, hold +7.5 ps at FF |
 | `clock-report` | PASS, 150 rows; the lag margins at the partition pins are 5.7, 4.7 and 4.8 ps at SS, TT and FF, as in release 1.1 |
 | `fourstate` | 73 passed, 0 failed, on the patched RTL |
@@ -53,8 +55,9 @@ patch now fails on those markers.
 
 The clock-phase simulation on the final netlists (`make clkphase-netlist`,
 not a step of `make signoff`) passed 680 checks at each of SS and FF on
-release 1.1 (runs/018). On the changed top of the first ECO build it was
-started with sign-off's parasitics and CLKPHASE_ECO.
+release 1.1 (runs/018), and it passed 680 checks at each of SS and FF on the
+changed top's final netlist with the first ECO build's sign-off parasitics
+(runs/020).
 
 ![The routed top of release 1.2's first ECO build: four link partitions
 along the south edge, each link's column of logic and four SRAMs in the strip
@@ -139,7 +142,8 @@ final databases and GDS at both levels (`scripts/compare_builds.sh`,
 runs/018).
 
 Open: release 1.2. Its changed top breaks the 20 nm corner-to-corner
-spacing on M2 and M3 at 21 places between the patch's nets and held nets
+spacing on M2 and M3 between the patch's nets and held nets, at 21 places in
+the first ECO build and at 4 after the stage's third routing round
 (`signoff/pending`, runs/020), so the ECO stage fails and no clean
 `make signoff` of release 1.2 has run. Everything else of the changed top's
 first sign-off passed, its `frozen` check and goals included. Weaknesses:
