@@ -14,7 +14,9 @@ ECO_ROUTE_PYTHON := openroad -exit -no_splash -threads 8 -python $(ECO_SCRIPT)
 ECO_DRC_PYTHON   := openroad -exit -no_splash -threads 4 -python $(ECO_SCRIPT)
 
 # Routing rounds: each blocks the places of the rule markers that the check of
-# the round before found on patch nets.
+# the round before found on patch nets. Within a round, corner-spacing markers
+# are first mended by running the patch wire's line end on past the other
+# shape's end (eco_metal.py mend), and the mended result is checked again.
 ECO_ROUNDS := 3
 ECO_FINAL_OPENROAD = $(subst BUILD_DIR=$(TOP_BUILD),BUILD_DIR=$(ECO_BUILD),$(TOP_BACKEND_OPENROAD))
 
@@ -32,7 +34,8 @@ eco-metal:
 	  --input "$(ECO_START) $(ECO_PATCH) $(ECO_SCRIPT) $(TOP_ROOT)/flow/lrx_top/backend.tcl $(TOP_LEFS)" \
 	  --setting "rounds $(ECO_ROUNDS)" \
 	  -- bash -c 'set -o pipefail && \
-	    rm -f $(ECO_METAL)/metal.odb $(ECO_METAL)/metal_report.txt $(ECO_METAL)/spliced.odb $(ECO_METAL)/avoid.txt && \
+	    rm -f $(ECO_METAL)/metal.odb $(ECO_METAL)/metal_report.txt $(ECO_METAL)/spliced.odb $(ECO_METAL)/avoid.txt \
+	      $(ECO_METAL)/mended.json $(ECO_METAL)/rules_*.rpt && \
 	    $(ECO_PYTHON) apply --start $(ECO_START) --patch $(ECO_PATCH) --odb $(ECO_METAL)/patched.odb \
 	      --def $(ECO_METAL)/patched.def --plan $(ECO_METAL)/plan.json 2>&1 | tee $(ECO_METAL)/apply.log && \
 	    clean=0 && \
@@ -49,6 +52,19 @@ eco-metal:
 	        --report $(ECO_METAL)/rules.rpt --places $(ECO_METAL)/avoid.txt > $(ECO_METAL)/rules_$$round.log 2>&1; status=$$?; \
 	      grep "^eco_metal:" $(ECO_METAL)/rules_$$round.log | tail -n 25; \
 	      if [ $$status = 0 ]; then clean=1; break; fi; \
+	      cp $(ECO_METAL)/rules.rpt $(ECO_METAL)/rules_$$round.rpt; \
+	      if $(ECO_PYTHON) mend --odb $(ECO_METAL)/spliced.odb --plan $(ECO_METAL)/plan.json --wires $(ECO_METAL)/wires.json \
+	           --report $(ECO_METAL)/rules_$$round.rpt --out $(ECO_METAL)/mended.json > $(ECO_METAL)/mend_$$round.log 2>&1; then \
+	        grep "^eco_metal:" $(ECO_METAL)/mend_$$round.log | tail -n 25; \
+	        $(ECO_PYTHON) splice --odb $(ECO_METAL)/patched.odb --wires $(ECO_METAL)/mended.json \
+	          --out $(ECO_METAL)/spliced.odb > $(ECO_METAL)/splice.log 2>&1 || { tail -n 20 $(ECO_METAL)/splice.log; exit 1; }; \
+	        $(ECO_DRC_PYTHON) drc --odb $(ECO_METAL)/spliced.odb --plan $(ECO_METAL)/plan.json \
+	          --report $(ECO_METAL)/rules.rpt --places $(ECO_METAL)/avoid.txt > $(ECO_METAL)/rules_$${round}_mended.log 2>&1; status=$$?; \
+	        grep "^eco_metal:" $(ECO_METAL)/rules_$${round}_mended.log | tail -n 25; \
+	        if [ $$status = 0 ]; then mv $(ECO_METAL)/mended.json $(ECO_METAL)/wires.json; clean=1; break; fi; \
+	      else \
+	        grep "^eco_metal:" $(ECO_METAL)/mend_$$round.log | tail -n 8; \
+	      fi; \
 	    done; \
 	    [ $$clean = 1 ] || { echo "eco-metal: rule markers on patch nets after $(ECO_ROUNDS) rounds"; exit 1; } && \
 	    $(ECO_PYTHON) check --start $(ECO_START) --result $(ECO_METAL)/spliced.odb --plan $(ECO_METAL)/plan.json \

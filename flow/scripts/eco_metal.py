@@ -20,6 +20,9 @@ REASONS_SHOWN = 5
 CORNER_KEEPOUT_UM = 0.002
 ROUTE_PASSES = 20
 DRC_MARGIN_UM = 1.0
+MEND_OVERLAP_UM = 0.002
+MARKER_LINE = re.compile(r"^(?P<type>[^:]+): (?P<nets>.+) at \(\s*(?P<x0>[-\d.]+),\s*(?P<y0>[-\d.]+)\s*\)\s*-\s*"
+                         r"\(\s*(?P<x1>[-\d.]+),\s*(?P<y1>[-\d.]+)\s*\)\s*on Layer (?P<layer>\S+)$")
 Decoder = odb.dbWireDecoder
 
 
@@ -826,6 +829,113 @@ def run_drc(arguments):
         raise Failure(f"{len(lines)} rule markers on patch nets, see {arguments.report}")
 
 
+# Mend corner spacing by extending a patch wire's line end
+
+def run_mend(arguments):
+    """Extend the patch wire at each corner-spacing marker along its track
+    until it runs beside the other shape's end.
+
+    M2 and M3 want 20 nm between convex corners that face each other
+    diagonally, where the plain spacing is 18 nm, and the detailed router
+    checks no corner spacing against the held nets' special wiring. Two line
+    ends on neighbouring tracks that miss each other by a few nanometres
+    break that rule. Where the patch wire's end is pushed past the other
+    end by MEND_OVERLAP_UM, the two shapes run side by side at the plain
+    18 nm spacing and no corners face each other. Only the patch net's wire
+    grows; the rule check of the result decides whether the mend holds."""
+    for path in (arguments.report, arguments.wires, arguments.plan):
+        if not pathlib.Path(path).is_file():
+            raise Failure(f"{path} not found")
+    routed = json.loads(pathlib.Path(arguments.wires).read_text())
+    plan = json.loads(pathlib.Path(arguments.plan).read_text())
+    patch = {plain(name): name for name in plan["nets"]}
+    db = read_database(arguments.odb)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    unit = block.getDbUnitsPerMicron()
+    overlap = int(round(MEND_OVERLAP_UM * unit))
+    lines = [line for line in pathlib.Path(arguments.report).read_text().split("\n") if line.strip()]
+    if not lines:
+        raise Failure(f"{arguments.report} lists no marker to mend")
+    errors = []
+    mended = 0
+    for line in lines:
+        found = MARKER_LINE.match(line.strip())
+        if found is None:
+            raise Failure(f"{arguments.report}: cannot read the line {line.strip()}")
+        if found.group("type") != "Corner Spacing":
+            errors.append(f"marker {line.strip()} is no corner spacing, which the stage can't mend")
+            continue
+        layer = tech.findLayer(found.group("layer"))
+        if layer is None:
+            raise Failure(f"{arguments.report}: no layer {found.group('layer')}")
+        x0, y0, x1, y1 = (int(round(float(found.group(key)) * unit)) for key in ("x0", "y0", "x1", "y1"))
+        horizontal = layer.getDirection() == "HORIZONTAL"
+        # along the track the marker spans the ends' gap, across it the spacing
+        across = (y1 - y0) if horizontal else (x1 - x0)
+        if across < layer.getSpacing():
+            errors.append(f"marker {line.strip()}: the shapes are not on neighbouring tracks")
+            continue
+        corners = [(x, y) for x in (x0, x1) for y in (y0, y1)]
+        candidates = []
+        for name in found.group("nets").split():
+            if name not in patch:
+                continue
+            ops = routed["wires"].get(patch[name], [])
+            for piece in wire_pieces(tech, block, ops):
+                if piece[0] == "box" and piece[1].getName() == layer.getName():
+                    boxes = [piece[2]]
+                elif piece[0] == "via":
+                    boxes = [box for part_layer, box in piece[4] if part_layer.getName() == layer.getName()]
+                else:
+                    boxes = []
+                for bx0, by0, bx1, by1 in boxes:
+                    for cx, cy in corners:
+                        if cx in (bx0, bx1) and cy in (by0, by1):
+                            candidates.append((patch[name], (bx0, by0, bx1, by1), (cx, cy)))
+        if not candidates:
+            errors.append(f"marker {line.strip()}: no patch wire has a corner at it")
+            continue
+        net, (bx0, by0, bx1, by1), (cx, cy) = candidates[0]
+        half = layer.getWidth() // 2
+        if horizontal:
+            if by1 - by0 != layer.getWidth():
+                errors.append(f"marker {line.strip()}: the patch shape of {plain(net)} is not a track wide")
+                continue
+            other = x0 if cx == x1 else x1
+            start, end = (other - overlap, bx0) if cx == bx0 else (bx1, other + overlap)
+            track = (by0 + by1) // 2
+            points = [(start + half, track), (end - half, track)] if end - start >= 2 * half else None
+        else:
+            if bx1 - bx0 != layer.getWidth():
+                errors.append(f"marker {line.strip()}: the patch shape of {plain(net)} is not a track wide")
+                continue
+            other = y0 if cy == y1 else y1
+            start, end = (other - overlap, by0) if cy == by0 else (by1, other + overlap)
+            track = (bx0 + bx1) // 2
+            points = [(track, start + half), (track, end - half)] if end - start >= 2 * half else None
+        if points is None:
+            # a stub shorter than a wire's width: run it from inside the shape
+            if horizontal:
+                points = [(start + half, track), (start + half + 1, track)] if start < bx0 else \
+                         [(end - half - 1, track), (end - half, track)]
+            else:
+                points = [(track, start + half), (track, start + half + 1)] if start < by0 else \
+                         [(track, end - half - 1), (track, end - half)]
+        ops = routed["wires"][net]
+        ops.append(["path", layer.getName(), "ROUTED"])
+        for number, (px, py) in enumerate(points):
+            ops.append(["point", px, py, f"mend{mended}_{number}"])
+        progress(f"mended {plain(net)} on {layer.getName()}: shape {bx0} {by0} {bx1} {by1} runs on to "
+                 f"{start if start < (bx0 if horizontal else by0) else end}")
+        mended += 1
+    if errors:
+        raise Failure(errors)
+    routed["mended"] = routed.get("mended", 0) + mended
+    pathlib.Path(arguments.out).write_text(json.dumps(routed) + "\n")
+    progress(f"{mended} patch wires extended, wrote {arguments.out}")
+
+
 def run_check(arguments):
     plan = json.loads(pathlib.Path(arguments.plan).read_text()) if arguments.plan else None
     start_db = read_database(arguments.start)
@@ -893,6 +1003,8 @@ def run_check(arguments):
     if arguments.routed:
         antennas = json.loads(pathlib.Path(arguments.routed).read_text()).get("antennas")
         lines.append(f"antenna violations on the patch nets: {antennas}")
+        lines.append(f"patch line ends run on at corner-spacing markers: "
+                     f"{json.loads(pathlib.Path(arguments.routed).read_text()).get('mended', 0)}")
         if antennas != 0:
             errors.append(f"antenna check of the patch nets gave {antennas}")
 
@@ -933,6 +1045,12 @@ def main():
     drc.add_argument("--plan", required=True)
     drc.add_argument("--report", required=True)
     drc.add_argument("--places", help="file to which the markers' layers and boxes are added")
+    mend = commands.add_parser("mend", help="extend patch wires at corner-spacing markers")
+    mend.add_argument("--odb", required=True, help="spliced result, for the tech and its vias")
+    mend.add_argument("--plan", required=True)
+    mend.add_argument("--wires", required=True, help="routed wires (JSON)")
+    mend.add_argument("--report", required=True, help="markers of the rule check")
+    mend.add_argument("--out", required=True, help="mended wires (JSON)")
     check = commands.add_parser("check", help="compare a result with its start")
     check.add_argument("--start", required=True)
     check.add_argument("--result", required=True)
@@ -943,14 +1061,14 @@ def main():
     arguments = parser.parse_args()
 
     # remove the outputs first, so that a failed run leaves none behind
-    outputs = {"apply": ["odb", "def_file", "plan"], "route": ["wires"], "splice": ["out"], "drc": ["report"],
+    outputs = {"apply": ["odb", "def_file", "plan"], "route": ["wires"], "splice": ["out"], "drc": ["report"], "mend": ["out"],
                "check": ["report"]}
     for key in outputs[arguments.command]:
         path = getattr(arguments, key)
         if path and pathlib.Path(path).exists():
             pathlib.Path(path).unlink()
 
-    runner = {"apply": run_apply, "route": run_route, "splice": run_splice, "drc": run_drc, "check": run_check}
+    runner = {"apply": run_apply, "route": run_route, "splice": run_splice, "drc": run_drc, "mend": run_mend, "check": run_check}
     reasons = []
     try:
         runner[arguments.command](arguments)

@@ -94,5 +94,26 @@ check_case markers "$START" FAIL "2 router DRC markers in $CASES/drc_markers.rpt
 check_case no_report "$START" FAIL "router report $WORK/absent.rpt not found" --drc "$WORK/absent.rpt"
 check_case antennas "$START" FAIL "antenna check of the patch nets gave 3" --routed $CASES/antennas.json
 
+# mend corner-spacing markers in routed wires: the patch's plan and a wire
+# of lnk_run[0] on M2 whose left end misses a held end by 1 nm
+mend_case() {
+  local name=$1 report=$2 expect=$3 reason=$4
+  run_case "mend_$name" mend "$expect" "$reason" "$WORK/mend_$name.json" --odb "$WORK/good.odb" \
+    --plan "$WORK/good.json" --wires $CASES/mend_wires.json --report "$report" --out "$WORK/mend_$name.json"
+}
+mend_case corner $CASES/mend_corner.rpt PASS ""
+if [[ -s $WORK/mend_corner.json ]] && grep -q "mended lnk_run\[0\] on M2: shape 99991 99999 100209 100017 runs on to 99988" \
+     "$WORK/mend_corner.log"; then
+  echo "  the wire runs on to 2 nm past the held end"
+else
+  echo "  the mended wire is not the one expected"
+  passed=$((passed - 1)); failed=$((failed + 1))
+fi
+mend_case other $CASES/mend_other.rpt FAIL "is no corner spacing, which the stage can't mend"
+mend_case far $CASES/mend_far.rpt FAIL "no patch wire has a corner at it"
+mend_case unread $CASES/mend_unread.rpt FAIL "cannot read the line"
+mend_case empty $CASES/mend_empty.rpt FAIL "lists no marker to mend"
+mend_case no_report "$WORK/absent.rpt" FAIL "$WORK/absent.rpt not found"
+
 echo "$passed passed, $failed failed"
 [[ $failed == 0 ]]
