@@ -129,7 +129,63 @@ timescale = "1ns/1ps"
 start = "build/lrx_top/final/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V7", "M8", "V8", "M9"]
-reason = "a functional change in metal alone on the base layers of release 1.1"
+# The patch's 50 nets (eco/link_down.eco, as the check prints them) land on
+# the spares' and the read path's M1 pins through new V1 vias, whose M1
+# enclosure lies inside the pins, so each of them changes on M1. Every other
+# net and the M1 rails stay held; eco-masks shows the M1 mask unchanged.
+except = [
+  "clknet_4_1__leaf_lclk_d4_col3",
+  "clknet_4_2__leaf_lclk_d4_col1",
+  "clknet_4_3__leaf_lclk_d4_col2",
+  "clknet_4_8__leaf_lclk_d4_col0",
+  "g_col[0].u_rxbuf._0456_",
+  "g_col[0].u_seq._0959_",
+  "g_col[0].u_seq.link_down",
+  "g_col[0].u_seq.link_down_drop",
+  "g_col[0].u_seq.link_down_keep",
+  "g_col[0].u_seq.link_down_keep_n",
+  "g_col[0].u_seq.link_down_next_n",
+  "g_col[1].u_rxbuf._0456_",
+  "g_col[1].u_seq._0959_",
+  "g_col[1].u_seq.link_down",
+  "g_col[1].u_seq.link_down_drop",
+  "g_col[1].u_seq.link_down_keep",
+  "g_col[1].u_seq.link_down_keep_n",
+  "g_col[1].u_seq.link_down_next_n",
+  "g_col[2].u_cfg._0034_",
+  "g_col[2].u_seq._0959_",
+  "g_col[2].u_seq.link_down",
+  "g_col[2].u_seq.link_down_drop",
+  "g_col[2].u_seq.link_down_keep",
+  "g_col[2].u_seq.link_down_keep_n",
+  "g_col[2].u_seq.link_down_next",
+  "g_col[2].u_seq.link_down_next_n",
+  "g_col[3].u_cfg._0034_",
+  "g_col[3].u_seq._0960_",
+  "g_col[3].u_seq.link_down",
+  "g_col[3].u_seq.link_down_drop",
+  "g_col[3].u_seq.link_down_keep",
+  "g_col[3].u_seq.link_down_keep_n",
+  "g_col[3].u_seq.link_down_next_n",
+  "g_col[3].u_seq.link_down_not_run",
+  "lnk_run[0]",
+  "lnk_run[1]",
+  "lnk_run[2]",
+  "lnk_run[3]",
+  "net19",
+  "net26",
+  "net2635",
+  "net2638",
+  "net2650",
+  "net2662",
+  "net33",
+  "net40",
+  "spare_strip_r0c12_tie_lo",
+  "spare_strip_r0c2_tie_lo",
+  "spare_strip_r0c4_tie_lo",
+  "spare_strip_r0c9_tie_lo"
+]
+reason = "a functional change in metal alone on the base layers of release 1.1; the patch's own nets are excepted, since their new V1 vias sit on M1 pins"
 
 [[goal]]
 figure = "cells_added"
