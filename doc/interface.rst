@@ -904,6 +904,10 @@ run, and the exact latency in ``workload`` and ``skew``.
        drop on W+1 and on W of a CLEAR, a TRAIN and a STOP whose W is the
        edge of a drop, a later CLEAR
      - ``reset_phy``
+   * - Lock loss: each lane's marker moved back to its true place after the
+       lane locked on a late copy and before the link's last lane locks, on
+       every lane of every link (release 1.2 bench)
+     - ``skew``
    * - ``phy<n>_rst_n`` in each ``lclk`` cycle of two beats (the elastic
        buffer's crossing), at a random point in the cycle
      - ``reset_all``
@@ -963,6 +967,17 @@ next try, on W. Each try takes the latency measured in the one before, and
 the run fails if either edge is not met in six tries. A TRAIN and a STOP are
 then aimed at a drop placed from that latency. The run gave a latency of 4
 edges, and every aimed request met its edge at the first try (seed 7).
+
+The release 1.2 bench also trains every link twice in ``skew`` with the
+marker of each lane but one held lane sent 1 to 15 bits late. The copies are
+taken away 14 ``lclk_d4`` cycles after ``phy<n>_train`` rises, so each lane
+that locked on its copy sees the marker move, and the held lane is released
+18 cycles later. The link must then train at its first attempt, and each
+LANE register must hold the true offset, word delay and select. Held lanes 2,
+9, 16 and 3 in the first round and 12, 19, 6 and 13 in the second move every
+lane at least once. The waits rest on a worst-case count that fits LOCK's 64
+cycles. The bench cannot see from the pins that the lanes locked on the
+copies, which a probe of the RTL confirmed at seed 2 only.
 
 A counter read and an increment on the same edge are left free in order. In
 the RTL simulation the read returns the value after the increment (*R* - 4),

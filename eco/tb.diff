@@ -34,7 +34,104 @@
    // resets
  
    // a new elastic-buffer start for the exact latency check
-@@ -783,6 +790,7 @@
+@@ -768,6 +775,96 @@
+     end
+   endtask
+ 
++  // lock loss
++
++  // lclk_d4 cycles from the rise of phy_train to the removal of the late
++  // copies, and from there to the release of the held lane. Both waits and
++  // the held lane's own lock (up to 11 cycles) must fit in the 64 cycles of
++  // LOCK, or the retry would clear the lock under test.
++  localparam int LATE_LOCK_CYCLES = 14;
++  localparam int RELOCK_CYCLES = 18;
++
++  // Lanes that carry a late copy of the training pattern. The copy is set
++  // on each rxclk rising edge for the word that the far end builds on the
++  // next falling edge.
++  logic late_on [LINKS] = '{default: 1'b0};
++  int   late_bits [LINKS][LOG_LANES];
++
++  // a byte of the pattern as it would arrive some bits late, 1 to 15
++  function automatic logic [7:0] late_pattern(int link, longint cycle, int bits);
++    logic [31:0] recent;
++    for (int back = 0; back < 4; back++) begin
++      recent[8 * (3 - back) +: 8] = ((cycle - longint'(back) + longint'(far_train_phase[link])) % longint'(MARKER_PERIOD) == 0) ? TRAIN_MARK : TRAIN_FILL;
++    end
++    return recent[24 - bits +: 8];
++  endfunction
++
++  for (genvar link = 0; link < LINKS; link++) begin : gen_late
++    always @(posedge rxclk[link]) begin
++      if (late_on[link]) begin
++        for (int lane = 0; lane < LOG_LANES; lane++) begin
++          if (late_bits[link][lane] > 0) begin
++            far_stuck_mask[link][far_map[link][lane]] = 8'hFF;
++            far_stuck_value[link][far_map[link][lane]] = late_pattern(link, gen_link[link].u_far_end.cycle + 1, late_bits[link][lane]);
++          end
++        end
++      end
++    end
++  end
++
++  // Train a link whose lanes, all but the held one, first lock on a copy of
++  // the pattern 1 to 15 bits late. The copy is then taken away, so every
++  // such lane must lose lock at its next marker and lock again on the true
++  // one. The held lane sends zeros until then, which keeps the sequencer in
++  // LOCK while the others relock.
++  task automatic train_after_move(int link, int held, int round);
++    logic [15:0] status;
++    real         start;
++    real         commit_end;
++
++    write_reg(link, CTRL, CTRL_STOP | CTRL_AUTO);
++    wait_state(link, STATE_IDLE, 1000.0, status);
++    random_delays(link, 2);
++    for (int lane = 0; lane < LOG_LANES; lane++) begin
++      late_bits[link][lane] = (lane == held) ? 0 : 1 + (5 * lane + 3 * link + 7 * round) % 15;
++    end
++    far_stuck_mask[link][far_map[link][held]] = 8'hFF;
++    far_stuck_value[link][far_map[link][held]] = TRAIN_FILL;
++    late_on[link] = 1'b1;
++
++    start = $realtime;
++    fork
++      write_reg(link, CTRL, CTRL_TRAIN | CTRL_AUTO);
++      begin
++        wait_train_edge(link, 1'b1, start, 2000.0, commit_end);
++
++        // move the markers once the lanes have locked on the copy
++        wait_d4(LATE_LOCK_CYCLES);
++        late_on[link] = 1'b0;
++        for (int lane = 0; lane < LOG_LANES; lane++) begin
++          if (lane != held) begin
++            far_stuck_mask[link][far_map[link][lane]] = 8'h00;
++          end
++        end
++
++        // release the held lane once the others have locked again
++        wait_d4(RELOCK_CYCLES);
++        far_stuck_mask[link][far_map[link][held]] = 8'h00;
++      end
++    join
++  endtask
++
++  // the active settings of every lane after a training
++  task automatic expect_lane_settings(int link, string what);
++    for (int lane = 0; lane < LOG_LANES; lane++) begin
++      int          delay_bits;
++      logic [15:0] expected;
++      delay_bits = far_delay[link][far_map[link][lane]];
++      expected = {5'd0, 3'(max_words(link) - delay_bits / WORD_BITS), 3'(delay_bits % WORD_BITS), 5'(far_map[link][lane])};
++      expect_reg(link, LANE + 8'(lane), 16'h07FF, expected, $sformatf("LANE%0d %s", lane, what));
++    end
++  endtask
++
+   // skew
+ 
+   // skews 0 to DESKEW_DEPTH-1 words over the lanes, turned by a step
+@@ -783,6 +880,7 @@
      if (status[SKEW_ERR] !== 1'b1) begin
        report_error($sformatf("link %0d: STATUS %h has no SKEW_ERR", link, status));
      end
@@ -42,7 +139,7 @@
      if (phy_train[link] !== 1'b0) begin
        report_error($sformatf("link %0d: phy_train high in FAIL", link));
      end
-@@ -853,7 +861,7 @@
+@@ -853,7 +951,7 @@
          retrain(link);
        end
        wait_running(ALL_LINKS, 8, 4000.0);
@@ -51,7 +148,53 @@
        note($sformatf("trained at pattern phase %0d", 3 * step));
      end
  
-@@ -899,6 +907,7 @@
+@@ -874,6 +972,45 @@
+       end
+     end
+     report_phases(1'b1);
++
++    // Markers moved on locked lanes before the last lane locks. Each round
++    // holds another lane on each link, so every lane is moved once at least.
++    for (int round = 0; round < 2; round++) begin
++      int held [LINKS];
++      int same_word;
++      int earlier_word;
++      for (int link = 0; link < LINKS; link++) begin
++        held[link] = (7 * link + 2 + 10 * round) % LOG_LANES;
++      end
++      mark_epochs();
++      fork
++        train_after_move(0, held[0], round);
++        train_after_move(1, held[1], round);
++        train_after_move(2, held[2], round);
++        train_after_move(3, held[3], round);
++      join
++      wait_running(ALL_LINKS, 8, 4000.0);
++      for (int link = 0; link < LINKS; link++) begin
++        expect_first_attempt(link);
++        expect_lane_settings(link, "after markers moved in LOCK");
++      end
++
++      // count moves that keep the marker in its word
++      same_word = 0;
++      earlier_word = 0;
++      for (int link = 0; link < LINKS; link++) begin
++        for (int lane = 0; lane < LOG_LANES; lane++) begin
++          if (late_bits[link][lane] > 0) begin
++            if (far_delay[link][far_map[link][lane]] % WORD_BITS + late_bits[link][lane] < WORD_BITS) begin
++              same_word++;
++            end else begin
++              earlier_word++;
++            end
++          end
++        end
++      end
++      note($sformatf("round %0d: markers moved back after lock, %0d within their word and %0d into an earlier one, with lanes %0d, %0d, %0d and %0d held", round, same_word, earlier_word, held[0], held[1], held[2], held[3]));
++    end
+   endtask
+ 
+   // repair
+@@ -899,6 +1036,7 @@
      if (status[CLEAN_ERR] !== 1'b1) begin
        report_error($sformatf("link %0d: STATUS %h, expected CLEAN_ERR from a failing lane", link, status));
      end
@@ -59,7 +202,7 @@
    endtask
  
    task automatic run_repair();
-@@ -987,7 +996,7 @@
+@@ -987,7 +1125,7 @@
      expect_reg(0, LANE + 8'd5, 16'h001F, 16'd21, "LANE5 select");
      for (int link = 0; link < LINKS; link++) begin
        expect_lane_off(link);
@@ -68,7 +211,7 @@
      end
  
      // move other lanes, to see phy_lane_off follow every map
-@@ -1187,6 +1196,7 @@
+@@ -1187,6 +1325,7 @@
      if (status[RXBUF_OVF] !== 1'b1) begin
        report_error($sformatf("link 0: STATUS %h has no RXBUF_OVF after the stall", status));
      end
@@ -76,7 +219,7 @@
      if (score_drops[0] < 1) begin
        report_error("link 0: a stall of 40 beats dropped no beat");
      end
-@@ -1308,6 +1318,8 @@
+@@ -1308,6 +1447,8 @@
      int  beats_before [LINKS];
      real started;
      int  cycles;
@@ -85,7 +228,7 @@
  
      for (int link = 0; link < LINKS; link++) begin
        random_delays(link, 2);
-@@ -1335,9 +1347,51 @@
+@@ -1335,9 +1476,51 @@
        end
      end
  
@@ -139,7 +282,7 @@
      for (int link = 0; link < LINKS; link++) begin
        expect_running(link);
      end
-@@ -1347,7 +1401,8 @@
+@@ -1347,7 +1530,8 @@
      mark_epochs();
      hold_phy_reset(2);
      wait_d4(60);
@@ -149,7 +292,7 @@
      if (score_epochs[2] != epoch_mark[2] || phy_train[2] !== 1'b0) begin
        report_error("link 2: trained again with AUTO clear");
      end
-@@ -1366,7 +1421,7 @@
+@@ -1366,7 +1550,7 @@
      wait_lclk(40);
      for (int link = 0; link < LINKS; link++) begin
        write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
@@ -158,7 +301,7 @@
      end
      wait_lclk(8);
      #0.1;
-@@ -1381,11 +1436,11 @@
+@@ -1381,11 +1565,11 @@
      end
      wait_running(ALL_LINKS, 8, 4000.0);
      for (int link = 0; link < LINKS; link++) begin
@@ -172,7 +315,7 @@
    endtask
  
    // ring_rst_n alone
-@@ -1559,7 +1614,7 @@
+@@ -1559,7 +1743,7 @@
      end
      expect_access(1'b0, ID_ADDRESS, 16'h0000, OK, "ID read at the end");
      for (int link = 0; link < LINKS; link++) begin
@@ -181,7 +324,7 @@
      end
    endtask
  
-@@ -1639,7 +1694,7 @@
+@@ -1639,7 +1823,7 @@
          report_error($sformatf("ring: CLEAR across the entry into test mode answered %0d", status));
        end
        expect_reg(link, DROPPED, 16'hFFFF, 16'h0000, $sformatf("DROPPED in test mode, entered at edge %0d of a CLEAR", edge_count));
@@ -190,7 +333,7 @@
        set_test_mode(1'b0);
        hold_lrst();
        score_allow_drop[link] = 1'b0;
-@@ -1659,6 +1714,7 @@
+@@ -1659,6 +1843,7 @@
      if (status[SOD_ERR] !== 1'b1 || status[13:12] !== 2'd3) begin
        report_error($sformatf("link %0d: STATUS %h, expected SOD_ERR after 3 attempts", link, status));
      end
@@ -198,7 +341,7 @@
      if (phy_train[link] !== 1'b0) begin
        report_error($sformatf("link %0d: phy_train high in FAIL", link));
      end
-@@ -1705,7 +1761,7 @@
+@@ -1705,7 +1890,7 @@
      retrain(3);
      wait_running(4'b1010, 8, 4000.0);
      for (int link = 0; link < LINKS; link++) begin
@@ -207,7 +350,7 @@
        expect_running(link);
      end
    endtask
-@@ -1736,6 +1792,7 @@
+@@ -1736,6 +1921,7 @@
        if (status[EBUF_ERR] !== 1'b1) begin
          report_error($sformatf("link %0d: STATUS %h has no EBUF_ERR with rxclk off by 1%%", link, status));
        end
@@ -215,7 +358,7 @@
      end
      rx_period[2] = lclk_period;
      rx_period[3] = lclk_period;
-@@ -1825,7 +1882,7 @@
+@@ -1825,7 +2011,7 @@
                frame_head(1'b0, 1'b1, 0, tags[2]), link_address(1, MAP + 8'd7), 16'd20};
      u_ring.send(frame);
      u_ring.wait_answer(tags[0], status, data, seen);
@@ -224,7 +367,7 @@
        report_error($sformatf("ring: first of two requests gave status %0d data %h", status, data));
      end
      u_ring.wait_answer(tags[1], status, data, seen);
-@@ -1892,7 +1949,7 @@
+@@ -1892,7 +2078,7 @@
      write_reg(0, TERR, 16'hFFFF);
      write_reg(0, PERR + 8'd5, 16'hFFFF);
      write_reg(0, 8'h03, 16'hFFFF);
@@ -233,7 +376,7 @@
      expect_reg(0, DROPPED, 16'hFFFF, 16'h0000, "DROPPED after a write");
      expect_reg(0, LANE + 8'd3, 16'h001F, 16'd3, "LANE3 after a write");
      expect_reg(0, TERR, 16'hFFFF, terr_before, "TERR0 after a write");
-@@ -1916,6 +1973,7 @@
+@@ -1916,6 +2102,7 @@
        if (state[13:12] !== 2'd1) begin
          report_error($sformatf("link 3: STATUS %h after STOP, expected the one attempt of the last training", state));
        end
@@ -241,7 +384,7 @@
      end
      write_reg(3, CTRL, CTRL_TRAIN | CTRL_STOP | CTRL_AUTO);
      wait_running(4'b1000, 8, 4000.0);
-@@ -2149,6 +2207,122 @@
+@@ -2149,6 +2336,122 @@
      end
    endtask
  
@@ -364,7 +507,7 @@
    // writes that met the step they were aimed at, by kind
    localparam int MEET_MAP = 0;
    localparam int MEET_TRAIN_FAIL = 1;
-@@ -2226,6 +2400,7 @@
+@@ -2226,6 +2529,7 @@
      if (int'(status[3:0]) != STATE_IDLE) begin
        report_error($sformatf("link %0d: STATUS %h after a STOP at a step, expected IDLE", link, status));
      end
@@ -372,7 +515,7 @@
    endtask
  
    task automatic start_training(int link, output real commit_ns);
-@@ -2363,7 +2538,7 @@
+@@ -2363,7 +2667,7 @@
            report_error($sformatf("link %0d: DROPPED read %0d lclk_d4 cycles after a CLEAR with a beat dropped in every cycle is %0d, expected %0d", link, d4_cycles(clear_edge, read_edge), value, expected));
          end
        end
@@ -381,3 +524,12 @@
  
        // drain, train again and clear
        switch_ready_mode[link] = READY_ALWAYS;
+@@ -2551,7 +2855,7 @@
+     note($sformatf("seed %0d, lclk period %0.4f ns", seed, lclk_period));
+ 
+     // watchdog in simulated time
+-    limit_ns = (test_name == "meet_count") ? 250000.0 : (test_name == "repair" || test_name.substr(0, 3) == "meet") ? 150000.0 : 60000.0;
++    limit_ns = (test_name == "meet_count") ? 250000.0 : (test_name == "repair" || test_name == "skew" || test_name.substr(0, 3) == "meet") ? 150000.0 : 60000.0;
+     fork
+       begin
+         #(limit_ns);
