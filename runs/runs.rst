@@ -290,6 +290,46 @@ routed partition's row comes from sign-off's own extraction.
      - 4 corner-spacing markers in the stage's rule check
      - 
      - 020-release-1.2-eco.rst
+   * - release 1.2, eco-metal with the corner-spacing mend (on runs/018's top)
+     - lrx_top_eco
+     - patch routed, 22 corner-spacing markers in round 1, all mended, stage PASS
+     - 
+     - 
+     - 
+     - 0
+     - 0 markers in the stage's rule check
+     - 
+     - 021-release-1.2-signoff.rst
+   * - release 1.2, whole sign-off after the mend
+     - lrx_top_eco
+     - GDS, whole sign-off, SIGNOFF FAIL (30 passed; frozen on the patch nets' new V1 vias, then excepted)
+     - +19.0
+     - 0
+     - +8.7 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,678
+     - 021-release-1.2-signoff.rst
+   * - release 1.2, clean make signoff of 5fc2bd5
+     - lrx_top_eco
+     - GDS, whole sign-off, SIGNOFF PASS (31 passed), every project script passed
+     - +19.0
+     - 0
+     - +8.7 (func and shift FF)
+     - 0
+     - 0 router markers, DRC passed
+     - 4,678
+     - 021-release-1.2-signoff.rst
+   * - release 1.2, clean make signoff of 5fc2bd5
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS (28 passed), final files equal to release 1.1's digests
+     - +21.4
+     - 0
+     - +7.5
+     - 0
+     - 0 router markers, DRC passed
+     - 4,756
+     - 021-release-1.2-signoff.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with

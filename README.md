@@ -20,57 +20,56 @@ commit gave the same final files at both levels (a clean run of 3efcc86 on a sec
 the final databases, netlists and DEFs). Release 1.0 (218c010, runs/015) is
 an earlier build that was not signed off.
 
-Release 1.2 adds STATUS.LINK_DOWN to each link in metal alone, on release
-1.1's spares (runs/020, doc/integration.rst). It is not signed off. `make`
-now rebuilds release 1.1, holds its final files at both levels to the
-digests in `eco/base_digests.txt`, and applies the patch
-`eco/link_down.eco` to the top. Release 1.1's top is not signed off again
-when its digests match, since the changed top is signed off in its place
-(`signoff/lrx_top_eco.toml`). The first complete ECO build (runs/020, in the
-build folder of runs/018, with the flow of e149632 and the net naming of
-43fd2f6) passed 28 checks of the
-changed top's sign-off. Its `frozen` check and goals held, with no cell
-added, removed, moved or resized and 50 nets rerouted, the patch's own
-count. `routing` and `drc` failed on 21 corner-spacing places between the
-patch's nets and held nets, and the rows stand in `signoff/pending`. The
-stage that applies the patch now checks those rules itself and routes again
-around the markers, which took them from 22 to 6 and then 4 in three rounds,
-so it still fails. No clean `make signoff` of release 1.2 has run.
+Release 1.2 is commit 5fc2bd5. It adds STATUS.LINK_DOWN to each link in
+metal alone, on release 1.1's spares (doc/integration.rst). Its
+`make signoff`, run from a clean checkout with an empty build folder
+(runs/021, 3 h 39 min), rebuilt release 1.1's final files at both levels to
+the digests in `eco/base_digests.txt`, gave SIGNOFF PASS for the partition
+(28 checks) and for the changed top (31 checks), and every project script
+passed on the changed top. The changed top's `frozen` check passed with no
+cell added, removed, moved or resized and 50 nets rerouted, the patch's own
+count. `make` rebuilds release 1.1 and applies the patch `eco/link_down.eco`
+to its top. Release 1.1's top is not signed off again when its digests
+match, since the changed top is signed off in its place
+(`signoff/lrx_top_eco.toml`). The release 1.2 bench gained a lock-loss check
+in commit 799d6b6, after the release run (runs/021), with bench, gate-level
+and mutant runs of its own. The release run used the bench before it.
 
-| Step | First ECO build of release 1.2 (runs/020) |
+| Step | Clean `make signoff` of 5fc2bd5 (runs/021) |
 |---|---|
-| `link-signoff` | SIGNOFF PASS, 28 passed (runs/018, the partition is release 1.1's) |
-| `eco-base-check` | PASS, 8 files and 414 GDS cells equal to release 1.1 |
-| `eco-signoff` | SIGNOFF FAIL, 28 passed; `routing` and `drc` failed (21 corner-spacing places), `record` had no rows, which are now recorded |
-| `eco-metal` (after the first ECO build) | FAIL: the stage's own rule check leaves 4 corner-spacing markers after three routing rounds (22, 6, 4) |
+| `link-signoff` | SIGNOFF PASS, 28 passed, the partition's figures of release 1.1 to the last printed digit |
+| `eco-base-check` | PASS, 8 files and 414 GDS cells equal to release 1.1's digests |
+| `eco-metal` | PASS, 50 patch nets routed with every other net held, 22 corner-spacing markers mended to 0 |
+| `eco-signoff` | SIGNOFF PASS, 31 passed; `frozen` 12 of 12 with the patch's 50 nets excepted on M1 (their new V1 vias), goals 8 of 8 |
 | `flat-timing` | PASS, both modes at SS and FF; func setup +59.2 ps at SS, hold +7.5 ps at FF |
-| `clock-report` | PASS, 150 rows; the lag margins at the partition pins are 5.7, 4.7 and 4.8 ps at SS, TT and FF, as in release 1.1 |
+| `clock-report` | PASS, 150 rows; `lclk_d4` at SS 620.5 ps insertion and 68.4 ps skew over 4,672 registers; the lag margins at the partition pins are 5.7, 4.7 and 4.8 ps at SS, TT and FF, as in release 1.1 |
 | `fourstate` | 73 passed, 0 failed, on the patched RTL |
 | `clkphase` | 618 passed, 0 failed, on the patched RTL |
-| `scan-final` | 80 top chains passed on the changed top's netlist (the new flops are on no chain) |
+| `scan-final` | 16 partition and 80 top chains passed on the final netlists (the new flops are on no chain) |
 | `level-report` | PASS at both levels |
 | `handoff` | 26 files; the top's are the changed top's, and its spare list marks the 22 used spares with their connections |
-| `eco-masks` | PASS: M2 to M7 and V1 to V6 differ, every base layer, M1, V7, M8, V8 and M9 equal |
-| `level-report-test`, `spare-list-test`, `base-digests-test`, `eco-patch-test`, `mask-diff-test` | 7, 21, 8, 18 and 4 passed, none failed |
+| `eco-masks` | PASS: M2 to M7 and V1 to V6 differ, only in the top cell; every base layer, M1, V7, M8, V8 and M9 equal |
+| `level-report-test`, `spare-list-test`, `base-digests-test`, `eco-patch-test`, `mask-diff-test` | 7, 21, 8, 24 and 4 passed, none failed |
 
 The clock-phase simulation on the final netlists (`make clkphase-netlist`,
-not a step of `make signoff`) passed 680 checks at each of SS and FF on
-release 1.1 (runs/018), and it passed 680 checks at each of SS and FF on the
-changed top's final netlist with the first ECO build's sign-off parasitics
-(runs/020).
+not a step of `make signoff`) passed 680 checks at each of SS and FF on the
+changed top's netlist with sign-off's parasitics. It ran on a second build
+of the ECO in the build folder of runs/018, whose ECO database, DEF and
+netlist are byte for byte those of the release run (runs/021).
 
-![The routed top of release 1.2's first ECO build: four link partitions
-along the south edge, each link's column of logic and four SRAMs in the strip
-above them, the column dividers, the reset controller at the west end, the
-spare cell groups in magenta and the 22 spares that the LINK_DOWN patch uses
-framed in black](runs/lrx_top_eco_final.png)
+![The routed top of release 1.2: four link partitions along the south edge,
+each link's column of logic and four SRAMs in the strip above them, the
+column dividers, the reset controller at the west end, the spare cell groups
+in magenta and the 22 spares that the LINK_DOWN patch uses framed in
+black](runs/lrx_top_eco_final.png)
 
 ## Targets and results
 
-The changed top of release 1.2's first ECO build gives the top figures
-below to the printed digit, apart from setup +18.97 ps (SS), hold +8.66 ps
-(FF), 319,664 um of wire and 31,691 timed endpoints against release 1.1's
-31,683 (runs/020). Its routing and DRC are open.
+The changed top of release 1.2 gives the top figures below to the printed
+digit, apart from setup +18.97 ps (SS), hold +8.66 ps (FF), 319,664 um of
+wire and 31,691 timed endpoints against release 1.1's 31,683, and its draw of
+mutants (runs/021, clean `make signoff` of 5fc2bd5). Its flat timing, clock
+report and scan shift give the figures below too.
 
 Figures come from the clean `make signoff` of commit 756b2e2, release 1.1
 (runs/018, runs/018-release-1.1.rst), whose RTL last changed in 1c5f6fa. Both levels
@@ -141,12 +140,12 @@ on both final netlists. Both levels hold spare cells, listed in the hand-off
 final databases and GDS at both levels (`scripts/compare_builds.sh`,
 runs/018).
 
-Open: release 1.2. Its changed top breaks the 20 nm corner-to-corner
-spacing on M2 and M3 between the patch's nets and held nets, at 21 places in
-the first ECO build and at 4 after the stage's third routing round
-(`signoff/pending`, runs/020), so the ECO stage fails and no clean
-`make signoff` of release 1.2 has run. Everything else of the changed top's
-first sign-off passed, its `frozen` check and goals included. Weaknesses:
+Release 1.2 is closed too: a clean `make signoff` of 5fc2bd5 in which the
+partition and the changed top give SIGNOFF PASS, the base equals release
+1.1's digests, and every project script passes (runs/021).
+`signoff/pending` is empty.
+
+Open: nothing of sign-off. Weaknesses:
 
 - The partition's timing views are optimistic for hold at FF by 2.9 to
   9.9 ps at their outputs and by up to 18.9 ps in their input hold
@@ -160,9 +159,15 @@ first sign-off passed, its `frozen` check and goals included. Weaknesses:
 - The steps of the top's lag trims and driver swaps come from one routed top
   (runs/017), and TT is estimated in the ECO from SS and FF by a fit to that
   build. The clock script times TT itself.
-- The LINK_DOWN flops are on no scan chain, and three control mutants
-  (`top_rxbuf.sv:154`, `link_align.sv:126`, `link_dbi.sv:120`) survive, as in
-  release 1.1's draw, with no new test.
+- The LINK_DOWN flops are on no scan chain.
+- Two control mutants of the top's draw survive (`top_rxbuf.sv:154`,
+  `link_dbi.sv:120`). Both change no output in functional mode (runs/021).
+  The third, `link_align.sv:126`, is caught by the lock-loss check of
+  799d6b6, which the release run did not yet hold. The partition's draw keeps
+  the survivors of runs/004, since the partition and its bench are release
+  1.1's.
+- The DRC deck ran on 121 of the top's 605 windows in each of two draws
+  (runs/021). The router's rule check covers the whole die.
 
 RTL freeze: the RTL is frozen at 1c5f6fa. Its last change packed the
 sequencer's fold registers and the ring node's delay line, for the `rtl`
@@ -252,7 +257,10 @@ From an empty build folder at 4 threads a level (8 for the partition), the
 run of runs/018 finished the partition's sign-off after 1 h 04 min and the
 top's after 4 h 04 min, and the whole target after 4 h 57 min, with a
 second build and the clock-phase simulation on the final netlists running
-beside it. The clock report's six sessions (two modes, three
+beside it. The run of release 1.2 (runs/021) finished the partition's
+sign-off after 54 min, release 1.1's top after 2 h 14 min, the changed top's
+sign-off after 3 h 03 min and the whole target after 3 h 39 min, with the
+same simulation and bench runs beside it. The clock report's six sessions (two modes, three
 corners) and flat timing's four now run side by side at 2 threads each
 (`FLAT_JOBS`, about 2.5 GB a session); `FLAT_MODES` and `FLAT_CORNERS` pick
 a subset.
