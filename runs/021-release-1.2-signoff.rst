@@ -181,6 +181,18 @@ build's byte for byte. The changed top's whole sign-off::
      - level report 7, spare list 21, base digests 8, patch stage 24, mask
        comparison 4, all passed
 
+The gate-level runs of ``gatesim`` show the LINK_DOWN sequence on the
+changed top's final netlist (``final/run.test=reset_phy,seed=7.seed1.log``)::
+
+    [     832.7 ns] reset_phy: LINK_DOWN: set after a drop on link 1 under AUTO, back in RUN
+    [    1942.7 ns] reset_phy: LINK_DOWN: set after a drop on edge W+1 of a CLEAR on link 1
+    [    2372.7 ns] reset_phy: LINK_DOWN: clear after a drop on edge W of a CLEAR on link 1
+    [    2672.7 ns] reset_phy: LINK_DOWN: cleared by a later CLEAR on link 1
+    [    3122.7 ns] reset_phy: LINK_DOWN: set after a TRAIN on the edge of a drop on link 1
+    [    3752.7 ns] reset_phy: LINK_DOWN: set after a STOP on the edge of a drop on link 1
+    [    5292.7 ns] reset_phy: LINK_DOWN: set after a drop on link 2 with AUTO clear, left in IDLE
+    BENCH PASS
+
 The changed top's figures equal the rows recorded from the first ECO build
 (runs/020): setup +18.97 ps at SS, hold +8.66 ps at FF, 127.14 mW,
 319,664 um of wire and 31,691 timed endpoints.
