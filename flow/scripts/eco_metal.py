@@ -519,6 +519,7 @@ def run_route(arguments):
         size = int(round(CORNER_KEEPOUT_UM * block.getDbUnitsPerMicron()))
         plain_patch = {plain(name) for name in patch}
         squares = 0
+        blocked = 0
         for line in pathlib.Path(arguments.avoid).read_text().split("\n"):
             if not line.strip():
                 continue
@@ -526,6 +527,15 @@ def run_route(arguments):
             layer = tech.findLayer(name)
             if layer is None:
                 raise Failure(f"{arguments.avoid}: no layer {name}")
+
+            # A marker between shapes of patch nets alone has no held corner.
+            # Block its place on its layer, half a wire width around it, so
+            # that the router takes another way there.
+            if all(net_name in plain_patch for net_name in nets):
+                grow = layer.getWidth() // 2
+                odb.dbObstruction_create(block, layer, int(x0) - grow, int(y0) - grow, int(x1) + grow, int(y1) + grow)
+                blocked += 1
+                continue
             corners = [(int(x), int(y)) for x in (x0, x1) for y in (y0, y1)]
             found = 0
             for net_name in nets:
@@ -557,7 +567,8 @@ def run_route(arguments):
             if not found:
                 raise Failure(f"{arguments.avoid}: no held shape has a corner at the marker {line.strip()}")
             squares += found
-        progress(f"{squares} corner squares added at the markers of earlier rounds")
+        progress(f"{squares} corner squares added at the markers of earlier rounds, "
+                 f"{blocked} places of markers on patch nets alone blocked")
 
     # route the patch nets alone
     design.evalTclString(f"source {{{arguments.settings}}}")
