@@ -1,4 +1,4 @@
-# lrx_top release 1.2 base: release 1.1's final files, held to their digests
+# lrx_top ECO base: the final files of both levels, held to their digests
 
 ifndef ECO_BASE_MK
 ECO_BASE_MK := 1
@@ -9,7 +9,7 @@ ECO_BASE_REPORT  ?= $(ECO_BASE_ROOT)/build/lrx_top_eco/base_check.txt
 
 .PHONY: eco-base-check base-digests-test
 
-# check the rebuilt final files of both levels against release 1.1
+# check the final files of both levels against the committed digests
 eco-base-check: link-final top-final
 	@$(PYTHON_EXE) $(ECO_BASE_ROOT)/scripts/base_digests.py --check $(ECO_BASE_DIGESTS) \
 	  --build $(ECO_BASE_ROOT)/build --report $(ECO_BASE_REPORT)

@@ -1,7 +1,7 @@
-# lrx_top metal-only ECO on release 1.1's routed top
+# lrx_top metal-only ECO on the routed top
 
 ECO_BUILD  ?= $(TOP_ROOT)/build/lrx_top_eco
-ECO_PATCH  ?= $(TOP_ROOT)/eco/link_down.eco
+ECO_PATCH  ?= $(TOP_ROOT)/eco/trial.eco
 ECO_START  ?= $(TOP_BUILD)/final/6_final.odb
 ECO_METAL  := $(ECO_BUILD)/metal
 ECO_FINAL  := $(ECO_BUILD)/final
@@ -9,9 +9,10 @@ ECO_SCRIPT := $(TOP_SCRIPTS)/eco_metal.py
 
 # OpenROAD's Python leaves Tcl out with -no_init, and the scratch routing
 # session needs it for the routers' commands.
-ECO_PYTHON       := openroad -exit -no_init -no_splash -python $(ECO_SCRIPT)
-ECO_ROUTE_PYTHON := openroad -exit -no_splash -threads 8 -python $(ECO_SCRIPT)
-ECO_DRC_PYTHON   := openroad -exit -no_splash -threads 4 -python $(ECO_SCRIPT)
+ECO_PYTHON        := openroad -exit -no_init -no_splash -python $(ECO_SCRIPT)
+ECO_ROUTE_THREADS ?= 8
+ECO_ROUTE_PYTHON  := openroad -exit -no_splash -threads $(ECO_ROUTE_THREADS) -python $(ECO_SCRIPT)
+ECO_DRC_PYTHON    := openroad -exit -no_splash -threads 4 -python $(ECO_SCRIPT)
 
 # Routing rounds: each blocks the places of the rule markers that the check of
 # the round before found on patch nets. Within a round, corner-spacing markers
@@ -97,6 +98,7 @@ eco-final: eco-metal
 	            $(PYTHON_EXE) $(TOP_SCRIPTS)/eco_layout_image.py $(ECO_PATCH) $(ECO_FINAL)/6_final.def \
 	              $(TOP_LEFS) $(ECO_FINAL)/layout.png'
 
-# the stage's checks on bad patches and a moved cell
+# the stage's checks on bad patches and a moved cell, and the trial's terms
 eco-patch-test:
-	cd $(TOP_ROOT) && ECO_START=$(ECO_START) ECO_TEST_DIR=$(ECO_BUILD)/patch_test bash tests/cases/eco_patch/run.sh
+	cd $(TOP_ROOT) && ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) ECO_PATCHED_NETLIST=$(ECO_FINAL)/6_final.v \
+	  ECO_TEST_DIR=$(ECO_BUILD)/patch_test bash tests/cases/eco_patch/run.sh
