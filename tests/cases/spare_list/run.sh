@@ -66,6 +66,21 @@ link=(--level lrx_link --odb "$LINK_ODB")
 run_case link_final PASS "" "${link[@]}"
 run_case top_final PASS "" --level lrx_top --odb "$TOP_ODB"
 
+# hold both lists to the grid: 12 spares a group, 32 groups in the
+# partition and 35 at the top
+for expect in "link_final 32" "top_final 35"; do
+  read -r name groups <<<"$expect"
+  found=$(grep -v "^#" "$WORK/$name.csv" 2>/dev/null | tail -n +2 | cut -d, -f1 | sort -u | wc -l)
+  spares=$(grep -v "^#" "$WORK/$name.csv" 2>/dev/null | tail -n +2 | wc -l)
+  echo "spare_list test: $name lists $spares spares in $found groups, expecting $((groups * 12)) in $groups"
+  if [[ $found == "$groups" && $spares == $((groups * 12)) ]]; then
+    passed=$((passed + 1))
+  else
+    echo "  not as expected"
+    failed=$((failed + 1))
+  fi
+done
+
 # run bad arguments and inputs
 run_case link_no_spares FAIL "no spare groups" --level lrx_link --odb "$BARE_ODB"
 run_case link_as_top FAIL "database holds lrx_link, not lrx_top" --level lrx_top --odb "$LINK_ODB"
