@@ -145,9 +145,9 @@ power-breakdown:
 power-breakdown-test:
 	POWER_BUILD=$(POWER_BUILD) bash tests/cases/power_breakdown/run.sh
 
-# the spare list on broken layouts, and on release 1.2's changed top
+# the spare list on broken layouts, and on the top changed by the trial patch
 spare-list-test:
-	TOP_ECO_ODB=build/lrx_top_eco/final/6_final.odb ECO_PATCH=eco/link_down.eco \
+	TOP_ECO_ODB=build/lrx_top_eco/final/6_final.odb ECO_PATCH=eco/trial.eco \
 	  bash tests/cases/spare_list/run.sh
 
 # Power of a partition database at TT under the workload, simulated on its
@@ -172,7 +172,7 @@ power-estimate-test:
 signoff:
 	@failed=""; \
 	for step in link-signoff top-signoff flat-timing clock-report fourstate clkphase scan-final level-report handoff \
-	            level-report-test; do \
+	            eco-base-check eco-masks level-report-test spare-list-test base-digests-test eco-patch-test mask-diff-test; do \
 	  echo "=== signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
