@@ -370,6 +370,26 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,698
      - 027-release-1.3-first-build.rst
+   * - trial metal patch on release 1.3's first top, before the place block
+     - lrx_top_eco
+     - patch routed, stage FAIL in round 2 (19 markers in round 1, 5 of them on a patch net alone)
+     - 
+     - 
+     - 
+     - 0
+     - 19 markers in the stage's rule check
+     - 
+     - 028-eco-tools-release-1.3.rst
+   * - trial metal patch on release 1.3's first top
+     - lrx_top_eco
+     - patch routed in two rounds (19, then 2 corner-spacing markers, mended), stage PASS, masks PASS
+     - 
+     - 
+     - 
+     - 0
+     - 0 markers in the stage's rule check
+     - 
+     - 028-eco-tools-release-1.3.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with
