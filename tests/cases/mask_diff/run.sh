@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Mask comparison on the release GDS and on inputs that must fail it
+# Mask comparison on the trial patch's GDS and on inputs that must fail it
 set -uo pipefail
 
 cd "$(dirname "$0")/../../.."
@@ -38,11 +38,23 @@ run_case() {
   fi
 }
 
-# the release, with the signal layers allowed
-run_case release PASS "" --before "$BEFORE" --after "$AFTER" --allow M1,M2,M3,M4,M5,M6,M7,V0,V1,V2,V3,V4,V5,V6
+# the trial, with the signal layers allowed
+run_case trial PASS "" --before "$BEFORE" --after "$AFTER" --allow M1,M2,M3,M4,M5,M6,M7,V0,V1,V2,V3,V4,V5,V6
 
-# the release with M2 held, which the patch changes
+# the trial with M2 held, which the patch changes
 run_case m2_held FAIL "layer M2 of cell lrx_top differs" --before "$BEFORE" --after "$AFTER" --allow M1,M3,M4,M5,M6,M7,V0,V1,V2,V3,V4,V5,V6
+
+# Move one shape on a base layer of the spare inverter's cell in a copy of
+# the changed top. A copy that cannot be made leaves the case without its
+# file, so the case fails.
+echo "mask_diff test: making $WORK/base_moved.gds"
+rm -f "$WORK/base_moved.gds"
+"$PYTHON" tests/cases/base_digests/move_shape.py --gds "$AFTER" --cell INVx2_ASAP7_75t_L \
+  --out "$WORK/base_moved.gds" >"$WORK/base_moved.edit.log" 2>&1 \
+  || echo "  could not make it, last lines of $WORK/base_moved.edit.log:"
+tail -n 2 "$WORK/base_moved.edit.log" | sed 's/^/  /'
+run_case base_moved FAIL "layer (1, 0) of cell INVx2_ASAP7_75t_L differs" --before "$BEFORE" --after "$WORK/base_moved.gds" \
+  --allow M1,M2,M3,M4,M5,M6,M7,V0,V1,V2,V3,V4,V5,V6
 
 # a missing file
 run_case missing FAIL "not found" --before "$BEFORE" --after "$WORK/absent.gds" --allow M1
