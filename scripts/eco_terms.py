@@ -2,6 +2,7 @@
 """Terms of a functional patch, found by function in a final netlist."""
 
 import argparse
+import collections
 import gzip
 import os
 import pathlib
@@ -131,6 +132,12 @@ class Netlist:
                     self.driver[net] = (name, pin)
             if not cell["sequential"] and cell["outputs"]:
                 self.gates.append(name)
+        self.functions_gates = set(self.gates)
+        self.users = collections.defaultdict(set)
+        for name, (_, pins) in instances.items():
+            for net in pins.values():
+                self.users[net].add(name)
+        self.nets = set(self.users) | ports
         progress(f"{len(instances)} instances, {len(self.gates)} combinational gates, "
                  f"masters without Liberty (taken as sources): {', '.join(sorted(unknown)) or 'none'}")
         self.functions = {}
@@ -168,7 +175,6 @@ class Netlist:
                         if source and source[0] in self.functions_gates and not state.get(source[0]):
                             stack.append((source[0], False))
 
-        self.functions_gates = set(self.gates)
         for gate in self.gates:
             if not state.get(gate):
                 visit(gate)
@@ -537,12 +543,6 @@ def main():
     progress(f"{len(cells)} Liberty cells read")
     instances, ports = read_netlist(args.netlist)
     netlist = Netlist(instances, ports, cells, args.seed)
-    netlist.functions_gates = set(netlist.gates)
-    netlist.users = {}
-    for name, (_, pins) in instances.items():
-        for net in pins.values():
-            netlist.users.setdefault(net, set()).add(name)
-    netlist.nets = set(netlist.users) | ports
     rng = random.Random(args.seed)
     chosen = {}
     for text in args.group:
