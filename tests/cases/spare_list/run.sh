@@ -107,7 +107,7 @@ run_case tie_open FAIL "_tie_lo is driven by nothing" --level lrx_link --odb $WO
 run_case spare_missing FAIL "holds 1 inv, spare_mix asks for 2" --level lrx_link --odb $WORK/spare_missing.odb
 run_case not_firm FAIL "_nand2_0 is PLACED, not FIRM" --level lrx_link --odb $WORK/not_firm.odb
 
-# Make patches from the trial patch: one without the NAND2, one naming a
+# Make patches from the test patch: one without the NAND2, one naming a
 # cell that is not a spare, one with a line cut short.
 echo "spare_list test: making patches in $WORK from $CASES/used.eco"
 made="# made by tests/cases/spare_list/run.sh from $CASES/used.eco"
@@ -116,7 +116,7 @@ made="# made by tests/cases/spare_list/run.sh from $CASES/used.eco"
 { echo "$made"; cat $CASES/used.eco; echo "spare spare_strip_r0c0_inv_0 A"; } >"$WORK/bad_line.eco"
 bad_line=$(wc -l <"$WORK/bad_line.eco")
 
-# wire copies of the top's database as the trial patches say
+# wire copies of the top's database as the test patches say
 for patch in $CASES/used.eco $WORK/dff_only.eco; do
   name=top_$(basename "$patch" .eco)
   echo "spare_list test: making $WORK/$name.odb from $patch"
