@@ -9,7 +9,7 @@ export PROJECT_ROOT := $(CURDIR)
 .PHONY: all test model bench bench-link bench-top mutants clkphase clkphase-netlist fourstate equiv check-floorplan early-link early-top clock-report flat-timing \
         view-flat view-flat-test pin-slews \
         scan-final scan-final-link scan-final-top level-report level-report-test power-breakdown power-breakdown-test spare-list-test \
-        power-estimate power-estimate-test release-1.2 signoff clean
+        power-estimate power-estimate-test release-picture release-picture-test release-1.2 signoff clean
 
 all: test
 
@@ -166,6 +166,21 @@ power-estimate:
 # the power estimate on bad inputs
 power-estimate-test:
 	bash tests/cases/power_estimate/run.sh
+
+# Release picture of the routed top with the partition's new clock gates in
+# each copy, drawn from the final DEFs as they are
+RELEASE_PICTURE_TOP  ?= $(RELEASE_TOP_FINAL)/6_final.def
+RELEASE_PICTURE_LINK ?= build/lrx_link/final/6_final.def
+RELEASE_PICTURE      ?= build/release_picture/lrx_top.png
+
+release-picture:
+	$(PYTHON_EXE) scripts/release_picture.py --top $(RELEASE_PICTURE_TOP) --link $(RELEASE_PICTURE_LINK) \
+	  --out $(RELEASE_PICTURE) $(TOP_LEFS)
+
+# the release picture on small and bad inputs, and on the final layouts
+release-picture-test:
+	TOP_DEF=$(RELEASE_PICTURE_TOP) LINK_DEF=$(RELEASE_PICTURE_LINK) LINK_LEF=$(TOP_LINK_BACKEND)/lrx_link.lef \
+	  bash tests/cases/release_picture/run.sh
 
 # Whole sign-off of both levels, and the project's own checks on the final
 # layouts. Every step runs, and the target fails if any did.

@@ -52,6 +52,17 @@ column dividers, the reset controller at the west end, the spare cell groups
 in magenta and the 22 spares that the LINK_DOWN patch uses framed in
 black](runs/lrx_top_eco_final.png)
 
+You draw the release picture of release 1.3 with `make release-picture`,
+which reads `build/lrx_top/final/6_final.def` and
+`build/lrx_link/final/6_final.def` and writes
+`build/release_picture/lrx_top.png` without running a flow stage
+(`RELEASE_PICTURE_TOP` and `RELEASE_PICTURE_LINK` name other DEFs). It shows
+the groups of the picture above and the top's own clock gates, and frames the
+partition's new deskew and gearbox gates, told apart from its older gates by
+their units (`u_deskew`, `u_gear`), in each of the four copies as they are
+placed and turned. It fails when a file is missing or either unit has no
+gate, and `make release-picture-test` holds it to that on small DEFs.
+
 ## Targets and results of release 1.2
 
 The changed top of release 1.2 gives the top figures below to the printed
