@@ -36,7 +36,8 @@ eco-metal:
 	  --setting "rounds $(ECO_ROUNDS)" \
 	  -- bash -c 'set -o pipefail && \
 	    rm -f $(ECO_METAL)/metal.odb $(ECO_METAL)/metal_report.txt $(ECO_METAL)/spliced.odb $(ECO_METAL)/avoid.txt \
-	      $(ECO_METAL)/mended.json $(ECO_METAL)/rules_*.rpt && \
+	      $(ECO_METAL)/mended.json $(ECO_METAL)/rules_*.rpt $(ECO_METAL)/rules_*.log $(ECO_METAL)/route_*.log \
+	      $(ECO_METAL)/mend_*.log && \
 	    $(ECO_PYTHON) apply --start $(ECO_START) --patch $(ECO_PATCH) --odb $(ECO_METAL)/patched.odb \
 	      --def $(ECO_METAL)/patched.def --plan $(ECO_METAL)/plan.json 2>&1 | tee $(ECO_METAL)/apply.log && \
 	    clean=0 && \
