@@ -5,9 +5,10 @@ Release 1.3 has STATUS.LINK_DOWN in the RTL, so the metal-ECO tools, which
 were built for release 1.2's patch on release 1.1's top, were retargeted at
 release 1.3's layouts and put back into ``make signoff``. This record covers
 their runs on the final files of release 1.3's first build (runs/027, the
-top on the partition with two gearbox gates), read through links to that
-build's stage folders. No stage of either level was rebuilt, and the
-release's complete build was not yet finished.
+top on the partition with two gearbox gates) and then on the release's
+complete build (the partition gated by pairs of lanes and the top rebuilt on
+it), each read through links to that build's stage folders. No stage of
+either level was rebuilt.
 
 Base and terms
 --------------
@@ -83,8 +84,8 @@ no antenna violation. ``make eco-masks`` found only the top cell changed, on
 M2 to M7 and V1 to V6 (12 cell layers), and M1, V0, V7, M8, V8, M9, every
 base layer and every cell below the top equal.
 
-Steps and tests
----------------
+Steps on the first build
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +115,7 @@ Steps and tests
      - 27 passed, 0 failed
      - 139 s
    * - ``mask-diff-test``
-     - 4 passed, 0 failed
+     - 4 passed, 0 failed (5 with the base-layer case added later)
      - 32 s
    * - ``eco-generate``
      - wrote both files again, equal to the committed ones
@@ -132,13 +133,76 @@ The spare list test now holds both lists to the grid, 32 groups of 12 in the
 partition and 35 at the top, and fails on a wrong count (``21 passed, 1
 failed`` with 33 groups asked of the partition).
 
+Release build
+-------------
+
+``make eco-generate`` wrote ``eco/base_digests.txt`` and ``eco/trial.eco``
+again from the complete build in 33 s. The top's synthesis is the same as
+the first build's, so the patch takes the same groups, drops and read
+points, with that build's reset nets and clock leaves. The spare list test's
+own patch takes ``u_ring/ack_data[6]``'s leaf of that build
+(``clknet_4_7__leaf_lclk_d4_col0``). The steps then ran through make, and
+every stage from ``link-synth`` to ``top-final`` was kept::
+
+    base_digests: lrx_top/final/6_final.gds: same in the layout and all 246 cells
+    base_digests: PASS
+    eco_metal: rule check of 41 windows: 14 markers on patch nets
+    eco_metal: 14 patch wires extended, wrote .../metal/mended.json
+    eco_metal: rule check of 41 windows: 0 markers on patch nets
+    eco-metal: done in 513 s
+    eco-final: done in 155 s
+    mask_diff: PASS (12 cell layers differ)
+
+All 14 markers were corner spacing, so the patch routed in one round and the
+place block did not act. The comparison passed on 101,188 instances and
+35,613 nets outside the patch, with 41 patch nets and 202.5 um of wire
+added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``eco-base-check``
+     - PASS, 8 files and 434 GDS cells (188 in the partition, 246 at the top)
+     - about 14 s
+   * - ``eco-metal``, 4 routing threads
+     - PASS, 1 round
+     - 513 s
+   * - ``eco-final``
+     - done
+     - 155 s
+   * - ``eco-masks``
+     - PASS, M2 to M7 and V1 to V6 of the top cell
+     - about 17 s
+   * - ``spare-list-test``
+     - 23 passed, 0 failed; 17 spares used on the changed top
+     - 30 s
+   * - ``base-digests-test``
+     - 8 passed, 0 failed
+     - 59 s
+   * - ``eco-patch-test``
+     - 27 passed, 0 failed
+     - 131 s
+   * - ``mask-diff-test``
+     - 5 passed, 0 failed
+     - 47 s
+
+The ECO steps of ``make signoff`` took about 16 minutes on this build. The
+base check and the mask comparison ran inside one ``make eco-masks`` of
+699 s, so their times are the remainder after the two stages.
+Before the new digests were written, ``make eco-masks`` under
+``RERUN_DRY=1`` compared the complete build's top with the first build's
+changed top and failed on every changed cell, as it must.
+
 Not run
 -------
 
 The patch's routing ran at 4 threads on this shared machine, where
 ``make signoff`` routes it at 8, and the router's result can differ with the
-thread count. The trial had no whole sign-off (``make eco-signoff``), no
-gate-level simulation and no equivalence check. The steps were not run on
-the release's complete build, whose final files replace the first build's
-in ``eco/base_digests.txt`` and ``eco/trial.eco`` through
-``make eco-generate``.
+thread count. The steps ran one by one through make, not within a
+``make signoff`` run. The trial had no whole sign-off
+(``make eco-signoff``), no gate-level simulation and no equivalence check.
+The block of a marker between patch nets alone acted only on the first
+build, and no test on bad inputs covers it.

@@ -390,6 +390,16 @@ routed partition's row comes from sign-off's own extraction.
      - 0 markers in the stage's rule check
      - 
      - 028-eco-tools-release-1.3.rst
+   * - trial metal patch on release 1.3's complete build
+     - lrx_top_eco
+     - patch routed in one round (14 corner-spacing markers, mended), stage PASS, masks PASS
+     - 
+     - 
+     - 
+     - 0
+     - 0 markers in the stage's rule check
+     - 
+     - 028-eco-tools-release-1.3.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with

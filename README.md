@@ -167,11 +167,12 @@ Open for release 1.3 (`tb/pending`):
   102.6 ps against 100) and `u_link0`'s divided-clock lag in shift at every
   corner, which the partition gated by pairs of lanes is to mend (runs/027).
 - The metal-ECO tools (`eco_terms.py`, `eco_metal.py`, the spare list and
-  the mask comparison) and their tests are steps of `make signoff` again and
-  pass on release 1.3's first build with a trial patch, `eco/trial.eco`
-  (runs/028). The trial's terms and the base digests come from that build,
-  and `make eco-generate ECO_GENERATE_BUILD=<build folder>` writes them again
-  from the release's complete build before its `make signoff`.
+  the mask comparison) and their tests are steps of `make signoff` again.
+  They pass on release 1.3's complete build with a trial patch,
+  `eco/trial.eco`, whose terms and the base digests come from that build
+  (runs/028), but not yet within a `make signoff` run. A build whose final
+  files differ needs `make eco-generate ECO_GENERATE_BUILD=<build folder>`
+  first.
 - `make clkphase-netlist` and the extra DRC draws have not run on release
   1.3's layouts, and the hand-off has not been rebuilt.
 
@@ -293,8 +294,8 @@ levels' final files to `eco/base_digests.txt` (`make eco-base-check`),
 applies the trial patch `eco/trial.eco` to the top in metal alone and
 compares the masks (`make eco-masks`), and runs the metal-ECO tools' tests
 (`make spare-list-test`, `make base-digests-test`, `make eco-patch-test`,
-`make mask-diff-test`). These steps took about 32 minutes on release 1.3's
-first build, 24 of them the patch's routing at 4 threads (runs/028). The
+`make mask-diff-test`). These steps took about 16 minutes on release 1.3's
+complete build, 9 of them the patch's routing at 4 threads (runs/028). The
 trial has no sign-off run of its own, and `make eco-signoff` is no step of
 the target (doc/integration.rst, Metal changes). Every step runs, and the
 target fails if any failed.
