@@ -478,7 +478,8 @@ Release 1.3 changes
 The changes that release 1.3 makes to the clocking plan and the capture
 were read by a reader who had no part in them, against the plan, the
 specification and a build of the changed partition. Rows CR13-01 to CR13-06
-come from that reading.
+come from that reading. Rows CR13-07 to CR13-09 come from the clock report
+on release 1.3's complete build (runs/029).
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +502,8 @@ come from that reading.
      - The gearbox gates each pair of data lanes on its own (16 gates of 16
        flops), so that each gated clock stays within its pair's columns. A
        partition built with it runs ``lclk`` from 180.0 to 256.8 ps at SS
-       (runs/027).
+       (runs/027), and the top built on it reads 92.8 ps of ``lclk`` skew
+       at SS (runs/029). Its insertion still misses (CR13-07).
      - the partition's tree stage and ``make clock-report`` on a top built
        with it
    * - CR13-02
@@ -546,3 +548,39 @@ come from that reading.
      - minor
      - The comment gives the ratio that the window uses, as runs/025 does.
      - none, wording
+   * - CR13-07
+     - ``lclk`` insertion at SS is 614.7 ps against 595, 38.6 ps more than
+       release 1.2's. The flat clock report puts the partition pins at
+       329.4 to 335.4 ps and the latest leaf, behind a deskew gate of
+       ``u_link0``, 279.3 ps after its pin, against 301.0 to 316.6 ps and
+       259.5 ps in release 1.2. Timed alone with its sign-off parasitics,
+       the partition's latest leaf moved only from 276.0 to 281.7 ps. The
+       top's clock gets 29 to 39 ps later from global to detailed routing
+       (12 to 17 ps in release 1.2) with trunk nets of the same length and
+       layers.
+     - serious
+     - Open. Where the rest of the 38.6 ps arises, between the top's trunk
+       and the partition's first clock buffers, is to be found first, and
+       the top's tree and lag trims then set against the routed delay.
+     - ``make clock-report``
+   * - CR13-08
+     - ``rxclk`` skew at SS is 89.8 ps against 80 in every copy. The capture
+       spine's delay loop stops while the mean is still below its 205 ps
+       target by less than half a step, so it took three buffers (mean
+       196.4 ps) where release 1.2 took four (213.7 ps), and the capture
+       flops start at 191.5 ps against 210.7. The partition's flow checks
+       no 80 ps limit on ``rxclk``.
+     - serious
+     - Open. The capture spine is to reach its target from above, and the
+       matching delay then centred on the later clock.
+     - ``make clock-report``, the partition's final summary
+   * - CR13-09
+     - ``u_link0``'s divided clocks lag ``lclk`` 21 to 25 ps less in shift
+       than in func (12 ps in release 1.2). With two ``lclk`` trim buffers
+       in column 0 on global routes, the func lag is 105.7 ps and the shift
+       lag 78.3 to 80.3 ps at SS, below the 85 ps of the window, and below it
+       at TT and FF too.
+     - serious
+     - Open. The lag trims are to keep the lags of both modes inside the
+       window.
+     - ``make clock-report``

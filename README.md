@@ -25,43 +25,72 @@ Release 1.3 is in progress and not signed off. It respins both levels from
 synthesis with STATUS.LINK_DOWN in the RTL and takes power down at the
 bench's `workload` run. The partition's matching delay on the receive data
 is built of delay cells instead of `BUFx4f` chains, the deskew history is a
-buffer written in place behind its own clock gates, the gearbox's first word
-and row are clock-gated, and power is recovered before the clock tree
-(runs/022 for the levers, runs/025, runs/027). The partition's timing views
-now carry its own OCV in their checks (runs/023). The figures of release
-1.3 below come from the first builds of runs/027, not from a clean
-`make signoff`.
+buffer written in place behind its own clock gates, the gearbox is gated by
+pairs of data lanes, and power is recovered before the clock tree (runs/022
+for the levers, runs/025, runs/027). The partition's timing views carry its
+own OCV in their checks (runs/023). The figures of release 1.3 below come
+from its complete build at 7e1f55d and 4ddea77 (runs/029), whose partition
+passes its whole sign-off and whose figures are recorded, not from a clean
+`make signoff`. The clock report fails on that build (see State).
 
-| Power at the workload, sign-off's `power` (TT) | Release 1.2 (runs/021) | Release 1.3 goal | Release 1.3 so far (runs/027) |
+| Power at the workload, sign-off's `power` (TT) | Release 1.2 (runs/021) | Release 1.3 goal | Release 1.3, complete build (runs/029) |
 |---|---|---|---|
-| `lrx_link` `power_mw` | 17.36 mW | at most 15.62 mW | 14.72 mW (gearbox gated by pairs of lanes, 43bd12d); 14.31 mW with two gearbox gates (454ec24) |
-| `lrx_top` `power_mw`, partitions and SRAMs included | 127.14 mW: partitions 69.45, SRAMs 50.90 (estimate), its own cells 6.79 | at most 119.2 mW | 114.87 mW on the first partition (454ec24): partitions 57.26, SRAMs 50.89 (estimate), its own cells 6.72 |
+| `lrx_link` `power_mw` | 17.36 mW | at most 15.62 mW | 14.72 mW |
+| `lrx_top` `power_mw`, partitions and SRAMs included | 127.14 mW | at most 119.2 mW | 116.44 mW |
+| of which partitions / SRAMs (estimate) / the top's own cells | 69.45 / 50.90 / 6.79 mW | | 58.86 / 50.89 / 6.69 mW |
 
-| Partition unit (mW) | Release 1.2 | Release 1.3, first build |
+| Group (mW) | Partition, release 1.2 | Partition, release 1.3 | Top's own cells, release 1.2 | Top's own cells, release 1.3 |
+|---|---|---|---|---|
+| clock | 4.00 | 4.03 | 2.28 | 2.32 |
+| sequential | 7.53 | 6.58 | 2.02 | 2.02 |
+| combinational | 5.84 | 4.10 | 2.49 | 2.34 |
+
+| Partition unit (mW) | Release 1.2 | Release 1.3 |
 |---|---|---|
-| capture, with the matching delay | 2.79 | 0.93 |
+| capture, with the matching delay | 2.79 | 1.01 |
 | deskew | 1.70 | 1.24 |
-| gearbox | 1.54 | 1.03 |
-| `lclk` clock tree | 3.15 | 3.07 |
-| crossbar, elastic buffer, aligner, DBI | 6.90 | 6.83 |
-| the rest | 1.27 | 1.22 |
+| gearbox | 1.54 | 1.14 |
+| `lclk` clock tree | 3.15 | 3.15 |
+| crossbar, elastic buffer, aligner, DBI | 6.90 | 6.95 |
+| the rest | 1.27 | 1.23 |
 
-![The routed top of release 1.2: four link partitions along the south edge,
-each link's column of logic and four SRAMs in the strip above them, the
-column dividers, the reset controller at the west end, the spare cell groups
-in magenta and the 22 spares that the LINK_DOWN patch uses framed in
-black](runs/lrx_top_eco_final.png)
+| Top unit (mW) | Release 1.2 | Release 1.3 |
+|---|---|---|
+| partitions | 4 × 17.36 | 4 × 14.72 |
+| SRAMs, four columns (estimate) | 50.90 | 50.89 |
+| switch ports | 1.20 | 1.18 |
+| receive buffers, four columns | 1.47 | 1.47 |
+| sequencers, configuration, ring node, reset | 0.35 | 0.35 |
+| dividers and clock muxes | 0.07 | 0.07 |
+| port buffers | 1.46 | 1.33 |
+| clock trees | 2.24 | 2.29 |
+
+Both figures come from `scripts/power_breakdown.py` (`make power-breakdown`)
+on the sign-off files of each build. The top's picture of release 1.3
+frames the partition's new clock gates in each copy (`make
+release-picture`):
+
+![The routed top of release 1.3: the four partitions along the south edge
+with the 12 deskew gates (gold) and 16 gearbox gates (blue) of each copy
+framed, each link's column of logic and SRAMs above them, the top's own
+clock gates in black and its spare cell groups in magenta](runs/lrx_top_r13_final.png)
 
 You draw the release picture of release 1.3 with `make release-picture`,
 which reads `build/lrx_top/final/6_final.def` and
 `build/lrx_link/final/6_final.def` and writes
 `build/release_picture/lrx_top.png` without running a flow stage
 (`RELEASE_PICTURE_TOP` and `RELEASE_PICTURE_LINK` name other DEFs). It shows
-the groups of the picture above and the top's own clock gates, and frames the
+the groups of release 1.2's picture below and the top's own clock gates, and frames the
 partition's new deskew and gearbox gates, told apart from its older gates by
 their units (`u_deskew`, `u_gear`), in each of the four copies as they are
 placed and turned. It fails when a file is missing or either unit has no
 gate, and `make release-picture-test` holds it to that on small DEFs.
+
+![The routed top of release 1.2: four link partitions along the south edge,
+each link's column of logic and four SRAMs in the strip above them, the
+column dividers, the reset controller at the west end, the spare cell groups
+in magenta and the 22 spares that the LINK_DOWN patch uses framed in
+black](runs/lrx_top_eco_final.png)
 
 ## Targets and results of release 1.2
 
@@ -137,44 +166,55 @@ Closed for release 1.3:
   and an own power estimate that reads within 0.1% of sign-off with
   sign-off's parasitics and 0.9% low with placement parasitics (runs/024,
   `make power-estimate`).
+- Both power goals are met on the complete build (runs/029): 14.72 mW
+  against 15.62 mW for the partition and 116.44 mW against 119.2 mW for the
+  top.
 - The partition's timing views hold its own OCV in their checks, take the
-  top's slews and clock pin lags, and give the fast view early arcs. On
-  release 1.2's layouts the top reads within 2 ps optimistic and 10 ps
-  pessimistic of flat timing with sign-off's reference registers on all 57
-  figures (runs/023, `make view-flat`), and on release 1.3's first build
-  too (runs/027). The top's hand-off views are written the same way.
+  top's slews and clock pin lags, and give the fast view early arcs. The
+  top reads within 2 ps optimistic and 10 ps pessimistic of flat timing
+  with sign-off's reference registers on all 57 figures (`make view-flat`)
+  on release 1.2's layouts (runs/023), on release 1.3's first build
+  (runs/027) and on its complete build (runs/029, at most 0.67 ps
+  optimistic and 8.60 ps pessimistic). The top's hand-off views are written
+  the same way.
 - The deskew and gearbox are held to release 1.2's by bounded and unbounded
   proofs (`make equiv`, in CI), and the bench passes on both levels.
-- `make release-1.2` rebuilds release 1.2 to its digests (runs/026).
-- Review rows PR-01 to PR-05 for the work order and CR13-01 to CR13-06 for
-  the changes (doc/design_review.rst).
-
-Open for release 1.3 (`tb/pending`):
-
-- No clean `make signoff` of release 1.3 has run, and neither level is
-  signed off. The partition of the current RTL (43bd12d) passes every check
-  of its sign-off but `record` at 14.72 mW, setup +22.2 ps at SS and hold
-  +3.7 ps at FF (runs/027). `record` still holds release 1.2's figures and
-  is renewed once the release's build is complete.
-- The top has been built only on the first partition, whose gearbox gates
-  make the `lclk` tree later (CR13-01). Its whole sign-off passed 28 checks,
-  timing among them (setup +20.5 ps, hold +10.7 ps), DRC, LVS, IR drop
-  (1.38% against 2%), power with its goal, bench, gate-level runs and
-  mutants, and failed only `levels` (the partition's report) and `record`.
-  Flat timing passes in both modes at SS and FF (setup +40.0 ps at SS, hold
-  +2.6 ps at FF), and all 80 of the top's chains shift on its final netlist.
-  The clock report fails `lclk` at SS (insertion 669.7 ps against 595, skew
-  102.6 ps against 100) and `u_link0`'s divided-clock lag in shift at every
-  corner, which the partition gated by pairs of lanes is to mend (runs/027).
+- On the complete build (runs/029), the partition's whole sign-off gives
+  SIGNOFF PASS with 28 checks and the top's passes 28 checks, failing only
+  `levels` on a pending row that the partition's PASS had made void and
+  `record` on `power_mw`, which was then recorded at both levels. Flat
+  timing passes in both modes at SS and FF (setup +53.0 ps at SS, hold
+  +3.7 ps at FF). Scan shift passes through all 16 partition chains and
+  80 top chains. The level report (SLVT 18.2% and 16.3%, IR drop 0.45% and
+  1.42%) and its test pass, and `make handoff` wrote its 26 files. DRC
+  passed with seeds 2 and 3 beside the whole run's seed.
 - The metal-ECO tools (`eco_terms.py`, `eco_metal.py`, the spare list and
   the mask comparison) and their tests are steps of `make signoff` again.
   They pass on release 1.3's complete build with a trial patch,
   `eco/trial.eco`, whose terms and the base digests come from that build
-  (runs/028), but not yet within a `make signoff` run. A build whose final
-  files differ needs `make eco-generate ECO_GENERATE_BUILD=<build folder>`
-  first.
-- `make clkphase-netlist` and the extra DRC draws have not run on release
-  1.3's layouts, and the hand-off has not been rebuilt.
+  (runs/028). A build whose final files differ needs
+  `make eco-generate ECO_GENERATE_BUILD=<build folder>` first.
+- `make release-1.2` rebuilds release 1.2 to its digests (runs/026).
+- Review rows PR-01 to PR-05 for the work order and CR13-01 to CR13-09 for
+  the changes (doc/design_review.rst).
+
+Open for release 1.3 (`tb/pending`):
+
+- The clock report fails on the complete build (runs/029, CR13-07 to
+  CR13-09): `lclk` insertion 614.7 ps against 595 at SS, `rxclk` skew 89.8
+  ps against 80 in every partition copy, and `u_link0`'s divided-clock lag
+  in shift at every corner (78.3 ps at SS against 85 to 117). The
+  partition's capture spine stops one delay buffer short of its target and
+  takes the capture flops 17 ps earlier than release 1.2's, and the top's
+  clock gets about 20 ps later in detailed routing than the estimate that
+  its tree and lag trims were set on. Both levels need another build.
+- No clean `make signoff` of release 1.3 has run, and neither level is
+  signed off together with the other. The metal-ECO steps have not yet run
+  within `make signoff`.
+- The views' tables come from the first top. Read from the complete
+  build's top, they move the data and clock pins by at most 4.8 ps and the
+  clock-pin lags by at most 0.1 ps (runs/029). The next build takes them.
+- CLKPHASE_NETLIST_LINE
 
 Weaknesses:
 
@@ -186,14 +226,17 @@ Weaknesses:
   for a while and raises the `scan_en` slews, which repair then mends
   (CR13-03). The matching delay's centring can alternate between two
   settings to its last round (CR13-05).
-- The views depend on the top's slews and clock pin lags, which were read
-  from release 1.2's top (`make pin-slews`), so a changed top needs them
-  read again. The fast view's early arcs make the top's setup at FF read
-  about 12 ps better than flat (runs/023).
+- The views depend on the top's slews and clock pin lags (`make
+  pin-slews`), which are read from the top before, so each top build runs
+  on its predecessor's slews. The fast view's early arcs make the top's
+  setup at FF read about 12 ps better than flat (runs/023), and 7 ps better
+  on the complete build (+162.0 against +155.0 ps).
+- The partition's flow holds its `rxclk` tree to no skew limit, so the
+  80 ps target is seen only in the clock report after the top is built.
 - The `lclk` trim at `u_link3` left release 1.2's `lclk` insertion at
   576.1 ps against 595 ps and its skew at 93.1 ps against 100 ps at SS.
-- Three control mutants of the top's draw on the current RTL survive, and
-  the draw passes its bars (all 30 caught, control 16 of 20). Two of them
+- Three control mutants of the top's draw on the complete build survive,
+  and the draw passes its bars (all 30 caught, control 17 of 20). Two of them
   (`top_rxbuf.sv:154`, `link_dbi.sv:120`) change no output in functional
   mode (runs/021). The third, `top_seq.sv:193` with `ctrl_auto` stuck at 1
   in the IDLE step, is equivalent to the design: `auto_start` is set only by
