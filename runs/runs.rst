@@ -400,6 +400,26 @@ routed partition's row comes from sign-off's own extraction.
      - 0 markers in the stage's rule check
      - 
      - 028-eco-tools-release-1.3.rst
+   * - release 1.3 complete build, partition with the recorded figures (7e1f55d)
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS with 28 checks
+     - +22.2
+     - 0
+     - +3.7
+     - 0
+     - 0 router markers, DRC passed
+     - 4,624
+     - 029-release-1.3-complete-build.rst
+   * - release 1.3 complete build, top on the partition gated by pairs of lanes (7e1f55d)
+     - lrx_top
+     - GDS, whole sign-off, 28 passed, levels failed on a void pending row, record open on power_mw; DRC seeds 2 to 4 passed; clock report failed
+     - +16.6
+     - 0
+     - +9.8
+     - 0
+     - 0 router markers, DRC passed
+     - 4,662
+     - 029-release-1.3-complete-build.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with

@@ -187,7 +187,7 @@ Closed for release 1.3:
   +3.7 ps at FF). Scan shift passes through all 16 partition chains and
   80 top chains. The level report (SLVT 18.2% and 16.3%, IR drop 0.45% and
   1.42%) and its test pass, and `make handoff` wrote its 26 files. DRC
-  passed with seeds 2 and 3 beside the whole run's seed.
+  passed with seeds 2, 3 and 4 beside the whole run's seed.
 - The metal-ECO tools (`eco_terms.py`, `eco_metal.py`, the spare list and
   the mask comparison) and their tests are steps of `make signoff` again.
   They pass on release 1.3's complete build with a trial patch,
