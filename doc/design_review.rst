@@ -576,11 +576,15 @@ on release 1.3's complete build (runs/029).
      - ``make clock-report``, the partition's final summary
    * - CR13-09
      - ``u_link0``'s divided clocks lag ``lclk`` 21 to 25 ps less in shift
-       than in func (12 ps in release 1.2). With two ``lclk`` trim buffers
-       in column 0 on global routes, the func lag is 105.7 ps and the shift
-       lag 78.3 to 80.3 ps at SS, below the 85 ps of the window, and below it
-       at TT and FF too.
+       than in func at SS, against 6 to 11 ps in release 1.2 and 4 to 11
+       ps at the other three copies. Before its trims the ECO read 93.2 and
+       95.6 ps in func and 68.0 and 74.4 ps in shift (release 1.2: 102.5,
+       104.8, 91.5 and 98.7). It predicted 0.6 ps of margin after one
+       ``lclk_d2`` trim buffer and then read 82.7 and 82.8 ps in shift, and
+       the clock report reads 80.3 and 78.3 ps at SS against 85 to 117 ps,
+       and misses at TT and FF too.
      - serious
-     - Open. The lag trims are to keep the lags of both modes inside the
-       window.
-     - ``make clock-report``
+     - Open. A spread of 21 to 25 ps leaves the 32 ps window no room for the
+       routing's shifts, so ``u_link0``'s shift path is to be brought back
+       to the other copies' spread before the trims.
+     - ``make clock-report``, the top ECO's lag lines

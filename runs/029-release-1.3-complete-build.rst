@@ -148,11 +148,20 @@ drive, the partition's latest ``lclk`` leaf moved only from 276.0 ps
 and reading the SEQ Liberty without the clock gates' enable condition, as
 the clock report does, gives the same 281.7 ps. So most of the increase
 lies at the top or at the boundary, and where exactly was not found.
-At ``u_link0`` the divided clocks arrive
-21 to 25 ps earlier in shift than in func (12 ps in release 1.2), and the
-two ``lclk`` trim buffers that its column takes on global routes (one in
-release 1.2) put the func lag at 105.7 ps, which leaves the shift lag
-below 85 ps.
+
+At ``u_link0`` the divided clocks lag ``lclk`` 21 to 25 ps less in shift
+than in func at SS, against 6 to 11 ps in release 1.2 and 4 to 11 ps at
+the other copies. The ECO's lag step found the copy 17.0 ps outside its
+windows, predicted 0.6 ps of margin with one ``lclk_d2`` trim buffer, and
+read less after it::
+
+    lrx_top: u_link0 lags: slow func lclk_d2 93.2, slow func lclk_d4 95.6, slow shift lclk_d2 68.0, slow shift lclk_d4 74.4, ...
+    lrx_top: u_link0: trim buffers and pin driver flavour lclk 0 SL, lclk_d2 1 SL, lclk_d4 0 R, margin to the lag windows 0.6 ps (-17.0 ps untrimmed)
+    lrx_top: u_link0 lags: slow func lclk_d2 107.7, slow func lclk_d4 104.0, slow shift lclk_d2 82.7, slow shift lclk_d4 82.8, ...
+
+A spread of 21 to 25 ps leaves the 32 ps window at SS little room for the
+shifts that routing and extraction bring, so the spread itself has to come
+down.
 
 The ``rxclk`` skew is the partition's own. The tree stage's capture spine
 stops adding delay buffers once its mean is within half a step of the
