@@ -160,8 +160,8 @@ Closed for release 1.3:
 
 - The sources carry release 1.2's change. `rtl/` and `tb/` hold the
   LINK_DOWN RTL and bench patches, `tb/` equals the locked bench, and
-  `tb/pending` is the only pending list. CI passed 13 of 13 steps at e051362
-  in 828 s.
+  `tb/pending` is the only pending list. CI passed 13 of 13 steps at 9172880
+  from a fresh clone with an empty HOME, in 832 s.
 - The power breakdown of release 1.2 (runs/022), the levers judged from it,
   and an own power estimate that reads within 0.1% of sign-off with
   sign-off's parasitics and 0.9% low with placement parasitics (runs/024,
