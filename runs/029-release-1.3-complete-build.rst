@@ -242,10 +242,25 @@ the clock-pin lags by at most 0.10 ps, and the quasi-static ``scan_in``,
 written again from these tables, because that would rebuild the top. The
 next build of either level is to take them.
 
-Second build's checks
----------------------
+Clock phases on the final netlists and DRC draws
+------------------------------------------------
 
-SECOND_TEXT
+``make clkphase-netlist`` and sign-off's ``drc`` with seeds 2, 3 and 4
+(each with its own ``--out``) ran on this build, whose final files
+``eco/base_digests.txt`` holds, so that a clean run's ``eco-base-check``
+shows whether they count for it. The clock-phase simulation with SDF from
+sign-off's parasitics passed every check at both corners, in 1 h 31 min::
+
+    clkphase-netlist SS shift: 181 passed, 0 failed, 0 SDF errors
+    clkphase-netlist SS minimum: 156 passed, 0 failed, 0 SDF errors
+    clkphase-netlist SS short: 343 passed, 0 failed, 0 SDF errors
+    clkphase-netlist FF shift: 181 passed, 0 failed, 0 SDF errors
+    clkphase-netlist FF minimum: 156 passed, 0 failed, 0 SDF errors
+    clkphase-netlist FF short: 343 passed, 0 failed, 0 SDF errors
+    clkphase-netlist: PASS
+
+Each DRC draw passed (3 of 3 items, 1,094 s, 1,263 s and 1,162 s), on 121
+of the die's 605 windows each, as the whole run's draw did.
 
 Not run
 -------

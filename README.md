@@ -187,7 +187,8 @@ Closed for release 1.3:
   +3.7 ps at FF). Scan shift passes through all 16 partition chains and
   80 top chains. The level report (SLVT 18.2% and 16.3%, IR drop 0.45% and
   1.42%) and its test pass, and `make handoff` wrote its 26 files. DRC
-  passed with seeds 2, 3 and 4 beside the whole run's seed.
+  passed with seeds 2, 3 and 4 beside the whole run's seed, and `make
+  clkphase-netlist` passed 680 of 680 checks at SS and at FF.
 - The metal-ECO tools (`eco_terms.py`, `eco_metal.py`, the spare list and
   the mask comparison) and their tests are steps of `make signoff` again.
   They pass on release 1.3's complete build with a trial patch,
@@ -214,7 +215,6 @@ Open for release 1.3 (`tb/pending`):
 - The views' tables come from the first top. Read from the complete
   build's top, they move the data and clock pins by at most 4.8 ps and the
   clock-pin lags by at most 0.1 ps (runs/029). The next build takes them.
-- CLKPHASE_NETLIST_LINE
 
 Weaknesses:
 
