@@ -178,8 +178,9 @@ proc ungated_branches { net } {
   return $branches
 }
 
-# Delay a branch by buffers at its root until its registers reach a target mean.
-proc delay_branch { name loads target } {
+# Delay a branch by buffers at its root until its registers reach a target
+# mean, to the nearest buffer or, with at_least, to the first at or above it.
+proc delay_branch { name loads target { at_least 0 } } {
   global clock_buffer
   set registers {}
   foreach iterm $loads {
@@ -188,7 +189,7 @@ proc delay_branch { name loads target } {
   set mean [mean_arrival $registers]
   set step 0
   set count 0
-  while { $mean + $step / 2.0 < $target } {
+  while { ($at_least ? $mean : $mean + $step / 2.0) < $target } {
     set net [[lindex $loads 0] getNet]
     lassign [[[lindex $loads 0] getInst] getLocation] x y
     set buffer [add_clock_buffer ${name}_delay_$count $clock_buffer $x $y $net $loads]
@@ -242,7 +243,9 @@ foreach iterm $ungated {
 
 # Delay the capture spine into its window. A later spine would need so much
 # matching delay on the receive data that its setup at the slow corner fails.
-delay_branch rxclk_capture [list [$spine_root findITerm A]] $capture_target
+# The spine reaches its target from above, because one buffer short of it put
+# the capture flops 17 ps early and rxclk's skew at 89.8 ps against 80.
+delay_branch rxclk_capture [list [$spine_root findITerm A]] $capture_target 1
 set_dont_touch [get_cells rxclk_*]
 detailed_placement
 estimate_parasitics -placement
