@@ -97,14 +97,14 @@ proc registers_below { net } {
 # Put buffers ahead of a load until a measured arrival reaches a target.
 # The first buffer gives the step, and the rest are added in one go. Give a
 # buffer cell and its expected step to trim within a few ps.
-proc delay_to_target { name load measure target {cell ""} {step 0.0} } {
+proc delay_to_target { name load measure target {cell ""} {step 0.0} {at_least 0} } {
   global clock_buffer
   if { $cell eq "" } {
     set cell $clock_buffer
   }
   set count 0
   set now [eval $measure]
-  while { $now + $step / 2.0 < $target } {
+  while { ($at_least ? $now : $now + $step / 2.0) < $target } {
     set net [$load getNet]
     lassign [center_um [[$load getInst] getBBox]] x y
     set add 1
@@ -497,10 +497,12 @@ lassign [dict get $divided_lag func SS] early late
 set divider_lag [expr { ($early + $late) / 2.0 }]
 set lag_limit [expr { $late - 3.0 }]
 foreach column {0 1 2 3} link $links {
-  # delay the lclk pin where a divided clock lags it by more than the late value
+  # Delay the lclk pin where a divided clock lags it by more than the late
+  # value, at least to the limit: stopping half a step short left column 0's
+  # lclk_d2 lag at 119.8 ps against 117 (runs/029).
   set latest [tcl::mathfunc::max [pin_arrival [$link getName]/lclk_d2] [pin_arrival [$link getName]/lclk_d4]]
   delay_to_target ctrunk_lclk_lead$column [$pin_driver($column) findITerm A] \
-    [list pin_arrival [$link getName]/lclk] [expr { $latest - $lag_limit }] $trim_buffer $trim_step
+    [list pin_arrival [$link getName]/lclk] [expr { $latest - $lag_limit }] $trim_buffer $trim_step 1
   set lclk_time [pin_arrival [$link getName]/lclk]
   foreach clock {lclk_d2 lclk_d4} {
     delay_to_target ctrunk_${clock}_lag$column [$divided_driver($clock,$column) findITerm A] \
@@ -511,11 +513,16 @@ foreach column {0 1 2 3} link $links {
 # Delay the muxes' test inputs until the divided pins lag lclk by the same
 # amount in shift, so that the partition's hold repair in func also covers
 # shift. Without it the divided leaves would lead lclk by about 65 ps there.
+# The target is the func arrival of lclk_d2 at the pin, not lclk's plus the
+# nominal lag: where the divided clocks came out later than nominal in func,
+# column 0's shift lag fell 21 to 25 ps below its func lag (runs/029).
+foreach column {0 1 2 3} link $links {
+  set func_arrival($column) [pin_arrival [$link getName]/lclk_d2]
+}
 set_case_analysis 1 [get_ports test_mode]
 foreach column {0 1 2 3} link $links {
-  set lclk_time [pin_arrival [$link getName]/lclk]
   delay_to_target ctrunk_lclk_test_delay$column [$test_buffer($column) findITerm A] \
-    [list pin_arrival [$link getName]/lclk_d2] [expr { $lclk_time + $divider_lag }] $clock_buffer 22.0
+    [list pin_arrival [$link getName]/lclk_d2] $func_arrival($column) $clock_buffer 22.0
 }
 read_flow_constraints
 set_propagated_clock [all_clocks]
