@@ -571,8 +571,10 @@ on release 1.3's complete build (runs/029).
        flops start at 191.5 ps against 210.7. The partition's flow checks
        no 80 ps limit on ``rxclk``.
      - serious
-     - Open. The capture spine is to reach its target from above, and the
-       matching delay then centred on the later clock.
+     - The capture spine reaches its target from above (00c918d). The
+       partition built with it has four spine buffers (mean 216.7 ps),
+       58.5 ps of ``rxclk`` skew in its flow and SIGNOFF PASS (runs/030).
+       The clock report on a top built with it has not run.
      - ``make clock-report``, the partition's final summary
    * - CR13-09
      - ``u_link0``'s divided clocks lag ``lclk`` 21 to 25 ps less in shift
@@ -584,7 +586,10 @@ on release 1.3's complete build (runs/029).
        the clock report reads 80.3 and 78.3 ps at SS against 85 to 117 ps,
        and misses at TT and FF too.
      - serious
-     - Open. A spread of 21 to 25 ps leaves the 32 ps window no room for the
-       routing's shifts, so ``u_link0``'s shift path is to be brought back
-       to the other copies' spread before the trims.
+     - The tree stage stopped column 0's ``lclk`` lead delay and its
+       test-input delay one buffer short, and aimed the test input at the
+       nominal lag instead of the func arrival. Both now reach their targets
+       (04bde4b), and the tree stage gives column 0 two test-input buffers
+       like the other columns (runs/030). The clock report on a top built
+       with it has not run.
      - ``make clock-report``, the top ECO's lag lines

@@ -420,6 +420,16 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,662
      - 029-release-1.3-complete-build.rst
+   * - partition with the capture spine reaching its target (00c918d)
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS with 28 checks
+     - +17.4
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers, DRC passed
+     - 4,611
+     - 030-clock-fixes-trial.rst
 
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with

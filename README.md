@@ -31,7 +31,10 @@ for the levers, runs/025, runs/027). The partition's timing views carry its
 own OCV in their checks (runs/023). The figures of release 1.3 below come
 from its complete build at 7e1f55d and 4ddea77 (runs/029), whose partition
 passes its whole sign-off and whose figures are recorded, not from a clean
-`make signoff`. The clock report fails on that build (see State).
+`make signoff`. The clock report fails on that build (see State). The
+tree-stage fixes that followed (00c918d, 04bde4b) came after it, so a
+checkout from 96af07c on rebuilds both levels from their tree stages; the
+partition built with them passes its whole sign-off at 14.64 mW (runs/030).
 
 | Power at the workload, sign-off's `power` (TT) | Release 1.2 (runs/021) | Release 1.3 goal | Release 1.3, complete build (runs/029) |
 |---|---|---|---|
@@ -205,16 +208,21 @@ Open for release 1.3 (`tb/pending`):
   CR13-09): `lclk` insertion 614.7 ps against 595 at SS, `rxclk` skew 89.8
   ps against 80 in every partition copy, and `u_link0`'s divided-clock lag
   in shift at every corner (78.3 ps at SS against 85 to 117). The
-  partition's capture spine stops one delay buffer short of its target and
-  takes the capture flops 17 ps earlier than release 1.2's, and the top's
-  clock gets about 20 ps later in detailed routing than the estimate that
-  its tree and lag trims were set on. Both levels need another build.
+  partition's capture spine and the top's column 0 lead and test-input
+  delays stopped one buffer short of their targets, and the top's clock
+  gets about 20 ps later in detailed routing than the estimate that its
+  tree and lag trims were set on. The first two are fixed in the tree
+  stages (runs/030): the partition built with the fix reads 58.5 ps of
+  `rxclk` skew in its flow and passes its whole sign-off, and the top built
+  with both fixes has not yet reached its clock report. The insertion
+  (CR13-07) has no fix yet.
 - No clean `make signoff` of release 1.3 has run, and neither level is
   signed off together with the other. The metal-ECO steps have not yet run
   within `make signoff`.
-- The views' tables come from the first top. Read from the complete
-  build's top, they move the data and clock pins by at most 4.8 ps and the
-  clock-pin lags by at most 0.1 ps (runs/029). The next build takes them.
+- The views' tables of the complete build came from the first top. Read
+  from the complete build's top, they moved the data and clock pins by at
+  most 4.8 ps and the clock-pin lags by at most 0.1 ps (runs/029), and the
+  partition of runs/030 takes them.
 
 Weaknesses:
 
