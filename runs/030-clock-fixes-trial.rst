@@ -62,7 +62,29 @@ buffer and two test-input buffers::
 Column 0's lags after the tree are 99.3 and 106.8 ps in func and about
 96 ps in shift, against 119.8, 110.2 and 96.7 ps before.
 
-TOP_TEXT
+On global routes column 0 took one ``lclk`` trim buffer (two before) and
+the other columns none (column 1 one before)::
+
+    lrx_top: column 0: lags 106.3 and 115.0 ps on global routes, trim buffers lclk 1, lclk_d2 0, lclk_d4 0
+    lrx_top: column 1: lags 113.8 and 108.9 ps on global routes, trim buffers lclk 0, lclk_d2 0, lclk_d4 0
+
+The first step of the top's ECO, on the routed top, reads ``u_link0``'s
+shift lags within 2.5 to 6.6 ps of its func lags, against 21 to 25 ps on
+the complete build, with 4.9 ps of margin to the windows before any trim::
+
+    lrx_top: u_link0 lags: slow func lclk_d2 101.2, slow func lclk_d4 103.3, slow shift lclk_d2 94.6, slow shift lclk_d4 100.8, fast func lclk_d2 55.8, fast func lclk_d4 58.2, fast shift lclk_d2 50.9, fast shift lclk_d4 55.7 ps
+    lrx_top: u_link0: trim buffers and pin driver flavour lclk 0 SL, lclk_d2 0 L, lclk_d4 0 SL, margin to the lag windows 6.9 ps (4.9 ps untrimmed)
+    lrx_top: u_link1: trim buffers and pin driver flavour lclk 1 SL, lclk_d2 0 SL, lclk_d4 0 SL, margin to the lag windows 5.5 ps (-4.1 ps untrimmed)
+
+The ECO then trims ``u_link1``'s ``lclk`` instead (121.1 ps of func lag
+before the trim). The routed top's ``lclk`` still reached the partition
+pins at 307.1 to 330.2 ps (flow), 15 to 44 ps after the global-route
+estimate, as on the complete build.
+
+Not run: the top's ECO was stopped in its first round, so this top has no
+final layout, sign-off, flat timing or clock report. The rxclk skew and
+the lag figures above are the flow's and the ECO's own, not the clock
+report's.
 
 The ``lclk`` insertion (CR13-07) is not addressed by these fixes. Column
 0's lead buffer puts its ``lclk`` pin 20 ps later at the tree stage than

@@ -163,8 +163,8 @@ Closed for release 1.3:
 
 - The sources carry release 1.2's change. `rtl/` and `tb/` hold the
   LINK_DOWN RTL and bench patches, `tb/` equals the locked bench, and
-  `tb/pending` is the only pending list. CI passed 13 of 13 steps at 9172880
-  from a fresh clone with an empty HOME, in 832 s.
+  `tb/pending` is the only pending list. CI passed 13 of 13 steps at d6f2f77
+  from a fresh clone with an empty HOME, in 855 s.
 - The power breakdown of release 1.2 (runs/022), the levers judged from it,
   and an own power estimate that reads within 0.1% of sign-off with
   sign-off's parasitics and 0.9% low with placement parasitics (runs/024,
@@ -213,8 +213,9 @@ Open for release 1.3 (`tb/pending`):
   gets about 20 ps later in detailed routing than the estimate that its
   tree and lag trims were set on. The first two are fixed in the tree
   stages (runs/030): the partition built with the fix reads 58.5 ps of
-  `rxclk` skew in its flow and passes its whole sign-off, and the top built
-  with both fixes has not yet reached its clock report. The insertion
+  `rxclk` skew in its flow and passes its whole sign-off, and on the top
+  built with both fixes the ECO read `u_link0`'s shift lags within 2.5 to
+  6.6 ps of func before it was stopped, so no clock report has run on it. The insertion
   (CR13-07) has no fix yet.
 - No clean `make signoff` of release 1.3 has run, and neither level is
   signed off together with the other. The metal-ECO steps have not yet run
