@@ -224,7 +224,9 @@ with no parameter override.
      - out
      - 1
      - ``lclk_d4``
-     - sticky: a buffer error or a reset of its rxclk side since the last clear
+     - sticky: a buffer error or a reset of its rxclk side since the last
+       clear. ``lrst_n`` sets it to 0, and a PHY reset that the read side
+       still holds when ``lrst_n`` is released sets it again.
    * - ``cfg_sel``
      - in
      - 100
@@ -311,8 +313,13 @@ the write side checks nothing.
   drops ``lnk_ebuf_ok`` and sets ``lnk_ebuf_err``. The read side then empties
   the buffer and starts again as after reset, which raises ``lnk_ebuf_ok``.
 - An overflow is flagged while the true fill is at most 8, before an unread
-  entry can be overwritten. No word that was overwritten or not yet written is
-  read out as valid.
+  entry can be overwritten. While ``lclk`` runs, no word that was overwritten
+  or not yet written is read out as valid.
+- In functional mode ``lclk`` may stop only while no link is in the run
+  state. The read side cannot see a stop in time, so a stop during a run can
+  pass words that were overwritten during the stop to the switch before the
+  buffer error ends the run. A stop of 16 words wraps the pointers and raises
+  no buffer error at all.
 - After a start the buffer tolerates a phase wander of the two clocks from one
   word toward underflow to two words toward overflow. A frequency offset is
   outside the mesochronous contract and ends in a buffer error.
@@ -351,15 +358,20 @@ several offsets match in one word the lowest wins. ``lnk_offset`` shows the
 candidate before lock. ``lnk_phase`` is taken one ``lclk`` cycle after the
 marker is seen, which is the same on every lane, so relative phases are
 exact. ``lnk_locked`` clears by the second ``lclk_d4`` edge after
-``cfg_train`` rises. Lock is lost when the marker is not at that offset 16
-words after the last one, and all lock is cleared when ``cfg_train`` rises. Hunting and
-lock loss run only while ``cfg_train`` is high, so lock holds in the run
-state.
+``cfg_train`` rises. While a lane is locked, only the marker in its own slot
+(at its offset, 16 words after the last one) keeps the lock, and all lock is
+cleared when ``cfg_train`` rises. A damaged marker on a locked lane ends its
+lock and counts at most one training error. A marker in a fill slot of a
+locked lane leaves the lock alone, but it counts one training error and
+restarts the lane's sequence, and the next marker in the lane's own slot
+counts a second and restarts the sequence again. Hunting and lock loss run
+only while ``cfg_train`` is high, so lock holds in the run state.
 
 Deskew
 ~~~~~~
 
-Lane *i* is delayed by ``cfg_delay[3i+2:3i]`` words, 0 to ``DESKEW_DEPTH``-1.
+``DESKEW_DEPTH`` is 4 in this release. Lane *i* is delayed by
+``cfg_delay[3i+2:3i]`` words, 0 to ``DESKEW_DEPTH``-1.
 Larger values act as ``DESKEW_DEPTH``-1. A new delay acts on the next word
 that leaves the deskew, so at the change the lane's words are repeated or
 skipped once. Before ``DESKEW_DEPTH``-1 words have entered after reset, the
@@ -371,8 +383,9 @@ DBI, parity and error counting
 
 In the run state a data byte whose DBI bit is 1 was sent inverted and is
 inverted back. Parity is checked on data words of the run state only, not on
-the start-of-data word. Each parity bit is the exclusive-or of the eight data bits as
-sent and of the byte's DBI bit. A mismatch counts a parity error on that data
+the start-of-data word. Parity errors are also counted on the words of a cut
+beat, which the top discards. Each parity bit is the exclusive-or of the eight
+data bits as sent and of the byte's DBI bit. A mismatch counts a parity error on that data
 lane, so an error on a DBI or parity lane shows as parity errors on all eight
 data lanes of its group.
 
@@ -394,7 +407,8 @@ Training pattern and start of data
 While ``phy<n>_train`` is high the far end sends on all 22 lanes a pattern of
 period 16: the marker ``8'hFF`` (``TRAIN_MARK``) followed by fifteen words of
 ``8'h00`` (``TRAIN_FILL``). Lanes may be skewed against each other and each may
-be shifted by 0 to 7 bits.
+be shifted by 0 to 7 bits. The lanes' skew and bit shifts must not change from
+COMMIT until the run ends.
 
 The far end sends logical lane *i* on physical lane ``MAP``\ *i*, with the map
 that the host has loaded at both ends. A physical lane that carries no logical
@@ -406,7 +420,9 @@ When ``phy<n>_train`` falls, the far end finishes the training period in
 progress and, within 8 periods (128 words) of the fall at the pins, sends the
 start-of-data word ``8'hC3`` (``TRAIN_SOD``) in place of a marker on all lanes.
 Data follows from the next word. The word after start of data is word 0 of the
-first beat.
+first beat. The low pulse of one ``lclk_d4`` cycle that COMMIT puts on
+``phy<n>_train`` is no request for start of data, and the far end keeps
+sending the pattern through it.
 
 The partition takes start of data from the deskewed lanes. The vote is armed
 when ``cfg_run`` rises and disarmed when a run starts, so a cut run never
@@ -575,9 +591,11 @@ rising edge after the pin rises.
 Test mode
 ~~~~~~~~~
 
-``test_mode`` changes only while ``lclk`` is stopped low; ``lclk`` may be
-stopped low for that, and in functional mode a stop ends the run state with a
-buffer error. With ``test_mode`` high and ``scan_en`` low every register of
+``test_mode`` changes only while ``lclk`` is stopped low, and ``lclk`` may be
+stopped low for that. In functional mode ``lclk`` may stop only while no link
+is in the run state, because a stop during a run can pass words that were
+overwritten during the stop to the switch before the buffer error ends the
+run. With ``test_mode`` high and ``scan_en`` low every register of
 the block is clocked by ``lclk``: ``lclk_d2`` and ``lclk_d4`` follow ``lclk``
 through the clock muxes, the divider is held, and the reset synchronizers are
 bypassed, so each reset acts from its pin. Every register takes one step on
@@ -594,8 +612,15 @@ whatever the divider's state when ``lclk`` stopped. At the ports:
   RXBUF_OVF to 0.
 
 Nothing else is specified in test mode: the data path, the switch port's
-beats and the sequencer's timing are not. After leaving test mode the ports
-are specified again once ``lrst_n`` has been asserted for its minimum length.
+beats and the sequencer's timing are not.
+
+When ``test_mode`` falls with ``lrst_n`` high, ``sw<n>_clk`` rises on the
+second ``lclk`` rising edge and every fourth one after it, on all links. The
+other ports are specified again once ``lrst_n`` and ``ring_rst_n`` have both
+been asserted for their minimum lengths. The ring node's ``ring_clk`` side
+(its delay line and its side of the handshake) is on the scan chains and only
+``ring_rst_n`` resets it, so after a scan load it can answer every request
+BUSY until ``ring_rst_n`` comes.
 
 Training sequencer
 ------------------
@@ -608,8 +633,8 @@ cycles (4 words each).
    goes to training by itself. A write of ``CTRL.TRAIN`` starts training in
    any state. After ``CTRL.STOP`` it stays in IDLE until ``CTRL.TRAIN``.
 2. COMMIT. The staged map is copied to the active map in one edge, bit offsets
-   and word delays are set to 0, the error flags of STATUS clear, ``cfg_run``
-   falls, and ``cfg_train`` is low for one cycle and then rises
+   and word delays are set to 0, the error flags of STATUS clear with the
+   copy, ``cfg_run`` falls, and ``cfg_train`` is low for one cycle and then rises
    (``phy<n>_train`` follows), so lock is cleared on every attempt. The
    counters are not cleared.
 3. LOCK. Wait until ``lnk_ebuf_ok`` and all 20 bits of ``lnk_locked`` are
@@ -647,9 +672,10 @@ Register ring
 
 Frames are three 16-bit words with ``ring_in_valid`` high on each, in
 consecutive ``ring_clk`` cycles. Frames may follow each other with no gap. The
-node passes every word to ``ring_out`` exactly 12 ``ring_clk`` cycles after it
-arrived (``ring_out_valid`` follows ``ring_in_valid``), changing only the words
-named below.
+node passes every word on to ``ring_out`` 12 ``ring_clk`` cycles later,
+changing only the words named below. A word that the node samples on
+``ring_in_valid`` and ``ring_in_data`` on ``ring_clk`` edge *k* is sampled by
+the next node from ``ring_out_valid`` and ``ring_out_data`` on edge *k* + 12.
 
 .. list-table::
    :header-rows: 1
@@ -682,11 +708,13 @@ named below.
 A request arriving with HOPS not 0 is passed with HOPS less one. A request
 arriving with HOPS = 0 is for this node: it leaves as a response with RESP set
 and STATUS filled in, and a read's word 2 carries the data. A response passes
-unchanged. The node serves one request at a time. A second request for it that
-arrives while the first is in flight is answered BUSY and has no effect. A
-request that is answered NOT_READY, BUSY or BAD_ADDR has no effect, and its
-word 2 leaves unchanged. A write answered OK
-has taken effect by the time word 0 of its response leaves.
+unchanged. The node serves one request at a time. A second request for this
+node whose word 0 arrives within 9 ``ring_clk`` cycles of the first's word 0 is
+answered BUSY, one whose word 0 arrives 12 or more cycles after the first's is
+served, and one in between may get either. A request that is refused on arrival with
+NOT_READY, BUSY or BAD_ADDR has no effect and does not occupy the node, and
+its word 2 leaves unchanged. A write answered OK has taken effect by the time
+word 0 of its response leaves.
 
 A request served by the node acts on the ``lclk_d4`` side on one edge, called
 W below: the fourth ``lclk_d4`` rising edge after the ``ring_clk`` rising edge
@@ -702,7 +730,8 @@ Registers
 Addresses ``0x0n00`` to ``0x0nFF`` belong to link *n*. Other addresses answer
 BAD_ADDR, except ``0x0400`` (ID, reads ``0x4C52``). A write to a read-only
 register, or to an unlisted address inside a link's range, has no effect and
-answers OK; a read of an unlisted address there returns 0.
+answers OK; a read of an unlisted address there returns 0. Bits that the table
+does not list are not stored and read 0 (MAP bits 15:5, for instance).
 
 .. list-table::
    :header-rows: 1
@@ -724,7 +753,8 @@ answers OK; a read of an unlisted address there returns 0.
        6 RUN, 7 FAIL), bit 4 LOCK_ERR, bit 5 SKEW_ERR, bit 6 CLEAN_ERR,
        bit 7 SOD_ERR, bit 8 EBUF_ERR (sticky), bit 9 RXBUF_OVF (sticky),
        bit 10 LINK_DOWN (sticky, release 1.2), bits 13:12 attempts of the
-       last training (1 to 3, counted from the start by TRAIN or by AUTO)
+       last training (1 to 3, counted from the start by TRAIN or by AUTO,
+       and a drop out of RUN under ``CTRL.AUTO`` starts a new count at 1)
    * - ``0x02``
      - DROPPED
      - RO
@@ -747,8 +777,13 @@ answers OK; a read of an unlisted address there returns 0.
      - RO
      - parity errors of data lane *j*
 
-*i* is 0 to 19 and *j* 0 to 15. The error flags of STATUS (bits 7:4) show the
-cause of the last failed attempt and clear when training starts. CLEAR sets the
+*i* is 0 to 19 and *j* 0 to 15. The error flags of STATUS (bits 7:4) clear on
+the copy that ends each COMMIT, so they show the cause of a failed attempt
+until the next attempt's copy, and in FAIL the cause of the last. A STOP or
+TRAIN that replaces the copy therefore leaves them as they were. EBUF_ERR
+shows the partition's ``lnk_ebuf_err``, so ``lrst_n`` sets it to 0 and a PHY
+reset that the read side still holds when the partitions leave reset sets it
+again. CLEAR sets the
 counters, DROPPED, EBUF_ERR, RXBUF_OVF and LINK_DOWN to 0. When a counter read
 and an increment fall on the same edge the read returns either the value before
 the increment or the value after it. A MAP write during training changes only the
@@ -790,7 +825,9 @@ Where requests meet
   *R* - 4. DROPPED and RXBUF_OVF are set to 0 on both ``lclk_d2`` edges of
   the ``lclk_d4`` cycle that begins on W, and the CLEAR wins over a drop on
   either of them. With a beat dropped in every cycle, a DROPPED read whose W
-  is *R* ``lclk_d4`` cycles after the CLEAR's returns *R*. The same holds for ``lnk_ebuf_err``, which is set
+  is *R* ``lclk_d4`` cycles after the CLEAR's returns *R* where the drops
+  fall between ``lclk_d4`` edges and *R* - 1 where they fall on them. The
+  same holds for ``lnk_ebuf_err``, which is set
   again in every ``lclk`` cycle while ``phy<n>_rst_n`` is asserted (from the
   third ``lclk`` edge after it falls to the third after it rises), so a
   clear during a PHY reset has no lasting effect.
