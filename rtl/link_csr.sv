@@ -9,6 +9,8 @@ module link_csr
   input  logic                            lclk,
   input  logic                            lclk_d4,
   input  logic                            rst_n,
+  input  logic                            lrst_n,
+  input  logic                            scan_en,
 
   input  logic [LOG_LANES*CNT_BITS-1:0]   train_count,
   input  logic [DATA_LANES*CNT_BITS-1:0]  parity_count,
@@ -49,10 +51,13 @@ module link_csr
   end
 
   // Retime reset into lclk_d4
+  // Take the port reset, which the top changes only between lclk_d2 edges,
+  // so that the release lands on the same lclk_d4 edge in simulation and in
+  // the gates.
   logic rst_d4_n;
 
   always_ff @(posedge lclk_d4) begin
-    rst_d4_n <= rst_n;
+    rst_d4_n <= lrst_n;
   end
 
   // Select counter
@@ -72,9 +77,71 @@ module link_csr
     end
   end
 
+  // Find the lclk_d4 phase in lclk
+  // A toggle on lclk_d4 edge E shows in toggle_seen_q after E+1 and in
+  // toggle_last_q after E+2, so hold_load_q is high between E+2 and E+3.
+  logic d4_toggle;
+  logic toggle_seen_q;
+  logic toggle_last_q;
+  logic hold_load_q;
+
+  always_ff @(posedge lclk_d4) begin
+    if (!rst_d4_n) begin
+      d4_toggle <= 1'b0;
+    end else begin
+      d4_toggle <= ~d4_toggle;
+    end
+  end
+
+  always_ff @(posedge lclk) begin
+    if (!rst_n) begin
+      toggle_seen_q <= 1'b0;
+      toggle_last_q <= 1'b0;
+      hold_load_q   <= 1'b0;
+    end else begin
+      toggle_seen_q <= d4_toggle;
+      toggle_last_q <= toggle_seen_q;
+      hold_load_q   <= toggle_seen_q ^ toggle_last_q;
+    end
+  end
+
+  // Hold status for lclk_d4
+  // The lclk_d4 flops take the value from before a shared edge, so they read
+  // copies that load on E+3 only, one lclk cycle before the next lclk_d4
+  // edge, and never change on one. The copies load on every edge in reset,
+  // so that they hold reset values when the lclk_d4 side leaves reset.
+  logic                            hold_en;
+  logic                            hold_clk;
+  logic [CNT_BITS-1:0]             read_hold;
+  logic [LOG_LANES-1:0]            locked_hold;
+  logic [LOG_LANES*OFF_BITS-1:0]   offset_hold;
+  logic [LOG_LANES*PHASE_BITS-1:0] phase_hold;
+  logic                            train_ok_hold;
+  logic                            run_hold;
+  logic                            ebuf_ok_hold;
+  logic                            ebuf_err_hold;
+
+  assign hold_en = hold_load_q | ~rst_n;
+
+  lrx_clkgate u_hold_gate (
+    .clk     (lclk),
+    .en      (hold_en),
+    .test_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    read_hold     <= read_value;
+    locked_hold   <= locked;
+    offset_hold   <= offset;
+    phase_hold    <= phase;
+    train_ok_hold <= train_ok;
+    run_hold      <= run;
+    ebuf_ok_hold  <= ebuf_ok;
+    ebuf_err_hold <= ebuf_err_q;
+  end
+
   // Register status on lclk_d4
-  // These flops sample lclk registers directly. Every lclk_d4 edge is also an
-  // lclk edge, so the path is a fully timed single lclk period.
   always_ff @(posedge lclk_d4) begin
     if (!rst_d4_n) begin
       csr_rdata    <= '0;
@@ -87,15 +154,15 @@ module link_csr
       lnk_ebuf_err <= 1'b0;
     end else begin
       if (csr_rd) begin
-        csr_rdata <= read_value;
+        csr_rdata <= read_hold;
       end
-      lnk_locked   <= locked;
-      lnk_offset   <= offset;
-      lnk_phase    <= phase;
-      lnk_train_ok <= train_ok;
-      lnk_run      <= run;
-      lnk_ebuf_ok  <= ebuf_ok;
-      lnk_ebuf_err <= ebuf_err_q;
+      lnk_locked   <= locked_hold;
+      lnk_offset   <= offset_hold;
+      lnk_phase    <= phase_hold;
+      lnk_train_ok <= train_ok_hold;
+      lnk_run      <= run_hold;
+      lnk_ebuf_ok  <= ebuf_ok_hold;
+      lnk_ebuf_err <= ebuf_err_hold;
     end
   end
 

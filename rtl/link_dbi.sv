@@ -7,7 +7,9 @@ module link_dbi
   localparam int VOTE_GROUPS = 4,
   localparam int GROUP_LANES = LOG_LANES / VOTE_GROUPS,
   localparam int SETTLE      = DESKEW_DEPTH + 4,
-  localparam int SETTLE_BITS = $clog2(SETTLE + 1)
+  localparam int SETTLE_BITS = $clog2(SETTLE + 1),
+  localparam int TRAIN_HOLD  = 4 * MARKER_PERIOD,
+  localparam int HOLD_BITS   = $clog2(TRAIN_HOLD + 1)
 ) (
   input  logic                           lclk,
   input  logic                           rst_n,
@@ -87,6 +89,25 @@ module link_dbi
     sod_count <= group_count;
   end
 
+  // Hold the check off after a training starts
+  // Data words still arrive for a while after train rises (the PHY output
+  // stage, the far end's switch to the pattern, the channel and the pipeline
+  // up to here), and two data bytes of the marker's value 16 words apart can
+  // lock a lane and arm its check. The hold covers the far end's 16 words at
+  // the pins, the pipeline and one marker period in which such a lock is
+  // lost.
+  logic [HOLD_BITS-1:0] train_hold_q;
+
+  always_ff @(posedge lclk) begin
+    if (!rst_n) begin
+      train_hold_q <= '0;
+    end else if (train_rise) begin
+      train_hold_q <= HOLD_BITS'(TRAIN_HOLD);
+    end else if (train_hold_q != '0) begin
+      train_hold_q <= train_hold_q - 1'b1;
+    end
+  end
+
   // Check training pattern
   logic [LOG_LANES-1:0] lane_armed;
   logic [LOG_LANES-1:0] lane_error;
@@ -104,9 +125,6 @@ module link_dbi
     // A new bit offset or word delay reaches this stage a few words later
     // and breaks the lane's sequence once, so the check waits out the
     // pipeline and the longest delay and then re-arms on the next marker.
-    // A new training does the same, because the lane's lock from the last
-    // training clears two cycles after train rises and a data byte of the
-    // marker's value could arm the check in between.
     always_ff @(posedge lclk) begin
       setting_q <= {bitoff[3*i +: 3], delay[3*i +: 3]};
     end
@@ -114,7 +132,7 @@ module link_dbi
     always_ff @(posedge lclk) begin
       if (!rst_n) begin
         settle_q <= '0;
-      end else if (train_rise || setting_q != {bitoff[3*i +: 3], delay[3*i +: 3]}) begin
+      end else if (setting_q != {bitoff[3*i +: 3], delay[3*i +: 3]}) begin
         settle_q <= SETTLE_BITS'(SETTLE);
       end else if (settle_q != '0) begin
         settle_q <= settle_q - 1'b1;
@@ -128,7 +146,7 @@ module link_dbi
     // Arm on the first marker after lock. A marker out of place counts one
     // error and restarts the lane's sequence from it.
     always_ff @(posedge lclk) begin
-      if (!rst_n || !train || train_rise || !locked[i] || settle_q != '0) begin
+      if (!rst_n || !train || train_rise || train_hold_q != '0 || !locked[i] || settle_q != '0) begin
         armed_q    <= 1'b0;
         position_q <= '0;
       end else if (in_valid) begin

@@ -34,7 +34,7 @@ package lrx_pkg;
   localparam int CNT_BITS = 16;
 
   // switch port
-  localparam int SW_CREDITS   = 16;
+  localparam int SW_CREDITS   = 17;
   localparam int SW_FLUSH_CYC = 8;
 
   // receive buffer

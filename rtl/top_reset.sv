@@ -40,6 +40,26 @@ module top_reset (
     hold_q <= test_mode | (~rst_sync_n & (hold_count != 3'd4));
   end
 
+  // Count the divider phase
+  // The dividers start on the first lclk edge after hold_q falls, and that
+  // edge is an lclk_d4 edge, so phase_q is 0 before every lclk_d4 edge. The
+  // divided-clock flops take the lclk value from before a shared edge, so the
+  // lclk flops that they read change only on edges that are not shared.
+  logic [1:0] phase_q;
+  logic       d2_edge_next;
+  logic       d4_edge_next;
+
+  always_ff @(posedge lclk) begin
+    if (hold_q) begin
+      phase_q <= 2'd0;
+    end else begin
+      phase_q <= phase_q + 2'd1;
+    end
+  end
+
+  assign d2_edge_next = ~hold_q & ~phase_q[0];
+  assign d4_edge_next = ~hold_q & (phase_q == 2'd0);
+
   // Mark lclk_d4 edges
   // The toggle is cleared for as long as the reset is asserted, so it starts
   // from a known value on the first lclk_d4 edge after release.
@@ -47,7 +67,9 @@ module top_reset (
   logic d4_toggle;
 
   always_ff @(posedge lclk) begin
-    toggle_clear_q <= ~rst_sync_n;
+    if (!d4_edge_next) begin
+      toggle_clear_q <= ~rst_sync_n;
+    end
   end
 
   always_ff @(posedge lclk_d4) begin
@@ -79,12 +101,16 @@ module top_reset (
   // cycles, then the lclk_d2 logic and the partitions one cycle apart each.
   logic [1:0] d4_count;
 
+  // The resets are asserted on an edge that is not an lclk_d2 edge as well,
+  // a cycle late where needed, since the divided-clock logic reads them.
   always_ff @(posedge lclk) begin
     if (!rst_sync_n) begin
-      d4_count   <= 2'd0;
-      rst_d4_n   <= 1'b0;
-      rst_d2_n   <= 1'b0;
-      rst_link_n <= 1'b0;
+      if (!d2_edge_next) begin
+        d4_count   <= 2'd0;
+        rst_d4_n   <= 1'b0;
+        rst_d2_n   <= 1'b0;
+        rst_link_n <= 1'b0;
+      end
     end else if (d4_next_q) begin
       if (d4_count != 2'd3) begin
         d4_count <= d4_count + 2'd1;

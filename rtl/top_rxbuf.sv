@@ -30,35 +30,51 @@ module top_rxbuf
   // Pointers count beats with one wrap bit. wr_beat moves only when the
   // second row of an admitted beat is written, so the read side never sees a
   // cut beat.
+  //
+  // rd_beat moves on lclk_d4 edges, which are also lclk_d2 edges, and a
+  // first row written on one sees rd_beat from before it. With the buffer
+  // full and its oldest beat waiting at the port, the first row is therefore
+  // written into the oldest beat's row 0, which is already held in hold_row
+  // and never read again. The beat is kept if the oldest beat left on that
+  // edge, which the second row sees, and dropped otherwise.
   logic [BEAT_BITS:0] wr_beat;
   logic               wr_second;
   logic               wr_keep;
+  logic               wr_try;
   logic [BEAT_BITS:0] rd_beat;
   logic [BEAT_BITS:0] fill;
   logic               room;
   logic               first_row;
+  logic               second_row;
+  logic               try_row;
+  logic               second_keep;
   logic               drop;
   logic               wr_en;
   logic [5:0]         wr_addr;
 
-  assign fill      = wr_beat - rd_beat;
-  assign room      = ~fill[BEAT_BITS];
-  assign first_row = lnk_valid & ~wr_second;
-  assign drop      = first_row & ~room;
-  assign wr_en     = lnk_valid & (wr_second ? wr_keep : room);
-  assign wr_addr   = {wr_beat[BEAT_BITS-1:0], wr_second};
+  assign fill        = wr_beat - rd_beat;
+  assign room        = ~fill[BEAT_BITS];
+  assign first_row   = lnk_valid & ~wr_second;
+  assign second_row  = lnk_valid & wr_second;
+  assign try_row     = first_row & ~room & beat_valid;
+  assign second_keep = wr_keep | (wr_try & room);
+  assign drop        = (first_row & ~room & ~beat_valid) | (second_row & wr_try & ~room);
+  assign wr_en       = wr_second ? second_row & second_keep : first_row & (room | try_row);
+  assign wr_addr     = {wr_beat[BEAT_BITS-1:0], wr_second};
 
   always_ff @(posedge lclk_d2) begin
     if (!rst_d2_n) begin
       wr_beat   <= '0;
       wr_second <= 1'b0;
       wr_keep   <= 1'b0;
+      wr_try    <= 1'b0;
     end else begin
       wr_second <= first_row;
       if (first_row) begin
         wr_keep <= room;
+        wr_try  <= try_row;
       end
-      if (lnk_valid && wr_second && wr_keep) begin
+      if (second_row && second_keep) begin
         wr_beat <= wr_beat + 1'b1;
       end
     end
@@ -119,7 +135,7 @@ module top_rxbuf
   logic                next_ready;
   logic                load;
 
-  assign complete   = rd_beat != wr_beat;
+  assign complete      = rd_beat != wr_beat;
   assign beat_valid = rd_live & complete & ~first_half;
   assign load       = beat_valid & port_take;
   assign refuse     = beat_valid & ~port_take;

@@ -35,6 +35,9 @@ module top_swport
   assign full_next = load | (full_q & ~transfer);
 
   // Credits
+  // A credit sampled on the edge of a transfer can be spent only from the
+  // next edge, because sw_valid is a register, so the switch's loop of 16
+  // cycles takes 17 credits to run at full rate.
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
   logic                   credit_in;
