@@ -29,7 +29,8 @@ ROWS_PER_BEAT = 2
 WORDS_PER_BEAT = WORDS_PER_ROW * ROWS_PER_BEAT
 
 RXBUF_ROWS = 64
-SW_CREDITS = 16
+# one more than the switch's 16-cycle credit loop, since sw_valid is a register
+SW_CREDITS = 17
 SW_FLUSH_CYC = 8
 
 IDENTITY_MAP = tuple(range(LOG_LANES))

@@ -97,7 +97,7 @@ class SwitchPort:
             self.valid = False
             self.data = None
 
-        # a credit in the cycle of a transfer counts, and 16 is the ceiling
+        # a credit in the cycle of a transfer counts, and SW_CREDITS is the ceiling
         self.credits = min(SW_CREDITS, self.credits - int(transfer) + int(credit))
 
         if not self.valid and self.credits > 0:

@@ -61,7 +61,7 @@ def test_credits_after_flush_and_saturation():
     beats = iter(range(1000))
     port = SwitchPort(lambda: next(beats))
 
-    # flush holds valid low and ignores credits, then the count is 16
+    # flush holds valid low and ignores credits, then the count is full
     port.credits = 3
     port.reset()
     for _ in range(SW_FLUSH_CYC):
@@ -69,18 +69,34 @@ def test_credits_after_flush_and_saturation():
         assert not port.valid
     assert port.credits == SW_CREDITS
 
-    # no credits returned: exactly 16 transfers, then valid stays low
+    # no credits returned: exactly SW_CREDITS transfers, then valid stays low
     taken = [port.step(True, False) for _ in range(40)]
     assert sum(beat is not None for beat in taken) == SW_CREDITS
     assert port.credits == 0 and not port.valid
 
-    # a credit in the cycle of a transfer counts, and 16 is the ceiling
+    # a credit in the cycle of a transfer counts, and SW_CREDITS is the ceiling
     port.credits = SW_CREDITS
     port.step(True, True)
     port.step(True, True)
     assert port.credits == SW_CREDITS
     port.step(False, True)
     assert port.credits == SW_CREDITS
+
+
+def test_credit_loop_of_sixteen_cycles_runs_at_full_rate():
+    switch = Switch(credit_delay=16)
+    column = Column(seed=10, switch=switch, shift=[1] * 22)
+    assert column.train_to_run()
+    column.run(4 * 40)
+
+    # one transfer in every sw_clk cycle, with the buffer never filling
+    start = len(column.beats)
+    column.run(4 * 800)
+    taken = len(column.beats) - start
+    print(f"800 cycles: {taken} transfers, {column.port.credits} credits, dropped {column.rxbuf.dropped}")
+    assert taken == 800
+    assert column.rxbuf.dropped == 0 and not column.rxbuf.overflow
+    assert beats_whole(column.beats, column.farend)
 
 
 def test_valid_holds_data_until_transfer():
