@@ -43,7 +43,7 @@ class Column:
         self.sequencer = Sequencer(deskew_depth, auto=auto)
         self.sequencer.staged = list(lane_map)
         self.rxbuf = RxBuffer()
-        self.port = SwitchPort(self.rxbuf.pop_beat)
+        self.port = SwitchPort(self.rxbuf.take_beat)
         self.switch = switch or Switch()
         self.cycle = 0
         self.phy_reset = 0
@@ -85,13 +85,15 @@ class Column:
 
         # lclk_d2 edge: receive buffer; lclk_d4 edge: switch port
         if row is not None:
-            self.rxbuf.write(*row)
-            if self.cycle % 4 == 3:
+            port_edge = self.cycle % 4 == 3
+            self.rxbuf.write(*row, beat_valid=port_edge and self.rxbuf.waiting())
+            if port_edge:
                 ready, credit = self.switch.inputs()
                 beat = self.port.step(ready, credit)
                 self.switch.took(beat)
                 if beat is not None:
                     self.beats.append(beat)
+                self.rxbuf.port_edge()
         self.cycle += 1
 
     def run(self, cycles):

@@ -15,8 +15,11 @@ class RxBuffer:
         self.rows = [None] * rows
         self.committed = 0
         self.read = 0
+        self.readable = 0
         self.expect_first = True
         self.admitted = False
+        self.first_row = None
+        self.tried_read = None
         self.dropped = 0
         self.overflow = False
         self.cut_beats = 0
@@ -27,7 +30,7 @@ class RxBuffer:
     def beats(self):
         return (self.committed - self.read) // 2
 
-    def write(self, valid, row):
+    def write(self, valid, row, beat_valid=False):
         # a fall of lnk_valid after a first row discards that row
         if not valid:
             if not self.expect_first:
@@ -37,19 +40,32 @@ class RxBuffer:
 
         if self.expect_first:
             self.expect_first = False
+            self.first_row = row
+            self.tried_read = None
             self.admitted = self.free() >= 2
-            if self.admitted:
-                self.rows[self.committed % self.size] = row
-            else:
-                self.dropped = min(CNT_MAX, self.dropped + 1)
-                self.overflow = True
+            if not self.admitted and beat_valid:
+                self.tried_read = self.read
+            elif not self.admitted:
+                self._drop()
             return
 
-        # second row: commit the whole beat at once
+        # A full buffer whose oldest beat was waiting at the port on the first row
+        # keeps this beat only if that beat left on the same edge.
         self.expect_first = True
+        if self.tried_read is not None:
+            self.admitted = self.read != self.tried_read
+            if not self.admitted:
+                self._drop()
+
+        # second row: commit the whole beat at once
         if self.admitted:
+            self.rows[self.committed % self.size] = self.first_row
             self.rows[(self.committed + 1) % self.size] = row
             self.committed += 2
+
+    def _drop(self):
+        self.dropped = min(CNT_MAX, self.dropped + 1)
+        self.overflow = True
 
     def pop_beat(self):
         if self.beats() == 0:
@@ -58,6 +74,19 @@ class RxBuffer:
         second = self.rows[(self.read + 1) % self.size]
         self.read += 2
         return first | (second << ROW_BITS)
+
+    def waiting(self):
+        return self.read < self.readable
+
+    def take_beat(self):
+        # Row 0 is read on the lclk_d4 edge before the one that takes the beat, so
+        # only beats complete by the last port edge can leave.
+        if not self.waiting():
+            return None
+        return self.pop_beat()
+
+    def port_edge(self):
+        self.readable = self.committed
 
     def clear(self):
         self.dropped = 0

@@ -110,10 +110,47 @@ def test_valid_holds_data_until_transfer():
     assert port.step(True, False) == held
 
 
-def stalled_column(beats):
+def test_full_buffer_admission_follows_the_oldest_beat():
+    buffer = RxBuffer()
+    for number in range(RXBUF_ROWS // 2):
+        write_beat(buffer, number)
+    buffer.port_edge()
+
+    # the oldest beat leaves on the edge of the first row, so the beat is kept
+    buffer.write(True, 100, beat_valid=True)
+    assert buffer.take_beat() == 0 | (1 << 256)
+    buffer.write(True, 101)
+    assert buffer.dropped == 0 and buffer.beats() == 32
+
+    # the oldest beat stays, so the beat is dropped at its second row
+    buffer.port_edge()
+    buffer.write(True, 102, beat_valid=True)
+    assert buffer.dropped == 0
+    buffer.write(True, 103)
+    assert buffer.dropped == 1 and buffer.overflow
+
+    # no beat waiting at the port, so the first row is dropped at once
+    buffer.write(True, 104)
+    assert buffer.dropped == 2
+    buffer.write(True, 105)
+    assert buffer.dropped == 2
+
+    beats = [buffer.take_beat() for _ in range(32)]
+    assert beats[-1] == 100 | (101 << 256)
+    assert buffer.take_beat() is None
+
+
+def run_phase(skew):
+    # lclk cycle, within the lclk_d4 cycle, in which word 0 of the run enters the gear
+    column = Column(seed=8, shift=[6] * 22, skew=[skew] * 22)
+    assert column.run_until(lambda: column.link.running, 4000)
+    return column.cycle % 4
+
+
+def stalled_column(beats, skew=0):
     stall = set()
     switch = Switch(ready=lambda cycle: cycle not in stall, credit_delay=3)
-    column = Column(seed=8, switch=switch, shift=[6] * 22)
+    column = Column(seed=8, switch=switch, shift=[6] * 22, skew=[skew] * 22)
     assert column.train_to_run()
 
     # stall the switch once data flows
@@ -127,6 +164,20 @@ def test_stall_of_thirty_beats_loses_nothing():
     column = stalled_column(30)
     assert column.rxbuf.dropped == 0 and not column.rxbuf.overflow
     assert beats_whole(column.beats, column.farend)
+
+
+def test_stall_margin_is_thirty_cycles_at_every_beat_phase():
+    # A channel delay of 0 to 3 words moves the run through the four phases.
+    phases = {run_phase(skew): skew for skew in range(4)}
+    assert sorted(phases) == [0, 1, 2, 3]
+
+    for phase, skew in sorted(phases.items()):
+        held = stalled_column(30, skew)
+        lost = stalled_column(31, skew)
+        print(f"phase {phase}: 30-cycle stall dropped {held.rxbuf.dropped}, 31-cycle stall dropped {lost.rxbuf.dropped}")
+        assert held.rxbuf.dropped == 0 and not held.rxbuf.overflow
+        assert lost.rxbuf.dropped > 0 and lost.rxbuf.overflow
+        assert beats_whole(held.beats, held.farend) and beats_whole(lost.beats, lost.farend)
 
 
 def test_long_stall_drops_whole_beats_only():
