@@ -223,6 +223,10 @@ class Link:
         if cfg.train and deskewed_valid:
             self._check(deskewed)
 
+        # an invalid word disarms the vote, since start of data may have gone with it
+        if not deskewed_valid:
+            self.armed = False
+
         # run state
         if self.running:
             if not deskewed_valid:

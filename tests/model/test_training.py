@@ -8,7 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 import pytest
 
-from lrx.constants import IDENTITY_MAP, PHY_LANES, TRAIN_SOD
+from lrx.constants import DATA_LANES, IDENTITY_MAP, PHY_LANES, TRAIN_SOD
+from lrx.farend import data_word
 from lrx.sequencer import CLEAN, FAIL, LOCK_ERR, RUN, SKEW_ERR, SOD_ERR, fold, skew_delays
 from lrx.system import Column, beats_whole
 
@@ -131,6 +132,29 @@ def test_start_of_data_vote_threshold():
     assert column.sequencer.state == RUN
     assert SOD_ERR in seen
     assert column.sequencer.attempts == 2
+    column.run(80)
+    assert first_words(column, 4) == [(1, 0), (1, 1), (1, 2), (1, 3)]
+
+
+def test_invalid_word_disarms_the_vote():
+    def data(run, index):
+        if index == 6:
+            return sum(TRAIN_SOD << (8 * lane) for lane in range(DATA_LANES))
+        return data_word(run, index, 7)
+
+    # lose start of data in a PHY reset, then send a data word that carries its value
+    column = Column(seed=7, dbi="none")
+    column.farend.data = data
+    farend = column.farend
+    assert column.run_until(lambda: farend.mode == "finish" and farend.position == 0 and farend.periods_left == 0, 4000)
+    column.phy_reset = 2
+
+    # the data word starts no run, so the attempt times out and the retry runs
+    seen = []
+    column.run_until(lambda: seen.append(column.sequencer.flags) or column.sequencer.state == RUN, 4000)
+    print(f"attempts {column.sequencer.attempts}, SOD_ERR seen {SOD_ERR in seen}")
+    assert column.sequencer.state == RUN
+    assert SOD_ERR in seen and column.sequencer.attempts == 2
     column.run(80)
     assert first_words(column, 4) == [(1, 0), (1, 1), (1, 2), (1, 3)]
 
