@@ -17,6 +17,7 @@ from .constants import (
     PHY_LANES,
     SOD_VOTES,
     TRAIN_FILL,
+    TRAIN_HOLD,
     TRAIN_MARK,
     TRAIN_SOD,
     WORDS_PER_BEAT,
@@ -91,6 +92,7 @@ class Link:
         self.previous_valid = False
         self.lanes = [deque([(0, False)] * deskew_depth, maxlen=deskew_depth) for _ in range(LOG_LANES)]
         self.train_seen = False
+        self.train_hold = 0
         self.clear_seen = False
         self._clear_lock()
         self.running = False
@@ -112,7 +114,7 @@ class Link:
 
     @property
     def train_ok(self):
-        return self.cfg.train and all(self.locked) and not any(self.error_window)
+        return self.cfg.train and not self.train_hold and all(self.locked) and not any(self.error_window)
 
     @property
     def phy_lane_off(self):
@@ -177,6 +179,7 @@ class Link:
         # restart the hunt on a rising cfg_train
         if cfg.train and not self.train_seen:
             self._clear_lock()
+            self.train_hold = TRAIN_HOLD
         self.train_seen = cfg.train
 
         # arm the start-of-data vote on a rising cfg_run
@@ -219,8 +222,12 @@ class Link:
                 self.check_position[lane] = None
         self.setting = setting
 
-        # training-pattern check
-        if cfg.train and deskewed_valid:
+        # Hold the check off for 4 marker periods after train rises. Data words still
+        # arrive for a while, and marker bytes 16 words apart among them can lock a lane.
+        if self.train_hold:
+            self.train_hold -= 1
+            self.check_position = [None] * LOG_LANES
+        elif cfg.train and deskewed_valid:
             self._check(deskewed)
 
         # an invalid word disarms the vote, since start of data may have gone with it

@@ -8,8 +8,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 import pytest
 
-from lrx.constants import DATA_LANES, IDENTITY_MAP, PHY_LANES, TRAIN_SOD
+from lrx.constants import DATA_LANES, IDENTITY_MAP, MARKER_PERIOD, PHY_LANES, TRAIN_MARK, TRAIN_SOD
 from lrx.farend import data_word
+from lrx.ring import CTRL_AUTO, CTRL_TRAIN
 from lrx.sequencer import CLEAN, FAIL, LOCK_ERR, RUN, SKEW_ERR, SOD_ERR, fold, skew_delays
 from lrx.system import Column, beats_whole
 
@@ -159,6 +160,31 @@ def test_invalid_word_disarms_the_vote():
     assert first_words(column, 4) == [(1, 0), (1, 1), (1, 2), (1, 3)]
 
 
+def test_marker_bytes_in_data_after_train_rises_count_no_error():
+    # put the marker value in every data lane, 16 words apart and at its own place
+    def data(run, index):
+        word = data_word(run, index, 5)
+        lane = index % MARKER_PERIOD
+        return word | (TRAIN_MARK << (8 * lane))
+
+    # A channel delay of 12 words keeps the pattern within 16 words of phy_train at
+    # the pins, and data words still reach the link for over a marker period.
+    column = Column(seed=5, dbi="none", skew=[12] * PHY_LANES)
+    column.farend.data = data
+    assert column.train_to_run()
+    column.run(60)
+
+    # retrain while data flows
+    column.sequencer.write_ctrl(CTRL_TRAIN | CTRL_AUTO)
+    column.run(8)
+    assert column.train_to_run()
+    print(f"training errors {column.link.counters.train}")
+    assert column.sequencer.attempts == 1
+    assert column.link.counters.train == [0] * 20
+    column.run(120)
+    assert beats_whole(column.beats, column.farend)
+
+
 def test_repair_through_a_spare():
     def noise(time, value, rng=random.Random(11)):
         return rng.getrandbits(8)
@@ -194,10 +220,9 @@ def test_training_error_counters(seed):
     assert column.train_to_run()
     assert column.link.counters.train == [0] * 20
 
-    # one word in error during CLEAN counts once on its own logical lane
+    # one fill word in error during CLEAN, once the lane's check runs, counts once on its own logical lane
     column = Column(skew=skew, shift=shift, seed=seed)
-    column.run_until(lambda: column.sequencer.state == CLEAN, 1000)
-    column.run(8)
+    column.run_until(lambda: column.sequencer.state == CLEAN and column.link.check_position[7] == 2, 1000)
     hit = column.channel.time + 3
     column.channel.faults[7] = lambda time, value: value ^ 0x10 if time == hit else value
     assert column.train_to_run()
