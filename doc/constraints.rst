@@ -189,9 +189,14 @@ Port budgets
      -
      - 1775
      - derived below
-   * - ``csr_addr``, ``csr_rd``
+   * - ``csr_rd``
      - ``lclk_d4``, mean arrival
      - 1775
+     -
+     - derived below
+   * - ``csr_addr``
+     - ``lclk_d4``, mean arrival, captured by ``lclk_d2``
+     - 910
      -
      - derived below
    * - ``cfg_*``
@@ -257,12 +262,12 @@ in half. The outside delay is the skew allowance plus one half.
      - Less uncertainty and skew
      - Outside delay
      - Partition keeps
-   * - ``lnk_valid``, ``lnk_data``
+   * - ``lnk_valid``, ``lnk_data``, ``csr_addr``
      - 1777.8
      - 1777.8 - 53.3 - 100 = 1624.5
      - 100 + 812.2, so 910
      - 814
-   * - ``lnk_*`` status, ``csr_*``
+   * - ``lnk_*`` status, ``csr_rd``, ``csr_rdata``
      - 3555.6
      - 3555.6 - 106.7 - 100 = 3348.9
      - 100 + 1674.5, so 1775
@@ -272,6 +277,12 @@ in half. The outside delay is the skew allowance plus one half.
      - 888.9 - 26.7 - 100 = 762.2
      - 100 + 381.1, so 480
      - 382
+
+The counter address is launched by ``lclk_d4`` logic in the top and taken by
+``lclk_d2`` registers in the partition on the ``lclk_d2`` edge in the middle
+of the ``lclk_d4`` cycle, so its window is half an ``lclk_d4`` period. The
+partition's ``lclk`` copy of the selected counter reads those registers one
+``lclk`` period later.
 
 The configuration is launched by ``lclk_d4`` registers in the top and captured
 by ``lclk`` registers along the partition's north edge in one ``lclk`` period,

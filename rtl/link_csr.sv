@@ -7,6 +7,7 @@ module link_csr
   localparam int OFF_BITS   = $clog2(WORD_BITS)
 ) (
   input  logic                            lclk,
+  input  logic                            lclk_d2,
   input  logic                            lclk_d4,
   input  logic                            rst_n,
   input  logic                            lrst_n,
@@ -60,18 +61,28 @@ module link_csr
     rst_d4_n <= lrst_n;
   end
 
+  // Take the address on the middle lclk_d2 edge
+  // csr_addr changes on lclk_d4 edges only. Taken on the lclk_d2 edge between
+  // them, it reaches the copy below as a path of one lclk period rather than
+  // from the port.
+  logic [5:0] addr_q;
+
+  always_ff @(posedge lclk_d2) begin
+    addr_q <= csr_addr;
+  end
+
   // Select counter
   logic [CNT_BITS-1:0] read_value;
 
   always_comb begin
     read_value = '0;
     for (int i = 0; i < LOG_LANES; i++) begin
-      if (csr_addr == 6'(i)) begin
+      if (addr_q == 6'(i)) begin
         read_value |= train_count[CNT_BITS*i +: CNT_BITS];
       end
     end
     for (int j = 0; j < DATA_LANES; j++) begin
-      if (csr_addr == 6'(PARITY_BASE + j)) begin
+      if (addr_q == 6'(PARITY_BASE + j)) begin
         read_value |= parity_count[CNT_BITS*j +: CNT_BITS];
       end
     end

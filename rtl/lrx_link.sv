@@ -217,6 +217,7 @@ module lrx_link
   // Report status
   link_csr u_csr (
     .lclk         (lclk),
+    .lclk_d2      (lclk_d2),
     .lclk_d4      (lclk_d4),
     .rst_n        (lclk_rst_n),
     .lrst_n       (lrst_n),

@@ -36,9 +36,15 @@ modes = ["func"]
 output_ns = [0.0, 1.775]
 
 [[timing.port]]
-name = ["csr_addr*", "csr_rd"]
+name = ["csr_rd"]
 modes = ["func"]
 input_ns = [0.0, 1.775]
+
+# the counter address, taken by lclk_d2 in the middle of the lclk_d4 cycle
+[[timing.port]]
+name = ["csr_addr*"]
+modes = ["func"]
+input_ns = [0.0, 0.91]
 
 # configuration from lclk_d4 and the reset from lclk, both captured by lclk in one lclk period
 [[timing.port]]

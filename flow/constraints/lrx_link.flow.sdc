@@ -84,8 +84,13 @@ set_input_delay {*}$lclk_d4_mean -min 0 [get_ports cfg_*]
 set status_outputs [get_ports {lnk_locked* lnk_offset* lnk_phase* lnk_train_ok lnk_run lnk_ebuf_ok lnk_ebuf_err csr_rdata*}]
 set_output_delay {*}$lclk_d4_mean -max 1775 $status_outputs
 set_output_delay {*}$lclk_d4_mean -min 0 $status_outputs
-set_input_delay {*}$lclk_d4_mean -max 1775 [get_ports {csr_addr* csr_rd}]
-set_input_delay {*}$lclk_d4_mean -min 0 [get_ports {csr_addr* csr_rd}]
+set_input_delay {*}$lclk_d4_mean -max 1775 [get_ports csr_rd]
+set_input_delay {*}$lclk_d4_mean -min 0 [get_ports csr_rd]
+
+# The counter address is taken on the lclk_d2 edge in the middle of the
+# lclk_d4 cycle, so its budget is a share of 1777.8 ps, as for lnk_data.
+set_input_delay {*}$lclk_d4_mean -max 910 [get_ports csr_addr*]
+set_input_delay {*}$lclk_d4_mean -min 0 [get_ports csr_addr*]
 
 # test ports
 set_input_delay {*}$lclk_mean 0 [get_ports {scan_en test_mode}]
