@@ -2829,6 +2829,77 @@ module lrx_tb;
     end
   endtask
 
+  // lrst_n release against the divider
+
+  // Release lrst_n after at least 200 lclk cycles, just after the lclk edge
+  // that puts the first lclk_d4 edge of the release on lclk edge first_d4
+  // (1 to 4).
+  task automatic release_lrst_at(int first_d4);
+    new_session(ALL_LINKS);
+    lrst_n = 1'b0;
+    wait_lclk(200);
+    @(posedge sw_clk[0]);
+    wait_lclk((4 - first_d4) % 4);
+    #0.1;
+    lrst_n = 1'b1;
+  endtask
+
+  // Count the lclk and sw_clk edges of a release from the pins, and check
+  // where sw_flush falls.
+  task automatic check_flush_fall(int first_d4);
+    int   lclk_edges;
+    int   d1_edge;
+    int   d4_seen;
+    int   fall [LINKS];
+    logic on_d4;
+    lclk_edges = 0;
+    d1_edge = 0;
+    d4_seen = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      fall[link] = 0;
+    end
+    while (d4_seen < 13) begin
+      @(posedge lclk);
+      #0.05;
+      lclk_edges++;
+      on_d4 = magnitude(d4_edges[d4_edges.size() - 1] - ($realtime - 0.05)) < 0.01;
+      if (on_d4 && d4_seen == 0 && lclk_edges < 5 && lclk_edges != first_d4) begin
+        report_error($sformatf("bench: lrst_n released with the first lclk_d4 edge on lclk edge %0d, aimed at %0d", lclk_edges, first_d4));
+      end
+      if (on_d4 && lclk_edges >= 5) begin
+        d4_seen++;
+        if (d4_seen == 1) begin
+          d1_edge = lclk_edges;
+        end
+        for (int link = 0; link < LINKS; link++) begin
+          if (fall[link] == 0 && sw_flush[link] === 1'b0) begin
+            fall[link] = d4_seen;
+          end
+        end
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (fall[link] != 11) begin
+        report_error($sformatf("link %0d: sw_flush fell after D%0d of an lrst_n release with D1 on lclk edge %0d, expected after D11", link, fall[link], d1_edge));
+      end
+    end
+    note($sformatf("lrst_n released with an lclk_d4 edge on lclk edge %0d: D1 on lclk edge %0d, sw_flush fell after D%0d, D%0d, D%0d and D%0d", first_d4, d1_edge, fall[0], fall[1], fall[2], fall[3]));
+  endtask
+
+  task automatic run_release_phase();
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int first_d4 = 4; first_d4 >= 1; first_d4--) begin
+      mark_epochs();
+      release_lrst_at(first_d4);
+      check_flush_fall(first_d4);
+      wait_running(ALL_LINKS, 8, 4000.0);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      expect_running(link);
+    end
+  endtask
+
   initial begin
     real period;
     real limit_ns;
@@ -2883,6 +2954,7 @@ module lrx_tb;
       "meet_seq": run_meet_seq();
       "meet_count": run_meet_count();
       "meet_reset": run_meet_reset();
+      "release_phase": run_release_phase();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
