@@ -2900,6 +2900,52 @@ module lrx_tb;
     end
   endtask
 
+  // credit loop
+
+  // Return every credit on the 16th sw_clk edge after its transfer, the
+  // latest that the integration rules allow, and keep sw_ready high.
+  task automatic run_credit_loop();
+    int          window;
+    int          first [LINKS];
+    logic [15:0] dropped;
+
+    for (int link = 0; link < LINKS; link++) begin
+      switch_credit_delay[link] = 16;
+      random_delays(link, 2);
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    note("all links running, credits returned 16 cycles after each transfer");
+
+    // one transfer in every sw_clk cycle once the first credits have come back
+    wait_d4(40);
+    window = 256;
+    @(negedge sw_clk[0]);
+    for (int link = 0; link < LINKS; link++) begin
+      first[link] = switch_transfers[link];
+    end
+    repeat (window) begin
+      @(negedge sw_clk[0]);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("link %0d: %0d transfers in %0d sw_clk cycles", link, switch_transfers[link] - first[link], window));
+      if (switch_transfers[link] - first[link] != window) begin
+        report_error($sformatf("link %0d: %0d transfers in %0d sw_clk cycles with every credit returned on the 16th edge", link, switch_transfers[link] - first[link], window));
+      end
+    end
+
+    // run on past the point where a loop one beat short fills the buffer
+    wait_d4(400);
+    for (int link = 0; link < LINKS; link++) begin
+      read_reg(link, DROPPED, dropped);
+      note($sformatf("link %0d: DROPPED %0d, scoreboard %0d missing", link, dropped, score_drops[link]));
+      if (dropped != 16'h0000) begin
+        report_error($sformatf("link %0d: DROPPED %0d with every credit returned on the 16th edge", link, dropped));
+      end
+      expect_running(link);
+    end
+  endtask
+
   initial begin
     real period;
     real limit_ns;
@@ -2955,6 +3001,7 @@ module lrx_tb;
       "meet_count": run_meet_count();
       "meet_reset": run_meet_reset();
       "release_phase": run_release_phase();
+      "credit_loop": run_credit_loop();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
