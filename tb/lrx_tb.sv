@@ -2946,6 +2946,98 @@ module lrx_tb;
     end
   endtask
 
+  // stall at each beat phase
+
+  // lengths of the last run of sw_ready low, in sw_clk edges
+  int ready_low_edges [LINKS] = '{default: 0};
+  int last_stall [LINKS] = '{default: 0};
+
+  for (genvar link = 0; link < LINKS; link++) begin : gen_stall_watch
+    always @(posedge sw_clk[link]) begin
+      if (sw_ready[link] === 1'b0) begin
+        ready_low_edges[link]++;
+      end else if (ready_low_edges[link] > 0) begin
+        last_stall[link] = ready_low_edges[link];
+        ready_low_edges[link] = 0;
+      end
+    end
+  end
+
+  // Beat phase of the link's latest epoch: lclk cycles from the last sw_clk
+  // edge at or before t to t, t the first lclk edge after the first bit.
+  function automatic int beat_phase(int link);
+    real t;
+    real last;
+    t = lclk_period * ($floor(score_start_bit[link] / lclk_period - 0.5) + 1.5);
+    last = -1.0;
+    foreach (d4_edges[index]) begin
+      if (d4_edges[index] <= t + 0.01) begin
+        last = d4_edges[index];
+      end
+    end
+    return int'($floor((t - last) / lclk_period + 0.5));
+  endfunction
+
+  // sw_ready low on exactly the given number of sw_clk edges
+  task automatic stall_ready(int link, int cycles);
+    @(posedge sw_clk[link]);
+    #(0.5 * (1.6 + 4.0 * lclk_period));
+    switch_ready_mode[link] = READY_LOW;
+    repeat (cycles) begin
+      @(posedge sw_clk[link]);
+    end
+    #(0.5 * (1.6 + 4.0 * lclk_period));
+    switch_ready_mode[link] = READY_ALWAYS;
+  endtask
+
+  task automatic run_stall_phase();
+    logic [3:0]  covered;
+    int          phase [LINKS];
+    logic [15:0] dropped;
+    logic [15:0] status;
+
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    covered = '0;
+    for (int round = 0; round < 4 && covered != 4'hF; round++) begin
+      // empty buffers, with data starting one word later on each link
+      for (int link = 0; link < LINKS; link++) begin
+        far_train_phase[link] = link + 3 * round;
+        retrain(link);
+      end
+      wait_running(ALL_LINKS, 8, 4000.0);
+      for (int link = 0; link < LINKS; link++) begin
+        write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+        phase[link] = beat_phase(link);
+        covered[phase[link]] = 1'b1;
+      end
+      note($sformatf("round %0d: beat phases %0d, %0d, %0d and %0d", round, phase[0], phase[1], phase[2], phase[3]));
+
+      // 30 cycles without sw_ready on every link at once
+      fork
+        stall_ready(0, 30);
+        stall_ready(1, 30);
+        stall_ready(2, 30);
+        stall_ready(3, 30);
+      join
+      wait_d4(60);
+      for (int link = 0; link < LINKS; link++) begin
+        if (last_stall[link] != 30) begin
+          report_error($sformatf("bench: link %0d stalled for %0d sw_clk cycles, not 30", link, last_stall[link]));
+        end
+        read_reg(link, DROPPED, dropped);
+        read_reg(link, STATUS, status);
+        note($sformatf("link %0d: a stall of %0d cycles at beat phase %0d: DROPPED %0d, STATUS %h", link, last_stall[link], phase[link], dropped, status));
+        if (dropped != 16'h0000 || status[RXBUF_OVF] !== 1'b0) begin
+          report_error($sformatf("link %0d: a stall of 30 cycles at beat phase %0d left DROPPED %0d and STATUS %h", link, phase[link], dropped, status));
+        end
+      end
+    end
+    if (covered != 4'hF) begin
+      report_error($sformatf("bench: the trainings showed beat phases %b only", covered));
+    end
+  endtask
+
   initial begin
     real period;
     real limit_ns;
@@ -3002,6 +3094,7 @@ module lrx_tb;
       "meet_reset": run_meet_reset();
       "release_phase": run_release_phase();
       "credit_loop": run_credit_loop();
+      "stall_phase": run_stall_phase();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

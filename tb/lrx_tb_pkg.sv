@@ -79,6 +79,7 @@ package lrx_tb_pkg;
   int   score_drops [LINKS];
   int   score_tail_lost [LINKS];
   real  score_latency_max [LINKS];
+  real  score_start_bit [LINKS];
 
   // exact latency: the beat is transferred on the first sw_clk edge at or
   // after t + LATENCY_BASE + F, F the elastic buffer's fill at its start
@@ -179,6 +180,7 @@ package lrx_tb_pkg;
       score_drops[link] = 0;
       score_tail_lost[link] = 0;
       score_latency_max[link] = 0.0;
+      score_start_bit[link] = 0.0;
       score_exact[link] = 1'b0;
       score_session[link] = 0;
       score_k_low[link] = 0;

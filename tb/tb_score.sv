@@ -50,6 +50,9 @@ module tb_score
           first_arrival = $realtime;
           first_bit = $realtime - real'(word_lead) * rx_period[LINK];
         end
+        if (word_first === 1'b1) begin
+          score_start_bit[LINK] = first_bit;
+        end
         gathered[DATA_BITS*word_index +: DATA_BITS] = word_data;
         word_index++;
         if (word_index == 4) begin
