@@ -112,7 +112,7 @@ reason = "scan_en is held low in the functional mode, so no flop takes data from
 [[extra_bench]]
 top = "lrx_tb"
 files = ["tb/lrx_tb_pkg.sv", "tb/tb_far_end.sv", "tb/tb_switch.sv", "tb/tb_score.sv", "tb/tb_ring_host.sv", "tb/lrx_tb.sv"]
-plusargs = ["+test=test_mode +seed=13", "+test=reset_all +seed=21", "+test=reset_all +seed=22", "+test=meet_seq +seed=14", "+test=meet_count +seed=15", "+test=meet_reset +seed=16", "+test=release_phase +seed=23", "+test=credit_loop +seed=24", "+test=stall_phase +seed=25"]
+plusargs = ["+test=test_mode +seed=13", "+test=reset_all +seed=21", "+test=reset_all +seed=22", "+test=meet_seq +seed=14", "+test=meet_count +seed=15", "+test=meet_reset +seed=16", "+test=release_phase +seed=23", "+test=credit_loop +seed=24", "+test=stall_phase +seed=25", "+test=sod_reset +seed=26"]
 timescale = "1ns/1ps"
 
 # Release 1.3 power at the bench's workload, partitions and SRAMs included,

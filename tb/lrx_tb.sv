@@ -3038,6 +3038,111 @@ module lrx_tb;
     end
   endtask
 
+  // start of data lost in a PHY reset
+
+  // Train a link, and hold its PHY reset from the fall of phy_train over the
+  // far end's start of data. The far end goes on with data whose word 57
+  // carries the start-of-data byte on every lane. No run may start from it,
+  // so the sequencer's SOD step times out and trains again.
+  localparam int SOD_LINK = 2;
+
+  task automatic run_sod_reset();
+    int          link;
+    int          words;
+    int          epoch;
+    int          transfers;
+    logic        run_seen;
+    logic        placed;
+    real         fall;
+    real         rise;
+    logic [15:0] status;
+
+    link = SOD_LINK;
+    for (int other = 0; other < LINKS; other++) begin
+      random_delays(other, 2);
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    far_sod_word[link] = 57;
+
+    // move the start of data a word at a time until it falls inside the reset
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+      retrain(link);
+      @(negedge phy_train[link]);
+      fall = $realtime;
+      words = (MARKER_PERIOD - int'((gen_link[SOD_LINK].u_far_end.cycle + 1 + longint'(far_train_phase[link])) % longint'(MARKER_PERIOD))) % MARKER_PERIOD;
+      if (words >= 4) begin
+        placed = 1'b1;
+      end else begin
+        note($sformatf("start of data %0d words after the fall of phy_train, too soon for the reset", words));
+        wait_running(1 << link, 8, 4000.0);
+        for (int lane = 0; lane < PHY_LANES; lane++) begin
+          far_delay[link][lane] += WORD_BITS;
+        end
+      end
+    end
+    if (!placed) begin
+      report_error("bench: no start of data fell late enough for a PHY reset");
+      return;
+    end
+
+    // hold the PHY reset for 40 cycles over the start of data
+    epoch = far_epochs[link];
+    transfers = switch_transfers[link];
+    new_session(1 << link);
+    phy_rst_n[link] = 1'b0;
+    fork
+      wait_lclk(40);
+      begin
+        repeat (40) begin
+          @(posedge rxclk[link]);
+        end
+      end
+    join
+    #0.1;
+    phy_rst_n[link] = 1'b1;
+    if (far_epochs[link] != epoch + 1) begin
+      report_error($sformatf("bench: the far end sent %0d starts of data during the PHY reset", far_epochs[link] - epoch));
+    end
+    note($sformatf("link %0d: PHY reset held over the start of data, %0d words after the fall of phy_train", link, words));
+
+    // no run state until the sequencer trains again
+    run_seen = 1'b0;
+    while (!train_rise_between(link, fall, $realtime) && $realtime - fall < 1500.0) begin
+      read_reg(link, STATUS, status);
+      if (int'(status[3:0]) == STATE_RUN && !train_rise_between(link, fall, $realtime)) begin
+        run_seen = 1'b1;
+      end
+    end
+    note($sformatf("link %0d: after the reset %0d beats transferred, RUN %s in STATUS, phy_train %s", link, switch_transfers[link] - transfers, run_seen ? "seen" : "not seen", train_rise_between(link, fall, $realtime) ? "high again" : "still low"));
+    if (run_seen) begin
+      report_error($sformatf("link %0d: STATUS shows RUN on data after a start of data lost in a PHY reset", link));
+    end
+    if (switch_transfers[link] != transfers) begin
+      report_error($sformatf("link %0d: %0d beats reached the switch from data after a start of data lost in a PHY reset", link, switch_transfers[link] - transfers));
+    end
+    if (!train_rise_between(link, fall, $realtime)) begin
+      report_error($sformatf("link %0d: phy_train did not rise again within 1500 ns of a start of data lost in a PHY reset", link));
+      retrain(link);
+    end else begin
+      wait_train_edge(link, 1'b1, fall, 100.0, rise);
+      note($sformatf("link %0d: training again %0d lclk_d4 cycles after the fall of phy_train", link, d4_cycles(fall, rise)));
+    end
+
+    // the next attempt runs
+    far_sod_word[link] = -1;
+    wait_running(1 << link, 8, 4000.0);
+    read_reg(link, STATUS, status);
+    if (status[13:12] < 2'd2 && status[SOD_ERR] !== 1'b1) begin
+      report_error($sformatf("link %0d: STATUS %h, expected SOD_ERR or a later attempt after a start of data lost in a PHY reset", link, status));
+    end
+    for (int other = 0; other < LINKS; other++) begin
+      write_reg(other, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      expect_running(other);
+    end
+  endtask
+
   initial begin
     real period;
     real limit_ns;
@@ -3095,6 +3200,7 @@ module lrx_tb;
       "release_phase": run_release_phase();
       "credit_loop": run_credit_loop();
       "stall_phase": run_stall_phase();
+      "sod_reset": run_sod_reset();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

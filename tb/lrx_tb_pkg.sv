@@ -46,6 +46,7 @@ package lrx_tb_pkg;
   logic       far_random [LINKS];
   int         far_train_noise [LINKS];
   logic       far_marker_data [LINKS];
+  int         far_sod_word [LINKS];
 
   // far-end status
   int far_mode [LINKS];
@@ -149,6 +150,7 @@ package lrx_tb_pkg;
     far_random[link] = 1'b0;
     far_train_noise[link] = 0;
     far_marker_data[link] = 1'b0;
+    far_sod_word[link] = -1;
     far_train_flips[link] = 0;
   endfunction
 

@@ -30,6 +30,7 @@ module tb_far_end
   int           periods_left = 0;
   logic         train_seen = 1'b0;
   logic         next_first = 1'b0;
+  int           epoch_words = 0;
   int           arrival_shift = 0;
   int           arrival_first = 0;
   int           map [LOG_LANES];
@@ -137,6 +138,14 @@ module tb_far_end
           end
         end
       end
+
+      // a data word that carries the start-of-data byte on all 20 logical lanes
+      if (epoch_words == far_sod_word[LINK]) begin
+        inversion = {TRAIN_SOD, TRAIN_SOD};
+        for (int lane = 0; lane < DATA_LANES; lane++) begin
+          data[WORD_BITS*lane +: WORD_BITS] = TRAIN_SOD ^ {WORD_BITS{inversion[lane]}};
+        end
+      end
       for (int lane = 0; lane < DATA_LANES; lane++) begin
         logical[lane] = data[WORD_BITS*lane +: WORD_BITS] ^ {WORD_BITS{inversion[lane]}};
       end
@@ -215,6 +224,7 @@ module tb_far_end
       pending.push_back('{due: cycle + longint'(arrival_shift), lead: arrival_shift - arrival_first, first: next_first, data: decoded});
       next_first = 1'b0;
       far_data_words[LINK]++;
+      epoch_words++;
     end
 
     // shift each lane by its delay, least significant bit first
@@ -239,6 +249,7 @@ module tb_far_end
       mode = FAR_DATA;
       next_first = 1'b1;
       far_epochs[LINK]++;
+      epoch_words = 0;
     end
     far_mode[LINK] = mode;
   end
