@@ -3143,6 +3143,59 @@ module lrx_tb;
     end
   endtask
 
+  // training after data
+
+  // Clean trainings from the run state, with the far end 0 to 5 words late
+  // to the pattern, 8 words of channel and the marker byte on one data lane
+  // in every 16th data word. No lane may count a training error.
+  task automatic run_train_data();
+    int          lane [LINKS];
+    logic [15:0] counted [LINKS];
+    logic [15:0] count;
+
+    for (int link = 0; link < LINKS; link++) begin
+      lane[link] = (5 * link + 3) % DATA_LANES;
+      far_mark_lane[link] = lane[link];
+      for (int physical = 0; physical < PHY_LANES; physical++) begin
+        set_delay(link, physical, 8, 0);
+      end
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int link = 0; link < LINKS; link++) begin
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      counted[link] = '0;
+    end
+
+    // each link meets every reaction delay once
+    for (int round = 0; round < 6; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        far_train_lag[link] = (round + link) % 6;
+        retrain(link);
+      end
+      wait_running(ALL_LINKS, 8, 4000.0);
+      for (int link = 0; link < LINKS; link++) begin
+        expect_first_attempt(link);
+        read_reg(link, TERR + 8'(lane[link]), count);
+        note($sformatf("link %0d: far end %0d words late to the pattern, TERR%0d %0d", link, far_train_lag[link], lane[link], count));
+        if (count != counted[link]) begin
+          report_error($sformatf("link %0d: TERR%0d moved from %0d to %0d in a clean training with the far end %0d words late to the pattern", link, lane[link], counted[link], count, far_train_lag[link]));
+        end
+        counted[link] = count;
+      end
+    end
+
+    // every lane of every link
+    for (int link = 0; link < LINKS; link++) begin
+      for (int other = 0; other < LOG_LANES; other++) begin
+        if (other != lane[link]) begin
+          expect_reg(link, TERR + 8'(other), 16'hFFFF, 16'h0000, $sformatf("TERR%0d after clean trainings", other));
+        end
+      end
+      expect_running(link);
+    end
+  endtask
+
   initial begin
     real period;
     real limit_ns;
@@ -3201,6 +3254,7 @@ module lrx_tb;
       "credit_loop": run_credit_loop();
       "stall_phase": run_stall_phase();
       "sod_reset": run_sod_reset();
+      "train_data": run_train_data();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -46,6 +46,8 @@ package lrx_tb_pkg;
   logic       far_random [LINKS];
   int         far_train_noise [LINKS];
   logic       far_marker_data [LINKS];
+  int         far_train_lag [LINKS];
+  int         far_mark_lane [LINKS];
   int         far_sod_word [LINKS];
 
   // far-end status
@@ -150,6 +152,8 @@ package lrx_tb_pkg;
     far_random[link] = 1'b0;
     far_train_noise[link] = 0;
     far_marker_data[link] = 1'b0;
+    far_train_lag[link] = 0;
+    far_mark_lane[link] = NO_LANE;
     far_sod_word[link] = -1;
     far_train_flips[link] = 0;
   endfunction

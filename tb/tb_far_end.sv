@@ -30,6 +30,7 @@ module tb_far_end
   int           periods_left = 0;
   logic         train_seen = 1'b0;
   logic         next_first = 1'b0;
+  int           train_wait = 0;
   int           epoch_words = 0;
   int           arrival_shift = 0;
   int           arrival_first = 0;
@@ -95,9 +96,14 @@ module tb_far_end
     end
     cycle++;
 
-    // follow phy_train as seen at the pins
+    // follow phy_train as seen at the pins, the rise far_train_lag words late
     train_seen = (train === 1'b1);
-    if (train_seen && mode != FAR_TRAIN) begin
+    if (!train_seen || mode == FAR_TRAIN) begin
+      train_wait = far_train_lag[LINK];
+    end
+    if (train_seen && mode != FAR_TRAIN && train_wait > 0) begin
+      train_wait--;
+    end else if (train_seen && mode != FAR_TRAIN) begin
       mode = FAR_TRAIN;
       take_settings();
     end else if (!train_seen && mode == FAR_TRAIN) begin
@@ -137,6 +143,11 @@ module tb_far_end
             data[WORD_BITS*lane +: WORD_BITS] = TRAIN_MARK ^ {WORD_BITS{inversion[lane]}};
           end
         end
+      end
+
+      // send the marker byte on one lane in every 16th data word
+      if (far_mark_lane[LINK] != NO_LANE && far_data_words[LINK] % MARKER_PERIOD == 0) begin
+        data[WORD_BITS*far_mark_lane[LINK] +: WORD_BITS] = TRAIN_MARK ^ {WORD_BITS{inversion[far_mark_lane[LINK]]}};
       end
 
       // a data word that carries the start-of-data byte on all 20 logical lanes
