@@ -3052,6 +3052,8 @@ module lrx_tb;
     int          epoch;
     int          transfers;
     logic        run_seen;
+    string       run_text;
+    string       train_text;
     logic        placed;
     real         fall;
     real         rise;
@@ -3115,7 +3117,9 @@ module lrx_tb;
         run_seen = 1'b1;
       end
     end
-    note($sformatf("link %0d: after the reset %0d beats transferred, RUN %s in STATUS, phy_train %s", link, switch_transfers[link] - transfers, run_seen ? "seen" : "not seen", train_rise_between(link, fall, $realtime) ? "high again" : "still low"));
+    run_text = run_seen ? "RUN seen" : "no RUN";
+    train_text = train_rise_between(link, fall, $realtime) ? "high again" : "still low";
+    note($sformatf("link %0d: after the reset %0d beats transferred, %s in STATUS, phy_train %s", link, switch_transfers[link] - transfers, run_text, train_text));
     if (run_seen) begin
       report_error($sformatf("link %0d: STATUS shows RUN on data after a start of data lost in a PHY reset", link));
     end
