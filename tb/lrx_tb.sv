@@ -2829,6 +2829,377 @@ module lrx_tb;
     end
   endtask
 
+  // lrst_n release against the divider
+
+  // Release lrst_n after at least 200 lclk cycles, just after the lclk edge
+  // that puts the first lclk_d4 edge of the release on lclk edge first_d4
+  // (1 to 4).
+  task automatic release_lrst_at(int first_d4);
+    new_session(ALL_LINKS);
+    lrst_n = 1'b0;
+    wait_lclk(200);
+    @(posedge sw_clk[0]);
+    wait_lclk((4 - first_d4) % 4);
+    #0.1;
+    lrst_n = 1'b1;
+  endtask
+
+  // Count the lclk and sw_clk edges of a release from the pins, and check
+  // where sw_flush falls.
+  task automatic check_flush_fall(int first_d4);
+    int   lclk_edges;
+    int   d1_edge;
+    int   d4_seen;
+    int   fall [LINKS];
+    logic on_d4;
+    lclk_edges = 0;
+    d1_edge = 0;
+    d4_seen = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      fall[link] = 0;
+    end
+    while (d4_seen < 13) begin
+      @(posedge lclk);
+      #0.05;
+      lclk_edges++;
+      on_d4 = magnitude(d4_edges[d4_edges.size() - 1] - ($realtime - 0.05)) < 0.01;
+      if (on_d4 && d4_seen == 0 && lclk_edges < 5 && lclk_edges != first_d4) begin
+        report_error($sformatf("bench: lrst_n released with the first lclk_d4 edge on lclk edge %0d, aimed at %0d", lclk_edges, first_d4));
+      end
+      if (on_d4 && lclk_edges >= 5) begin
+        d4_seen++;
+        if (d4_seen == 1) begin
+          d1_edge = lclk_edges;
+        end
+        for (int link = 0; link < LINKS; link++) begin
+          if (fall[link] == 0 && sw_flush[link] === 1'b0) begin
+            fall[link] = d4_seen;
+          end
+        end
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (fall[link] != 11) begin
+        report_error($sformatf("link %0d: sw_flush fell after D%0d of an lrst_n release with D1 on lclk edge %0d, expected after D11", link, fall[link], d1_edge));
+      end
+    end
+    note($sformatf("lrst_n released with an lclk_d4 edge on lclk edge %0d: D1 on lclk edge %0d, sw_flush fell after D%0d, D%0d, D%0d and D%0d", first_d4, d1_edge, fall[0], fall[1], fall[2], fall[3]));
+  endtask
+
+  task automatic run_release_phase();
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int first_d4 = 4; first_d4 >= 1; first_d4--) begin
+      mark_epochs();
+      release_lrst_at(first_d4);
+      check_flush_fall(first_d4);
+      wait_running(ALL_LINKS, 8, 4000.0);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      expect_running(link);
+    end
+  endtask
+
+  // credit loop
+
+  // Return every credit on the 16th sw_clk edge after its transfer, the
+  // latest that the integration rules allow, and keep sw_ready high.
+  task automatic run_credit_loop();
+    int          window;
+    int          first [LINKS];
+    logic [15:0] dropped;
+
+    for (int link = 0; link < LINKS; link++) begin
+      switch_credit_delay[link] = 16;
+      random_delays(link, 2);
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    note("all links running, credits returned 16 cycles after each transfer");
+
+    // one transfer in every sw_clk cycle once the first credits have come back
+    wait_d4(40);
+    window = 256;
+    @(negedge sw_clk[0]);
+    for (int link = 0; link < LINKS; link++) begin
+      first[link] = switch_transfers[link];
+    end
+    repeat (window) begin
+      @(negedge sw_clk[0]);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("link %0d: %0d transfers in %0d sw_clk cycles", link, switch_transfers[link] - first[link], window));
+      if (switch_transfers[link] - first[link] != window) begin
+        report_error($sformatf("link %0d: %0d transfers in %0d sw_clk cycles with every credit returned on the 16th edge", link, switch_transfers[link] - first[link], window));
+      end
+    end
+
+    // run on past the point where a loop one beat short fills the buffer
+    wait_d4(400);
+    for (int link = 0; link < LINKS; link++) begin
+      read_reg(link, DROPPED, dropped);
+      note($sformatf("link %0d: DROPPED %0d, scoreboard %0d missing", link, dropped, score_drops[link]));
+      if (dropped != 16'h0000) begin
+        report_error($sformatf("link %0d: DROPPED %0d with every credit returned on the 16th edge", link, dropped));
+      end
+      expect_running(link);
+    end
+  endtask
+
+  // stall at each beat phase
+
+  // lengths of the last run of sw_ready low, in sw_clk edges
+  int ready_low_edges [LINKS] = '{default: 0};
+  int last_stall [LINKS] = '{default: 0};
+
+  for (genvar link = 0; link < LINKS; link++) begin : gen_stall_watch
+    always @(posedge sw_clk[link]) begin
+      if (sw_ready[link] === 1'b0) begin
+        ready_low_edges[link]++;
+      end else if (ready_low_edges[link] > 0) begin
+        last_stall[link] = ready_low_edges[link];
+        ready_low_edges[link] = 0;
+      end
+    end
+  end
+
+  // Beat phase of the link's latest epoch: lclk cycles from the last sw_clk
+  // edge at or before t to t, t the first lclk edge after the first bit.
+  function automatic int beat_phase(int link);
+    real t;
+    real last;
+    t = lclk_period * ($floor(score_start_bit[link] / lclk_period - 0.5) + 1.5);
+    last = -1.0;
+    foreach (d4_edges[index]) begin
+      if (d4_edges[index] <= t + 0.01) begin
+        last = d4_edges[index];
+      end
+    end
+    return int'($floor((t - last) / lclk_period + 0.5));
+  endfunction
+
+  // sw_ready low on exactly the given number of sw_clk edges
+  task automatic stall_ready(int link, int cycles);
+    @(posedge sw_clk[link]);
+    #(0.5 * (1.6 + 4.0 * lclk_period));
+    switch_ready_mode[link] = READY_LOW;
+    repeat (cycles) begin
+      @(posedge sw_clk[link]);
+    end
+    #(0.5 * (1.6 + 4.0 * lclk_period));
+    switch_ready_mode[link] = READY_ALWAYS;
+  endtask
+
+  task automatic run_stall_phase();
+    logic [3:0]  covered;
+    int          phase [LINKS];
+    logic [15:0] dropped;
+    logic [15:0] status;
+
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    covered = '0;
+    for (int round = 0; round < 4 && covered != 4'hF; round++) begin
+      // empty buffers, with data starting one word later on each link
+      for (int link = 0; link < LINKS; link++) begin
+        far_train_phase[link] = link + 3 * round;
+        retrain(link);
+      end
+      wait_running(ALL_LINKS, 8, 4000.0);
+      for (int link = 0; link < LINKS; link++) begin
+        write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+        phase[link] = beat_phase(link);
+        covered[phase[link]] = 1'b1;
+      end
+      note($sformatf("round %0d: beat phases %0d, %0d, %0d and %0d", round, phase[0], phase[1], phase[2], phase[3]));
+
+      // 30 cycles without sw_ready on every link at once
+      fork
+        stall_ready(0, 30);
+        stall_ready(1, 30);
+        stall_ready(2, 30);
+        stall_ready(3, 30);
+      join
+      wait_d4(60);
+      for (int link = 0; link < LINKS; link++) begin
+        if (last_stall[link] != 30) begin
+          report_error($sformatf("bench: link %0d stalled for %0d sw_clk cycles, not 30", link, last_stall[link]));
+        end
+        read_reg(link, DROPPED, dropped);
+        read_reg(link, STATUS, status);
+        note($sformatf("link %0d: a stall of %0d cycles at beat phase %0d: DROPPED %0d, STATUS %h", link, last_stall[link], phase[link], dropped, status));
+        if (dropped != 16'h0000 || status[RXBUF_OVF] !== 1'b0) begin
+          report_error($sformatf("link %0d: a stall of 30 cycles at beat phase %0d left DROPPED %0d and STATUS %h", link, phase[link], dropped, status));
+        end
+      end
+    end
+    if (covered != 4'hF) begin
+      report_error($sformatf("bench: the trainings showed beat phases %b only", covered));
+    end
+  endtask
+
+  // start of data lost in a PHY reset
+
+  // Train a link, and hold its PHY reset from the fall of phy_train over the
+  // far end's start of data. The far end goes on with data whose word 57
+  // carries the start-of-data byte on every lane. No run may start from it,
+  // so the sequencer's SOD step times out and trains again.
+  localparam int SOD_LINK = 2;
+
+  task automatic run_sod_reset();
+    int          link;
+    int          words;
+    int          epoch;
+    int          transfers;
+    logic        run_seen;
+    string       run_text;
+    string       train_text;
+    logic        placed;
+    real         fall;
+    real         rise;
+    logic [15:0] status;
+
+    link = SOD_LINK;
+    for (int other = 0; other < LINKS; other++) begin
+      random_delays(other, 2);
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    far_sod_word[link] = 57;
+
+    // move the start of data a word at a time until it falls inside the reset
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+      retrain(link);
+      @(negedge phy_train[link]);
+      fall = $realtime;
+      words = (MARKER_PERIOD - int'((gen_link[SOD_LINK].u_far_end.cycle + 1 + longint'(far_train_phase[link])) % longint'(MARKER_PERIOD))) % MARKER_PERIOD;
+      if (words >= 4) begin
+        placed = 1'b1;
+      end else begin
+        note($sformatf("start of data %0d words after the fall of phy_train, too soon for the reset", words));
+        wait_running(1 << link, 8, 4000.0);
+        for (int lane = 0; lane < PHY_LANES; lane++) begin
+          far_delay[link][lane] += WORD_BITS;
+        end
+      end
+    end
+    if (!placed) begin
+      report_error("bench: no start of data fell late enough for a PHY reset");
+      return;
+    end
+
+    // hold the PHY reset for 40 cycles over the start of data
+    epoch = far_epochs[link];
+    transfers = switch_transfers[link];
+    new_session(1 << link);
+    phy_rst_n[link] = 1'b0;
+    fork
+      wait_lclk(40);
+      begin
+        repeat (40) begin
+          @(posedge rxclk[link]);
+        end
+      end
+    join
+    #0.1;
+    phy_rst_n[link] = 1'b1;
+    if (far_epochs[link] != epoch + 1) begin
+      report_error($sformatf("bench: the far end sent %0d starts of data during the PHY reset", far_epochs[link] - epoch));
+    end
+    note($sformatf("link %0d: PHY reset held over the start of data, %0d words after the fall of phy_train", link, words));
+
+    // no run state until the sequencer trains again
+    run_seen = 1'b0;
+    while (!train_rise_between(link, fall, $realtime) && $realtime - fall < 1500.0) begin
+      read_reg(link, STATUS, status);
+      if (int'(status[3:0]) == STATE_RUN && !train_rise_between(link, fall, $realtime)) begin
+        run_seen = 1'b1;
+      end
+    end
+    run_text = run_seen ? "RUN seen" : "no RUN";
+    train_text = train_rise_between(link, fall, $realtime) ? "high again" : "still low";
+    note($sformatf("link %0d: after the reset %0d beats transferred, %s in STATUS, phy_train %s", link, switch_transfers[link] - transfers, run_text, train_text));
+    if (run_seen) begin
+      report_error($sformatf("link %0d: STATUS shows RUN on data after a start of data lost in a PHY reset", link));
+    end
+    if (switch_transfers[link] != transfers) begin
+      report_error($sformatf("link %0d: %0d beats reached the switch from data after a start of data lost in a PHY reset", link, switch_transfers[link] - transfers));
+    end
+    if (!train_rise_between(link, fall, $realtime)) begin
+      report_error($sformatf("link %0d: phy_train did not rise again within 1500 ns of a start of data lost in a PHY reset", link));
+      retrain(link);
+    end else begin
+      wait_train_edge(link, 1'b1, fall, 100.0, rise);
+      note($sformatf("link %0d: training again %0d lclk_d4 cycles after the fall of phy_train", link, d4_cycles(fall, rise)));
+    end
+
+    // the next attempt runs
+    far_sod_word[link] = -1;
+    wait_running(1 << link, 8, 4000.0);
+    read_reg(link, STATUS, status);
+    if (status[13:12] < 2'd2 && status[SOD_ERR] !== 1'b1) begin
+      report_error($sformatf("link %0d: STATUS %h, expected SOD_ERR or a later attempt after a start of data lost in a PHY reset", link, status));
+    end
+    for (int other = 0; other < LINKS; other++) begin
+      write_reg(other, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      expect_running(other);
+    end
+  endtask
+
+  // training after data
+
+  // Clean trainings from the run state, with the far end 0 to 5 words late
+  // to the pattern, 8 words of channel and the marker byte on one data lane
+  // in every 16th data word. No lane may count a training error.
+  task automatic run_train_data();
+    int          lane [LINKS];
+    logic [15:0] counted [LINKS];
+    logic [15:0] count;
+
+    for (int link = 0; link < LINKS; link++) begin
+      lane[link] = (5 * link + 3) % DATA_LANES;
+      far_mark_lane[link] = lane[link];
+      for (int physical = 0; physical < PHY_LANES; physical++) begin
+        set_delay(link, physical, 8, 0);
+      end
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int link = 0; link < LINKS; link++) begin
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      counted[link] = '0;
+    end
+
+    // each link meets every reaction delay once
+    for (int round = 0; round < 6; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        far_train_lag[link] = (round + link) % 6;
+        retrain(link);
+      end
+      wait_running(ALL_LINKS, 8, 4000.0);
+      for (int link = 0; link < LINKS; link++) begin
+        expect_first_attempt(link);
+        read_reg(link, TERR + 8'(lane[link]), count);
+        note($sformatf("link %0d: far end %0d words late to the pattern, TERR%0d %0d", link, far_train_lag[link], lane[link], count));
+        if (count != counted[link]) begin
+          report_error($sformatf("link %0d: TERR%0d moved from %0d to %0d in a clean training with the far end %0d words late to the pattern", link, lane[link], counted[link], count, far_train_lag[link]));
+        end
+        counted[link] = count;
+      end
+    end
+
+    // every lane of every link
+    for (int link = 0; link < LINKS; link++) begin
+      for (int other = 0; other < LOG_LANES; other++) begin
+        if (other != lane[link]) begin
+          expect_reg(link, TERR + 8'(other), 16'hFFFF, 16'h0000, $sformatf("TERR%0d after clean trainings", other));
+        end
+      end
+      expect_running(link);
+    end
+  endtask
+
   initial begin
     real period;
     real limit_ns;
@@ -2883,6 +3254,11 @@ module lrx_tb;
       "meet_seq": run_meet_seq();
       "meet_count": run_meet_count();
       "meet_reset": run_meet_reset();
+      "release_phase": run_release_phase();
+      "credit_loop": run_credit_loop();
+      "stall_phase": run_stall_phase();
+      "sod_reset": run_sod_reset();
+      "train_data": run_train_data();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

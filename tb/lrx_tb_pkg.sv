@@ -46,6 +46,9 @@ package lrx_tb_pkg;
   logic       far_random [LINKS];
   int         far_train_noise [LINKS];
   logic       far_marker_data [LINKS];
+  int         far_train_lag [LINKS];
+  int         far_mark_lane [LINKS];
+  int         far_sod_word [LINKS];
 
   // far-end status
   int far_mode [LINKS];
@@ -79,6 +82,7 @@ package lrx_tb_pkg;
   int   score_drops [LINKS];
   int   score_tail_lost [LINKS];
   real  score_latency_max [LINKS];
+  real  score_start_bit [LINKS];
 
   // exact latency: the beat is transferred on the first sw_clk edge at or
   // after t + LATENCY_BASE + F, F the elastic buffer's fill at its start
@@ -148,6 +152,9 @@ package lrx_tb_pkg;
     far_random[link] = 1'b0;
     far_train_noise[link] = 0;
     far_marker_data[link] = 1'b0;
+    far_train_lag[link] = 0;
+    far_mark_lane[link] = NO_LANE;
+    far_sod_word[link] = -1;
     far_train_flips[link] = 0;
   endfunction
 
@@ -179,6 +186,7 @@ package lrx_tb_pkg;
       score_drops[link] = 0;
       score_tail_lost[link] = 0;
       score_latency_max[link] = 0.0;
+      score_start_bit[link] = 0.0;
       score_exact[link] = 1'b0;
       score_session[link] = 0;
       score_k_low[link] = 0;
