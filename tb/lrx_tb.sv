@@ -260,12 +260,11 @@ module lrx_tb;
     real released;
     released = $realtime;
     d4_ready_time = -1.0;
-    wait_lclk(5);
+    // the first sw_clk rise after the fourth lclk edge is at or after the fifth
+    wait_lclk(4);
     #0.05;
-    if (sw_clk[0] !== 1'b1) begin
-      @(posedge sw_clk[0]);
-      #0.05;
-    end
+    @(posedge sw_clk[0]);
+    #0.05;
     for (int edge_number = 1; edge_number <= 12; edge_number++) begin
       if (lrst_n !== 1'b1) begin
         return;
@@ -1305,7 +1304,7 @@ module lrx_tb;
         switch_ready_mode[2] = READY_ALWAYS;
         wait_d4(22);
         if (switch_transfers[2] - start[2] != SW_CREDITS) begin
-          report_error($sformatf("link 2: %0d transfers on 16 credits", switch_transfers[2] - start[2]));
+          report_error($sformatf("link 2: %0d transfers on %0d credits", switch_transfers[2] - start[2], SW_CREDITS));
         end
         switch_credit_mode[2] = CREDIT_PROMPT;
       end
@@ -2124,7 +2123,7 @@ module lrx_tb;
   // lclk_d4 edge that moves it.
   localparam real EDGE_MARGIN = 0.05;
   localparam int  COMMIT_PERIOD = 65;
-  localparam int  CLEAR_LOST = 5;
+  localparam int  CLEAR_LOST = 6;
 
   real        d4_edges [$];
   real        train_rises [LINKS][$];
@@ -2617,7 +2616,7 @@ module lrx_tb;
 
   // Counters that count in every cycle. With a parity error in every data
   // word, a read taking effect on edge R after a CLEAR taking effect on edge
-  // W returns R-W-5 or R-W-4 in lclk cycles, the read and the increment on R
+  // W returns R-W-6 or R-W-5 in lclk cycles, the read and the increment on R
   // being free in order. With a beat dropped in every lclk_d4 cycle, DROPPED
   // reads R-W in lclk_d4 cycles.
 

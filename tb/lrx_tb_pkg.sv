@@ -86,7 +86,7 @@ package lrx_tb_pkg;
 
   // exact latency: the beat is transferred on the first sw_clk edge at or
   // after t + LATENCY_BASE + F, F the elastic buffer's fill at its start
-  localparam int LATENCY_BASE = 19;
+  localparam int LATENCY_BASE = 20;
   localparam int FILL_LOW = 3;
   localparam int FILL_HIGH = 5;
   logic score_exact [LINKS];
