@@ -195,8 +195,8 @@ script on the final layouts of both levels (runs/010, runs/011).
        switch's buffer.
      - serious
      - Fixed. While ``sw<n>_flush`` is high the switch empties the port and
-       cancels the credits it owes, and the block reloads 16 credits when it
-       falls.
+       cancels the credits it owes, and the block reloads its full credit
+       count (``SW_CREDITS``) when it falls.
      - ``reset_lclk``
    * - SR-4
      - Starting at a fill of 4 seen through the synchronizer runs the elastic

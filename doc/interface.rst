@@ -274,6 +274,20 @@ on ``lclk_d4`` edges and all bits of a commit in the same edge, so the crossbar
 changes its whole map on one ``lclk`` edge. ``cfg_clear`` is edge-detected in
 ``lclk``, so one pulse clears once.
 
+Every ``lclk_d2`` and ``lclk_d4`` register of the partition that reads
+``lclk`` logic reads a register that never changes on an edge that the two
+clocks share, because in the layout the divided clocks arrive after ``lclk``
+and take the value from before such an edge. ``lnk_data`` and ``lnk_valid``
+come from a row register that loads only between ``lclk_d2`` edges.
+``lnk_locked`` to ``lnk_ebuf_err`` and ``csr_rdata`` carry copies that the
+partition takes one ``lclk`` cycle before each ``lclk_d4`` edge, and the
+``lclk_d2`` and ``lclk_d4`` resets are retimed from ``lrst_n``, which the top
+changes only between ``lclk_d2`` edges. While the partition's ``lclk`` logic
+is in reset the copies load on every ``lclk`` edge, so for one ``lclk_d4``
+cycle after ``lrst_n`` is asserted ``lnk_locked``, ``lnk_offset`` and
+``lnk_phase`` can differ between simulation and the layout. Every register
+that reads them is in reset by then.
+
 Link data path
 --------------
 
@@ -390,11 +404,16 @@ lane, so an error on a DBI or parity lane shows as parity errors on all eight
 data lanes of its group.
 
 While ``cfg_train`` is high each lane checks the training pattern after
-deskew, from the first marker after the lane locked. A word that is not the
-expected one counts a training error on that logical lane, and a marker out of
-place restarts the lane's expected sequence. When a lane's bit offset or word
-delay changes, its check stops and starts again at its next marker, so a clean
-training counts no error.
+deskew, from the first marker after the lane locked. The check of every lane
+stays off for 64 ``lclk`` cycles (4 marker periods, ``TRAIN_HOLD``) after
+``cfg_train`` rises, because data words still arrive for a while after a
+training starts and two data bytes of the marker's value 16 words apart can
+lock a lane. A word that is not the expected one counts a training error on
+that logical lane, and a marker out of place restarts the lane's expected
+sequence. When a lane's bit offset or word delay changes, its check stops and
+starts again at its next marker. With a far end that keeps the rule on the
+start of the pattern below, a clean training therefore counts no error,
+whatever data the lanes carried before the pattern.
 
 ``csr_rdata`` holds its value while ``csr_rd`` is low. There are 36
 counters of 16 bits that stop at 65535: training errors of
@@ -406,9 +425,11 @@ Training pattern and start of data
 
 While ``phy<n>_train`` is high the far end sends on all 22 lanes a pattern of
 period 16: the marker ``8'hFF`` (``TRAIN_MARK``) followed by fifteen words of
-``8'h00`` (``TRAIN_FILL``). Lanes may be skewed against each other and each may
-be shifted by 0 to 7 bits. The lanes' skew and bit shifts must not change from
-COMMIT until the run ends.
+``8'h00`` (``TRAIN_FILL``). The pattern must reach the ``phy<n>_rxd`` pins on
+every lane within 16 words of the rise of ``phy<n>_train`` at its pin, the far
+end's reaction and the channel included. Lanes may be skewed against each
+other and each may be shifted by 0 to 7 bits. The lanes' skew and bit shifts
+must not change from COMMIT until the run ends.
 
 The far end sends logical lane *i* on physical lane ``MAP``\ *i*, with the map
 that the host has loaded at both ends. A physical lane that carries no logical
@@ -425,8 +446,11 @@ first beat. The low pulse of one ``lclk_d4`` cycle that COMMIT puts on
 sending the pattern through it.
 
 The partition takes start of data from the deskewed lanes. The vote is armed
-when ``cfg_run`` rises and disarmed when a run starts, so a cut run never
-restarts by itself. While it is armed, a word in which at least 11 (``SOD_VOTES``) of the 20
+when ``cfg_run`` rises. It is disarmed when a run starts, when ``cfg_run``
+falls and by every word whose valid bit is low (a buffer error or a reset), so
+a cut run never restarts by itself and a data word after a lost start-of-data
+word never starts one. The sequencer's start-of-data timeout then retrains the
+link. While it is armed, a word in which at least 11 (``SOD_VOTES``) of the 20
 logical lanes carry ``8'hC3`` starts the run state, so a single lane in error
 cannot hide it. In the run state the partition forwards the data words in beats
 of four words (512 bits) to the top, and ``lnk_run`` is high.
@@ -458,8 +482,13 @@ Receive buffer and switch port
 The top writes each link's rows into its receive buffer of 64 rows (32 beats).
 At the first row of a beat both rows are written if two rows are free, and
 otherwise both are dropped, the link's dropped-beat counter counts one and the
-sticky overflow flag is set. The write pointer that the read side sees moves
-only by whole beats, so a cut beat is never read.
+sticky overflow flag is set. Where the buffer is full but its oldest beat is
+waiting at the port on the edge of the first row, the first row is written in
+place of that beat's row 0, which the read side already holds, and the
+decision waits for the second row: the beat is kept if the oldest beat left on
+that edge, and dropped (and counted) on the second row otherwise. The write
+pointer that the read side sees moves only by whole beats, so a cut beat is
+never read.
 
 A beat goes out as ``sw<n>_data`` with word 0 in bits ``127:0`` and word 3 in
 bits ``511:384``. The port transfers a beat on a ``sw<n>_clk`` rising edge where
@@ -470,17 +499,20 @@ while the block holds a credit and stays high until the transfer.
 Credits and flush
 ~~~~~~~~~~~~~~~~~
 
-The block holds 16 credits (``SW_CREDITS``) after each flush. In every
-``sw<n>_clk`` cycle the count becomes min(16, count - transfer + credit), where
+The block holds 17 credits (``SW_CREDITS``) after each flush. In every
+``sw<n>_clk`` cycle the count becomes min(17, count - transfer + credit), where
 transfer and credit are 1 in a cycle with a transfer and with ``sw<n>_credit``
-high.
+high. ``sw<n>_valid`` is a register, so a credit sampled on edge *T* can carry
+a transfer on edge *T* + 1 at the earliest. The 17th credit covers that cycle,
+so a switch that returns every credit by the edge given below keeps the port
+at one beat per cycle.
 
 ``sw<n>_flush`` is high while the port's logic is in reset, from within 24
 ``lclk`` cycles after ``lrst_n`` falls, and for 8 ``sw<n>_clk`` cycles
 (``SW_FLUSH_CYC``) after it is released. While it is high ``sw<n>_valid`` is 0
 and ``sw<n>_credit`` is ignored. The switch must empty the port's buffer and
 cancel every credit it owes while ``sw<n>_flush`` is high. When it falls the
-block holds 16 credits again.
+block holds 17 credits again.
 
 Rules for integration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -489,8 +521,12 @@ Rules for integration
   only as fast as it fills. It holds 32 beats, and a stall of up to 30
   ``sw<n>_clk`` cycles loses nothing (the first row of a beat is written half
   an ``lclk_d4`` cycle before the read side can take it). Stalls add up until
-  the next training, since the buffer does not drain below its fill. In steady state the switch must keep ``sw<n>_ready`` high and
-  return each credit within 16 ``sw<n>_clk`` cycles of its transfer.
+  the next training, since the buffer does not drain below its fill.
+- In steady state the switch must keep ``sw<n>_ready`` high and return the
+  credit of a transfer on ``sw<n>_clk`` edge *T* so that it is sampled
+  (``sw<n>_credit`` high in the cycle that ends on that edge) on edge *T* + 16
+  at the latest. The switch's buffer must hold the 17 beats that this loop
+  keeps in flight.
 - ``sw<n>_ready`` and ``sw<n>_credit`` may arrive 1.60 ns after the
   ``sw<n>_clk`` edge.
 - Before a retraining the host must quiesce the link's traffic.
@@ -821,8 +857,9 @@ Where requests meet
   and the error is lost. The partition's counters are set to 0 on the fourth
   ``lclk`` edge after the CLEAR's W, and an error that would be counted on
   that edge is lost. With an error in every data word, a read of the counter
-  whose W is *R* ``lclk`` cycles after the CLEAR's returns *R* - 5 or
-  *R* - 4. DROPPED and RXBUF_OVF are set to 0 on both ``lclk_d2`` edges of
+  whose W is *R* ``lclk`` cycles after the CLEAR's returns *R* - 6 or
+  *R* - 5, because the ``lclk_d4`` side reads a copy of the counter taken one
+  ``lclk`` cycle before its edge. DROPPED and RXBUF_OVF are set to 0 on both ``lclk_d2`` edges of
   the ``lclk_d4`` cycle that begins on W, and the CLEAR wins over a drop on
   either of them. With a beat dropped in every cycle, a DROPPED read whose W
   is *R* ``lclk_d4`` cycles after the CLEAR's returns *R* where the drops
@@ -856,8 +893,8 @@ Where requests meet
 - A credit returned in the ``sw<n>_clk`` cycle in which ``sw<n>_flush``
   rises, or in any cycle in which it is sampled high, including the last, is
   ignored; one returned in the first cycle after it falls counts against the
-  16 that the block holds, so the count stays at 16. Either way the port
-  offers exactly 16 beats after a flush until the switch returns a credit
+  17 that the block holds, so the count stays at 17. Either way the port
+  offers exactly 17 beats after a flush until the switch returns a credit
   for them.
 - A ring write in flight when ``ring_rst_n`` comes: if it has not reached
   the ``lclk_d4`` side it has no effect; if it has, it may have taken effect.
@@ -883,7 +920,7 @@ deskew delays by 0). Let *t* be the first ``lclk`` rising edge after the
 let the beat phase *q* (0 to 3) be the number of ``lclk`` cycles from the
 last ``sw<n>_clk`` rising edge at or before *t* to *t*. The beat is then
 transferred on the first ``sw<n>_clk`` rising edge at or after
-*t* + 19 + *F*, where *F* (3 to 5, ``EBUF_START`` plus the synchronizer's
+*t* + 20 + *F*, where *F* (3 to 5, ``EBUF_START`` plus the synchronizer's
 lag) is the true fill at which the elastic buffer started, the same for
 every beat until the buffer starts again. With *F* = 4, as at every
 ``rxclk`` phase in a simulation without delays:
@@ -898,20 +935,24 @@ every beat until the buffer starts again. With *F* = 4, as at every
      - 3
    * - ``lclk`` cycles from *t* to the transfer
      - 24
-     - 23
+     - 27
      - 26
      - 25
 
 Every beat of one training has the same phase and latency, and the four
-phases cover 19 + *F* to 19 + *F* + 3 cycles. The bound above is this figure
-less the fill, rounded to the ``rxclk`` phase.
+phases cover 20 + *F* to 20 + *F* + 3 cycles. The bound above is this figure
+less the fill, rounded up to the ``rxclk`` phase. At the worst beat phase
+(*q* = 1) 27 cycles less a fill of 4 is 23, which the ``rxclk`` phase rounds
+up to 24, so the bound is met with nothing to spare.
 
 Verification of resets and meeting requests
 -------------------------------------------
 
 The sign-off bench (``tb/``) checks the cases below. Runs 1 to 12 are those
 of ``designs/*.json``; ``test_mode``, the two further ``reset_all`` seeds,
-``meet_seq``, ``meet_count`` and ``meet_reset`` are ``[[extra_bench]]`` runs
+``meet_seq``, ``meet_count``, ``meet_reset``, ``release_phase``,
+``credit_loop``, ``stall_phase``, ``sod_reset`` and ``train_data`` are
+``[[extra_bench]]`` runs
 in ``signoff/*.toml``, which count for mutants and coverage but not for the
 ``bench`` check. The ``lrst_n`` release timing (D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
 run, and the exact latency in ``workload`` and ``skew``.
@@ -965,7 +1006,7 @@ run, and the exact latency in ``workload`` and ``skew``.
        stops for test mode, on every link
      - ``test_mode``
    * - A credit returned in the cycles where ``sw<n>_flush`` is high,
-       including the last; exactly 16 beats after the flush
+       including the last; exactly 17 beats after the flush
      - ``reset_lclk``
    * - A credit returned in the cycle of a transfer
      - ``stall``
@@ -987,6 +1028,24 @@ run, and the exact latency in ``workload`` and ``skew``.
        word 2 of a read and of a write to 29 cycles after it, at each
        ``lclk`` phase in turn
      - ``meet_reset``
+   * - ``lrst_n`` released at each ``lclk`` phase of ``lclk_d4``, with
+       ``sw<n>_flush`` falling after D11 at every phase
+     - ``release_phase``
+   * - A credit loop of 16 cycles on every link (each credit sampled on
+       the 16th edge after its transfer): one transfer every cycle, nothing
+       dropped
+     - ``credit_loop``
+   * - A stall of exactly 30 ``sw<n>_clk`` cycles at each beat phase after
+       a retraining: nothing dropped
+     - ``stall_phase``
+   * - A PHY reset that takes the start-of-data word, then a data word with
+       ``8'hC3`` on all lanes: no run starts from data, and the
+       start-of-data timeout retrains
+     - ``sod_reset``
+   * - Trainings after traffic with the far end 0 to 5 words late to the
+       pattern and marker bytes in every 16th data word of one lane: no
+       training error
+     - ``train_data``
 
 The bench finds W of each timed request from the ``sw0_clk`` edges it has
 seen, and the sequencer's steps from the edges of ``phy<n>_train``. Because

@@ -283,28 +283,21 @@ plus the elastic-buffer fill and the deskew delay, with the receive buffer
 empty and the switch ready. The first word of a beat waits longest, so the
 count follows it.
 
-.. list-table::
-   :header-rows: 1
+The partition takes 9 to 10 cycles from capture to the gear register (table
+above). The row then waits for the row register, which loads only between
+``lclk_d2`` edges, the receive buffer's write on the next ``lclk_d2`` edge,
+the read one ``lclk_d2`` cycle later and the read of the beat's second row,
+and the port register loads on the next ``lclk_d4`` edge.
 
-   * - Step
-     - lclk cycles
-   * - Partition, capture to gear register (table above)
-     - 9 to 10
-   * - Receive buffer write on the next ``lclk_d2`` edge
-     - 2
-   * - Read one ``lclk_d2`` cycle later
-     - 2
-   * - Held while the second row of the beat is read
-     - 2
-   * - Port register loaded on the next ``lclk_d4`` edge
-     - 2, or 4 in the other ``lclk_d4`` phase
-   * - Total
-     - 17 to 20
-
-With the ``rxclk`` phase rounded up to a whole cycle the count is 21, which
-leaves 3 to 7 cycles of the 24. No stage may take this reserve to absorb a
-timing problem. The bench prints ``latency_cycles``, the largest latency of any
-word less the fill and delay that it met, rounded up to whole ``lclk`` cycles.
+Counted from the first ``lclk`` edge after the capturing ``rxclk`` edge, the
+beat is transferred 20 to 23 cycles after it, plus the fill, depending on the
+beat phase (:doc:`interface`, Latency and throughput, gives the exact figure
+of each phase). With the ``rxclk`` phase rounded up to a whole cycle the worst
+phase gives 24, exactly the bound, so no stage may be added anywhere on this
+path. The bench prints ``latency_cycles``, the largest latency of any word in
+the workload run less the fill and delay that it met, rounded up to whole
+``lclk`` cycles. That run sees one beat phase only, and the bench's ``skew``
+run reports the latency of all four.
 
 Partition floorplan
 -------------------
