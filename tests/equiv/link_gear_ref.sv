@@ -1,4 +1,4 @@
-// Run state and gear of release 1.2, the equivalence reference
+// Release 1.2 gear with the vote disarmed by an invalid word, the equivalence reference
 
 module link_gear_ref
   import lrx_pkg::*;
@@ -35,6 +35,10 @@ module link_gear_ref
 
   // Arm once per rise of cfg_run, so that data after a cut run cannot start
   // a second run before the sequencer has retrained the link.
+  //
+  // The !in_valid term is release 1.3's intended change of function and the
+  // only change from release 1.2, so that the check holds the rest of the
+  // gear to release 1.2.
   logic cfg_run_d;
   logic armed_q;
   logic run_start;
@@ -47,7 +51,7 @@ module link_gear_ref
       armed_q   <= 1'b0;
     end else begin
       cfg_run_d <= cfg_run;
-      if (!cfg_run || run_start) begin
+      if (!cfg_run || run_start || !in_valid) begin
         armed_q <= 1'b0;
       end else if (!cfg_run_d) begin
         armed_q <= 1'b1;

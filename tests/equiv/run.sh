@@ -9,7 +9,7 @@ CASES=tests/cases/equiv
 # Bounded depth in solver steps, two for each lclk cycle
 DEPTH=${EQUIV_DEPTH:-32}
 
-# Set to 0 to leave out the unbounded proofs, which take about 10 minutes
+# Set to 0 to leave out the unbounded proofs, which take about 25 minutes
 PROVE=${EQUIV_PROVE:-1}
 
 mkdir -p "$WORK"
@@ -54,7 +54,7 @@ $engine
 
 [script]
 plugin -i slang
-read_slang lrx_pkg.sv lrx_clkgate.sv ICGx1_ASAP7_75t_R.sv $(basename "$design") link_${unit}_ref.sv
+read_slang --threads 1 lrx_pkg.sv lrx_clkgate.sv ICGx1_ASAP7_75t_R.sv $(basename "$design") link_${unit}_ref.sv
 read_verilog -sv -formal ${defines[*]} ${unit}_miter.sv
 prep -top ${unit}_miter
 memory_map

@@ -8,6 +8,7 @@ module link_gear
   input  logic                     lclk,
   input  logic                     lclk_d2,
   input  logic                     rst_n,
+  input  logic                     lrst_n,
   input  logic                     scan_en,
 
   input  logic [DATA_BITS-1:0]     in_data,
@@ -35,7 +36,9 @@ module link_gear
   assign sod_seen = in_valid & (sod_total >= 5'(SOD_VOTES));
 
   // Arm once per rise of cfg_run, so that data after a cut run cannot start
-  // a second run before the sequencer has retrained the link.
+  // a second run before the sequencer has retrained the link. A word without
+  // its valid bit disarms the vote too, because the start-of-data word may
+  // have been lost with it and a later data word must never start a run.
   logic cfg_run_d;
   logic armed_q;
   logic run_start;
@@ -48,7 +51,7 @@ module link_gear
       armed_q   <= 1'b0;
     end else begin
       cfg_run_d <= cfg_run;
-      if (!cfg_run || run_start) begin
+      if (!cfg_run || run_start || !in_valid) begin
         armed_q <= 1'b0;
       end else if (!cfg_run_d) begin
         armed_q <= 1'b1;
@@ -87,63 +90,139 @@ module link_gear
     end
   end
 
+  // Retime reset into lclk_d2
+  // Take the port reset, which the top changes only between lclk_d2 edges,
+  // so that the release lands on the same lclk_d2 edge in simulation and in
+  // the gates.
+  logic rst_d2_n;
+
+  always_ff @(posedge lclk_d2) begin
+    rst_d2_n <= lrst_n;
+  end
+
+  // Find the lclk_d2 phase in lclk
+  // A toggle on lclk_d2 edge E shows in toggle_seen_q after E+1 and in
+  // toggle_last_q after E+2, so d2_edge_next is high in every lclk cycle
+  // that ends on an lclk_d2 edge.
+  logic d2_toggle;
+  logic toggle_seen_q;
+  logic toggle_last_q;
+  logic d2_edge_next;
+
+  always_ff @(posedge lclk_d2) begin
+    if (!rst_d2_n) begin
+      d2_toggle <= 1'b0;
+    end else begin
+      d2_toggle <= ~d2_toggle;
+    end
+  end
+
+  always_ff @(posedge lclk) begin
+    if (!rst_n) begin
+      toggle_seen_q <= 1'b0;
+      toggle_last_q <= 1'b0;
+    end else begin
+      toggle_seen_q <= d2_toggle;
+      toggle_last_q <= toggle_seen_q;
+    end
+  end
+
+  assign d2_edge_next = toggle_seen_q ^ toggle_last_q;
+
   // Pair words
   // A row's second word, at an odd index, always comes in the cycle after its
   // first, since an invalid word ends the run and a run start clears the
   // index. The first word therefore loads only at even indexes of the run.
   // An odd index is never a beat boundary, so row_done needs no cfg_run term.
+  //
+  // row_q feeds lclk_d2 flops, which take the value from before a shared
+  // edge, so row_q must never change on an lclk_d2 edge. A row completed in
+  // a cycle that ends on one parks its second word in second_word_q and
+  // loads one lclk cycle later, which the lclk_d2 flops see on the same
+  // edge as they would have seen it directly.
   logic [DATA_BITS-1:0]   first_word_q;
+  logic [DATA_BITS-1:0]   second_word_q;
   logic [2*DATA_BITS-1:0] row_q;
   logic                   first_load;
   logic                   row_done;
-  logic                   first_clk;
-  logic                   row_clk;
+  logic                   row_park;
+  logic                   row_load;
+  logic                   row_parked_q;
   logic                   row_new_q;
   logic                   row_valid_q;
 
   assign first_load = run & cfg_run & ~word_index_q[0];
   assign row_done   = run & in_valid & word_index_q[0];
+  assign row_park   = row_done & d2_edge_next;
+  assign row_load   = (row_done & ~d2_edge_next) | row_parked_q;
 
-  lrx_clkgate u_first_gate (
-    .clk     (lclk),
-    .en      (first_load),
-    .test_en (scan_en),
-    .gclk    (first_clk)
-  );
-
-  lrx_clkgate u_row_gate (
-    .clk     (lclk),
-    .en      (row_done),
-    .test_en (scan_en),
-    .gclk    (row_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    first_word_q <= in_data;
+  always_ff @(posedge lclk) begin
+    if (!rst_n) begin
+      row_parked_q <= 1'b0;
+    end else begin
+      row_parked_q <= row_park;
+    end
   end
 
-  always_ff @(posedge row_clk) begin
-    row_q <= {in_data, first_word_q};
+  // Gate each pair of data lanes on its own. The tree builder takes a gate as
+  // a leaf, and one gate over the whole row clocked it two levels late.
+  localparam int PAIR_BITS = 2 * WORD_BITS;
+
+  for (genvar p = 0; p < DATA_LANES / 2; p++) begin : g_pair
+    logic pair_first_clk;
+    logic pair_second_clk;
+    logic pair_row_clk;
+
+    lrx_clkgate u_first_gate (
+      .clk     (lclk),
+      .en      (first_load),
+      .test_en (scan_en),
+      .gclk    (pair_first_clk)
+    );
+
+    lrx_clkgate u_second_gate (
+      .clk     (lclk),
+      .en      (row_park),
+      .test_en (scan_en),
+      .gclk    (pair_second_clk)
+    );
+
+    lrx_clkgate u_row_gate (
+      .clk     (lclk),
+      .en      (row_load),
+      .test_en (scan_en),
+      .gclk    (pair_row_clk)
+    );
+
+    always_ff @(posedge pair_first_clk) begin
+      first_word_q[PAIR_BITS*p +: PAIR_BITS] <= in_data[PAIR_BITS*p +: PAIR_BITS];
+    end
+
+    always_ff @(posedge pair_second_clk) begin
+      second_word_q[PAIR_BITS*p +: PAIR_BITS] <= in_data[PAIR_BITS*p +: PAIR_BITS];
+    end
+
+    always_ff @(posedge pair_row_clk) begin
+      row_q[PAIR_BITS*p +: PAIR_BITS] <= first_word_q[PAIR_BITS*p +: PAIR_BITS];
+      if (row_parked_q) begin
+        row_q[DATA_BITS + PAIR_BITS*p +: PAIR_BITS] <= second_word_q[PAIR_BITS*p +: PAIR_BITS];
+      end else begin
+        row_q[DATA_BITS + PAIR_BITS*p +: PAIR_BITS] <= in_data[PAIR_BITS*p +: PAIR_BITS];
+      end
+    end
   end
 
   // Hold each row and its valid bit for two lclk cycles. Exactly one lclk_d2
-  // edge falls in that window, whatever the divider phase, so every row is
-  // sent once and no phase detection is needed.
+  // edge falls in that window, and since a row loads only on an edge that is
+  // not an lclk_d2 edge, that lclk_d2 edge is the one after the load.
   always_ff @(posedge lclk) begin
     if (!rst_n) begin
       row_new_q   <= 1'b0;
       row_valid_q <= 1'b0;
     end else begin
-      row_new_q   <= row_done;
-      row_valid_q <= row_done | row_new_q;
+      row_new_q   <= row_load;
+      row_valid_q <= row_load | row_new_q;
     end
-  end
-
-  // Retime reset into lclk_d2
-  logic rst_d2_n;
-
-  always_ff @(posedge lclk_d2) begin
-    rst_d2_n <= rst_n;
   end
 
   // Register output row

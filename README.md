@@ -181,7 +181,10 @@ Closed for release 1.3:
   optimistic and 8.60 ps pessimistic). The top's hand-off views are written
   the same way.
 - The deskew and gearbox are held to release 1.2's by bounded and unbounded
-  proofs (`make equiv`, in CI), and the bench passes on both levels.
+  proofs (`make equiv`, in CI), and the bench passes on both levels. The
+  gearbox's reference takes release 1.3's change to the start-of-data vote,
+  and its proof runs `lclk_d2` from a divider held at the start of each
+  reset, as the top's is.
 - On the complete build (runs/029), the partition's whole sign-off gives
   SIGNOFF PASS with 28 checks and the top's passes 28 checks, failing only
   `levels` on a pending row that the partition's PASS had made void and
@@ -312,7 +315,8 @@ failing on any missing input.
 clock domain (`POWER_BUILD`, `POWER_LEVELS`), and `make power-estimate`
 simulates the workload on a partition database's own netlist and reports its
 power at TT, before routing too (`POWER_ODB`, `POWER_SPEF`). `make equiv`
-proves the deskew and gearbox against release 1.2's modules.
+proves the deskew and gearbox against release 1.2's modules, the gearbox's
+with release 1.3's change to the start-of-data vote.
 
 `make view-flat` times the top through the partition's views as sign-off
 does and both levels flat with the same reference registers, on runs/019's
