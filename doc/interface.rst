@@ -857,13 +857,14 @@ Where requests meet
   and the error is lost. The partition's counters are set to 0 on the fourth
   ``lclk`` edge after the CLEAR's W, and an error that would be counted on
   that edge is lost. With an error in every data word, a read of the counter
-  whose W is *R* ``lclk`` cycles after the CLEAR's returns *R* - 6 or
-  *R* - 5, because the ``lclk_d4`` side reads a copy of the counter taken one
-  ``lclk`` cycle before its edge. DROPPED and RXBUF_OVF are set to 0 on both ``lclk_d2`` edges of
+  whose W is *R* ``lclk`` cycles after the CLEAR's returns *R* - 6, because
+  the ``lclk_d4`` side reads a copy of the counter taken one ``lclk`` cycle
+  before its edge. DROPPED and RXBUF_OVF are set to 0 on both ``lclk_d2`` edges of
   the ``lclk_d4`` cycle that begins on W, and the CLEAR wins over a drop on
   either of them. With a beat dropped in every cycle, a DROPPED read whose W
-  is *R* ``lclk_d4`` cycles after the CLEAR's returns *R* where the drops
-  fall between ``lclk_d4`` edges and *R* - 1 where they fall on them. The
+  is *R* ``lclk_d4`` cycles after the CLEAR's returns *R*. A full buffer
+  counts each drop on the ``lclk_d2`` edge between two ``lclk_d4`` edges,
+  whichever edge the beat's first row comes on. The
   same holds for ``lnk_ebuf_err``, which is set
   again in every ``lclk`` cycle while ``phy<n>_rst_n`` is asserted (from the
   third ``lclk`` edge after it falls to the third after it rises), so a

@@ -2616,9 +2616,9 @@ module lrx_tb;
 
   // Counters that count in every cycle. With a parity error in every data
   // word, a read taking effect on edge R after a CLEAR taking effect on edge
-  // W returns R-W-6 or R-W-5 in lclk cycles, the read and the increment on R
-  // being free in order. With a beat dropped in every lclk_d4 cycle, DROPPED
-  // reads R-W in lclk_d4 cycles.
+  // W returns R-W-6 in lclk cycles, since the read takes a copy made on R-1.
+  // With a beat dropped in every lclk_d4 cycle, DROPPED reads R-W in lclk_d4
+  // cycles.
 
   task automatic run_meet_count();
     real         clear_edge;
@@ -2642,8 +2642,8 @@ module lrx_tb;
         int expected;
         timed_read(link, PERR + 8'(lane), next_ring_edge($realtime + 40.0 + 10.0 * real'(read)), value, read_edge);
         expected = lclk_cycles(clear_edge, read_edge) - CLEAR_LOST;
-        if (int'(value) != expected && int'(value) != expected + 1) begin
-          report_error($sformatf("link %0d: PERR%0d read %0d lclk cycles after a CLEAR with an error in every word is %0d, expected %0d or %0d", link, lane, lclk_cycles(clear_edge, read_edge), value, expected, expected + 1));
+        if (int'(value) != expected) begin
+          report_error($sformatf("link %0d: PERR%0d read %0d lclk cycles after a CLEAR with an error in every word is %0d, expected %0d", link, lane, lclk_cycles(clear_edge, read_edge), value, expected));
         end
       end
       expect_reg(link, PERR + 8'((lane + 1) % DATA_LANES), 16'hFFFF, 16'h0000, "PERR of a clean lane");

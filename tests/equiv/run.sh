@@ -9,7 +9,7 @@ CASES=tests/cases/equiv
 # Bounded depth in solver steps, two for each lclk cycle
 DEPTH=${EQUIV_DEPTH:-32}
 
-# Set to 0 to leave out the unbounded proofs, which take about 25 minutes
+# Set to 0 to leave out the unbounded proofs, which take about 13 minutes side by side
 PROVE=${EQUIV_PROVE:-1}
 
 mkdir -p "$WORK"
@@ -78,10 +78,12 @@ EOF
   if [[ $verdict == "$expect" ]]; then
     echo "  as expected"
     passed=$((passed + 1))
+    echo pass >"$WORK/$name.result"
   else
     echo "  not as expected; last lines of $log:"
     tail -n 15 "$log" | sed 's/^/    /'
     failed=$((failed + 1))
+    echo fail >"$WORK/$name.result"
   fi
 }
 
@@ -96,9 +98,21 @@ run_case gear_row_cut gear $CASES/gear_row_cut.sv bmc FAIL
 run_case gear_first_cfg_run gear $CASES/gear_first_cfg_run.sv bmc FAIL
 
 # unbounded proofs of the design
+# Run the two proofs side by side, since each takes over ten minutes on one
+# core, and count them from their result files.
 if [[ $PROVE == 1 ]]; then
-  run_case gear_prove gear rtl/link_gear.sv prove PASS
-  run_case deskew_prove deskew rtl/link_deskew.sv prove PASS
+  rm -f "$WORK/gear_prove.result" "$WORK/deskew_prove.result"
+  run_case gear_prove gear rtl/link_gear.sv prove PASS >"$WORK/gear_prove.out" &
+  run_case deskew_prove deskew rtl/link_deskew.sv prove PASS >"$WORK/deskew_prove.out" &
+  wait
+  for name in gear_prove deskew_prove; do
+    cat "$WORK/$name.out"
+    if [[ $(cat "$WORK/$name.result" 2>/dev/null) == pass ]]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  done
 else
   echo "equiv: unbounded proofs left out"
 fi
