@@ -10,7 +10,7 @@ module link_csr
   input  logic                            lclk_d2,
   input  logic                            lclk_d4,
   input  logic                            rst_n,
-  input  logic                            lrst_n,
+  input  logic                            divided_rst_n,
   input  logic                            scan_en,
 
   input  logic [LOG_LANES*CNT_BITS-1:0]   train_count,
@@ -52,13 +52,12 @@ module link_csr
   end
 
   // Retime reset into lclk_d4
-  // Take the port reset, which the top changes only between lclk_d2 edges,
-  // so that the release lands on the same lclk_d4 edge in simulation and in
-  // the gates.
+  // divided_rst_n changes only between lclk_d2 edges, so the release lands
+  // on the same lclk_d4 edge in simulation and in the gates.
   logic rst_d4_n;
 
   always_ff @(posedge lclk_d4) begin
-    rst_d4_n <= lrst_n;
+    rst_d4_n <= divided_rst_n;
   end
 
   // Take the address on the middle lclk_d2 edge
@@ -119,8 +118,9 @@ module link_csr
   // Hold status for lclk_d4
   // The lclk_d4 flops take the value from before a shared edge, so they read
   // copies that load on E+3 only, one lclk cycle before the next lclk_d4
-  // edge, and never change on one. The copies load on every edge in reset,
-  // so that they hold reset values when the lclk_d4 side leaves reset.
+  // edge, and never change on one. They also load on every edge while both
+  // sides are in reset, so that they hold reset values when the lclk_d4 side
+  // leaves reset.
   logic                            hold_en;
   logic                            hold_clk;
   logic [CNT_BITS-1:0]             read_hold;
@@ -132,7 +132,7 @@ module link_csr
   logic                            ebuf_ok_hold;
   logic                            ebuf_err_hold;
 
-  assign hold_en = hold_load_q | ~rst_n;
+  assign hold_en = hold_load_q | (~rst_n & ~rst_d4_n);
 
   lrx_clkgate u_hold_gate (
     .clk     (lclk),

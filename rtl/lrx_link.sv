@@ -48,9 +48,19 @@ module lrx_link
   // The local copy gets a whole lclk cycle to fan out over the partition,
   // rather than what is left of one after the route from the top.
   logic lclk_rst_n;
+  logic divided_rst_n;
 
   always_ff @(posedge lclk) begin
     lclk_rst_n <= lrst_n;
+  end
+
+  // Copy it again for the lclk_d2 and lclk_d4 retimes
+  // The top changes lrst_n only between lclk_d2 edges, so lclk_rst_n changes
+  // on them and this copy between them again. The retimes then read a
+  // register that never changes on a shared edge, over an internal path of
+  // one lclk period.
+  always_ff @(posedge lclk) begin
+    divided_rst_n <= lclk_rst_n;
   end
 
   // Capture PHY words
@@ -186,7 +196,7 @@ module lrx_link
     .lclk      (lclk),
     .lclk_d2   (lclk_d2),
     .rst_n     (lclk_rst_n),
-    .lrst_n    (lrst_n),
+    .divided_rst_n (divided_rst_n),
     .scan_en   (scan_en),
     .in_data   (dbi_data),
     .in_valid  (dbi_valid),
@@ -220,7 +230,7 @@ module lrx_link
     .lclk_d2      (lclk_d2),
     .lclk_d4      (lclk_d4),
     .rst_n        (lclk_rst_n),
-    .lrst_n       (lrst_n),
+    .divided_rst_n (divided_rst_n),
     .scan_en      (scan_en),
     .train_count  (train_count),
     .parity_count (parity_count),
