@@ -280,13 +280,11 @@ clocks share, because in the layout the divided clocks arrive after ``lclk``
 and take the value from before such an edge. ``lnk_data`` and ``lnk_valid``
 come from a row register that loads only between ``lclk_d2`` edges.
 ``lnk_locked`` to ``lnk_ebuf_err`` and ``csr_rdata`` carry copies that the
-partition takes one ``lclk`` cycle before each ``lclk_d4`` edge, and the
-``lclk_d2`` and ``lclk_d4`` resets are retimed from ``lrst_n``, which the top
-changes only between ``lclk_d2`` edges. While the partition's ``lclk`` logic
-is in reset the copies load on every ``lclk`` edge, so for one ``lclk_d4``
-cycle after ``lrst_n`` is asserted ``lnk_locked``, ``lnk_offset`` and
-``lnk_phase`` can differ between simulation and the layout. Every register
-that reads them is in reset by then.
+partition takes one ``lclk`` cycle before each ``lclk_d4`` edge (and on every
+``lclk`` edge while both its ``lclk`` and ``lclk_d4`` sides are in reset).
+The ``lclk_d2`` and ``lclk_d4`` resets are retimed from a second ``lclk``
+copy of ``lrst_n``. The top changes ``lrst_n`` only between ``lclk_d2``
+edges, so that copy changes only between them too.
 
 Link data path
 --------------

@@ -6,8 +6,9 @@
 #   link     the partition's flow through placement and the checks on it
 #            (build/lrx_link, build/signoff_early/lrx_link)
 #   top      the top's synthesis and early sign-off, then the sign-off bench
+#            and the bench with the gates' clock order
 #            (build/lrx_top/synth, build/signoff_early/lrx_top,
-#            build/ci/top_bench, build/ci/link_bench)
+#            build/ci/top_bench, build/ci/link_bench, build/ci/clkrace)
 #   mutants  mutants and coverage (build/ci/top_mutants)
 #   sim      the model's tests, the clock-phase and four-state simulations,
 #            the equivalence checks and the view against flat comparison on
@@ -75,6 +76,8 @@ top_lane() {
     # sign-off bench on RTL
     step bench_top signoff_step $ci/top_bench "$top_jobs" signoff/lrx_top.toml --only lock,design,bench
     step bench_link signoff_step $ci/link_bench "$top_jobs" signoff/lrx_link.toml --only lock,design,bench
+    # the bench with the divider's clocks in the gates' order
+    step clkrace env CLKRACE_DIR=$ci/clkrace CLKRACE_JOBS="$top_jobs" bash tests/clkrace/run.sh
 }
 
 mutant_lane() {
@@ -105,7 +108,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in model bench_top bench_link mutants clkphase fourstate equiv view_flat_test link_flow link_floorplan scan_link early_link early_top; do
+for name in model bench_top bench_link clkrace mutants clkphase fourstate equiv view_flat_test link_flow link_floorplan scan_link early_link early_top; do
     if [[ $(cat "$ci/$name.status" 2>/dev/null) == pass ]]; then
         passed=$((passed + 1))
     else

@@ -52,15 +52,18 @@ module gear_miter;
 
   assign lclk_d2 = div2_q;
 
-  // Drive the port reset and its copy in lclk
-  // lrst_n stands for the top's rst_link_n and rst_n for the partition's
-  // lclk_rst_n, one lclk flop behind it.
+  // Drive the port reset and its copies in lclk
+  // lrst_n stands for the top's rst_link_n, rst_n for the partition's
+  // lclk_rst_n one lclk flop behind it, and divided_rst_n for its second
+  // copy, which feeds the lclk_d2 retime.
   logic lrst_n = 1'b0;
   logic rst_n;
+  logic divided_rst_n;
 
   always @(posedge lclk) begin
-    lrst_n <= lrst_next;
-    rst_n  <= lrst_n;
+    lrst_n        <= lrst_next;
+    rst_n         <= lrst_n;
+    divided_rst_n <= rst_n;
   end
 
   // Count lclk edges since the port reset fell
@@ -132,9 +135,9 @@ module gear_miter;
   link_gear u_new (
     .lclk      (lclk),
     .lclk_d2   (lclk_d2),
-    .rst_n     (rst_n),
-    .lrst_n    (lrst_n),
-    .scan_en   (1'b0),
+    .rst_n         (rst_n),
+    .divided_rst_n (divided_rst_n),
+    .scan_en       (1'b0),
     .in_data   (in_data),
     .in_valid  (in_valid),
     .sod_count (sod_count),

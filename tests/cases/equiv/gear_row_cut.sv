@@ -8,7 +8,7 @@ module link_gear
   input  logic                     lclk,
   input  logic                     lclk_d2,
   input  logic                     rst_n,
-  input  logic                     lrst_n,
+  input  logic                     divided_rst_n,
   input  logic                     scan_en,
 
   input  logic [DATA_BITS-1:0]     in_data,
@@ -91,13 +91,12 @@ module link_gear
   end
 
   // Retime reset into lclk_d2
-  // Take the port reset, which the top changes only between lclk_d2 edges,
-  // so that the release lands on the same lclk_d2 edge in simulation and in
-  // the gates.
+  // divided_rst_n changes only between lclk_d2 edges, so the release lands
+  // on the same lclk_d2 edge in simulation and in the gates.
   logic rst_d2_n;
 
   always_ff @(posedge lclk_d2) begin
-    rst_d2_n <= lrst_n;
+    rst_d2_n <= divided_rst_n;
   end
 
   // Find the lclk_d2 phase in lclk
