@@ -593,3 +593,76 @@ on release 1.3's complete build (runs/029).
        like the other columns (runs/030). The clock report on a top built
        with it has not run.
      - ``make clock-report``, the top ECO's lag lines
+
+RTL repairs
+-----------
+
+Five faults of the RTL were repaired together (runs/031). The repaired RTL,
+the bench's new runs and the specification's new text were read by one
+reviewer who had no part in them, working cases cycle by cycle on both
+divider models. Rows RR-01 to RR-05 come from that reading, RR-06 and RR-07
+from the gear's proof and from the first layout of the repairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RR-01
+     - ``meet_seq`` fails on the repaired RTL at the release phase whose
+       fourth ``lclk`` edge is an ``lclk_d4`` edge. The bench's release check
+       took the ``sw<n>_clk`` rise on that edge as D1, which the early
+       release of the old RTL had hidden.
+     - serious
+     - The check waits for the first ``sw<n>_clk`` rise after the fourth
+       ``lclk`` edge.
+     - ``meet_seq``, ``release_phase``
+   * - RR-02
+     - ``meet_count`` expects a counter read of *R* - 5 or *R* - 4 after a
+       CLEAR; the repaired RTL returns *R* - 6 from the ``lclk`` copy.
+     - serious
+     - The bench expects exactly *R* - 6, which also catches a mutant of the
+       copy's load phase that survived the looser check.
+     - ``meet_count``
+   * - RR-03
+     - While the partition's ``lclk`` side was in reset the status copies
+       loaded on every edge, an ``lclk_d4`` edge among them, one cycle
+       before the ``lclk_d4`` side entered reset.
+     - minor
+     - The copies load in reset only while both sides are in reset.
+     - ``make clkrace``, ``make fourstate``
+   * - RR-04
+     - The list of bench cases still said 16 beats after a flush.
+     - minor
+     - Corrected to 17.
+     - ``reset_lclk``
+   * - RR-05
+     - ``make signoff`` lost the metal-ECO steps without a word, and the
+       new script was not in the tree.
+     - minor
+     - The README says why the steps left and at which commit they run, and
+       ``tests/clkrace`` is committed.
+     - README
+   * - RR-06
+     - The gear's proof passes a copy of the gear without the parking of a
+       row completed on an ``lclk_d2`` edge, since the proof takes every
+       flop's value from before the step. It differs from release 1.2's
+       gear only after an ``lrst_n`` pulse shorter than four cycles.
+     - minor
+     - None in the proof, which cannot see a fault of event-driven
+       simulation; ``make clkrace`` covers the parking. The pulse is below
+       the specified minimum of ``lrst_n``.
+     - ``make clkrace``, ``make equiv``
+   * - RR-07
+     - Taken straight from the ``lrst_n`` port, the partition's ``lclk_d2``
+       and ``lclk_d4`` reset retimes had a window of under 93 ps at FF
+       within the port's 480 ps budget and missed hold by 31 and 32 ps
+       after routing.
+     - serious
+     - They are retimed from a second ``lclk`` copy of ``lrst_n``, which
+       changes only between ``lclk_d2`` edges.
+     - the partition's ``slack``
