@@ -116,7 +116,10 @@ script on the final layouts of both levels (runs/010, runs/011).
        beat reaches the port after 23 to 26 cycles.
      - serious
      - The held first row and the SRAM output load the port register
-       directly, and the count is 17 to 20 cycles.
+       directly. A beat is transferred 20 to 23 cycles plus the fill after
+       the first ``lclk`` edge that follows the capture of its word 0,
+       depending on the beat phase (:doc:`interface`, Latency and
+       throughput).
      - ``workload`` (``latency_cycles`` against 24)
    * - DR-11
      - At the top ``rxclk`` reaches no register, so the PHY window counts from

@@ -327,11 +327,14 @@ the write side checks nothing.
 - An overflow is flagged while the true fill is at most 8, before an unread
   entry can be overwritten. While ``lclk`` runs, no word that was overwritten
   or not yet written is read out as valid.
-- In functional mode ``lclk`` may stop only while no link is in the run
-  state. The read side cannot see a stop in time, so a stop during a run can
-  pass words that were overwritten during the stop to the switch before the
-  buffer error ends the run. A stop of 16 words wraps the pointers and raises
-  no buffer error at all.
+- In functional mode ``lclk`` may stop only while no link is in the SOD step
+  or the run state. A host ensures this, for example, by stopping every link
+  (``CTRL.STOP``) before it stops ``lclk``. The read side cannot see a stop in
+  time: during a run a stop can pass words that were overwritten during the
+  stop to the switch before the buffer error ends the run, and in the SOD step
+  a data word read after the stop can start the run state and frame its
+  beats. A stop of 16 words wraps the pointers and raises no buffer
+  error at all.
 - After a start the buffer tolerates a phase wander of the two clocks from one
   word toward underflow to two words toward overflow. A frequency offset is
   outside the mesochronous contract and ends in a buffer error.
@@ -627,9 +630,9 @@ Test mode
 
 ``test_mode`` changes only while ``lclk`` is stopped low, and ``lclk`` may be
 stopped low for that. In functional mode ``lclk`` may stop only while no link
-is in the run state, because a stop during a run can pass words that were
-overwritten during the stop to the switch before the buffer error ends the
-run. With ``test_mode`` high and ``scan_en`` low every register of
+is in the SOD step or the run state (see Capture and elastic buffer); a host
+ensures this, for example, by stopping every link (``CTRL.STOP``) before it
+stops ``lclk``. With ``test_mode`` high and ``scan_en`` low every register of
 the block is clocked by ``lclk``: ``lclk_d2`` and ``lclk_d4`` follow ``lclk``
 through the clock muxes, the divider is held, and the reset synchronizers are
 bypassed, so each reset acts from its pin. Every register takes one step on
