@@ -47,11 +47,135 @@ lassign [report_window $eco_dir/window_route.txt] worst_setup worst_hold
 puts [format "eco: routed capture window, worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
   $worst_setup $worst_hold]
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
+# Take hold buffers out of paths that come within eco_setup_target of setup
+# at SS, one at a time and the slowest first, while the worst hold through
+# each at FF keeps at least eco_hold_keep. Hold repair before routing works
+# with both corners loaded and can buffer an input whose hold is ample at FF
+# alone. Only a buffer whose output drives the path's next pin alone is taken,
+# so no other path loses delay. The rerouting below moves slack by up to
+# about 30 ps on the capture bits, and flat timing reads hold inside a
+# partition up to 6 ps worse than the partition alone (ps).
+set eco_setup_target 20
+set eco_hold_keep 30
+proc pin_instance { name } {
+  return [string range $name 0 [expr { [string last / $name] - 1 }]]
+}
+# A path's points as pin names, directions and arrivals, read at once, because
+# the next find_timing_paths frees the path ends of the last one.
+proc path_points { end } {
+  set points {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    lappend points [list [get_full_name $pin] [get_property $pin direction] [get_property $point arrival]]
+  }
+  return $points
+}
+proc cell_delay { points name } {
+  set in ""
+  set out ""
+  foreach point $points {
+    lassign $point pin direction arrival
+    if { [pin_instance $pin] ne $name } {
+      continue
+    }
+    if { $direction eq "input" } {
+      set in $arrival
+    } else {
+      set out $arrival
+    }
+  }
+  if { $in eq "" || $out eq "" } {
+    return ""
+  }
+  return [expr { $out - $in }]
+}
+set setup_ends {}
+foreach end [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_target \
+               -group_path_count 100 -endpoint_path_count 1] {
+  lappend setup_ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack] \
+                        [path_points $end]]
+}
+set capture_names {}
+foreach name [dict keys $capture_flops] {
+  dict set capture_names [string map {\\ {}} $name] 1
+}
+set hold_taken 0
+set setup_paths 0
+foreach setup_end $setup_ends {
+  lassign $setup_end endpoint setup points
+  # The capture bits' window is centred above, not here.
+  if { [dict exists $capture_names [string map {\\ {}} [pin_instance $endpoint]]] } {
+    continue
+  }
+  incr setup_paths
+  set candidates {}
+  foreach point $points {
+    lassign $point pin direction arrival
+    if { $direction ne "output" } {
+      continue
+    }
+    set name [pin_instance $pin]
+    if { ![string match hold* $name] } {
+      continue
+    }
+    set buffer [$block findInst $name]
+    set output [[$buffer findITerm Y] getNet]
+    if { [llength [$output getITerms]] != 2 || [llength [$output getBTerms]] != 0 } {
+      continue
+    }
+    set slow [cell_delay $points $name]
+    set hold_end [find_timing_paths -path_delay min -corner fast -through [get_pins $name/Y]]
+    set hold [get_property $hold_end slack]
+    set fast [cell_delay [path_points $hold_end] $name]
+    if { $slow eq "" || $fast eq "" } {
+      continue
+    }
+    lappend candidates [list $name $slow $fast $hold]
+  }
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate name slow fast hold
+    if { $setup >= $eco_setup_target } {
+      break
+    }
+    if { $hold - $fast < $eco_hold_keep } {
+      continue
+    }
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set load ""
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        set load $iterm
+      }
+    }
+    foreach object [list $input $output $buffer] {
+      $object setDoNotTouch 0
+    }
+    $load disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $load connect $input
+    set setup [expr { $setup + $slow }]
+    incr hold_taken
+    puts [format "eco: %s taken out of the path to %s (%.1f ps at SS, %.1f ps at FF, hold %.1f ps before)" \
+      $name $endpoint $slow $fast $hold]
+  }
+  if { $setup < 0 } {
+    puts [format "eco: the path to %s still misses setup at SS by an estimated %.1f ps" $endpoint [expr { -$setup }]]
+  }
+}
+puts "eco: $hold_taken hold buffers taken out of $setup_paths paths, not at the capture bits, within $eco_setup_target ps of setup at SS"
+
 # Take matching cells out where setup at SS has less margin than hold at FF.
 # Routing lengthened the slow corner's data paths more than the fast one's,
 # so the bits that the clock tree stage centred came out short of setup.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
 set removed 0
 set swapped 0
 foreach name [dict keys $capture_flops] {
@@ -151,6 +275,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
 detailed_placement
 check_placement -verbose
 puts "eco: $scan_delays scan input delay buffers"
