@@ -1,19 +1,19 @@
 name,figure,value
 lrx_link,bench_latency_cycles,20
 lrx_link,bench_rx_bits_per_cycle,512
-lrx_link,cell_area_um2,4907.28
+lrx_link,cell_area_um2,4907.13
 lrx_link,core_area_um2,7120.43
 lrx_link,die_area_um2,7512.93
 lrx_link,excepted_endpoints,916
 lrx_link,exceptions,18
-lrx_link,hold_slack_ns,0.007859
+lrx_link,hold_slack_ns,0.007655
 lrx_link,max_delays_ns,0.8889
 lrx_link,period_ns,0.8889
-lrx_link,power_mw,15.1214
-lrx_link,setup_slack_ns,-0.007613
+lrx_link,power_mw,15.1194
+lrx_link,setup_slack_ns,0.013459
 lrx_link,synth_cells,24484
 lrx_link,timed_endpoints,26324
-lrx_link,wire_length_um,187493
+lrx_link,wire_length_um,187350
 lrx_top,bench_latency_cycles,20
 lrx_top,bench_rx_bits_per_cycle,512
 lrx_top,cell_area_um2,4661.85
