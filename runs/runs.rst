@@ -430,7 +430,56 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,611
      - 030-clock-fixes-trial.rst
-
+   * - release 1.4, repaired RTL, partition with the resets retimed from the port
+     - lrx_link
+     - GDS (stopped before sign-off): flow read hold -31.4 and -32.1 ps into the lclk_d2 and lclk_d4 reset retimes
+     - -2.5
+     - -2.5
+     - -32.1
+     - 0
+     - 0 router markers
+     - 
+     - 031-rtl-repairs.rst
+   * - release 1.4, repaired RTL, partition (12f540f)
+     - lrx_link
+     - GDS, whole sign-off, 26 passed, slack failed on one input path, record then recorded
+     - -7.6
+     - -7.6
+     - +7.9
+     - 0
+     - 0 router markers, DRC passed
+     - 4,907
+     - 031-rtl-repairs.rst
+   * - release 1.4, top on the partition of 12f540f
+     - lrx_top
+     - GDS, whole sign-off, 28 passed, levels and record failed; clock report failed (lclk insertion 648.0 ps, skew 117.8 ps at SS)
+     - +31.2
+     - 0
+     - +5.9
+     - 0
+     - 0 router markers, DRC passed
+     - 4,782
+     - 031-rtl-repairs.rst
+   * - release 1.4, partition after the hold-buffer ECO (7437075)
+     - lrx_link
+     - GDS, whole sign-off, SIGNOFF PASS with 28 checks after its figures were recorded
+     - +13.5
+     - 0
+     - +7.7
+     - 0
+     - 0 router markers, DRC passed
+     - 4,907
+     - 031-rtl-repairs.rst
+   * - release 1.4, top on the partition of 7437075
+     - lrx_top
+     - GDS, whole sign-off with --record, 28 passed, electrical failed (two partition scan pins over the slew limit); clock report failed (lclk insertion 665.3 ps, skew 122.4 ps at SS); flat timing passed
+     - +25.1
+     - 0
+     - +8.8
+     - 0
+     - 0 router markers, DRC passed
+     - 4,756
+     - 031-rtl-repairs.rst
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with
 flat timing on release 1.1's build, and runs/023-views-with-ocv.rst corrects

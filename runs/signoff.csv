@@ -16,19 +16,19 @@ lrx_link,timed_endpoints,26324
 lrx_link,wire_length_um,187350
 lrx_top,bench_latency_cycles,20
 lrx_top,bench_rx_bits_per_cycle,512
-lrx_top,cell_area_um2,4661.85
+lrx_top,cell_area_um2,4755.49
 lrx_top,core_area_um2,56232.8
 lrx_top,die_area_um2,57563
 lrx_top,excepted_endpoints,490
 lrx_top,exceptions,22
-lrx_top,hold_slack_ns,0.009806
+lrx_top,hold_slack_ns,0.008808
 lrx_top,max_delays_ns,4.4445
 lrx_top,period_ns,0.8889
-lrx_top,power_mw,116.444
-lrx_top,setup_slack_ns,0.016607
-lrx_top,synth_cells,25628
-lrx_top,timed_endpoints,31683
-lrx_top,wire_length_um,317687
+lrx_top,power_mw,118.117
+lrx_top,setup_slack_ns,0.025107
+lrx_top,synth_cells,25330
+lrx_top,timed_endpoints,31723
+lrx_top,wire_length_um,320123
 lrx_top_eco,bench_latency_cycles,20
 lrx_top_eco,bench_rx_bits_per_cycle,512
 lrx_top_eco,cell_area_um2,4678.26

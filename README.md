@@ -21,26 +21,28 @@ all 666 items equal). Its sign-off is not rerun, because sign-off's `lock`
 check of that commit would compare its bench with release 1.3's locked
 bench.
 
-Release 1.3 is in progress and not signed off. It respins both levels from
-synthesis with STATUS.LINK_DOWN in the RTL and takes power down at the
-bench's `workload` run. The partition's matching delay on the receive data
-is built of delay cells instead of `BUFx4f` chains, the deskew history is a
-buffer written in place behind its own clock gates, the gearbox is gated by
-pairs of data lanes, and power is recovered before the clock tree (runs/022
-for the levers, runs/025, runs/027). The partition's timing views carry its
-own OCV in their checks (runs/023). The figures of release 1.3 below come
-from its complete build at 7e1f55d and 4ddea77 (runs/029), whose partition
-passes its whole sign-off and whose figures are recorded, not from a clean
-`make signoff`. The clock report fails on that build (see State). The
-tree-stage fixes that followed (00c918d, 04bde4b) came after it, so a
-checkout from 96af07c on rebuilds both levels from their tree stages; the
-partition built with them passes its whole sign-off at 14.64 mW (runs/030).
+Release 1.4 repairs five faults of release 1.3's RTL and lays both levels
+out again from synthesis (runs/031): divided-clock registers now read `lclk`
+registers that never change on a shared edge, so the RTL simulates the
+crossings as the gates behave; the switch port holds 17 credits, so a
+credit loop of 16 cycles runs at full rate; a full receive buffer admits a
+beat whose slot frees on the same edge, so a stall of 30 cycles loses
+nothing at any beat phase; a word without its valid bit disarms the
+start-of-data vote; and the training check is held off for 64 cycles after
+a training starts. The figures of release 1.4 below come from its build at
+commit 7437075 (runs/031), begun in an empty build folder on this machine,
+not from a clean `make signoff`; see State for what is signed off.
 
-| Power at the workload, sign-off's `power` (TT) | Release 1.2 (runs/021) | Release 1.3 goal | Release 1.3, complete build (runs/029) |
-|---|---|---|---|
-| `lrx_link` `power_mw` | 17.36 mW | at most 15.62 mW | 14.72 mW |
-| `lrx_top` `power_mw`, partitions and SRAMs included | 127.14 mW | at most 119.2 mW | 116.44 mW |
-| of which partitions / SRAMs (estimate) / the top's own cells | 69.45 / 50.90 / 6.79 mW | | 58.86 / 50.89 / 6.69 mW |
+Release 1.3 power-recovered both levels from synthesis (runs/022 to
+runs/030) and is not signed off: its complete build at 7e1f55d and 4ddea77
+(runs/029) failed the clock report. Release 1.4 keeps its power levers and
+its tree-stage fixes (00c918d, 04bde4b).
+
+| Power at the workload, sign-off's `power` (TT) | Release 1.2 (runs/021) | Release 1.3 goal | Release 1.3, complete build (runs/029) | Release 1.4, 7437075 (runs/031) |
+|---|---|---|---|---|
+| `lrx_link` `power_mw` | 17.36 mW | at most 15.62 mW | 14.72 mW | 15.12 mW |
+| `lrx_top` `power_mw`, partitions and SRAMs included | 127.14 mW | at most 119.2 mW | 116.44 mW | 118.12 mW |
+| of which partitions / SRAMs (estimate) / the top's own cells | 69.45 / 50.90 / 6.79 mW | | 58.86 / 50.89 / 6.69 mW | not split |
 
 | Group (mW) | Partition, release 1.2 | Partition, release 1.3 | Top's own cells, release 1.2 | Top's own cells, release 1.3 |
 |---|---|---|---|---|
@@ -159,12 +161,51 @@ doc/plan.rst), the reference model and its 120 tests, the review tables
 constraints of both modes at both levels, release 1.1 (runs/018) and release
 1.2 (runs/021), each signed off by a clean `make signoff`.
 
+Closed for release 1.4 (runs/031):
+
+- The five repairs, each with a run of the bench that fails on the RTL of
+  290de7f and passes now (`release_phase`, `credit_loop`, `stall_phase`,
+  `sod_reset`, `train_data`, in the extra bench); all 23 runs pass on the
+  repaired RTL. `make clkrace` passes 23 of 23 runs with equal output on
+  both divider models, and 5 of 18 on 290de7f's RTL. The specification
+  (doc/interface.rst, doc/integration.rst, doc/plan.rst) gives the repaired
+  design's figures: 17 credits and the credit loop's last sampling edge,
+  the buffer's admission, the vote's disarm, the training check's hold and
+  the far end's 16 words to the pattern, and the exact latency of 24, 27,
+  26 and 25 cycles by beat phase, whose worst, less the fill and rounded up
+  for the `rxclk` phase, is 24, the bound (the workload run, at beat phase
+  0, prints 20).
+- The reference model follows the repairs (125 tests), the gear's proof
+  holds the repaired gear to release 1.2's with the vote's disarm (`make
+  equiv`, 8 of 8), and the four-state (73 of 73) and clock-phase (618 of
+  618) simulations pass on the repaired RTL.
+- The partition's whole sign-off gives SIGNOFF PASS with 28 checks (bench
+  18 of 18, gatesim 24 of 24, mutants and coverage within their bars, DRC,
+  LVS, IR): setup +13.5 ps at SS, hold +7.7 ps at FF, 15.119 mW against the
+  15.62 mW goal, cell area 4,907.1 um2, 24,484 synthesized cells. `link-eco`
+  now also takes hold buffers out of paths within 20 ps of setup at SS
+  while hold at FF keeps 30 ps, which mended an input path (`cfg_sel[8]`)
+  that missed setup by 7.6 ps with 91 ps of hold at FF.
+- The top, rebuilt from its floorplan on that partition, passes 28 checks
+  of its whole sign-off (bench 20 of 20, gatesim 24 of 24, mutants 30 of 30
+  and control 15 of 20, coverage, DRC, LVS, IR, crossings, slack, levels,
+  goals) and fails `electrical`: two partition pins, `u_link0/scan_in[3]`
+  and `u_link0/scan_in[11]`, have a slew of up to 0.436 ns against 0.32 at
+  every corner and mode (listed in `tb/pending`, no ECO run). Setup +25.1
+  ps at SS, hold +8.8 ps at FF, 118.12 mW against the 119.2 mW goal (SRAMs
+  from a typical-only view: estimate); the run recorded its figures.
+- Flat timing passes in both modes at SS and FF (func setup +18.2 ps at
+  SS, hold +8.1 ps at FF; `phy<n>_rxd` +59.8 ps setup and +27.4 ps hold
+  from the top's ports), and scan shifts through all 16 partition chains
+  and 80 top chains of the final netlists (runs/031).
+- Review rows RR-01 to RR-07 (doc/design_review.rst).
+- CI passed 14 of 14 steps at 12f540f from a fresh clone with an empty
+  HOME, in 1,230 s; the lane of the two unbounded proofs is the longest.
+
 Closed for release 1.3:
 
-- The sources carry release 1.2's change. `rtl/` and `tb/` hold the
-  LINK_DOWN RTL and bench patches, `tb/` equals the locked bench, and
-  `tb/pending` is the only pending list. CI passed 13 of 13 steps at d6f2f77
-  from a fresh clone with an empty HOME, in 855 s.
+- The sources carry release 1.2's change, and `tb/pending` is the only
+  pending list.
 - The power breakdown of release 1.2 (runs/022), the levers judged from it,
   and an own power estimate that reads within 0.1% of sign-off with
   sign-off's parasitics and 0.9% low with placement parasitics (runs/024,
@@ -196,40 +237,43 @@ Closed for release 1.3:
   passed with seeds 2, 3 and 4 beside the whole run's seed, and `make
   clkphase-netlist` passed 680 of 680 checks at SS and at FF.
 - The metal-ECO tools (`eco_terms.py`, `eco_metal.py`, the spare list and
-  the mask comparison) and their tests are steps of `make signoff` again.
-  They pass on release 1.3's complete build with a trial patch,
-  `eco/trial.eco`, whose terms and the base digests come from that build
-  (runs/028). A build whose final files differ needs
-  `make eco-generate ECO_GENERATE_BUILD=<build folder>` first.
+  the mask comparison) and their tests pass on release 1.3's complete build
+  with a trial patch, `eco/trial.eco`, whose terms and the base digests come
+  from that build (runs/028). They run at commit 4ddea77; release 1.4's
+  layout does not use them, so they left `make signoff`.
 - `make release-1.2` rebuilds release 1.2 to its digests (runs/026).
 - Review rows PR-01 to PR-05 for the work order and CR13-01 to CR13-09 for
   the changes (doc/design_review.rst).
 
-Open for release 1.3 (`tb/pending`):
+Open (`tb/pending`):
 
-- The clock report fails on the complete build (runs/029, CR13-07 to
-  CR13-09): `lclk` insertion 614.7 ps against 595 at SS, `rxclk` skew 89.8
-  ps against 80 in every partition copy, and `u_link0`'s divided-clock lag
-  in shift at every corner (78.3 ps at SS against 85 to 117). The
-  partition's capture spine and the top's column 0 lead and test-input
-  delays stopped one buffer short of their targets, and the top's clock
-  gets about 20 ps later in detailed routing than the estimate that its
-  tree and lag trims were set on. The first two are fixed in the tree
-  stages (runs/030): the partition built with the fix reads 58.5 ps of
-  `rxclk` skew in its flow and passes its whole sign-off, and on the top
-  built with both fixes the ECO read `u_link0`'s shift lags within 2.5 to
-  6.6 ps of func before it was stopped, so no clock report has run on it. The insertion
-  (CR13-07) has no fix yet.
-- No clean `make signoff` of release 1.3 has run, and neither level is
-  signed off together with the other. The metal-ECO steps have not yet run
-  within `make signoff`.
-- The views' tables of the complete build came from the first top. Read
-  from the complete build's top, they moved the data and clock pins by at
-  most 4.8 ps and the clock-pin lags by at most 0.1 ps (runs/029), and the
-  partition of runs/030 takes them.
+- The top's `electrical` check: `u_link0/scan_in[3]` and `[11]` over the
+  slew limit (above). The top's verdict with these rows listed has not been
+  run.
+- The clock report fails at SS in both modes on release 1.4's layouts
+  (runs/031): `lclk` insertion 665.3 ps against 595 and skew 122.4 ps
+  against 100, latest at the CSR copies behind `u_csr/u_hold_gate`, which
+  the partition's tree hangs from a leaf buffer with three buffers after
+  it. Every other figure of the report passes at every corner, `rxclk`
+  skew included (75.1 ps against 80), and `lclk` passes at TT and FF. The
+  partition's tree stage does not yet balance that gated branch.
+- No clean `make signoff` of release 1.4 has run; the figures come from
+  one build of each level.
+- Not run on release 1.4's layouts: `make level-report` and its test,
+  `make handoff`, `make view-flat`, `make clkphase-netlist` and the DRC
+  seeds 2 to 4. `make fourstate`, `make clkphase` and `make clkrace` ran on
+  the repaired RTL (above).
 
 Weaknesses:
 
+- Release 1.4's mutant survivors have no new test: in the partition's draw
+  `lrx_rstsync.sv:19`, `link_csr.sv:157`, `link_gear.sv:79`,
+  `link_dbi.sv:153` and `link_align.sv:116`, in the top's draw on the
+  partition of 12f540f `top_rxbuf.sv:170`, `link_csr.sv:144` and
+  `link_dbi.sv:138` (runs/031). Both draws pass their bars.
+- `train_data` fails on the RTL of 290de7f in one of its 24 trainings only,
+  and a `lrst_n` pulse shorter than its specified minimum gives a gear trace
+  that differs from release 1.2's (runs/031).
 - The partition's hold at FF is thinner than release 1.2's (+3.7 ps against
   +7.5 ps), and flat timing has read hold inside a partition 4 to 6 ps
   worse than the partition alone. The tree stage inserts about 1,200 more
@@ -257,7 +301,8 @@ Weaknesses:
 - The DRC deck samples 121 of the top's 605 windows in each draw.
 
 The RTL freeze is lifted for release 1.3 for release 1.2's change and for
-the power levers. Each RTL commit names the figure that it moves.
+the power levers, and for release 1.4 for the five repairs. Each RTL commit
+names the figure that it moves.
 
 ## Layout of the repository
 
@@ -287,6 +332,7 @@ The test command, which CI runs, is:
     make test
 
 It runs the reference model's tests, the sign-off bench on both levels, the
+bench with both divider models (`make clkrace`), the
 mutants and coverage of the top's bench, the clock-phase and four-state
 simulations, the equivalence checks of the deskew and gearbox against
 release 1.2's, the view against flat comparison on its test reports, the partition's flow
@@ -298,7 +344,8 @@ Other targets: `make link-place`, `make top-place` (each level to placement),
 `make link-final`, `make top-final` (each level to GDS, with the spare cells
 placed before the tree by `link-spares` and `top-spares`, and each through
 its scripted ECO on the routed database: `link-eco` centres the receive
-capture and delays the scan inputs, `top-eco` trims the divided clocks' lag
+capture, takes hold buffers out of paths near setup at SS where hold at FF
+has room, and delays the scan inputs, `top-eco` trims the divided clocks' lag
 at the partition pins and then repairs hold and slew in two rounds), `make bench`, `make clkphase`, `make fourstate`, and
 `make clkphase-netlist` (the clock-phase simulation on both final netlists
 with SDF from sign-off's parasitics at SS and FF, six simulations side by
@@ -316,7 +363,12 @@ clock domain (`POWER_BUILD`, `POWER_LEVELS`), and `make power-estimate`
 simulates the workload on a partition database's own netlist and reports its
 power at TT, before routing too (`POWER_ODB`, `POWER_SPEF`). `make equiv`
 proves the deskew and gearbox against release 1.2's modules, the gearbox's
-with release 1.3's change to the start-of-data vote.
+with the start-of-data vote disarmed by an invalid word as in the repaired
+RTL. The proof takes every flop's value from before the step, as the gates
+do, so it cannot see a divided-clock crossing that only event-driven
+simulation gets wrong; `make clkrace` runs every bench run with the RTL's
+divider and with a model whose clocks rise in the same step as `lclk`, and
+fails unless both pass with the same output.
 
 `make view-flat` times the top through the partition's views as sign-off
 does and both levels flat with the same reference registers, on runs/019's
@@ -345,16 +397,16 @@ measurement at every corner (`make clock-report`), the four-state and
 clock-phase simulations, scan shift through every chain of both final
 netlists (`make scan-final`), the level report of threshold-voltage share,
 utilization, channels and IR drop (`make level-report`, and its test on bad
-inputs, `make level-report-test`) and the hand-off set. It then holds both
-levels' final files to `eco/base_digests.txt` (`make eco-base-check`),
-applies the trial patch `eco/trial.eco` to the top in metal alone and
-compares the masks (`make eco-masks`), and runs the metal-ECO tools' tests
-(`make spare-list-test`, `make base-digests-test`, `make eco-patch-test`,
-`make mask-diff-test`). These steps took about 16 minutes on release 1.3's
-complete build, 9 of them the patch's routing at 4 threads (runs/028). The
-trial has no sign-off run of its own, and `make eco-signoff` is no step of
-the target (doc/integration.rst, Metal changes). Every step runs, and the
-target fails if any failed.
+inputs, `make level-report-test`), the hand-off set, and `make clkrace`.
+Every step runs, and the target fails if any failed.
+
+The metal-ECO tools and their steps (`make eco-base-check`, `make
+eco-masks`, `make spare-list-test`, `make base-digests-test`, `make
+eco-patch-test`, `make mask-diff-test`, with `eco/base_digests.txt` and the
+trial patch `eco/trial.eco`) stay in the tree but are no steps of `make
+signoff` or CI: their digests, terms and spares are those of release 1.3's
+complete build, and they run at commit 4ddea77 on that build (runs/028),
+not on the layout of the repaired RTL.
 
 `make release-1.2` rebuilds release 1.2 from its commit 5fc2bd5 (exported
 with `git archive` into `build/release_1.2/`) through its changed top and
