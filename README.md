@@ -248,8 +248,8 @@ Closed for release 1.3:
 Open (`tb/pending`):
 
 - The top's `electrical` check: `u_link0/scan_in[3]` and `[11]` over the
-  slew limit (above). The top's verdict with these rows listed has not been
-  run.
+  slew limit (above). `signoff run --only electrical` with these rows
+  shows the six items open; no whole run of the top has run with them.
 - The clock report fails at SS in both modes on release 1.4's layouts
   (runs/031): `lclk` insertion 665.3 ps against 595 and skew 122.4 ps
   against 100, latest at the CSR copies behind `u_csr/u_hold_gate`, which
