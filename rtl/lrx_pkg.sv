@@ -16,7 +16,12 @@ package lrx_pkg;
   localparam int LANE_PAR1 = 19;
 
   // deskew depth in words, 2 to 6 accepted
+  // Benches of the other accepted depths set LRX_DESKEW_DEPTH.
+`ifdef LRX_DESKEW_DEPTH
+  localparam int DESKEW_DEPTH = `LRX_DESKEW_DEPTH;
+`else
   localparam int DESKEW_DEPTH = 4;
+`endif
 
   // elastic buffer
   localparam int EBUF_DEPTH     = 8;
