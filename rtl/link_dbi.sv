@@ -27,6 +27,8 @@ module link_dbi
   output logic [DATA_LANES-1:0]          parity_error,
   output logic [LOG_LANES-1:0]           train_error,
   output logic [VOTE_GROUPS*3-1:0]       sod_count,
+  output logic [VOTE_GROUPS*3-1:0]       mark_count,
+  output logic [VOTE_GROUPS*3-1:0]       fill_count,
   output logic                           train_ok
 );
 
@@ -63,30 +65,42 @@ module link_dbi
     end
   end
 
-  // Count start-of-data votes
+  // Count start-of-data and pattern votes
   // Only group sums are formed here. The gear adds them, which keeps both
   // stages shallow.
   logic [LOG_LANES-1:0] sod_match;
+  logic [LOG_LANES-1:0] mark_match;
+  logic [LOG_LANES-1:0] fill_match;
 
   always_comb begin
     for (int i = 0; i < LOG_LANES; i++) begin
-      sod_match[i] = in_data[WORD_BITS*i +: WORD_BITS] == TRAIN_SOD;
+      sod_match[i]  = in_data[WORD_BITS*i +: WORD_BITS] == TRAIN_SOD;
+      mark_match[i] = in_data[WORD_BITS*i +: WORD_BITS] == TRAIN_MARK;
+      fill_match[i] = in_data[WORD_BITS*i +: WORD_BITS] == TRAIN_FILL;
     end
   end
 
-  logic [VOTE_GROUPS*3-1:0] group_count;
+  logic [VOTE_GROUPS*3-1:0] sod_group;
+  logic [VOTE_GROUPS*3-1:0] mark_group;
+  logic [VOTE_GROUPS*3-1:0] fill_group;
 
   always_comb begin
-    group_count = '0;
+    sod_group  = '0;
+    mark_group = '0;
+    fill_group = '0;
     for (int g = 0; g < VOTE_GROUPS; g++) begin
       for (int l = 0; l < GROUP_LANES; l++) begin
-        group_count[3*g +: 3] = group_count[3*g +: 3] + 3'(sod_match[GROUP_LANES*g + l]);
+        sod_group[3*g +: 3]  = sod_group[3*g +: 3] + 3'(sod_match[GROUP_LANES*g + l]);
+        mark_group[3*g +: 3] = mark_group[3*g +: 3] + 3'(mark_match[GROUP_LANES*g + l]);
+        fill_group[3*g +: 3] = fill_group[3*g +: 3] + 3'(fill_match[GROUP_LANES*g + l]);
       end
     end
   end
 
   always_ff @(posedge lclk) begin
-    sod_count <= group_count;
+    sod_count  <= sod_group;
+    mark_count <= mark_group;
+    fill_count <= fill_group;
   end
 
   // Hold the check off after a training starts
@@ -122,9 +136,15 @@ module link_dbi
     logic [SETTLE_BITS-1:0] settle_q;
 
     // Hold the check off after a setting change
-    // A new bit offset or word delay reaches this stage a few words later
-    // and breaks the lane's sequence once, so the check waits out the
-    // pipeline and the longest delay and then re-arms on the next marker.
+    // A new word delay acts on the next word that leaves the deskew, so the
+    // check disarms on the edge after the change itself. A new bit offset
+    // reaches this stage a few words later and breaks the lane's sequence
+    // once, so the check waits out the pipeline and the longest delay and
+    // then re-arms on the next marker.
+    logic setting_change;
+
+    assign setting_change = setting_q != {bitoff[3*i +: 3], delay[3*i +: 3]};
+
     always_ff @(posedge lclk) begin
       setting_q <= {bitoff[3*i +: 3], delay[3*i +: 3]};
     end
@@ -132,7 +152,7 @@ module link_dbi
     always_ff @(posedge lclk) begin
       if (!rst_n) begin
         settle_q <= '0;
-      end else if (setting_q != {bitoff[3*i +: 3], delay[3*i +: 3]}) begin
+      end else if (setting_change) begin
         settle_q <= SETTLE_BITS'(SETTLE);
       end else if (settle_q != '0) begin
         settle_q <= settle_q - 1'b1;
@@ -146,7 +166,7 @@ module link_dbi
     // Arm on the first marker after lock. A marker out of place counts one
     // error and restarts the lane's sequence from it.
     always_ff @(posedge lclk) begin
-      if (!rst_n || !train || train_rise || train_hold_q != '0 || !locked[i] || settle_q != '0) begin
+      if (!rst_n || !train || train_rise || train_hold_q != '0 || !locked[i] || setting_change || settle_q != '0) begin
         armed_q    <= 1'b0;
         position_q <= '0;
       end else if (in_valid) begin

@@ -168,6 +168,8 @@ module lrx_link
   logic [DATA_LANES-1:0] parity_error;
   logic [LOG_LANES-1:0]  train_error;
   logic [11:0]           sod_count;
+  logic [11:0]           mark_count;
+  logic [11:0]           fill_count;
   logic                  train_ok;
 
   link_dbi u_dbi (
@@ -185,6 +187,8 @@ module lrx_link
     .parity_error (parity_error),
     .train_error  (train_error),
     .sod_count    (sod_count),
+    .mark_count   (mark_count),
+    .fill_count   (fill_count),
     .train_ok     (train_ok)
   );
 
@@ -201,6 +205,8 @@ module lrx_link
     .in_data   (dbi_data),
     .in_valid  (dbi_valid),
     .sod_count (sod_count),
+    .mark_count(mark_count),
+    .fill_count(fill_count),
     .cfg_run   (run_enable),
     .run       (run),
     .run_word  (run_word),
