@@ -411,8 +411,9 @@ stays off for 64 ``lclk`` cycles (4 marker periods, ``TRAIN_HOLD``) after
 training starts and two data bytes of the marker's value 16 words apart can
 lock a lane. A word that is not the expected one counts a training error on
 that logical lane, and a marker out of place restarts the lane's expected
-sequence. When a lane's bit offset or word delay changes, its check stops and
-starts again at its next marker. With a far end that keeps the rule on the
+sequence. When a lane's bit offset or word delay changes, its check stops on
+the next ``lclk`` edge, before the first word with the new setting reaches it,
+and starts again at its next marker. With a far end that keeps the rule on the
 start of the pattern below, a clean training therefore counts no error,
 whatever data the lanes carried before the pattern.
 
@@ -446,14 +447,23 @@ first beat. The low pulse of one ``lclk_d4`` cycle that COMMIT puts on
 ``phy<n>_train`` is no request for start of data, and the far end keeps
 sending the pattern through it.
 
-The partition takes start of data from the deskewed lanes. The vote is armed
-when ``cfg_run`` rises. It is disarmed when a run starts, when ``cfg_run``
-falls and by every word whose valid bit is low (a buffer error or a reset), so
-a cut run never restarts by itself and a data word after a lost start-of-data
-word never starts one. The sequencer's start-of-data timeout then retrains the
-link. While it is armed, a word in which at least 11 (``SOD_VOTES``) of the 20
-logical lanes carry ``8'hC3`` starts the run state, so a single lane in error
-cannot hide it. In the run state the partition forwards the data words in beats
+The partition takes start of data from the deskewed lanes. A word in which at
+least 11 (``SOD_VOTES``) of the 20 logical lanes carry ``8'hC3`` starts the
+run state while the vote is armed, so a single lane in error cannot hide it.
+The same count of lanes carrying ``8'hFF`` makes a word a marker and of lanes
+carrying ``8'h00`` a fill word. The partition takes the marker slot from every
+marker and loses it with a word whose valid bit is low. The vote is armed when
+``cfg_run`` rises and is disarmed by:
+
+- the start of a run, and the fall of ``cfg_run``;
+- a word whose valid bit is low (a buffer error or a reset);
+- any other word that is neither a start-of-data word nor the pattern in its
+  slot (a marker in the marker slot, a fill word in the other slots, and
+  either while the slot is not known).
+
+A cut run therefore never restarts by itself, and after a start-of-data word
+that was lost or missed the vote, no data word starts a run. The sequencer's
+start-of-data timeout then retrains the link. In the run state the partition forwards the data words in beats
 of four words (512 bits) to the top, and ``lnk_run`` is high.
 
 The run state ends in two ways.

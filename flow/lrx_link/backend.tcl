@@ -7,6 +7,8 @@ set spine_tap_buffer BUFx6f_ASAP7_75t_R
 set spine_branches 4
 set cluster_size 20
 set cluster_diameter 10
+# a clock gate's registers against the ungated lclk registers (ps)
+set gate_tolerance 15
 # mean rxclk arrival at the capture flops, slow corner (ps)
 set capture_target 205
 

@@ -31,3 +31,18 @@ proc mean_arrival { registers } {
   }
   return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
+
+# Return the slow-corner clock arrival at every register's clock pin (ps),
+# keyed by register name.
+proc register_arrivals { } {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if { [dict exists $corners slow] } {
+        dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr { [dict get $corners slow] * 1e12 }]
+      }
+    }
+  }
+  return $arrivals
+}

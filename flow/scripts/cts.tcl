@@ -203,6 +203,106 @@ proc delay_branch { name loads target { at_least 0 } } {
     $name [llength $registers] $count $mean $target]
 }
 
+# Find the clock gates below a net, through buffers.
+proc gates_below { net } {
+  set gates {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      lappend gates $inst
+    } elseif { [string match BUF* $master] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend gates {*}[gates_below $output]
+      }
+    }
+  }
+  return $gates
+}
+
+# Move a clock gate's clock pin one level up the tree. Return the buffer that
+# drove it, or an empty string at the root. A buffer left without loads goes.
+proc raise_gate { gate } {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return ""
+  }
+  set buffer [$driver getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    return ""
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$buffer findITerm A] getNet]
+  return $buffer
+}
+
+# Move a clock gate's clock pin back to a buffer's output.
+proc lower_gate { gate buffer } {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$buffer findITerm Y] getNet]
+}
+
+# Bring the lclk gates to the ungated registers. The tree builder hangs each
+# gate from a leaf and gives its registers a tree of their own, so a gate of
+# 180 registers reached them about 70 ps after the rest at SS. Each late gate
+# moves up the tree while that brings its registers' mean nearer the target,
+# and an early one gets delay buffers ahead of it.
+set lclk_net [[$block findBTerm lclk] getNet]
+set ungated_lclk {}
+foreach iterm [input_loads $lclk_net] {
+  lappend ungated_lclk {*}[registers_below $iterm 0]
+}
+set arrivals [register_arrivals]
+set gate_target [tcl::mathop::+ {*}[lmap name $ungated_lclk { dict get $arrivals $name }]]
+set gate_target [expr { $gate_target / [llength $ungated_lclk] }]
+set gate_index 0
+set raised_buffers {}
+foreach gate [gates_below $lclk_net] {
+  set registers [registers_below [$gate findITerm CLK]]
+  set mean [tcl::mathop::+ {*}[lmap name $registers { dict get $arrivals $name }]]
+  set mean [expr { $mean / [llength $registers] }]
+  set before $mean
+  set levels 0
+  while { $mean > $gate_target + $gate_tolerance } {
+    set buffer [raise_gate $gate]
+    if { $buffer eq "" } {
+      break
+    }
+    set raised [mean_arrival $registers]
+    if { abs($raised - $gate_target) >= abs($mean - $gate_target) } {
+      lower_gate $gate $buffer
+      break
+    }
+    set mean $raised
+    lappend raised_buffers $buffer
+    incr levels
+  }
+  if { $mean < $gate_target - $gate_tolerance } {
+    delay_branch lclk_gate_$gate_index [list [$gate findITerm CLK]] $gate_target
+    set mean [mean_arrival $registers]
+  }
+  puts [format "cts: gate %s %d registers, %.1f ps to %.1f ps, %d levels up, target %.1f ps" \
+    [$gate getName] [llength $registers] $before $mean $levels $gate_target]
+  incr gate_index
+}
+
+# Remove the clock buffers that the moves left without loads
+set idle_buffers 0
+foreach buffer [lsort -unique $raised_buffers] {
+  set output [[$buffer findITerm Y] getNet]
+  if { [llength [input_loads $output]] > 0 || [llength [$output getBTerms]] > 0 } {
+    continue
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr idle_buffers
+}
+puts "cts: $idle_buffers clock buffers without loads removed"
+
 # Build the divided trees shorter than lclk's by the lag with which the top
 # delivers them, so that their leaves meet lclk's. The lag is taken out of
 # the measure here and put back with the constraints below.

@@ -285,6 +285,16 @@ proc endpoint_object { key } {
   return [$inst findITerm [lindex $key 2]]
 }
 
+# Return the location of a load pin in dbu. A partition's pins lie far from
+# its origin, so a buffer for one of them is placed at the pin itself.
+proc load_location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 # Lock every placed cell, so that legalizing moves only the new buffers
 set locked {}
 foreach inst [$block getInsts] {
@@ -316,7 +326,7 @@ dict for {key count} $needed {
     set x [$box xMin]
     set y [$box yMin]
   } else {
-    lassign [[$object getInst] getLocation] x y
+    lassign [load_location $object] x y
   }
   set core [$block getCoreArea]
   set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
@@ -401,8 +411,8 @@ dict for {name objects} $slew_nets {
   # loads' centre, which halves a long wire
   lassign [$driver_inst getLocation] x y
   if { !$from_hold } {
-    set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
-    set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+    set xs [lmap iterm $loads { lindex [load_location $iterm] 0 }]
+    set ys [lmap iterm $loads { lindex [load_location $iterm] 1 }]
     set x [expr { round(($x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0) }]
     set y [expr { round(($y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0) }]
   }

@@ -15,6 +15,8 @@ module gear_miter;
   (* anyseq *) logic [DATA_BITS-1:0] any_data;
   (* anyseq *) logic                 any_valid;
   (* anyseq *) logic [11:0]          any_sod_count;
+  (* anyseq *) logic [11:0]          any_mark_count;
+  (* anyseq *) logic [11:0]          any_fill_count;
   (* anyseq *) logic                 any_cfg_run;
   (* anyseq *) logic                 any_lrst_n;
   (* anyseq *) logic                 any_hold;
@@ -22,17 +24,21 @@ module gear_miter;
   logic [DATA_BITS-1:0] in_data;
   logic                 in_valid;
   logic [11:0]          sod_count;
+  logic [11:0]          mark_count;
+  logic [11:0]          fill_count;
   logic                 cfg_run;
   logic                 lrst_next;
   logic                 hold;
 
   always @(negedge lclk) begin
-    in_data   <= any_data;
-    in_valid  <= any_valid;
-    sod_count <= any_sod_count;
-    cfg_run   <= any_cfg_run;
-    lrst_next <= any_lrst_n;
-    hold      <= any_hold;
+    in_data    <= any_data;
+    in_valid   <= any_valid;
+    sod_count  <= any_sod_count;
+    mark_count <= any_mark_count;
+    fill_count <= any_fill_count;
+    cfg_run    <= any_cfg_run;
+    lrst_next  <= any_lrst_n;
+    hold       <= any_hold;
   end
 
   // Divide lclk as lrx_clkgen does
@@ -125,6 +131,8 @@ module gear_miter;
     .in_data   (in_data),
     .in_valid  (in_valid),
     .sod_count (sod_count),
+    .mark_count(mark_count),
+    .fill_count(fill_count),
     .cfg_run   (cfg_run),
     .run       (ref_run),
     .run_word  (ref_run_word),
@@ -141,6 +149,8 @@ module gear_miter;
     .in_data   (in_data),
     .in_valid  (in_valid),
     .sod_count (sod_count),
+    .mark_count(mark_count),
+    .fill_count(fill_count),
     .cfg_run   (cfg_run),
     .run       (new_run),
     .run_word  (new_run_word),

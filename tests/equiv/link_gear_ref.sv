@@ -1,4 +1,4 @@
-// Release 1.2 gear with the vote disarmed by an invalid word, the equivalence reference
+// Release 1.2 gear with the vote's disarm rule as built, the equivalence reference
 
 module link_gear_ref
   import lrx_pkg::*;
@@ -12,6 +12,8 @@ module link_gear_ref
   input  logic [DATA_BITS-1:0]     in_data,
   input  logic                     in_valid,
   input  logic [VOTE_GROUPS*3-1:0] sod_count,
+  input  logic [VOTE_GROUPS*3-1:0] mark_count,
+  input  logic [VOTE_GROUPS*3-1:0] fill_count,
   input  logic                     cfg_run,
 
   output logic                     run,
@@ -20,25 +22,69 @@ module link_gear_ref
   output logic [2*DATA_BITS-1:0]   lnk_data
 );
 
-  // Sum start-of-data votes
+  // Sum start-of-data and pattern votes
   logic [4:0] sod_total;
+  logic [4:0] mark_total;
+  logic [4:0] fill_total;
   logic       sod_seen;
+  logic       mark_seen;
+  logic       fill_seen;
 
   always_comb begin
-    sod_total = '0;
+    sod_total  = '0;
+    mark_total = '0;
+    fill_total = '0;
     for (int g = 0; g < VOTE_GROUPS; g++) begin
-      sod_total = sod_total + 5'(sod_count[3*g +: 3]);
+      sod_total  = sod_total + 5'(sod_count[3*g +: 3]);
+      mark_total = mark_total + 5'(mark_count[3*g +: 3]);
+      fill_total = fill_total + 5'(fill_count[3*g +: 3]);
     end
   end
 
-  assign sod_seen = in_valid & (sod_total >= 5'(SOD_VOTES));
+  assign sod_seen  = in_valid & (sod_total >= 5'(SOD_VOTES));
+  assign mark_seen = in_valid & (mark_total >= 5'(SOD_VOTES));
+  assign fill_seen = in_valid & (fill_total >= 5'(SOD_VOTES));
+
+  // Track the marker slot
+  // The phase is taken from every marker of the pattern and lost with a
+  // word without its valid bit.
+  localparam int SLOT_BITS = $clog2(MARKER_PERIOD);
+
+  logic [SLOT_BITS-1:0] slot_q;
+  logic                 slot_known_q;
+  logic                 mark_slot;
+  logic                 pattern_word;
+
+  assign mark_slot = slot_known_q & (slot_q == SLOT_BITS'(MARKER_PERIOD - 1));
+
+  always_ff @(posedge lclk) begin
+    if (!rst_n || !in_valid) begin
+      slot_q       <= '0;
+      slot_known_q <= 1'b0;
+    end else if (mark_seen) begin
+      slot_q       <= '0;
+      slot_known_q <= 1'b1;
+    end else begin
+      slot_q <= slot_q + 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (!slot_known_q) begin
+      pattern_word = mark_seen | fill_seen;
+    end else if (mark_slot) begin
+      pattern_word = mark_seen;
+    end else begin
+      pattern_word = fill_seen;
+    end
+  end
 
   // Arm once per rise of cfg_run, so that data after a cut run cannot start
   // a second run before the sequencer has retrained the link.
   //
-  // The !in_valid term is release 1.3's intended change of function and the
-  // only change from release 1.2, so that the check holds the rest of the
-  // gear to release 1.2.
+  // The marker slot, the pattern votes and the !in_valid and !pattern_word
+  // terms are the intended changes of function from release 1.2, so that the
+  // check holds the rest of the gear to release 1.2.
   logic cfg_run_d;
   logic armed_q;
   logic run_start;
@@ -51,7 +97,7 @@ module link_gear_ref
       armed_q   <= 1'b0;
     end else begin
       cfg_run_d <= cfg_run;
-      if (!cfg_run || run_start || !in_valid) begin
+      if (!cfg_run || run_start || !in_valid || !pattern_word) begin
         armed_q <= 1'b0;
       end else if (!cfg_run_d) begin
         armed_q <= 1'b1;
