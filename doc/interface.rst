@@ -963,8 +963,8 @@ Verification of resets and meeting requests
 The sign-off bench (``tb/``) checks the cases below. Runs 1 to 12 are those
 of ``designs/*.json``; ``test_mode``, the two further ``reset_all`` seeds,
 ``meet_seq``, ``meet_count``, ``meet_reset``, ``release_phase``,
-``credit_loop``, ``stall_phase``, ``sod_reset`` and ``train_data`` are
-``[[extra_bench]]`` runs
+``credit_loop``, ``stall_phase``, ``sod_reset``, ``train_data``,
+``sod_miss`` and ``train_delay`` are ``[[extra_bench]]`` runs
 in ``signoff/*.toml``, which count for mutants and coverage but not for the
 ``bench`` check. The ``lrst_n`` release timing (D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
 run, and the exact latency in ``workload`` and ``skew``.
@@ -1058,6 +1058,16 @@ run, and the exact latency in ``workload`` and ``skew``.
        pattern and marker bytes in every 16th data word of one lane: no
        training error
      - ``train_data``
+   * - A start-of-data word with 19 of the 20 logical lanes in error, then
+       a data word with ``8'hC3`` on all 20 lanes at data word 9, at a
+       marker slot (word 47) and at a fill slot (word 57): no run starts
+       from data, the start-of-data timeout retrains, the next clean
+       attempt runs, and the other links carry on
+     - ``sod_miss``
+   * - Trainings with one lane 1 to ``DESKEW_DEPTH``-1 words early for each
+       skew, at all 16 pattern phases, after a PHY reset under
+       ``CTRL.AUTO`` and after a TRAIN: no training error on any lane
+     - ``train_delay``
 
 The bench finds W of each timed request from the ``sw0_clk`` edges it has
 seen, and the sequencer's steps from the edges of ``phy<n>_train``. Because
@@ -1097,6 +1107,14 @@ because the divided clocks are made from ``lclk`` by flops and so rise after
 the ``lclk`` flops have taken the edge. The path from those flops to the
 ``lclk_d4`` flops is timed as one ``lclk`` period, under which the value from
 before the edge is taken. ``meet_count`` accepts either value.
+
+``make bench-depths`` builds the bench at each accepted ``DESKEW_DEPTH``
+(2 to 6, through ``LRX_DESKEW_DEPTH``) and runs ``train_delay`` at each. In
+``train_delay`` the sequencer writes the word delays 7 to 10 words after
+the latest lane's marker at the deskew output, so a lane whose first word
+with the new delay falls on its own marker slot must be at least 5 words
+early. The window of the fixed check is therefore reached only at depth 6,
+and the runs at depths 2 to 5 show that the check stays clean.
 
 Not yet tried by the bench, though specified above: an AUTO write on the edge
 of a step (the only step that reads AUTO is the end of the run state, whose

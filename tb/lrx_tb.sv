@@ -3199,6 +3199,223 @@ module lrx_tb;
     end
   endtask
 
+  // start of data that misses the vote
+
+  // Train a link whose far end sends its start of data with 19 of the 20
+  // logical lanes in error, and data after it with the start-of-data byte on
+  // all 20 lanes in one word. No run may start from that word, and the SOD
+  // step times out and trains again.
+  localparam int MISS_LINK = 1;
+
+  // the next fall of phy_train that is no COMMIT pulse
+  task automatic wait_sod_fall(int link, output real fall);
+    forever begin
+      @(negedge phy_train[link]);
+      fall = $realtime;
+      wait_d4(2);
+      if (phy_train[link] === 1'b0) begin
+        break;
+      end
+    end
+  endtask
+
+  // One attempt whose start of data misses the vote, with the C3 data word
+  // at the given index. The settings for the next attempt are made as soon
+  // as phy_train rises again.
+  task automatic miss_attempt(int link, int word, int next_word, logic next_spoil);
+    int          transfers;
+    int          spoiled;
+    logic        run_seen;
+    string       run_text;
+    string       train_text;
+    string       slot_text;
+    real         fall;
+    real         rise;
+    logic [15:0] status;
+
+    spoiled = far_sod_spoiled[link];
+    wait_sod_fall(link, fall);
+    transfers = switch_transfers[link];
+
+    // poll until the sequencer trains again
+    run_seen = 1'b0;
+    while (!train_rise_between(link, fall, $realtime) && $realtime - fall < 1500.0) begin
+      read_reg(link, STATUS, status);
+      if (int'(status[3:0]) == STATE_RUN && !train_rise_between(link, fall, $realtime)) begin
+        run_seen = 1'b1;
+      end
+    end
+    far_sod_word[link] = next_word;
+    far_sod_spoil[link] = next_spoil ? 1 : 0;
+
+    run_text = run_seen ? "RUN seen" : "no RUN";
+    train_text = train_rise_between(link, fall, $realtime) ? "high again" : "still low";
+    slot_text = (word % MARKER_PERIOD == MARKER_PERIOD - 1) ? "a marker slot" : "a fill slot";
+    note($sformatf("link %0d: start of data with 19 lanes in error, C3 on every lane in data word %0d (%s): %0d beats transferred, %s in STATUS, phy_train %s",
+                   link, word, slot_text, switch_transfers[link] - transfers, run_text, train_text));
+    if (far_sod_spoiled[link] != spoiled + 1) begin
+      report_error($sformatf("bench: the far end sent %0d spoiled starts of data in an attempt", far_sod_spoiled[link] - spoiled));
+    end
+    if (run_seen) begin
+      report_error($sformatf("link %0d: STATUS shows RUN after a start of data that missed the vote, C3 data word %0d", link, word));
+    end
+    if (switch_transfers[link] != transfers) begin
+      report_error($sformatf("link %0d: %0d beats reached the switch after a start of data that missed the vote, C3 data word %0d", link, switch_transfers[link] - transfers, word));
+    end
+    if (!train_rise_between(link, fall, $realtime)) begin
+      report_error($sformatf("link %0d: phy_train did not rise again within 1500 ns of a start of data that missed the vote", link));
+      retrain(link);
+    end else begin
+      wait_train_edge(link, 1'b1, fall, 100.0, rise);
+      note($sformatf("link %0d: training again %0d lclk_d4 cycles after the fall of phy_train", link, d4_cycles(fall, rise)));
+    end
+  endtask
+
+  task automatic run_sod_miss();
+    int link;
+
+    link = MISS_LINK;
+    for (int other = 0; other < LINKS; other++) begin
+      random_delays(other, 2);
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    far_sod_keep[link] = draw(LOG_LANES);
+    note($sformatf("link %0d: logical lane %0d keeps the start-of-data byte", link, far_sod_keep[link]));
+
+    // C3 in data word 9, then a clean attempt
+    far_sod_word[link] = 9;
+    far_sod_spoil[link] = 1;
+    retrain(link);
+    miss_attempt(link, 9, -1, 1'b0);
+    wait_running(1 << link, 8, 4000.0);
+    expect_reg(link, STATUS, 16'h34FF, 16'h2006, "STATUS after a start of data that missed the vote");
+
+    // C3 in a marker slot, then in a fill slot, then a clean attempt
+    far_sod_word[link] = 3 * MARKER_PERIOD - 1;
+    far_sod_spoil[link] = 1;
+    retrain(link);
+    miss_attempt(link, 3 * MARKER_PERIOD - 1, 57, 1'b1);
+    miss_attempt(link, 57, -1, 1'b0);
+    wait_running(1 << link, 8, 4000.0);
+    expect_reg(link, STATUS, 16'h34FF, 16'h3006, "STATUS after two starts of data that missed the vote");
+
+    // the other links carried on
+    for (int other = 0; other < LINKS; other++) begin
+      write_reg(other, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      expect_running(other);
+    end
+  endtask
+
+  // word delay written next to a marker
+
+  // Clean trainings of every link with one lane 1 to DESKEW_DEPTH-1 words
+  // early for each skew, so that SKEW writes each of those word delays. The
+  // far end's pattern phase moves by a word per training and differs by 4
+  // words between links, so the 16 phases are each met twice, once after a
+  // PHY reset under AUTO and once after a TRAIN. No lane may count a
+  // training error.
+  localparam int DELAY_ROUNDS = 8;
+
+  // a PHY reset of 40 cycles, which ends the run state
+  task automatic drop_run(int link);
+    new_session(1 << link);
+    phy_rst_n[link] = 1'b0;
+    fork
+      wait_lclk(40);
+      begin
+        repeat (40) begin
+          @(posedge rxclk[link]);
+        end
+      end
+    join
+    #0.1;
+    phy_rst_n[link] = 1'b1;
+  endtask
+
+  function automatic int early_lane(int link, int words);
+    return 1 + (5 * link + 3 * words) % (LOG_LANES - 1);
+  endfunction
+
+  task automatic run_train_delay();
+    int          latest;
+    int          phase [LINKS];
+    logic        by_reset [LINKS];
+    logic [15:0] counted [LINKS][DESKEW_DEPTH];
+    logic [15:0] count;
+    logic [15:0] status;
+    string       text;
+
+    latest = DESKEW_DEPTH - 1;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int lane = 0; lane < PHY_LANES; lane++) begin
+        set_delay(link, lane, latest, 0);
+      end
+      for (int words = 1; words < DESKEW_DEPTH; words++) begin
+        set_delay(link, early_lane(link, words), latest - words, 0);
+      end
+    end
+    note($sformatf("DESKEW_DEPTH %0d: one lane 1 to %0d words early on every link", DESKEW_DEPTH, DESKEW_DEPTH - 1));
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    for (int link = 0; link < LINKS; link++) begin
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      for (int words = 0; words < DESKEW_DEPTH; words++) begin
+        counted[link][words] = '0;
+      end
+    end
+
+    for (int round = 0; round < DELAY_ROUNDS; round++) begin
+      // move the pattern and start each link's training
+      for (int link = 0; link < LINKS; link++) begin
+        phase[link] = (round + 4 * link) % MARKER_PERIOD;
+        by_reset[link] = ((round + link) % 2) == 0;
+        far_train_phase[link] = phase[link];
+      end
+      fork
+        if (by_reset[0]) drop_run(0);
+        if (by_reset[1]) drop_run(1);
+        if (by_reset[2]) drop_run(2);
+        if (by_reset[3]) drop_run(3);
+      join
+      for (int link = 0; link < LINKS; link++) begin
+        if (!by_reset[link]) begin
+          retrain(link);
+        end
+      end
+      wait_running(ALL_LINKS, 8, 4000.0);
+
+      // the early lanes after each training
+      text = "";
+      for (int link = 0; link < LINKS; link++) begin
+        read_reg(link, STATUS, status);
+        if (int'(status[3:0]) != STATE_RUN || status[13:12] != 2'd1 || (status & ERROR_FLAGS) != 16'h0000) begin
+          report_error($sformatf("link %0d: STATUS %h after a training at pattern phase %0d, expected RUN at the first attempt", link, status, phase[link]));
+        end
+        text = {text, $sformatf(" link %0d phase %0d by %s:", link, phase[link], by_reset[link] ? "reset" : "TRAIN")};
+        for (int words = 1; words < DESKEW_DEPTH; words++) begin
+          read_reg(link, TERR + 8'(early_lane(link, words)), count);
+          text = {text, $sformatf(" TERR%0d %0d", early_lane(link, words), count)};
+          if (count != counted[link][words]) begin
+            report_error($sformatf("link %0d: TERR%0d of the lane %0d words early moved from %0d to %0d in a clean training at pattern phase %0d by %s",
+                                   link, early_lane(link, words), words, counted[link][words], count, phase[link], by_reset[link] ? "PHY reset" : "TRAIN"));
+          end
+          counted[link][words] = count;
+        end
+      end
+      note($sformatf("round %0d:%s", round, text));
+    end
+
+    // every lane of every link
+    for (int link = 0; link < LINKS; link++) begin
+      for (int lane = 0; lane < LOG_LANES; lane++) begin
+        expect_reg(link, TERR + 8'(lane), 16'hFFFF, 16'h0000, $sformatf("TERR%0d after clean trainings", lane));
+      end
+      write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      expect_running(link);
+    end
+  endtask
+
   initial begin
     real period;
     real limit_ns;
@@ -3258,6 +3475,8 @@ module lrx_tb;
       "stall_phase": run_stall_phase();
       "sod_reset": run_sod_reset();
       "train_data": run_train_data();
+      "sod_miss": run_sod_miss();
+      "train_delay": run_train_delay();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -49,6 +49,8 @@ package lrx_tb_pkg;
   int         far_train_lag [LINKS];
   int         far_mark_lane [LINKS];
   int         far_sod_word [LINKS];
+  int         far_sod_spoil [LINKS];
+  int         far_sod_keep [LINKS];
 
   // far-end status
   int far_mode [LINKS];
@@ -56,6 +58,7 @@ package lrx_tb_pkg;
   int far_data_words [LINKS];
   int far_expect_perr [LINKS][DATA_LANES];
   int far_train_flips [LINKS];
+  int far_sod_spoiled [LINKS];
 
   // switch settings
   int switch_ready_mode [LINKS];
@@ -155,6 +158,9 @@ package lrx_tb_pkg;
     far_train_lag[link] = 0;
     far_mark_lane[link] = NO_LANE;
     far_sod_word[link] = -1;
+    far_sod_spoil[link] = 0;
+    far_sod_keep[link] = 0;
+    far_sod_spoiled[link] = 0;
     far_train_flips[link] = 0;
   endfunction
 

@@ -172,6 +172,17 @@ module tb_far_end
       end
     end
 
+    // spoil a start of data: one logical lane keeps it, the others carry fill or 8'h5A
+    if (sod_now && far_sod_spoil[LINK] > 0) begin
+      for (int lane = 0; lane < LOG_LANES; lane++) begin
+        if (lane != far_sod_keep[LINK]) begin
+          logical[lane] = (random_byte() < 8'd128) ? 8'h5A : TRAIN_FILL;
+        end
+      end
+      far_sod_spoil[LINK]--;
+      far_sod_spoiled[LINK]++;
+    end
+
     // place them on the physical lanes; unused lanes carry the pattern or noise
     for (int lane = 0; lane < PHY_LANES; lane++) begin
       physical[lane] = data_now ? random_byte() : pattern;
