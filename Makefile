@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export PROJECT_ROOT := $(CURDIR)
 
-.PHONY: all test model bench bench-link bench-top mutants clkrace clkphase clkphase-netlist fourstate equiv check-floorplan early-link early-top clock-report flat-timing \
+.PHONY: all test model bench bench-link bench-top bench-depths mutants clkrace clkphase clkphase-netlist fourstate equiv check-floorplan early-link early-top clock-report flat-timing \
         view-flat view-flat-test pin-slews \
         scan-final scan-final-link scan-final-top level-report level-report-test power-breakdown power-breakdown-test spare-list-test \
         power-estimate power-estimate-test release-picture release-picture-test release-1.2 signoff clean
@@ -25,6 +25,10 @@ bench-top:
 
 bench-link:
 	signoff run signoff/lrx_link.toml --only lock,design,bench --out build/signoff_only/link_bench -j $(JOBS)
+
+# train_delay at deskew depths 2 to 6, outside CI
+bench-depths:
+	bash tests/depth/run.sh
 
 # mutants and coverage of the bench on RTL
 mutants:
