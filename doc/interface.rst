@@ -1111,10 +1111,10 @@ before the edge is taken. ``meet_count`` accepts either value.
 ``make bench-depths`` builds the bench at each accepted ``DESKEW_DEPTH``
 (2 to 6, through ``LRX_DESKEW_DEPTH``) and runs ``train_delay`` at each. In
 ``train_delay`` the sequencer writes the word delays 7 to 10 words after
-the latest lane's marker at the deskew output, so a lane whose first word
-with the new delay falls on its own marker slot must be at least 5 words
-early. The window of the fixed check is therefore reached only at depth 6,
-and the runs at depths 2 to 5 show that the check stays clean.
+the latest lane's marker at the deskew output. The first word with a new
+delay therefore falls on a lane's own marker slot only for a lane at least
+5 words early, which only depth 6 allows, and the runs at depths 2 to 5
+hold the check's other positions.
 
 Not yet tried by the bench, though specified above: an AUTO write on the edge
 of a step (the only step that reads AUTO is the end of the run state, whose
