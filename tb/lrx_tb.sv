@@ -3037,6 +3037,58 @@ module lrx_tb;
     end
   endtask
 
+  // parity errors up to a stop
+
+  // Each link sends a parity error on data lane 'link' in every data word, so
+  // that lane's PERR counts every word the partition forwards. A STOP ends
+  // the run at the end of the beat in progress, so after each run the count
+  // must be four words for every beat that reached the switch.
+  task automatic run_stop_beat();
+    int          transfers [LINKS];
+    int          beats;
+    logic [15:0] count;
+    logic [15:0] status;
+
+    for (int link = 0; link < LINKS; link++) begin
+      random_delays(link, 2);
+      far_flip_always[link][far_map[link][LANE_PAR0]] = 8'h01 << link;
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+
+    for (int round = 0; round < 3; round++) begin
+      // stop, clear and train again
+      for (int link = 0; link < LINKS; link++) begin
+        write_reg(link, CTRL, CTRL_STOP | CTRL_AUTO);
+        wait_state(link, STATE_IDLE, 1000.0, status);
+      end
+      wait_d4(32);
+      for (int link = 0; link < LINKS; link++) begin
+        write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+        transfers[link] = switch_transfers[link];
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        write_reg(link, CTRL, CTRL_TRAIN | CTRL_AUTO);
+      end
+      wait_running(ALL_LINKS, 8, 4000.0);
+
+      // stop each link at a different point of a beat
+      for (int link = 0; link < LINKS; link++) begin
+        wait_lclk(draw(8));
+        write_reg(link, CTRL, CTRL_STOP | CTRL_AUTO);
+      end
+      wait_d4(32);
+      for (int link = 0; link < LINKS; link++) begin
+        read_reg(link, PERR + 8'(link), count);
+        beats = switch_transfers[link] - transfers[link];
+        note($sformatf("round %0d, link %0d: %0d beats to the switch, PERR%0d %0d", round, link, beats, link, count));
+        if (int'(count) != 4 * beats) begin
+          report_error($sformatf("link %0d: PERR%0d %0d after a stop, expected 4 for each of %0d beats", link, link, count, beats));
+        end
+      end
+    end
+  endtask
+
   // start of data lost in a PHY reset
 
   // Train a link, and hold its PHY reset from the fall of phy_train over the
@@ -3255,6 +3307,7 @@ module lrx_tb;
       "meet_reset": run_meet_reset();
       "release_phase": run_release_phase();
       "credit_loop": run_credit_loop();
+      "stop_beat": run_stop_beat();
       "stall_phase": run_stall_phase();
       "sod_reset": run_sod_reset();
       "train_data": run_train_data();
