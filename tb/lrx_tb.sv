@@ -3037,6 +3037,71 @@ module lrx_tb;
     end
   endtask
 
+  // marker vote at its threshold
+
+  // Hold bit 2 low on every logical lane but the given number from the fall
+  // of phy_train to the start of data. That turns the marker byte into 8'hFB
+  // and leaves the fill and start-of-data bytes alone, so only the one
+  // marker word of the SOD step is short of lanes. The marker lanes are
+  // taken from lane 5 * link on, so that each group of five lanes shows an
+  // odd count on some link.
+  task automatic mark_vote_train(int link, int marks, int attempts);
+    int          epoch;
+    logic [15:0] status;
+
+    retrain(link);
+    @(negedge phy_train[link]);
+    epoch = far_epochs[link];
+    for (int lane = 0; lane < LOG_LANES; lane++) begin
+      if ((lane - 5 * link + LOG_LANES) % LOG_LANES >= marks) begin
+        far_stuck_mask[link][far_map[link][lane]] = 8'h04;
+      end
+    end
+
+    // release the lanes once the start of data is sent
+    wait (far_epochs[link] != epoch);
+    for (int lane = 0; lane < PHY_LANES; lane++) begin
+      far_stuck_mask[link][lane] = 8'h00;
+    end
+    wait_running(1 << link, 8, 4000.0);
+    read_reg(link, STATUS, status);
+    note($sformatf("link %0d: marker on %0d lanes in the SOD step, STATUS %h", link, marks, status));
+    if ((status & 16'h34FF) !== (16'h0006 | (16'(attempts) << 12))) begin
+      report_error($sformatf("link %0d: STATUS %h after a marker on %0d of 20 lanes in the SOD step, expected RUN at attempt %0d", link, status, marks, attempts));
+    end
+  endtask
+
+  // A marker on SOD_VOTES lanes keeps the vote armed, and the run starts at
+  // the first attempt. One lane fewer disarms it, and the start of data is
+  // taken at the second attempt.
+  task automatic run_mark_vote();
+    for (int link = 0; link < LINKS; link++) begin
+      random_delays(link, 2);
+      far_sod_wait[link] = 1;
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+
+    note("marker words on 11 lanes");
+    fork
+      mark_vote_train(0, SOD_VOTES, 1);
+      mark_vote_train(1, SOD_VOTES, 1);
+      mark_vote_train(2, SOD_VOTES, 1);
+      mark_vote_train(3, SOD_VOTES, 1);
+    join
+
+    note("marker words on 10 lanes");
+    fork
+      mark_vote_train(0, SOD_VOTES - 1, 2);
+      mark_vote_train(1, SOD_VOTES - 1, 2);
+      mark_vote_train(2, SOD_VOTES - 1, 2);
+      mark_vote_train(3, SOD_VOTES - 1, 2);
+    join
+    for (int link = 0; link < LINKS; link++) begin
+      expect_running(link);
+    end
+  endtask
+
   // parity errors up to a stop
 
   // Each link sends a parity error on data lane 'link' in every data word, so
@@ -3307,6 +3372,7 @@ module lrx_tb;
       "meet_reset": run_meet_reset();
       "release_phase": run_release_phase();
       "credit_loop": run_credit_loop();
+      "mark_vote": run_mark_vote();
       "stop_beat": run_stop_beat();
       "stall_phase": run_stall_phase();
       "sod_reset": run_sod_reset();
