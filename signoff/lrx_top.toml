@@ -112,12 +112,12 @@ reason = "scan_en is held low in the functional mode, so no flop takes data from
 # each divider phase, credits returned on the 16th sw_clk edge, a stall of 30
 # cycles at each beat phase, a start of data lost in a PHY reset, clean
 # trainings that begin while the lanes still carry data, stops with a parity
-# error in every word, and a marker word of the SOD step on exactly 11 and on
-# 10 lanes.
+# error in every word, a marker word of the SOD step on exactly 11 and on 10
+# lanes, and pairs of links that differ only in their early lane.
 [[extra_bench]]
 top = "lrx_tb"
 files = ["tb/lrx_tb_pkg.sv", "tb/tb_far_end.sv", "tb/tb_switch.sv", "tb/tb_score.sv", "tb/tb_ring_host.sv", "tb/lrx_tb.sv"]
-plusargs = ["+test=test_mode +seed=13", "+test=reset_all +seed=21", "+test=reset_all +seed=22", "+test=meet_seq +seed=14", "+test=meet_count +seed=15", "+test=meet_reset +seed=16", "+test=release_phase +seed=23", "+test=credit_loop +seed=24", "+test=stall_phase +seed=25", "+test=sod_reset +seed=26", "+test=train_data +seed=27", "+test=stop_beat +seed=32", "+test=mark_vote +seed=31"]
+plusargs = ["+test=test_mode +seed=13", "+test=reset_all +seed=21", "+test=reset_all +seed=22", "+test=meet_seq +seed=14", "+test=meet_count +seed=15", "+test=meet_reset +seed=16", "+test=release_phase +seed=23", "+test=credit_loop +seed=24", "+test=stall_phase +seed=25", "+test=sod_reset +seed=26", "+test=train_data +seed=27", "+test=stop_beat +seed=32", "+test=mark_vote +seed=31", "+test=settle_lane +seed=33"]
 timescale = "1ns/1ps"
 
 # Release 1.3 power at the bench's workload, partitions and SRAMs included,

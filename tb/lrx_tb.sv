@@ -3154,6 +3154,65 @@ module lrx_tb;
     end
   endtask
 
+  // training time against the early lane
+
+  // Every link trains from the same lrst_n release at the same rxclk phase,
+  // with all lanes 1 or 2 words late but one. That lane alone takes a word
+  // delay at the SKEW step, so its training check stops and arms again at a
+  // later marker while the others run on. The lane differs within each pair
+  // of links (17 and 16 on links 0 and 1, 17 and 18 on links 2 and 3), and
+  // both links of a pair must end training on the same edge. The far end's
+  // pattern phase steps through the four lclk phases of lclk_d4.
+  localparam int EARLY_LANE [LINKS] = '{17, 16, 17, 18};
+
+  real train_fall [LINKS];
+
+  task automatic watch_train_fall(int link);
+    @(posedge phy_train[link]);
+    @(negedge phy_train[link]);
+    train_fall[link] = $realtime;
+  endtask
+
+  task automatic run_settle_lane();
+    real cycles;
+
+    for (int round = 0; round < 4; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        for (int lane = 0; lane < PHY_LANES; lane++) begin
+          set_delay(link, lane, 1 + link / 2, 0);
+        end
+        set_delay(link, EARLY_LANE[link], 0, 0);
+        far_train_phase[link] = round;
+      end
+      mark_epochs();
+      if (round == 0) begin
+        power_up();
+      end else begin
+        hold_lrst();
+      end
+      fork
+        watch_train_fall(0);
+        watch_train_fall(1);
+        watch_train_fall(2);
+        watch_train_fall(3);
+      join
+      wait_running(ALL_LINKS, 8, 4000.0);
+
+      // compare the pairs
+      for (int link = 0; link < LINKS; link++) begin
+        expect_first_attempt(link);
+      end
+      for (int link = 0; link < LINKS; link += 2) begin
+        cycles = (train_fall[link + 1] - train_fall[link]) / lclk_period;
+        note($sformatf("round %0d: phy_train fell on links %0d and %0d (lanes %0d and %0d early) %0.1f lclk cycles apart",
+                       round, link, link + 1, EARLY_LANE[link], EARLY_LANE[link + 1], cycles));
+        if (cycles > 0.01 || cycles < -0.01) begin
+          report_error($sformatf("links %0d and %0d: training ended %0.1f lclk cycles apart with lane %0d or %0d early", link, link + 1, cycles, EARLY_LANE[link], EARLY_LANE[link + 1]));
+        end
+      end
+    end
+  endtask
+
   // start of data lost in a PHY reset
 
   // Train a link, and hold its PHY reset from the fall of phy_train over the
@@ -3338,6 +3397,11 @@ module lrx_tb;
       rx_phase[2] = 0.58 * lclk_period;
       rx_phase[3] = 0.91 * lclk_period;
     end
+    if (test_name == "settle_lane") begin
+      for (int link = 1; link < LINKS; link++) begin
+        rx_phase[link] = rx_phase[0];
+      end
+    end
     start_clocks();
     note($sformatf("seed %0d, lclk period %0.4f ns", seed, lclk_period));
 
@@ -3374,6 +3438,7 @@ module lrx_tb;
       "credit_loop": run_credit_loop();
       "mark_vote": run_mark_vote();
       "stop_beat": run_stop_beat();
+      "settle_lane": run_settle_lane();
       "stall_phase": run_stall_phase();
       "sod_reset": run_sod_reset();
       "train_data": run_train_data();
