@@ -963,8 +963,8 @@ Verification of resets and meeting requests
 The sign-off bench (``tb/``) checks the cases below. Runs 1 to 12 are those
 of ``designs/*.json``; ``test_mode``, the two further ``reset_all`` seeds,
 ``meet_seq``, ``meet_count``, ``meet_reset``, ``release_phase``,
-``credit_loop``, ``stall_phase``, ``sod_reset`` and ``train_data`` are
-``[[extra_bench]]`` runs
+``credit_loop``, ``stall_phase``, ``sod_reset``, ``train_data``,
+``mark_vote``, ``stop_beat`` and ``settle_lane`` are ``[[extra_bench]]`` runs
 in ``signoff/*.toml``, which count for mutants and coverage but not for the
 ``bench`` check. The ``lrst_n`` release timing (D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
 run, and the exact latency in ``workload`` and ``skew``.
@@ -1058,6 +1058,18 @@ run, and the exact latency in ``workload`` and ``skew``.
        pattern and marker bytes in every 16th data word of one lane: no
        training error
      - ``train_data``
+   * - A marker word of the SOD step on exactly 11 lanes (the run starts at
+       the first attempt) and on 10 lanes (the vote disarms, the run starts
+       at the second attempt), with the fill and start-of-data words intact
+     - ``mark_vote``
+   * - A STOP at each point of a beat with a parity error in every data
+       word: PERR counts four words for every beat that reaches the switch
+     - ``stop_beat``
+   * - Two links released together at one ``rxclk`` phase whose lanes are
+       all late but one, a different one on each link (lanes 16, 17 and
+       18), at each ``lclk`` phase of the pattern: both links leave training
+       on the same edge
+     - ``settle_lane``
 
 The bench finds W of each timed request from the ``sw0_clk`` edges it has
 seen, and the sequencer's steps from the edges of ``phy<n>_train``. Because
