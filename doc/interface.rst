@@ -964,7 +964,8 @@ The sign-off bench (``tb/``) checks the cases below. Runs 1 to 12 are those
 of ``designs/*.json``; ``test_mode``, the two further ``reset_all`` seeds,
 ``meet_seq``, ``meet_count``, ``meet_reset``, ``release_phase``,
 ``credit_loop``, ``stall_phase``, ``sod_reset``, ``train_data``,
-``sod_miss`` and ``train_delay`` are ``[[extra_bench]]`` runs
+``sod_miss``, ``train_delay``, ``mark_vote``, ``stop_beat`` and
+``settle_lane`` are ``[[extra_bench]]`` runs
 in ``signoff/*.toml``, which count for mutants and coverage but not for the
 ``bench`` check. The ``lrst_n`` release timing (D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
 run, and the exact latency in ``workload`` and ``skew``.
@@ -1068,6 +1069,18 @@ run, and the exact latency in ``workload`` and ``skew``.
        skew, at all 16 pattern phases, after a PHY reset under
        ``CTRL.AUTO`` and after a TRAIN: no training error on any lane
      - ``train_delay``
+   * - A marker word of the SOD step on exactly 11 lanes (the run starts at
+       the first attempt) and on 10 lanes (the vote disarms, the run starts
+       at the second attempt), with the fill and start-of-data words intact
+     - ``mark_vote``
+   * - A STOP at each point of a beat with a parity error in every data
+       word: PERR counts four words for every beat that reaches the switch
+     - ``stop_beat``
+   * - Two links released together at one ``rxclk`` phase whose lanes are
+       all late but one, a different one on each link (lanes 16, 17 and
+       18), at each ``lclk`` phase of the pattern: both links leave training
+       on the same edge
+     - ``settle_lane``
 
 The bench finds W of each timed request from the ``sw0_clk`` edges it has
 seen, and the sequencer's steps from the edges of ``phy<n>_train``. Because

@@ -3037,6 +3037,182 @@ module lrx_tb;
     end
   endtask
 
+  // marker vote at its threshold
+
+  // Hold bit 2 low on every logical lane but the given number from the fall
+  // of phy_train to the start of data. That turns the marker byte into 8'hFB
+  // and leaves the fill and start-of-data bytes alone, so only the one
+  // marker word of the SOD step is short of lanes. The marker lanes are
+  // taken from lane 5 * link on, so that each group of five lanes shows an
+  // odd count on some link.
+  task automatic mark_vote_train(int link, int marks, int attempts);
+    int          epoch;
+    logic [15:0] status;
+
+    retrain(link);
+    @(negedge phy_train[link]);
+    epoch = far_epochs[link];
+    for (int lane = 0; lane < LOG_LANES; lane++) begin
+      if ((lane - 5 * link + LOG_LANES) % LOG_LANES >= marks) begin
+        far_stuck_mask[link][far_map[link][lane]] = 8'h04;
+      end
+    end
+
+    // release the lanes once the start of data is sent
+    wait (far_epochs[link] != epoch);
+    for (int lane = 0; lane < PHY_LANES; lane++) begin
+      far_stuck_mask[link][lane] = 8'h00;
+    end
+    wait_running(1 << link, 8, 4000.0);
+    read_reg(link, STATUS, status);
+    note($sformatf("link %0d: marker on %0d lanes in the SOD step, STATUS %h", link, marks, status));
+    if ((status & 16'h34FF) !== (16'h0006 | (16'(attempts) << 12))) begin
+      report_error($sformatf("link %0d: STATUS %h after a marker on %0d of 20 lanes in the SOD step, expected RUN at attempt %0d", link, status, marks, attempts));
+    end
+  endtask
+
+  // A marker on SOD_VOTES lanes keeps the vote armed, and the run starts at
+  // the first attempt. One lane fewer disarms it, and the start of data is
+  // taken at the second attempt.
+  task automatic run_mark_vote();
+    for (int link = 0; link < LINKS; link++) begin
+      random_delays(link, 2);
+      far_sod_wait[link] = 1;
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+
+    note("marker words on 11 lanes");
+    fork
+      mark_vote_train(0, SOD_VOTES, 1);
+      mark_vote_train(1, SOD_VOTES, 1);
+      mark_vote_train(2, SOD_VOTES, 1);
+      mark_vote_train(3, SOD_VOTES, 1);
+    join
+
+    note("marker words on 10 lanes");
+    fork
+      mark_vote_train(0, SOD_VOTES - 1, 2);
+      mark_vote_train(1, SOD_VOTES - 1, 2);
+      mark_vote_train(2, SOD_VOTES - 1, 2);
+      mark_vote_train(3, SOD_VOTES - 1, 2);
+    join
+    for (int link = 0; link < LINKS; link++) begin
+      expect_running(link);
+    end
+  endtask
+
+  // parity errors up to a stop
+
+  // Each link sends a parity error on data lane 'link' in every data word, so
+  // that lane's PERR counts every word the partition forwards. A STOP ends
+  // the run at the end of the beat in progress, so after each run the count
+  // must be four words for every beat that reached the switch.
+  task automatic run_stop_beat();
+    int          transfers [LINKS];
+    int          beats;
+    logic [15:0] count;
+    logic [15:0] status;
+
+    for (int link = 0; link < LINKS; link++) begin
+      random_delays(link, 2);
+      far_flip_always[link][far_map[link][LANE_PAR0]] = 8'h01 << link;
+    end
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+
+    for (int round = 0; round < 3; round++) begin
+      // stop, clear and train again
+      for (int link = 0; link < LINKS; link++) begin
+        write_reg(link, CTRL, CTRL_STOP | CTRL_AUTO);
+        wait_state(link, STATE_IDLE, 1000.0, status);
+      end
+      wait_d4(32);
+      for (int link = 0; link < LINKS; link++) begin
+        write_reg(link, CTRL, CTRL_CLEAR | CTRL_AUTO);
+        transfers[link] = switch_transfers[link];
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        write_reg(link, CTRL, CTRL_TRAIN | CTRL_AUTO);
+      end
+      wait_running(ALL_LINKS, 8, 4000.0);
+
+      // stop each link at a different point of a beat
+      for (int link = 0; link < LINKS; link++) begin
+        wait_lclk(draw(8));
+        write_reg(link, CTRL, CTRL_STOP | CTRL_AUTO);
+      end
+      wait_d4(32);
+      for (int link = 0; link < LINKS; link++) begin
+        read_reg(link, PERR + 8'(link), count);
+        beats = switch_transfers[link] - transfers[link];
+        note($sformatf("round %0d, link %0d: %0d beats to the switch, PERR%0d %0d", round, link, beats, link, count));
+        if (int'(count) != 4 * beats) begin
+          report_error($sformatf("link %0d: PERR%0d %0d after a stop, expected 4 for each of %0d beats", link, link, count, beats));
+        end
+      end
+    end
+  endtask
+
+  // training time against the early lane
+
+  // Every link trains from the same lrst_n release at the same rxclk phase,
+  // with all lanes 1 or 2 words late but one. That lane alone takes a word
+  // delay at the SKEW step, so its training check stops and arms again at a
+  // later marker while the others run on. The lane differs within each pair
+  // of links (17 and 16 on links 0 and 1, 17 and 18 on links 2 and 3), and
+  // both links of a pair must end training on the same edge. The far end's
+  // pattern phase steps through the four lclk phases of lclk_d4.
+  localparam int EARLY_LANE [LINKS] = '{17, 16, 17, 18};
+
+  real train_fall [LINKS];
+
+  task automatic watch_train_fall(int link);
+    @(posedge phy_train[link]);
+    @(negedge phy_train[link]);
+    train_fall[link] = $realtime;
+  endtask
+
+  task automatic run_settle_lane();
+    real cycles;
+
+    for (int round = 0; round < 4; round++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        for (int lane = 0; lane < PHY_LANES; lane++) begin
+          set_delay(link, lane, 1 + link / 2, 0);
+        end
+        set_delay(link, EARLY_LANE[link], 0, 0);
+        far_train_phase[link] = round;
+      end
+      mark_epochs();
+      if (round == 0) begin
+        power_up();
+      end else begin
+        hold_lrst();
+      end
+      fork
+        watch_train_fall(0);
+        watch_train_fall(1);
+        watch_train_fall(2);
+        watch_train_fall(3);
+      join
+      wait_running(ALL_LINKS, 8, 4000.0);
+
+      // compare the pairs
+      for (int link = 0; link < LINKS; link++) begin
+        expect_first_attempt(link);
+      end
+      for (int link = 0; link < LINKS; link += 2) begin
+        cycles = (train_fall[link + 1] - train_fall[link]) / lclk_period;
+        note($sformatf("round %0d: phy_train fell on links %0d and %0d (lanes %0d and %0d early) %0.1f lclk cycles apart",
+                       round, link, link + 1, EARLY_LANE[link], EARLY_LANE[link + 1], cycles));
+        if (cycles > 0.01 || cycles < -0.01) begin
+          report_error($sformatf("links %0d and %0d: training ended %0.1f lclk cycles apart with lane %0d or %0d early", link, link + 1, cycles, EARLY_LANE[link], EARLY_LANE[link + 1]));
+        end
+      end
+    end
+  endtask
+
   // start of data lost in a PHY reset
 
   // Train a link, and hold its PHY reset from the fall of phy_train over the
@@ -3438,6 +3614,11 @@ module lrx_tb;
       rx_phase[2] = 0.58 * lclk_period;
       rx_phase[3] = 0.91 * lclk_period;
     end
+    if (test_name == "settle_lane") begin
+      for (int link = 1; link < LINKS; link++) begin
+        rx_phase[link] = rx_phase[0];
+      end
+    end
     start_clocks();
     note($sformatf("seed %0d, lclk period %0.4f ns", seed, lclk_period));
 
@@ -3472,6 +3653,9 @@ module lrx_tb;
       "meet_reset": run_meet_reset();
       "release_phase": run_release_phase();
       "credit_loop": run_credit_loop();
+      "mark_vote": run_mark_vote();
+      "stop_beat": run_stop_beat();
+      "settle_lane": run_settle_lane();
       "stall_phase": run_stall_phase();
       "sod_reset": run_sod_reset();
       "train_data": run_train_data();
