@@ -230,10 +230,24 @@ module lrx_tb;
     end
   endtask
 
+  // A ring_clk edge that would fall in the same picosecond as an lclk edge
+  // is moved 2 ps later. The clocks are asynchronous, and in a shared step the
+  // ring crossing into lclk_d4 would resolve by the simulator's order of the
+  // divider's clocks, which differs between the two divider models.
   task automatic run_ring_clk();
-    #2.7;
+    real next_edge;
+    real lclk_half;
+    real offset;
+    next_edge = 2.7;
     forever begin
-      #(RING_PERIOD / 2.0);
+      next_edge += RING_PERIOD / 2.0;
+      lclk_half = lclk_period / 2.0;
+      offset = next_edge - lclk_half * $floor(next_edge / lclk_half + 0.5);
+      if (offset > -0.0015 && offset < 0.0015) begin
+        #(next_edge + 0.002 - $realtime);
+      end else begin
+        #(next_edge - $realtime);
+      end
       ring_clk = ~ring_clk;
     end
   endtask
