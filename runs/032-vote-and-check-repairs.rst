@@ -1,0 +1,144 @@
+Start-of-data vote, training check and a new layout of both levels
+==================================================================
+
+Driving the top's ports as the specification allows showed two more faults
+of the partition's RTL after release 1.4's repairs. Both were mended in
+a43eecd, each has a run of the bench that fails on the RTL of 007038e and
+passes on the mended RTL, and both levels were laid out again from
+synthesis with every repair of release 1.4 and these two. The same build
+carries two flow changes: the partition's tree stage balances its gated
+branches, and the top's ECO places the buffers of a partition pin at that
+pin.
+
+Start-of-data vote
+------------------
+
+The vote was disarmed only by a fall of ``cfg_run``, a started run or a word
+without its valid bit. A start-of-data word with 10 or more lanes in error is
+a valid word that fails the vote, so the vote stayed armed over the far
+end's data, and a data word with ``8'hC3`` on 11 or more lanes then started
+a run framed from the word after it. The gear now keeps the marker slot from
+the pattern's marker words (11 of 20 lanes, the same vote as the start of
+data) and disarms the vote on any valid word of the start-of-data step that
+is neither the pattern word of its slot nor a start-of-data word. A missed
+start of data therefore always ends in the start-of-data timeout and a new
+training. The partition sends the per-group marker and fill counts from
+``link_dbi`` to ``link_gear`` for this.
+
+Training check after a new setting
+----------------------------------
+
+``settle_q`` loaded on the edge after a lane's bit offset or word delay
+changed, because ``setting_q`` holds the previous cycle's setting, and
+``armed_q`` cleared one edge later. The deskew applies a new delay to the
+next word that leaves it, so one word with the new delay reached the check
+while it was still armed. A lane's check now also disarms on the edge on
+which ``setting_q`` differs from the current setting. The sequencer writes
+the word delays 7 to 10 words after the latest lane's marker at the deskew
+output, so the first word with a new delay falls on a lane's own marker slot
+only for a lane 5 words early, which only ``DESKEW_DEPTH`` 6 allows.
+``LRX_DESKEW_DEPTH`` now overrides the package's depth (007038e), and ``make
+bench-depths`` builds the bench at each accepted depth.
+
+.. list-table:: The new bench runs
+   :header-rows: 1
+
+   * - Run
+     - RTL of 007038e
+     - Mended RTL (a43eecd and later)
+   * - ``sod_miss``
+     - a data word 9 starts a run on link 1, beats framed from data word 10
+       (``word 0 is word 2 of expected beat 26``), 866 errors; the same at
+       data words 47 (a marker slot) and 57
+     - passes; the sequencer trains again 64 to 65 ``lclk_d4`` cycles after
+       ``phy_train`` falls
+   * - ``train_delay`` at depth 4 (sign-off bench)
+     - passes: the window is not reached at this depth
+     - passes, 32 retrainings of every link, every TERR 0
+   * - ``train_delay`` at depth 6 (``make bench-depths``)
+     - ``TERR16 of the lane 5 words early moved from 0 to 1`` (link 0, pattern
+       phase 2) and ``TERR7`` on link 2 (phase 10)
+     - passes, and at depths 2, 3 and 5
+
+The partition's mutant draw on this layout's RTL left five survivors. Three
+now have runs that catch them: ``mark_vote`` (a marker word on exactly 11
+and on 10 lanes, which catches a lost bit of a group's marker count),
+``settle_lane`` (pairs of links that differ only in which lane is early,
+which catches a settle count that steps by two on one lane) and
+``stop_beat`` (a STOP at each point of a beat with a parity error in every
+word, which catches a word index that starts at 2). Each fails on a copy of
+the RTL with its mutant and passes on the RTL. The other two change no port
+of the top in any reachable case: ``link_csr.sv:157`` (``lnk_phase`` not
+cleared by ``rst_d4_n``) differs only while the same reset holds the
+sequencer in IDLE and ``lnk_locked`` low, and ``lrx_rstsync.sv:19``
+(``test_mode`` stuck at 0 in the write side's link reset) moves that reset by
+three ``rxclk`` edges in test mode only, where the data path's timing is not
+specified.
+
+``make clkrace`` first failed on ``stop_beat``: link 3 delivered 158 beats
+before a STOP with the flop divider and 159 with the same-step model. From
+the bench's clock definitions, ``ring_clk`` and ``lclk`` rise in the same
+picosecond at 11,527.7 and 11,567.7 ns, in that run's second round, and in a
+shared step the ring crossing into ``lclk_d4`` resolves by the simulator's
+order of the divider's clocks. The bench now moves such a ``ring_clk`` edge
+2 ps later (841775f), and ``make clkrace`` passes 28 of 28 runs with equal
+output.
+
+Partition tree: gated branches
+------------------------------
+
+Release 1.4's top failed the clock report at SS on ``lclk`` insertion
+(665.3 ps) and skew (122.4 ps), latest behind the CSR's hold gate
+``u_csr/u_hold_gate``, which the tree hung from a leaf buffer with three
+buffers after it. The tree stage (``flow/scripts/cts.tcl``) now balances
+the gated branches after ``clock_tree_synthesis``. For each ``lclk`` clock
+gate it compares the mean arrival of the gate's registers with the mean of
+the ungated registers (the target), moves a late gate up the tree one
+driver at a time while that brings its registers nearer the target, and puts
+delay buffers ahead of an early gate. A gate may end within 15 ps of the
+target (``gate_tolerance``). In this build:
+
+.. code-block:: text
+
+   cts: gate u_csr/u_hold_gate/u_icg 180 registers, 305.7 ps to 273.4 ps, 1 levels up, target 264.6 ps
+   cts: lclk_gate_19 40 registers, 1 delay buffers, mean 269.1 ps, target 264.6 ps
+   cts: gate u_deskew/g_entry\[0\].g_group\[1\].u_gate/u_icg 40 registers, 248.1 ps to 269.1 ps, 0 levels up, target 264.6 ps
+
+.. list-table:: Partition ``lclk`` at SS on the flow's extraction
+   :header-rows: 1
+
+   * - Build
+     - Insertion from the pin, min to max
+     - Skew
+   * - release 1.4 (7437075), route
+     - 205 to 306 ps
+     - 100.6 ps
+   * - release 1.5, route
+     - 199.8 to 286.4 ps
+     - 86.6 ps
+   * - release 1.5, final
+     - 199.3 to 285.2 ps
+     - 85.9 ps
+
+Top ECO: buffers at the partition pin
+-------------------------------------
+
+Release 1.4's top failed ``electrical`` on ``u_link0/scan_in[3]`` and
+``[11]`` (0.436 ns against 0.32 at SS). The hold buffers that the top's ECO
+inserts ahead of a partition pin were placed at the partition's origin,
+(18.6, 3.2) um, with about 170 um of wire from there to the pin at
+(137.7, 64.4) um. ``flow/scripts/top_eco.tcl`` now places hold and slew buffers
+for a partition pin at the pin. The new top's ECO rounds left no pin over
+the slew limit (``0 pins over the slew limit`` after its last round), and
+sign-off's ``electrical`` passes 13 of 13, so the six pending rows left.
+
+Partition routing and ECO
+-------------------------
+
+After detailed routing the partition read ``lclk`` setup -39.3 ps on one
+endpoint and ``rxclk`` -4.0 ps on 8 at SS on the flow's extraction. The
+scripted ECO (``link-eco``) centres the receive capture and mends the
+rest: the final stage reads ``lclk`` +29.5 ps and ``rxclk`` +11.7 ps, and
+sign-off reads +11.7 ps of setup at SS and +4.5 ps of hold at FF. The flow's
+own fast-corner report still reads ``lclk_d4`` hold -2.6 ps on one endpoint,
+which sign-off's parasitics and OCV do not show.
