@@ -142,3 +142,94 @@ rest: the final stage reads ``lclk`` +29.5 ps and ``rxclk`` +11.7 ps, and
 sign-off reads +11.7 ps of setup at SS and +4.5 ps of hold at FF. The flow's
 own fast-corner report still reads ``lclk_d4`` hold -2.6 ps on one endpoint,
 which sign-off's parasitics and OCV do not show.
+
+Sign-off
+--------
+
+Both levels were built from synthesis in one build folder that started
+empty on this machine, at 8 threads for the partition and 4 for the top,
+from the RTL of a43eecd. The partition's placement ran before ffbc921,
+whose flow changes start at the tree stage, so the partition's tree and
+later stages and every stage of the top ran on ffbc921's sources. ``RERUN_DRY=1
+make top-final`` at the release commit finds the inputs of every stage of
+both levels unchanged. The whole sign-off of each level
+ran with ``--record`` and the bench of 2ba3258 (the partition's on 841775f,
+whose sources differ only in ``tb/pending``).
+
+.. list-table:: Whole sign-off runs
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup / hold (ps)
+     - Power (TT)
+     - Notes
+   * - partition
+     - SIGNOFF PASS, 27 checks (``record`` wrote its figures)
+     - +11.7 (SS) / +4.5 (FF)
+     - 15.27 mW
+     - cell area 4,927.1 um2, 24,721 synthesized cells; mutants 28 of 30,
+       control 20 of 20
+   * - top on that partition
+     - SIGNOFF PASS, 29 checks (``record`` wrote its figures)
+     - +15.1 / +10.2
+     - 118.64 mW (SRAMs from a typical-only view: estimate)
+     - ``electrical`` 13 of 13; mutants 30 of 30, control 17 of 20
+
+A first whole run of the partition, before the new bench runs, failed only
+``record`` (wire length 191,780 um against 187,350 recorded). A first run of
+the top failed ``electrical`` on the six pending slew rows, under which
+nothing failed any more; the rows left ``tb/pending`` and the run was
+stopped and started again.
+
+.. list-table:: The project's checks on the final layouts
+   :header-rows: 1
+
+   * - Check
+     - Release 1.4 (7437075)
+     - Release 1.5
+   * - clock report, ``lclk`` insertion / skew at SS
+     - 665.3 / 122.4 ps, fails
+     - 638.4 / 119.5 ps, fails
+   * - latest ``lclk`` register at SS
+     - ``u_link3/u_csr/offset_hold[58]``
+     - ``u_link3/u_gear/first_word_q[0]``
+   * - ``rxclk`` skew at SS
+     - 75.1 ps
+     - 64.2 ps
+   * - ``lclk`` at TT / FF
+     - 510.8 / 427.9 ps
+     - 494.0 / 416.8 ps
+   * - flat timing, func setup at SS / hold at FF
+     - +18.2 / +8.1 ps
+     - +51.6 / +6.0 ps
+   * - ``phy<n>_rxd`` from the top's ports, setup at SS / hold
+     - +59.8 / +27.4 ps
+     - +55.5 / +18.0 ps
+   * - views against flat, 57 figures
+     - not run
+     - at most 0.52 ps optimistic, 9.92 ps pessimistic
+   * - scan shift, partition / top chains
+     - 16 / 80
+     - 16 / 80
+
+The clock report still fails at SS. The gated branches are now level with
+the rest of the partition's tree, and the latest register is an ungated gear
+flop, so what is left is the span of the partition's tree (199.3 to 285.2 ps
+on the flow's extraction, more with sign-off's parasitics and OCV) on top of
+the 307.8 to 324.3 ps at which the partition pins receive ``lclk``. Meeting
+595 ps needs a shorter partition tree or less delay ahead of the pins, which
+the divided clocks' lag at those pins (88.9 to 102.4 ps against 85 to 117)
+leaves little room for. No fix is in this release, and the row in
+``tb/pending`` carries the new figures.
+
+Not run on these layouts: ``make clkphase-netlist``, the DRC seeds 2 to 4,
+``make power-breakdown`` and a clean ``make signoff``.
+
+.. figure:: lrx_top_r15_final.png
+
+   The routed top of release 1.5 (``build/lrx_top/final/layout.png``).
+
+.. figure:: lrx_link_r15_final.png
+
+   The routed partition of release 1.5 (``build/lrx_link/final/layout.png``).

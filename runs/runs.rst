@@ -480,6 +480,26 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,756
      - 031-rtl-repairs.rst
+   * - release 1.5, partition with the vote and check repairs (ffbc921)
+     - lrx_link
+     - GDS, whole sign-off with --record, SIGNOFF PASS with 27 checks
+     - +11.7
+     - 0
+     - +4.5
+     - 0
+     - 0 router markers, DRC passed
+     - 4,927
+     - 032-vote-and-check-repairs.rst
+   * - release 1.5, top on that partition
+     - lrx_top
+     - GDS, whole sign-off with --record, SIGNOFF PASS with 29 checks; clock report failed (lclk insertion 638.4 ps, skew 119.5 ps at SS); flat timing and views against flat passed
+     - +15.1
+     - 0
+     - +10.2
+     - 0
+     - 0 router markers, DRC passed
+     - 4,766
+     - 032-vote-and-check-repairs.rst
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with
 flat timing on release 1.1's build, and runs/023-views-with-ocv.rst corrects

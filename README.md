@@ -21,6 +21,24 @@ all 666 items equal). Its sign-off is not rerun, because sign-off's `lock`
 check of that commit would compare its bench with release 1.3's locked
 bench.
 
+Release 1.5 adds two repairs of the partition's RTL to release 1.4's five
+and lays both levels out once more from synthesis with all seven (runs/032):
+any word of the start-of-data step that is neither the pattern word of its
+slot nor a start-of-data word disarms the start-of-data vote, so a start of
+data that misses the vote ends in the start-of-data timeout and never in a
+run started from data, and a lane's training check stops on the edge on
+which its word delay or bit offset changes. The same build balances the
+partition's gated `lclk` branches in its tree stage and places the top's
+buffers for a partition pin at that pin. Its figures come from one build
+of the sources of ffbc921 (RTL of a43eecd) in a build folder that started
+empty on this machine, signed off with the bench of 2ba3258, not from a
+clean `make signoff`; see State.
+
+![The routed top of release 1.5: four link partitions along the south edge,
+each link's column of logic and four SRAMs in the strip above them, the
+column dividers, the reset controller at the west end and the spare cell
+groups in magenta](runs/lrx_top_r15_final.png)
+
 Release 1.4 repairs five faults of release 1.3's RTL and lays both levels
 out again from synthesis (runs/031): divided-clock registers now read `lclk`
 registers that never change on a shared edge, so the RTL simulates the
@@ -38,11 +56,11 @@ runs/030) and is not signed off: its complete build at 7e1f55d and 4ddea77
 (runs/029) failed the clock report. Release 1.4 keeps its power levers and
 its tree-stage fixes (00c918d, 04bde4b).
 
-| Power at the workload, sign-off's `power` (TT) | Release 1.2 (runs/021) | Release 1.3 goal | Release 1.3, complete build (runs/029) | Release 1.4, 7437075 (runs/031) |
-|---|---|---|---|---|
-| `lrx_link` `power_mw` | 17.36 mW | at most 15.62 mW | 14.72 mW | 15.12 mW |
-| `lrx_top` `power_mw`, partitions and SRAMs included | 127.14 mW | at most 119.2 mW | 116.44 mW | 118.12 mW |
-| of which partitions / SRAMs (estimate) / the top's own cells | 69.45 / 50.90 / 6.79 mW | | 58.86 / 50.89 / 6.69 mW | not split |
+| Power at the workload, sign-off's `power` (TT) | Release 1.2 (runs/021) | Release 1.3 goal | Release 1.3, complete build (runs/029) | Release 1.4, 7437075 (runs/031) | Release 1.5, ffbc921 (runs/032) |
+|---|---|---|---|---|---|
+| `lrx_link` `power_mw` | 17.36 mW | at most 15.62 mW | 14.72 mW | 15.12 mW | 15.27 mW |
+| `lrx_top` `power_mw`, partitions and SRAMs included | 127.14 mW | at most 119.2 mW | 116.44 mW | 118.12 mW | 118.64 mW |
+| of which partitions / SRAMs (estimate) / the top's own cells | 69.45 / 50.90 / 6.79 mW | | 58.86 / 50.89 / 6.69 mW | not split | not split |
 
 | Group (mW) | Partition, release 1.2 | Partition, release 1.3 | Top's own cells, release 1.2 | Top's own cells, release 1.3 |
 |---|---|---|---|---|
@@ -91,11 +109,35 @@ their units (`u_deskew`, `u_gear`), in each of the four copies as they are
 placed and turned. It fails when a file is missing or either unit has no
 gate, and `make release-picture-test` holds it to that on small DEFs.
 
-![The routed top of release 1.2: four link partitions along the south edge,
-each link's column of logic and four SRAMs in the strip above them, the
-column dividers, the reset controller at the west end, the spare cell groups
-in magenta and the 22 spares that the LINK_DOWN patch uses framed in
-black](runs/lrx_top_eco_final.png)
+## Targets and results of release 1.5
+
+Figures come from runs/032: one build of each level from the sources of
+ffbc921, the whole sign-off of each level with the bench of 2ba3258, and the
+project's scripts on the final layouts. The top is timed on the partition's
+views, and every figure that passes through an SRAM is an estimate, because
+the SRAM has a typical-only view.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, four links | 512 bits per lclk cycle | 512 | bench `workload` |
+| Latency, PHY pin to switch port, less fill and deskew | at most 24 lclk cycles | 24 at the worst beat phase (27 cycles less a fill of 4, rounded up for the `rxclk` phase); the workload run prints 20 | bench `workload`, `skew` |
+| Bench | all pass | partition 18 of 18 and gatesim 24 of 24, top 20 of 20 and 24 of 24; 28 of 28 runs with equal output under both divider models | sign-off, `make clkrace` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20, top 30 of 30 and 17 of 20 | sign-off |
+| Coverage, lines and branches | 90% | partition 99.5% and 96.6%, top 99.8% and 97.9% | sign-off |
+| Cells | about 24,000 a partition, 25,000 at the top | 24,721 and 25,330 synthesized | sign-off |
+| SLVT share | at most 32% of cells | 16.6% partition, 16.5% top | `make level-report` |
+| Setup / hold, both modes, every corner | 0 | partition +11.7 / +4.5 ps, top +15.1 / +10.2 ps | sign-off |
+| Flat timing, func | 0 | setup +51.6 ps at SS, hold +6.0 ps at FF | `make flat-timing` |
+| Slew, capacitance, fanout | within Liberty and the SDC | pass at both levels | sign-off `electrical` |
+| Static IR drop | 1.0% partition, 2.0% top | 0.38%, 1.47% (estimate at the top) | sign-off `ir` |
+| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 638.4 (fails) / 627.6 / 626.2 ps; rxclk 272.3 ps against 350 | `make clock-report` |
+| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 119.5 (fails) / 42.9 / 57.2 / 64.2 ps | `make clock-report` |
+| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | 74.4 and 72.9 ps at SS | `make clock-report` |
+| Divided clocks' lag at the partition pins, SS | 85 to 117 ps | 88.9 to 102.4 ps | `make clock-report` |
+| Power at the workload (TT) | 15.62 mW partition, 119.2 mW top | 15.27 mW, 118.64 mW (estimate) | sign-off `power` |
+| DRC, LVS, equivalence | clean | pass at both levels | sign-off |
+| Scan chains | every chain shifts | 16 partition and 80 top chains | `make scan-final` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, partition 27 checks, top 29 checks | sign-off |
 
 ## Targets and results of release 1.2
 
@@ -160,6 +202,41 @@ doc/plan.rst), the reference model and its 120 tests, the review tables
 (doc/design_review.rst), the sign-off bench with its extra runs, the
 constraints of both modes at both levels, release 1.1 (runs/018) and release
 1.2 (runs/021), each signed off by a clean `make signoff`.
+
+Closed for release 1.5 (runs/032), on the layouts of ffbc921 (RTL of
+a43eecd), signed off with the bench of 2ba3258:
+
+- The two repairs, each with a run that fails on the RTL of 007038e and
+  passes now: `sod_miss` in the extra bench, and `train_delay` at
+  `DESKEW_DEPTH` 6 (`make bench-depths`, which passes at depths 2, 3, 5 and
+  6; depth 4 is the sign-off bench's). Three more runs catch mutants that the
+  partition's draw had left (`mark_vote`, `settle_lane`, `stop_beat`).
+  `make clkrace` passes 28 of 28 runs with equal output, `make fourstate` 73
+  of 73 and `make clkphase` 618 of 618 on this RTL, and `make equiv` 8 of 8
+  (the gear's proof with the new disarm rule).
+- doc/interface.rst states the vote's disarm rule and the training check's
+  stop as built.
+- The partition's whole sign-off gives SIGNOFF PASS with 27 checks and
+  wrote its figures (`--record`): bench 18 of 18, gatesim 24 of 24, mutants
+  28 of 30 and control 20 of 20, DRC, LVS, IR, equivalence; setup +11.7 ps
+  at SS, hold +4.5 ps at FF, 15.27 mW against the 15.62 mW goal, cell area
+  4,927.1 um2, 24,721 synthesized cells.
+- The top's whole sign-off on that partition gives SIGNOFF PASS with 29
+  checks and wrote its figures: bench 20 of 20, gatesim 24 of 24, mutants
+  30 of 30 and control 17 of 20, `electrical` 13 of 13 (the ECO's buffers
+  for a partition pin now stand at the pin, so the six slew rows left
+  `tb/pending`), `levels`, goals; setup +15.1 ps at SS, hold +10.2 ps at
+  FF, 118.64 mW against the 119.2 mW goal (SRAMs from a typical-only view:
+  estimate), cell area 4,765.6 um2.
+- Flat timing passes in both modes at SS and FF: func setup +51.6 ps at SS,
+  hold +6.0 ps at FF (a scan input in `u_link3/u_deskew`), `phy<n>_rxd`
+  setup +55.5 ps at SS and hold +18.0 ps from the top's ports. Scan shifts
+  through all 16 partition chains and 80 top chains of the final netlists.
+- `make view-flat` passes: the top's 57 figures through the partition's
+  views read at most 0.52 ps optimistic and 9.92 ps pessimistic against
+  flat timing. `make level-report` passes (SLVT 16.6% of the partition's
+  cells and 16.5% of the top's, IR drop 0.38% and 1.47%) and its test
+  passes 7 of 7, and `make handoff` wrote its 26 files.
 
 Closed for release 1.4 (runs/031):
 
@@ -247,37 +324,43 @@ Closed for release 1.3:
 
 Open (`tb/pending`):
 
-- The top's `electrical` check: `u_link0/scan_in[3]` and `[11]` over the
-  slew limit (above). `signoff run --only electrical` with these rows
-  shows the six items open; no whole run of the top has run with them.
-- The clock report fails at SS in both modes on release 1.4's layouts
-  (runs/031): `lclk` insertion 665.3 ps against 595 and skew 122.4 ps
-  against 100, latest at the CSR copies behind `u_csr/u_hold_gate`, which
-  the partition's tree hangs from a leaf buffer with three buffers after
-  it. Every other figure of the report passes at every corner, `rxclk`
-  skew included (75.1 ps against 80), and `lclk` passes at TT and FF. The
-  partition's tree stage does not yet balance that gated branch.
-- No clean `make signoff` of release 1.4 has run; the figures come from
+- The clock report fails at SS in both modes on release 1.5's layouts
+  (runs/032): `lclk` insertion 638.4 ps against 595 and skew 119.5 ps
+  against 100 (518.8 to 638.4 ps), latest at `u_link3/u_gear/first_word_q[0]`.
+  The partition pins receive `lclk` at 307.8 to 324.3 ps, and the
+  partition's own tree, now balanced at its clock gates, spans 199.3 to
+  285.2 ps at SS on the flow's extraction. Every other figure passes at
+  every corner, `rxclk` skew included (64.2 ps against 80), and `lclk`
+  passes at TT and FF (494.0 and 416.8 ps).
+- No clean `make signoff` of release 1.5 has run; the figures come from
   one build of each level.
-- Not run on release 1.4's layouts: `make level-report` and its test,
-  `make handoff`, `make view-flat`, `make clkphase-netlist` and the DRC
-  seeds 2 to 4. `make fourstate`, `make clkphase` and `make clkrace` ran on
-  the repaired RTL (above).
+- Not run on release 1.5's layouts: `make clkphase-netlist`, the DRC seeds
+  2 to 4 and `make power-breakdown`.
 
 Weaknesses:
 
-- Release 1.4's mutant survivors have no new test: in the partition's draw
-  `lrx_rstsync.sv:19`, `link_csr.sv:157`, `link_gear.sv:79`,
-  `link_dbi.sv:153` and `link_align.sv:116`, in the top's draw on the
-  partition of 12f540f `top_rxbuf.sv:170`, `link_csr.sv:144` and
-  `link_dbi.sv:138` (runs/031). Both draws pass their bars.
+- Mutant survivors without a test: in the partition's draw
+  `lrx_rstsync.sv:19` (`test_mode` stuck at 0 in the write side's link
+  reset synchronizer) and `link_csr.sv:157` (`lnk_phase` not cleared by
+  `rst_d4_n`). Neither reaches a port of the top: the first moves that
+  reset by three `rxclk` edges in test mode only, where the data path's
+  timing is not specified, and the second differs only while the same
+  reset holds the sequencer in IDLE and `lnk_locked` low. In the top's draw
+  `top_rxbuf.sv:170` (`next_ready` stuck at 1 on link 0's read side),
+  `link_csr.sv:144` (`ebuf_ok_hold` stuck at 1 on link 1) and
+  `link_dbi.sv:158` (a bit of `settle_q`'s decrement on link 3's lane 0)
+  survive. Both draws pass their bars.
+- `train_delay` does not fail on the RTL of 007038e at depth 4, the sign-off
+  bench's depth, because the sequencer writes the word delays 7 to 10 words
+  after the latest lane's marker and only a lane 5 words early meets the
+  window. The failing case runs in `make bench-depths` at depth 6, which is
+  no step of CI or `make signoff`.
 - `train_data` fails on the RTL of 290de7f in one of its 24 trainings only,
   and a `lrst_n` pulse shorter than its specified minimum gives a gear trace
   that differs from release 1.2's (runs/031).
-- The partition's hold at FF is thinner than release 1.2's (+3.7 ps against
-  +7.5 ps), and flat timing has read hold inside a partition 4 to 6 ps
-  worse than the partition alone. The tree stage inserts about 1,200 more
-  hold buffers than release 1.2's, behind the new gated branches.
+- The partition's hold at FF (+4.5 ps) is thinner than release 1.2's (+7.5
+  ps). The flow's own fast-corner report of the final partition reads `lclk_d4` hold -2.6
+  ps on one endpoint, which sign-off's parasitics and OCV do not show.
 - The recovery before the tree takes paths under `set_max_delay` below zero
   for a while and raises the `scan_en` slews, which repair then mends
   (CR13-03). The matching delay's centring can alternate between two
