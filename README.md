@@ -384,7 +384,8 @@ Weaknesses:
 - The DRC deck samples 121 of the top's 605 windows in each draw.
 
 The RTL freeze is lifted for release 1.3 for release 1.2's change and for
-the power levers, and for release 1.4 for the five repairs. Each RTL commit
+the power levers, for release 1.4 for the five repairs, and for release
+1.5 for the two repairs of the vote and the training check. Each RTL commit
 names the figure that it moves.
 
 ## Layout of the repository
@@ -422,6 +423,10 @@ release 1.2's, the view against flat comparison on its test reports, the partiti
 through global placement with its floorplan check, the partition's scan shift
 simulation, and `signoff run --early` on both levels,
 and ends with a line `N passed, N failed`.
+
+`make bench-depths` builds the bench at each accepted `DESKEW_DEPTH` (2 to
+6, through the `LRX_DESKEW_DEPTH` define) and runs `train_delay` at each,
+about 5 minutes a depth; it is no step of CI or `make signoff`.
 
 Other targets: `make link-place`, `make top-place` (each level to placement),
 `make link-final`, `make top-final` (each level to GDS, with the spare cells
