@@ -3227,6 +3227,94 @@ module lrx_tb;
     end
   endtask
 
+  // lock seen while the elastic buffer restarts
+
+  // Links 0 and 1 train from the same lrst_n release at the same rxclk phase.
+  // Both rxclk stop together, a few words after the far end sends the second
+  // marker of the pattern, and stay stopped longer than the LOCK step's
+  // timeout. The lanes then lock on the last words read before the buffer
+  // runs dry, so the lock is seen with lnk_ebuf_ok low. LOCK must wait for
+  // the buffer, and both links must leave training on the same edge with the
+  // same STATUS.
+  localparam int LOCK_STOP_LCLK = 260;
+
+  // Generate blocks take constant indices only, so each link is named here.
+  function automatic logic far_sent_mark(int link);
+    case (link)
+      0: return gen_link[0].u_far_end.mode == FAR_TRAIN && gen_link[0].u_far_end.pattern_count == 0;
+      1: return gen_link[1].u_far_end.mode == FAR_TRAIN && gen_link[1].u_far_end.pattern_count == 0;
+      2: return gen_link[2].u_far_end.mode == FAR_TRAIN && gen_link[2].u_far_end.pattern_count == 0;
+      default: return gen_link[3].u_far_end.mode == FAR_TRAIN && gen_link[3].u_far_end.pattern_count == 0;
+    endcase
+  endfunction
+
+  task automatic stop_after_mark(int link, int marks, int words);
+    real period;
+    int  seen;
+
+    @(posedge phy_train[link]);
+    seen = 0;
+    while (seen < marks) begin
+      @(negedge rxclk[link]);
+      #0.05;
+      if (far_sent_mark(link)) begin
+        seen++;
+      end
+    end
+    repeat (words) begin
+      @(negedge rxclk[link]);
+    end
+    #0.05;
+
+    // stretch the high phase after the next capture edge
+    period = rx_period[link];
+    rx_period[link] = 2.0 * LOCK_STOP_LCLK * lclk_period;
+    @(posedge rxclk[link]);
+    rx_period[link] = period;
+    new_session(1 << link);
+  endtask
+
+  task automatic run_ebuf_lock();
+    real         cycles;
+    logic [15:0] status [2];
+
+    for (int round = 0; round < 8; round++) begin
+      for (int link = 0; link < 2; link++) begin
+        for (int lane = 0; lane < PHY_LANES; lane++) begin
+          set_delay(link, lane, 0, 0);
+        end
+      end
+      mark_epochs();
+      if (round == 0) begin
+        power_up();
+      end else begin
+        hold_lrst();
+      end
+
+      // stop both rxclk and watch the end of training
+      fork
+        stop_after_mark(0, 2 + round / 4, round % 4);
+        stop_after_mark(1, 2 + round / 4, round % 4);
+        watch_train_fall(0);
+        watch_train_fall(1);
+      join
+      wait_running(ALL_LINKS, 8, 6000.0);
+
+      // compare the two links
+      read_reg(0, STATUS, status[0]);
+      read_reg(1, STATUS, status[1]);
+      cycles = (train_fall[1] - train_fall[0]) / lclk_period;
+      note($sformatf("round %0d: rxclk stopped %0d words after marker %0d, phy_train fell %0.1f lclk cycles apart, STATUS %h and %h",
+                     round, round % 4, 2 + round / 4, cycles, status[0], status[1]));
+      if (cycles > 0.01 || cycles < -0.01) begin
+        report_error($sformatf("links 0 and 1: training ended %0.1f lclk cycles apart after the same rxclk stop", cycles));
+      end
+      if (status[0] !== status[1]) begin
+        report_error($sformatf("links 0 and 1: STATUS %h and %h after the same rxclk stop", status[0], status[1]));
+      end
+    end
+  endtask
+
   // start of data lost in a PHY reset
 
   // Train a link, and hold its PHY reset from the fall of phy_train over the
@@ -3628,6 +3716,9 @@ module lrx_tb;
       rx_phase[2] = 0.58 * lclk_period;
       rx_phase[3] = 0.91 * lclk_period;
     end
+    if (test_name == "ebuf_lock") begin
+      rx_phase[1] = rx_phase[0];
+    end
     if (test_name == "settle_lane") begin
       for (int link = 1; link < LINKS; link++) begin
         rx_phase[link] = rx_phase[0];
@@ -3667,6 +3758,7 @@ module lrx_tb;
       "meet_reset": run_meet_reset();
       "release_phase": run_release_phase();
       "credit_loop": run_credit_loop();
+      "ebuf_lock": run_ebuf_lock();
       "mark_vote": run_mark_vote();
       "stop_beat": run_stop_beat();
       "settle_lane": run_settle_lane();
