@@ -964,8 +964,8 @@ The sign-off bench (``tb/``) checks the cases below. Runs 1 to 12 are those
 of ``designs/*.json``; ``test_mode``, the two further ``reset_all`` seeds,
 ``meet_seq``, ``meet_count``, ``meet_reset``, ``release_phase``,
 ``credit_loop``, ``stall_phase``, ``sod_reset``, ``train_data``,
-``sod_miss``, ``train_delay``, ``mark_vote``, ``stop_beat`` and
-``settle_lane`` are ``[[extra_bench]]`` runs
+``sod_miss``, ``train_delay``, ``mark_vote``, ``stop_beat``,
+``settle_lane`` and ``ebuf_lock`` are ``[[extra_bench]]`` runs
 in ``signoff/*.toml``, which count for mutants and coverage but not for the
 ``bench`` check. The ``lrst_n`` release timing (D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
 run, and the exact latency in ``workload`` and ``skew``.
@@ -1081,6 +1081,12 @@ run, and the exact latency in ``workload`` and ``skew``.
        18), at each ``lclk`` phase of the pattern: both links leave training
        on the same edge
      - ``settle_lane``
+   * - Two links released together at one ``rxclk`` phase whose ``rxclk``
+       stops for longer than the LOCK timeout 0 to 3 words after the second
+       or third marker, so that the lanes lock while the elastic buffer is
+       empty: LOCK waits for ``lnk_ebuf_ok``, and both links leave training
+       on the same edge with the same STATUS
+     - ``ebuf_lock``
 
 The bench finds W of each timed request from the ``sw0_clk`` edges it has
 seen, and the sequencer's steps from the edges of ``phy<n>_train``. Because
