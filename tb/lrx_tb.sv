@@ -3230,11 +3230,11 @@ module lrx_tb;
   // lock seen while the elastic buffer restarts
 
   // Links 0 and 1 train from the same lrst_n release at the same rxclk phase.
-  // Both rxclk stop together, a few words after the far end sends the second
-  // marker of the pattern, and stay stopped longer than the LOCK step's
-  // timeout. The lanes then lock on the last words read before the buffer
-  // runs dry, so the lock is seen with lnk_ebuf_ok low. LOCK must wait for
-  // the buffer, and both links must leave training on the same edge with the
+  // Both rxclk stop together 0 to 3 words after the far end sends the second
+  // or third marker of the pattern, and stay stopped longer than the LOCK
+  // step's timeout. When the lanes lock on the last words read before the
+  // buffer runs dry, the lock is seen with lnk_ebuf_ok low and LOCK must wait
+  // for the buffer. Both links must leave training on the same edge with the
   // same STATUS.
   localparam int LOCK_STOP_LCLK = 260;
 
