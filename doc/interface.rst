@@ -1140,3 +1140,11 @@ of a step (the only step that reads AUTO is the end of the run state, whose
 edge the bench cannot place from the pins ahead of time), and the first word
 that the elastic buffer stores after a PHY reset, which shows at no port on
 its own.
+
+Two details of the RTL show at no port and are not tested either. The
+receive buffer may read row 0 of a beat that is not ready yet. A beat that
+loads the port register has its row 0 read on the ``lclk_d4`` edge that sets
+``rd_live`` and its row 1 on the next ``lclk_d2`` edge, so an earlier
+read leaves nothing behind. The training check's settle count is read only
+as zero or not zero, so only the number of steps from 8 (``DESKEW_DEPTH`` +
+4) to 0 matters, not the values on the way.
