@@ -75,6 +75,24 @@ sequencer in IDLE and ``lnk_locked`` low, and ``lrx_rstsync.sv:19``
 three ``rxclk`` edges in test mode only, where the data path's timing is not
 specified.
 
+The top's draw of the whole run left three control survivors. One,
+``link_csr.sv:144`` (``ebuf_ok_hold`` stuck at 1 on link 1), lets a link
+leave the LOCK step with an empty elastic buffer. ``ebuf_lock`` stops
+``rxclk`` on links 0 and 1 together at each point after a training's
+markers and wants both to end training on the same edge with the same
+STATUS. On a copy of the RTL with the mutant in ``u_link1`` alone it fails at
+one stop position (``phy_train fell 144.0 lclk cycles apart, STATUS 2106
+and 1106``), so its margin is small. The other two change no port:
+``top_rxbuf.sv:170`` (``next_ready`` stuck at 1 on link 0) only adds a read
+of row 0 that is read again before the port register loads, and
+``link_dbi.sv:158`` (bit 1 of the settle count's decrement inverted on link
+3's lane 0) counts 8, 5, 6, 7, 4, 1, 2, 3, 0, which is 8 steps from the load
+of 8 as the design's count is, where only zero or not zero is read. A copy
+of the RTL with both runs every bench run to BENCH PASS. With ``ebuf_lock``
+in the extra bench (20554ef), a run of the bench, coverage and mutants of
+each level passes: the top's draw catches all 30 and 18 of 20 in control,
+and the partition's stays at 28 of 30 and 20 of 20.
+
 ``make clkrace`` first failed on ``stop_beat``: link 3 delivered 158 beats
 before a STOP with the flop divider and 159 with the same-step model. From
 the bench's clock definitions, ``ring_clk`` and ``lclk`` rise in the same
@@ -82,7 +100,7 @@ picosecond at 11,527.7 and 11,567.7 ns, in that run's second round, and in a
 shared step the ring crossing into ``lclk_d4`` resolves by the simulator's
 order of the divider's clocks. The bench now moves such a ``ring_clk`` edge
 2 ps later (841775f), and ``make clkrace`` passes 28 of 28 runs with equal
-output.
+output, and 29 of 29 with ``ebuf_lock``.
 
 Partition tree: gated branches
 ------------------------------

@@ -121,7 +121,7 @@ the SRAM has a typical-only view.
 |---|---|---|---|
 | Throughput, four links | 512 bits per lclk cycle | 512 | bench `workload` |
 | Latency, PHY pin to switch port, less fill and deskew | at most 24 lclk cycles | 24 at the worst beat phase (27 cycles less a fill of 4, rounded up for the `rxclk` phase); the workload run prints 20 | bench `workload`, `skew` |
-| Bench | all pass | partition 18 of 18 and gatesim 24 of 24, top 20 of 20 and 24 of 24; 28 of 28 runs with equal output under both divider models | sign-off, `make clkrace` |
+| Bench | all pass | partition 18 of 18 and gatesim 24 of 24, top 20 of 20 and 24 of 24; 29 of 29 runs with equal output under both divider models | sign-off, `make clkrace` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20, top 30 of 30 and 17 of 20 | sign-off |
 | Coverage, lines and branches | 90% | partition 99.5% and 96.6%, top 99.8% and 97.9% | sign-off |
 | Cells | about 24,000 a partition, 25,000 at the top | 24,721 and 25,330 synthesized | sign-off |
@@ -210,8 +210,9 @@ a43eecd), signed off with the bench of 2ba3258:
   passes now: `sod_miss` in the extra bench, and `train_delay` at
   `DESKEW_DEPTH` 6 (`make bench-depths`, which passes at depths 2, 3, 5 and
   6; depth 4 is the sign-off bench's). Three more runs catch mutants that the
-  partition's draw had left (`mark_vote`, `settle_lane`, `stop_beat`).
-  `make clkrace` passes 28 of 28 runs with equal output, `make fourstate` 73
+  partition's draw had left (`mark_vote`, `settle_lane`, `stop_beat`), and
+  `ebuf_lock` one of the top's draw. `make clkrace` passes 29 of 29 runs
+  with equal output, `make fourstate` 73
   of 73 and `make clkphase` 618 of 618 on this RTL, and `make equiv` 8 of 8
   (the gear's proof with the new disarm rule).
 - doc/interface.rst states the vote's disarm rule and the training check's
@@ -346,10 +347,17 @@ Weaknesses:
   reset by three `rxclk` edges in test mode only, where the data path's
   timing is not specified, and the second differs only while the same
   reset holds the sequencer in IDLE and `lnk_locked` low. In the top's draw
-  `top_rxbuf.sv:170` (`next_ready` stuck at 1 on link 0's read side),
-  `link_csr.sv:144` (`ebuf_ok_hold` stuck at 1 on link 1) and
-  `link_dbi.sv:158` (a bit of `settle_q`'s decrement on link 3's lane 0)
-  survive. Both draws pass their bars.
+  of the whole run, `top_rxbuf.sv:170` (`next_ready` stuck at 1 on link 0's
+  read side) and `link_dbi.sv:158` (bit 1 of `settle_q`'s decrement
+  inverted on link 3's lane 0) change no port either: the early read of row
+  0 is read again before the port register loads, and the inverted bit
+  takes the settle count from 8 to 0 in 8 steps as well, where only zero or
+  not zero is read. Both draws pass their bars. The third survivor of that
+  draw, `link_csr.sv:144` (`ebuf_ok_hold` stuck at 1 on link 1), is caught
+  by `ebuf_lock`, which joined the extra bench after the whole runs
+  (`signoff run --only lock,design,bench,coverage,mutants` of both levels at
+  20554ef: top control 18 of 20 and all 30 of 30, the partition's draw
+  unchanged at 28 of 30 and 20 of 20).
 - `train_delay` does not fail on the RTL of 007038e at depth 4, the sign-off
   bench's depth, because the sequencer writes the word delays 7 to 10 words
   after the latest lane's marker and only a lane 5 words early meets the
