@@ -32,7 +32,9 @@ partition's gated `lclk` branches in its tree stage and places the top's
 buffers for a partition pin at that pin. Its figures come from one build
 of the sources of ffbc921 (RTL of a43eecd) in a build folder that started
 empty on this machine, signed off with the bench of 2ba3258, not from a
-clean `make signoff`; see State.
+clean `make signoff`. Both levels give SIGNOFF PASS, but the project's clock
+report still fails at SS on `lclk` insertion and skew, so release 1.5 is not
+signed off; see State.
 
 ![The routed top of release 1.5: four link partitions along the south edge,
 each link's column of logic and four SRAMs in the strip above them, the
