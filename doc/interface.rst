@@ -448,23 +448,28 @@ first beat. The low pulse of one ``lclk_d4`` cycle that COMMIT puts on
 sending the pattern through it.
 
 The partition takes start of data from the deskewed lanes. A word in which at
-least 11 (``SOD_VOTES``) of the 20 logical lanes carry ``8'hC3`` starts the
-run state while the vote is armed, so a single lane in error cannot hide it.
-The same count of lanes carrying ``8'hFF`` makes a word a marker and of lanes
-carrying ``8'h00`` a fill word. The partition takes the marker slot from every
-marker and loses it with a word whose valid bit is low. The vote is armed when
-``cfg_run`` rises and is disarmed by:
+least 11 (``SOD_VOTES``) of the 20 logical lanes carry ``8'hC3`` is a
+start-of-data word, so a single lane in error cannot hide it. The same count
+of lanes carrying ``8'hFF`` makes a word a marker and of lanes carrying
+``8'h00`` a fill word. The partition takes the marker slot from every marker
+and loses it with a word whose valid bit is low. A start-of-data word in the
+marker slot, or while the slot is not known, starts the run state while the
+vote is armed. The vote is armed when ``cfg_run`` rises and is disarmed by:
 
 - the start of a run, and the fall of ``cfg_run``;
 - a word whose valid bit is low (a buffer error or a reset);
-- any other word that is neither a start-of-data word nor the pattern in its
-  slot (a marker in the marker slot, a fill word in the other slots, and
-  either while the slot is not known).
+- any other word that is not the pattern in its slot (a marker in the marker
+  slot, a fill word in the other slots, and either while the slot is not
+  known), a start-of-data word in a fill slot included.
 
-A cut run therefore never restarts by itself, and after a start-of-data word
-that was lost or missed the vote, no data word starts a run. The sequencer's
-start-of-data timeout then retrains the link. In the run state the partition forwards the data words in beats
-of four words (512 bits) to the top, and ``lnk_run`` is high.
+A cut run therefore never restarts by itself. After a start-of-data word that
+was lost or missed the vote, a data word in a fill slot never starts a run,
+and the sequencer's start-of-data timeout retrains the link. Note that a lost
+start-of-data word that reads as a marker, followed by data words that repeat
+the pattern exactly up to a word with ``8'hC3`` in the marker slot, looks to
+the partition like the pattern and a later start of data, and a run starts
+there. In the run state the partition forwards the data words in beats of four
+words (512 bits) to the top, and ``lnk_run`` is high.
 
 The run state ends in two ways.
 

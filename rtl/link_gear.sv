@@ -85,12 +85,13 @@ module link_gear
   // a second run before the sequencer has retrained the link. Any word that
   // is neither the pattern in its slot nor a start-of-data word disarms the
   // vote, because the start-of-data word may have been lost or missed the
-  // vote, and a later data word must never start a run.
+  // vote. A start-of-data word counts only in the marker slot, where the far
+  // end sends it, so a data word in a fill slot disarms the vote instead.
   logic cfg_run_d;
   logic armed_q;
   logic run_start;
 
-  assign run_start = armed_q & cfg_run & sod_seen;
+  assign run_start = armed_q & cfg_run & sod_seen & (mark_slot | ~slot_known_q);
 
   always_ff @(posedge lclk) begin
     if (!rst_n) begin
