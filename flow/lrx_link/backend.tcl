@@ -1,7 +1,10 @@
 # lrx_link back-end settings
 
 # clock tree
-set clock_buffer BUFx12f_ASAP7_75t_R
+# The tree is built from SLVT buffers, which take about two thirds of the RVT
+# delay at SS. With RVT buffers the tree reached the latest lclk register
+# 285 ps after the pin, and lclk missed its insertion target from the top.
+set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 set spine_tap_buffer BUFx6f_ASAP7_75t_R
 set spine_branches 4
