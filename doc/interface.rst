@@ -965,8 +965,8 @@ of ``designs/*.json``; ``test_mode``, the two further ``reset_all`` seeds,
 ``meet_seq``, ``meet_count``, ``meet_reset``, ``release_phase``,
 ``credit_loop``, ``stall_phase``, ``sod_reset``, ``train_data``,
 ``sod_miss``, ``train_delay``, ``mark_vote``, ``stop_beat``,
-``settle_lane`` and ``ebuf_lock`` are ``[[extra_bench]]`` runs
-in ``signoff/*.toml``, which count for mutants and coverage but not for the
+``settle_lane``, ``ebuf_lock`` and ``sod_fill`` are ``[[extra_bench]]``
+runs in ``signoff/*.toml``, which count for mutants and coverage but not for the
 ``bench`` check. The ``lrst_n`` release timing (D1 to D12) is checked at every release of a full-length ``lrst_n`` in every
 run, and the exact latency in ``workload`` and ``skew``.
 
@@ -1087,6 +1087,14 @@ run, and the exact latency in ``workload`` and ``skew``.
        empty: LOCK waits for ``lnk_ebuf_ok``, and both links leave training
        on the same edge with the same STATUS
      - ``ebuf_lock``
+   * - A start-of-data word with 13 of the 20 logical lanes at ``8'hFF``,
+       which reads as a marker in the marker slot, then a data word with
+       ``8'hC3`` on all 20 lanes in a fill slot (data word 0, or word 3, 9
+       or 14 after zero data words): no run starts from data, the
+       start-of-data timeout retrains 65 ``lclk_d4`` cycles after the SOD
+       step begins, and the next attempt runs with correct data. Three such
+       attempts in a row end in FAIL with SOD_ERR. The other links carry on
+     - ``sod_fill``
 
 The bench finds W of each timed request from the ``sw0_clk`` edges it has
 seen, and the sequencer's steps from the edges of ``phy<n>_train``. Because

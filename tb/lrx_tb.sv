@@ -3585,6 +3585,240 @@ module lrx_tb;
     end
   endtask
 
+  // start of data read as a marker
+
+  // Train a link whose far end sends its start of data with 13 of the 20
+  // logical lanes at 8'hFF. That word counts as a marker in the marker slot,
+  // so the vote stays armed, and a data word with C3 on every lane follows in
+  // a fill slot: data word 0, or word k after k zero words, which read as fill
+  // words in their slots. No run may start from it, and the SOD step times
+  // out and trains again. Three such attempts in a row end in FAIL with
+  // SOD_ERR.
+  localparam int FILL_LINK = 3;
+  localparam int FILL_MARKS = 13;
+  localparam int FILL_FORMS = 4;
+  localparam int SOD_TIMEOUT = 64;
+
+  // Stick the chosen lanes at 8'hFF in the start-of-data word alone, and every
+  // logical lane at 8'h00 in the data words before the C3 word. The far end
+  // builds each word on the falling edge of rxclk, so the masks are changed
+  // on the rising edge before it.
+  task automatic place_sod_marks(int first, int word);
+    int link;
+    int epoch;
+    int words;
+
+    link = FILL_LINK;
+    epoch = far_epochs[link];
+    forever begin
+      @(posedge rxclk[link]);
+      if (far_epochs[link] != epoch) begin
+        report_error("bench: the far end sent its start of data before the lanes were stuck");
+        return;
+      end
+      if (far_mode[link] == FAR_SOD_WAIT && gen_link[FILL_LINK].u_far_end.periods_left == 0
+          && (gen_link[FILL_LINK].u_far_end.cycle + 1 + longint'(far_train_phase[link])) % longint'(MARKER_PERIOD) == 0) begin
+        break;
+      end
+    end
+    for (int index = 0; index < FILL_MARKS; index++) begin
+      far_stuck_mask[link][far_map[link][(first + index) % LOG_LANES]] = 8'hFF;
+      far_stuck_value[link][far_map[link][(first + index) % LOG_LANES]] = 8'hFF;
+    end
+
+    // zero data words up to the C3 word
+    wait (far_epochs[link] != epoch);
+    for (int lane = 0; lane < LOG_LANES; lane++) begin
+      far_stuck_mask[link][far_map[link][lane]] = (word > 0) ? 8'hFF : 8'h00;
+      far_stuck_value[link][far_map[link][lane]] = 8'h00;
+    end
+    words = far_data_words[link];
+    wait (far_data_words[link] >= words + word);
+    for (int lane = 0; lane < PHY_LANES; lane++) begin
+      far_stuck_mask[link][lane] = 8'h00;
+      far_stuck_value[link][lane] = 8'h00;
+    end
+  endtask
+
+  // Report a beat that starts towards the switch before the link trains
+  // again. sw_valid rises a cycle ahead of the transfer, so this error is
+  // printed before the scoreboard's.
+  task automatic watch_early_beat(real fall, int word);
+    int   link;
+    logic valid_last;
+
+    link = FILL_LINK;
+    valid_last = sw_valid[link];
+    while (!train_rise_between(link, fall, $realtime) && $realtime - fall < 1500.0) begin
+      @(posedge lclk);
+      if (sw_valid[link] === 1'b1 && valid_last !== 1'b1) begin
+        report_error($sformatf("link %0d: a beat framed from data after the C3 data word %0d in a fill slot is going to the switch, %0d lclk_d4 cycles after the fall of phy_train",
+                               link, word, d4_cycles(fall, $realtime)));
+        break;
+      end
+      valid_last = sw_valid[link];
+    end
+  endtask
+
+  // STATUS under 16'h34FF as read on a given edge of the SOD step: the step
+  // itself before the timeout, then COMMIT with SOD_ERR and the next
+  // attempt's LOCK, or FAIL after the last attempt
+  function automatic logic [15:0] sod_timeout_status(int edges, int attempt, logic last);
+    if (edges < SOD_TIMEOUT) begin
+      return (16'(attempt) << 12) | 16'h0005;
+    end else if (last) begin
+      return (16'(attempt) << 12) | 16'h0087;
+    end else if (edges == SOD_TIMEOUT) begin
+      return (16'(attempt) << 12) | 16'h0081;
+    end
+    return (16'(attempt + 1) << 12) | 16'h0002;
+  endfunction
+
+  // One attempt with the fault, a STATUS read aimed at the edge of the SOD
+  // timeout, and a poll until the sequencer trains again. The last attempt
+  // of a chain must end in FAIL instead.
+  task automatic fill_attempt(int first, int word, int attempt, logic last, inout int commit_reads, output logic retrained);
+    int          link;
+    int          transfers;
+    int          edges;
+    logic        run_seen;
+    string       run_text;
+    string       train_text;
+    real         fall;
+    real         entry;
+    real         effect;
+    real         rise;
+    logic [15:0] status;
+    logic [15:0] expected;
+
+    link = FILL_LINK;
+    wait_sod_fall(link, fall);
+    entry = fall - 2.0 * lclk_period;
+    transfers = switch_transfers[link];
+
+    // stick the lanes, watch the switch port and read STATUS at the timeout
+    fork
+      place_sod_marks(first, word);
+      watch_early_beat(fall, word);
+      timed_read(link, STATUS, ring_edge_for(entry + real'(SOD_TIMEOUT) * d4_period(), 0, $realtime + 40.0), status, effect);
+    join
+    edges = d4_cycles(entry, effect);
+    expected = sod_timeout_status(edges, attempt, last);
+    note($sformatf("link %0d: attempt %0d, STATUS %h read on edge %0d of the SOD step", link, attempt, status, edges));
+    if (edges < SOD_TIMEOUT - 1 || edges > SOD_TIMEOUT + 1) begin
+      report_error($sformatf("bench: the STATUS read fell on edge %0d of the SOD step, aimed at %0d", edges, SOD_TIMEOUT));
+    end else if ((status & 16'h34FF) !== expected) begin
+      report_error($sformatf("link %0d: STATUS %h on edge %0d of the SOD step after a C3 data word %0d in a fill slot, expected %h",
+                             link, status, edges, word, expected));
+    end else if (edges == SOD_TIMEOUT) begin
+      commit_reads++;
+    end
+
+    // poll until the sequencer trains again
+    run_seen = (int'(status[3:0]) == STATE_RUN);
+    while (!train_rise_between(link, fall, $realtime) && $realtime - fall < 1500.0) begin
+      read_reg(link, STATUS, status);
+      if (int'(status[3:0]) == STATE_RUN && !train_rise_between(link, fall, $realtime)) begin
+        run_seen = 1'b1;
+      end
+    end
+    retrained = train_rise_between(link, fall, $realtime);
+    run_text = run_seen ? "RUN seen" : "no RUN";
+    train_text = retrained ? "high again" : "still low";
+    note($sformatf("link %0d: start of data with %0d lanes at FF, C3 on every lane in data word %0d: %0d beats transferred, %s in STATUS, phy_train %s",
+                   link, FILL_MARKS, word, switch_transfers[link] - transfers, run_text, train_text));
+    if (run_seen) begin
+      report_error($sformatf("link %0d: STATUS shows RUN after a start of data read as a marker, C3 data word %0d in a fill slot", link, word));
+    end
+    if (switch_transfers[link] != transfers) begin
+      report_error($sformatf("link %0d: %0d misframed beats reached the switch after a start of data read as a marker, C3 data word %0d in a fill slot",
+                             link, switch_transfers[link] - transfers, word));
+    end
+    if (last) begin
+      expect_sod_fail(link);
+      return;
+    end
+    if (!retrained) begin
+      report_error($sformatf("link %0d: phy_train did not rise again within 1500 ns of a start of data read as a marker", link));
+      retrain(link);
+      return;
+    end
+
+    // check the retraining's timing
+    wait_train_edge(link, 1'b1, fall, 100.0, rise);
+    note($sformatf("link %0d: training again %0d lclk_d4 cycles after the SOD step began", link, d4_cycles(entry, rise)));
+    if (d4_cycles(entry, rise) != COMMIT_PERIOD) begin
+      report_error($sformatf("link %0d: training again %0d lclk_d4 cycles after the SOD step began, expected %0d (the SOD timeout and COMMIT)",
+                             link, d4_cycles(entry, rise), COMMIT_PERIOD));
+    end
+  endtask
+
+  task automatic run_sod_fill();
+    int   link;
+    int   first;
+    int   faults;
+    int   commit_reads;
+    int   beats [LINKS];
+    int   words [FILL_FORMS] = '{0, 3, 9, 14};
+    logic retrained;
+
+    link = FILL_LINK;
+    for (int other = 0; other < LINKS; other++) begin
+      random_delays(other, 2);
+    end
+    far_sod_wait[link] = 1;
+    power_up();
+    wait_running(ALL_LINKS, 8, 4000.0);
+    first = draw(LOG_LANES);
+    faults = 0;
+    commit_reads = 0;
+    for (int other = 0; other < LINKS; other++) begin
+      beats[other] = score_beats[other];
+    end
+
+    // each C3 word, then the next attempt
+    for (int form = 0; form < FILL_FORMS; form++) begin
+      note($sformatf("link %0d: logical lanes %0d to %0d read FF in the start of data, %0d zero data words before the C3 word",
+                     link, (first + 7 * faults) % LOG_LANES, (first + 7 * faults + FILL_MARKS - 1) % LOG_LANES, words[form]));
+      far_sod_word[link] = words[form];
+      retrain(link);
+      fill_attempt(first + 7 * faults, words[form], 1, 1'b0, commit_reads, retrained);
+      faults++;
+      far_sod_word[link] = -1;
+      wait_running(1 << link, 8, 4000.0);
+      if (retrained) begin
+        expect_reg(link, STATUS, 16'h34FF, 16'h2006, $sformatf("STATUS after a C3 data word %0d in a fill slot", words[form]));
+      end
+    end
+
+    // C3 words 3, 9 and 14 in three attempts in a row
+    note($sformatf("link %0d: C3 data words %0d, %0d and %0d in three attempts in a row", link, words[1], words[2], words[3]));
+    far_sod_word[link] = words[1];
+    retrain(link);
+    for (int attempt = 1; attempt <= 3; attempt++) begin
+      fill_attempt(first + 7 * faults, words[attempt], attempt, attempt == 3, commit_reads, retrained);
+      faults++;
+      if (attempt == 3 || !retrained) begin
+        break;
+      end
+      far_sod_word[link] = words[attempt + 1];
+    end
+    far_sod_word[link] = -1;
+    write_reg(link, CTRL, CTRL_TRAIN | CTRL_AUTO);
+    wait_running(1 << link, 8, 4000.0);
+    expect_first_attempt(link);
+    note($sformatf("link %0d: %0d of %0d STATUS reads fell on the edge of the SOD timeout", link, commit_reads, faults));
+
+    // the other links carried on
+    for (int other = 0; other < LINKS; other++) begin
+      if (other != link && score_beats[other] == beats[other]) begin
+        report_error($sformatf("link %0d: no beats while link %0d retrained", other, link));
+      end
+      write_reg(other, CTRL, CTRL_CLEAR | CTRL_AUTO);
+      expect_running(other);
+    end
+  endtask
+
   // word delay written next to a marker
 
   // Clean trainings of every link with one lane 1 to DESKEW_DEPTH-1 words
@@ -3767,6 +4001,7 @@ module lrx_tb;
       "train_data": run_train_data();
       "sod_miss": run_sod_miss();
       "train_delay": run_train_delay();
+      "sod_fill": run_sod_fill();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
