@@ -428,9 +428,11 @@ partition pin (runs/011), most of it in stages that drove 30 to 60 fF of wire
 with ``BUFx12f`` in RVT. The single trunk uses SLVT buffers of 16 to 24 times
 drive, which take about 65% of the RVT delay, so the plan takes 30 ps for the
 pin buffer, 230 ps to the column taps and 30 ps from a tap to a partition pin,
-290 ps in all. The partition's ``lclk`` leaves lie 165 to 225 ps behind its
-pin (runs/009), which puts the ``lclk`` leaves at 455 to 515 ps, 80 ps inside
-the 595 ps limit.
+290 ps in all. The partition's tree is built from SLVT ``BUFx12f`` as well,
+and its ``lclk`` leaves lie 159 to 194 ps behind its pin at SS on the
+flow's extraction. The clock report reads the ``lclk`` leaves at 485.6 to
+536.1 ps from the top's pin at SS with OCV (runs/033), 59 ps inside the
+595 ps limit.
 
 The divider in runs/011 took 150 to 165 ps at SS from its flops' clock pin to
 the mux output in RVT (flop 88 to 100 ps, inverter 15 ps, ``AO22x2`` 43 to

@@ -500,6 +500,26 @@ routed partition's row comes from sign-off's own extraction.
      - 0 router markers, DRC passed
      - 4,766
      - 032-vote-and-check-repairs.rst
+   * - release 1.6, partition with the start-of-data slot repair and an SLVT tree (3b69b1d)
+     - lrx_link
+     - GDS, whole sign-off with --record, SIGNOFF FAIL with 24 passed (slack, electrical, goals failed)
+     - -2.6
+     - -4.0
+     - +6.5
+     - 0
+     - DRC passed
+     - 4,771
+     - 033-sod-slot-and-slvt-tree.rst
+   * - release 1.6, top on that partition
+     - lrx_top
+     - GDS, whole sign-off with --record, SIGNOFF FAIL with 27 passed (gatesim 20 of 24, levels failed); clock report passed at every corner and mode (lclk insertion 536.1 ps, skew 50.6 ps at SS)
+     - +19.3
+     - 0
+     - +7.9
+     - 0
+     - DRC passed
+     - 4,594
+     - 033-sod-slot-and-slvt-tree.rst
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with
 flat timing on release 1.1's build, and runs/023-views-with-ocv.rst corrects

@@ -1,34 +1,34 @@
 name,figure,value
 lrx_link,bench_latency_cycles,20
 lrx_link,bench_rx_bits_per_cycle,512
-lrx_link,cell_area_um2,4927.09
+lrx_link,cell_area_um2,4771.45
 lrx_link,core_area_um2,7120.43
 lrx_link,die_area_um2,7512.93
 lrx_link,excepted_endpoints,916
 lrx_link,exceptions,18
-lrx_link,hold_slack_ns,0.004456
+lrx_link,hold_slack_ns,0.006494
 lrx_link,max_delays_ns,0.8889
 lrx_link,period_ns,0.8889
-lrx_link,power_mw,15.2706
-lrx_link,setup_slack_ns,0.011748
-lrx_link,synth_cells,24721
+lrx_link,power_mw,15.8093
+lrx_link,setup_slack_ns,-0.002588
+lrx_link,synth_cells,24722
 lrx_link,timed_endpoints,26440
-lrx_link,wire_length_um,191782
+lrx_link,wire_length_um,180013
 lrx_top,bench_latency_cycles,20
 lrx_top,bench_rx_bits_per_cycle,512
-lrx_top,cell_area_um2,4765.59
+lrx_top,cell_area_um2,4593.92
 lrx_top,core_area_um2,56232.8
 lrx_top,die_area_um2,57563
 lrx_top,excepted_endpoints,490
 lrx_top,exceptions,22
-lrx_top,hold_slack_ns,0.01019
+lrx_top,hold_slack_ns,0.007926
 lrx_top,max_delays_ns,4.4445
 lrx_top,period_ns,0.8889
-lrx_top,power_mw,118.637
-lrx_top,setup_slack_ns,0.015075
+lrx_top,power_mw,57.3156
+lrx_top,setup_slack_ns,0.019345
 lrx_top,synth_cells,25330
 lrx_top,timed_endpoints,31723
-lrx_top,wire_length_um,320720
+lrx_top,wire_length_um,317767
 lrx_top_eco,bench_latency_cycles,20
 lrx_top_eco,bench_rx_bits_per_cycle,512
 lrx_top_eco,cell_area_um2,4678.26

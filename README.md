@@ -36,10 +36,23 @@ clean `make signoff`. Both levels give SIGNOFF PASS, but the project's clock
 report still fails at SS on `lclk` insertion and skew, so release 1.5 is not
 signed off; see State.
 
-![The routed top of release 1.5: four link partitions along the south edge,
+Release 1.6 mends one more case of the start-of-data vote and lays both
+levels out again from synthesis with the partition's clock tree in SLVT
+buffers (runs/033): a start-of-data word starts a run only in the marker
+slot, so a data word in a fill slot after a start of data that read as a
+marker disarms the vote and the start-of-data timeout retrains. The
+project's clock report passes at every corner and mode on its layouts
+(`lclk` insertion 536.1 ps and skew 50.6 ps at SS). Release 1.6 is not
+signed off: the partition's whole sign-off fails setup by 2.6 ps on one
+capture bit, the slew limit on 57 scan-enable pins and its power goal
+(15.81 mW against 15.62), and the top's fails 4 of its 24 gate-level runs (all from one random start) and `levels`, which needs a passing partition run. Its figures
+come from one build of the sources of 3b69b1d in a build folder copied from
+release 1.5's, not from a clean `make signoff`.
+
+![The routed top of release 1.6: four link partitions along the south edge,
 each link's column of logic and four SRAMs in the strip above them, the
 column dividers, the reset controller at the west end and the spare cell
-groups in magenta](runs/lrx_top_r15_final.png)
+groups in magenta](runs/lrx_top_r16_final.png)
 
 Release 1.4 repairs five faults of release 1.3's RTL and lays both levels
 out again from synthesis (runs/031): divided-clock registers now read `lclk`
@@ -110,6 +123,33 @@ partition's new deskew and gearbox gates, told apart from its older gates by
 their units (`u_deskew`, `u_gear`), in each of the four copies as they are
 placed and turned. It fails when a file is missing or either unit has no
 gate, and `make release-picture-test` holds it to that on small DEFs.
+
+## Targets and results of release 1.6
+
+Figures come from runs/033: one build of each level from the sources of
+3b69b1d (RTL of 734b31e), the whole sign-off of each level with the bench of
+3b69b1d (without `sod_fill`, which e0c5fc7 added), and the project's clock
+report on the top's flow extraction and the partition's sign-off
+extraction. The other project scripts were not run on these layouts. The top
+is timed on the partition's views, and every figure that passes through an
+SRAM is an estimate, because the SRAM has a typical-only view.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, four links | 512 bits per lclk cycle | 512 | bench `workload` |
+| Bench | all pass | partition 18 of 18 and gatesim 24 of 24, top 20 of 20 and gatesim 20 of 24 (fails, 4 runs from the third random start) | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 (the same two survivors as release 1.5), top 30 of 30 and control 18 of 20 | sign-off |
+| Coverage, lines and branches | 90% | partition 99.5% and 96.6%, top 99.8% and 97.9% | sign-off |
+| Cells | about 24,000 a partition, 25,000 at the top | 24,722 partition, synthesized | sign-off |
+| Setup / hold, both modes, every corner | 0 | partition -2.6 ps (fails, `phy_rxd[45]` at SS) / +6.5 ps, top +19.3 / +7.9 ps | sign-off |
+| Slew, capacitance, fanout | within Liberty and the SDC | partition fails (57 scan-enable pins at 0.349 ns against 0.32 at SS), top passes | sign-off `electrical` |
+| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 536.1 / 591.5 / 586.5 ps; rxclk 209.4 ps against 350 | clock report |
+| Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 50.6 / 67.1 / 61.5 / 25.7 ps | clock report |
+| lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | 57.1 and 54.6 ps at SS | clock report |
+| Divided clocks' lag at the partition pins, SS | 85 to 117 ps | 91.7 to 107.9 ps | clock report |
+| Power at the workload (TT) | 15.62 mW partition, 119.2 mW top | 15.81 mW (fails), top 57.32 mW recorded without the partitions, about 120.6 mW with four at 15.81 mW (estimate, above the goal) | sign-off `power` |
+| DRC, LVS, equivalence | clean | pass at both levels | sign-off |
+| Whole sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (slack, electrical, goals), top SIGNOFF FAIL with 27 passed (gatesim, levels) | sign-off |
 
 ## Targets and results of release 1.5
 
@@ -204,6 +244,22 @@ doc/plan.rst), the reference model and its 120 tests, the review tables
 (doc/design_review.rst), the sign-off bench with its extra runs, the
 constraints of both modes at both levels, release 1.1 (runs/018) and release
 1.2 (runs/021), each signed off by a clean `make signoff`.
+
+Closed for release 1.6 (runs/033), on the layouts of 3b69b1d (RTL of
+734b31e):
+
+- The start-of-data vote takes a start-of-data word only in the marker slot,
+  and a start-of-data word in a fill slot disarms it. `sod_fill` (seed 35)
+  fails on the RTL of 8c0b503 (a misframed beat reaches the switch) and
+  passes on 734b31e, and doc/interface.rst states the rule as built with the
+  one pattern-exact case that no receiver can tell from a later start of
+  data.
+- The partition's clock tree is built from SLVT buffers, and the project's
+  clock report passes at SS, TT and FF in both modes: `lclk` insertion 536.1
+  ps and skew 50.6 ps at SS (638.4 and 119.5 ps on release 1.5), `rxclk`
+  skew 25.7 ps, and the lags and pairs inside their limits. The report read
+  the top's flow extraction, since the top's sign-off extraction was not yet
+  written when it ran.
 
 Closed for release 1.5 (runs/032), on the layouts of ffbc921 (RTL of
 a43eecd), signed off with the bench of 2ba3258:
@@ -327,18 +383,28 @@ Closed for release 1.3:
 
 Open (`tb/pending`):
 
-- The clock report fails at SS in both modes on release 1.5's layouts
-  (runs/032): `lclk` insertion 638.4 ps against 595 and skew 119.5 ps
-  against 100 (518.8 to 638.4 ps), latest at `u_link3/u_gear/first_word_q[0]`.
-  The partition pins receive `lclk` at 307.8 to 324.3 ps, and the
-  partition's own tree, now balanced at its clock gates, spans 199.3 to
-  285.2 ps at SS on the flow's extraction. Every other figure passes at
-  every corner, `rxclk` skew included (64.2 ps against 80), and `lclk`
-  passes at TT and FF (494.0 and 416.8 ps).
-- No clean `make signoff` of release 1.5 has run; the figures come from
-  one build of each level.
-- Not run on release 1.5's layouts: `make clkphase-netlist`, the DRC seeds
-  2 to 4 and `make power-breakdown`.
+- Release 1.6's partition (runs/033) misses setup at SS by 2.6 ps on
+  `phy_rxd[45]` (3 of 12,745 endpoints), the slew limit on 57 scan-enable
+  pins at SS (0.349 ns against 0.32, one `BUFx2` driving them all) and its
+  power goal (15.81 mW against 15.62 mW). No ECO was run, because any
+  change to the partition's views calls for a new layout of the top.
+- Release 1.6's top (runs/033) passes 27 checks of its whole sign-off, slack
+  (+19.3 ps setup at SS, +7.9 ps hold at FF) and electrical included, and
+  fails `gatesim` (4 of 24 runs on the final netlist fail from the third
+  random start: `phy_train` one `lclk` cycle off after an `lclk_d4` edge,
+  and PERR counts off by a word; not diagnosed) and `levels` (no passing
+  partition run). Its recorded `power_mw` of 57.32 mW leaves the four
+  partitions out, because `levels` counts a partition's power only from a
+  passing run of its own; with four partitions at 15.81 mW the sum is about
+  120.6 mW against the 119.2 mW goal (estimate).
+- No clean `make signoff` of release 1.5 or 1.6 has run; the figures come
+  from one build of each level.
+- Not run on release 1.6's layouts: flat timing, `make view-flat`, `make
+  scan-final`, `make level-report`, `make handoff`, `make fourstate`, `make
+  clkphase`, `make clkphase-netlist`, `make clkrace`, `make equiv`, `make
+  bench-depths`, the DRC seeds 2 to 4 and `make power-breakdown`. The
+  release 1.5 figures of these scripts in the tables below are release
+  1.5's.
 
 Weaknesses:
 
