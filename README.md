@@ -408,6 +408,12 @@ Open (`tb/pending`):
 
 Weaknesses:
 
+- `sod_fill` drives the fault on link 3 only, with 13 lanes reading
+  `8'hFF`, the `8'hC3` word on all 20 lanes at fill slots 1, 4, 10 and 15,
+  and far-end phase 0. It places the stuck lanes from the far end model's
+  own counters. Its read of STATUS on the timeout edge sees SOD_ERR in
+  COMMIT in 1 of 7 attempts, so SOD_ERR is checked through the FAIL of
+  three attempts in a row.
 - Mutant survivors without a test: in the partition's draw
   `lrx_rstsync.sv:19` (`test_mode` stuck at 0 in the write side's link
   reset synchronizer) and `link_csr.sv:157` (`lnk_phase` not cleared by
