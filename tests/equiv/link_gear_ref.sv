@@ -82,14 +82,15 @@ module link_gear_ref
   // Arm once per rise of cfg_run, so that data after a cut run cannot start
   // a second run before the sequencer has retrained the link.
   //
-  // The marker slot, the pattern votes and the !in_valid and !pattern_word
-  // terms are the intended changes of function from release 1.2, so that the
-  // check holds the rest of the gear to release 1.2.
+  // The marker slot, the pattern votes, the !in_valid and !pattern_word
+  // terms and the marker slot in run_start are the intended changes of
+  // function from release 1.2, so that the check holds the rest of the gear
+  // to release 1.2.
   logic cfg_run_d;
   logic armed_q;
   logic run_start;
 
-  assign run_start = armed_q & cfg_run & sod_seen;
+  assign run_start = armed_q & cfg_run & sod_seen & (mark_slot | ~slot_known_q);
 
   always_ff @(posedge lclk) begin
     if (!rst_n) begin

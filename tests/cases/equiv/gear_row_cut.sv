@@ -90,7 +90,7 @@ module link_gear
   logic armed_q;
   logic run_start;
 
-  assign run_start = armed_q & cfg_run & sod_seen;
+  assign run_start = armed_q & cfg_run & sod_seen & (mark_slot | ~slot_known_q);
 
   always_ff @(posedge lclk) begin
     if (!rst_n) begin
