@@ -260,6 +260,10 @@ Closed for release 1.6 (runs/033), on the layouts of 3b69b1d (RTL of
   skew 25.7 ps, and the lags and pairs inside their limits. The report read
   the top's flow extraction, since the top's sign-off extraction was not yet
   written when it ran.
+- `make equiv` passes 8 of 8 with the marker-slot rule taken into the gear's
+  reference as an intended change, and CI passed 14 of 14 steps at 6a4e0c0
+  from a fresh clone with an empty HOME (1,534 s), `clkphase`, `fourstate`
+  and `clkrace` on the new RTL among them.
 
 Closed for release 1.5 (runs/032), on the layouts of ffbc921 (RTL of
 a43eecd), signed off with the bench of 2ba3258:
@@ -400,9 +404,8 @@ Open (`tb/pending`):
 - No clean `make signoff` of release 1.5 or 1.6 has run; the figures come
   from one build of each level.
 - Not run on release 1.6's layouts: flat timing, `make view-flat`, `make
-  scan-final`, `make level-report`, `make handoff`, `make fourstate`, `make
-  clkphase`, `make clkphase-netlist`, `make clkrace`, `make equiv`, `make
-  bench-depths`, the DRC seeds 2 to 4 and `make power-breakdown`. The
+  scan-final`, `make level-report`, `make handoff`, `make clkphase-netlist`,
+  `make bench-depths`, the DRC seeds 2 to 4 and `make power-breakdown`. The
   release 1.5 figures of these scripts in the tables below are release
   1.5's.
 
