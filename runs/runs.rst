@@ -520,6 +520,16 @@ routed partition's row comes from sign-off's own extraction.
      - DRC passed
      - 4,594
      - 033-sod-slot-and-slvt-tree.rst
+   * - release 1.6 built again from a1363dd in an empty build folder, both levels
+     - lrx_top
+     - GDS, whole sign-off with --record after the partition's (SIGNOFF OPEN, 25 passed), SIGNOFF OPEN with 26 passed (gatesim 20 of 24, levels, goals: power_mw 120.55 mW with the four partitions counted, against 119.2)
+     - +19.3
+     - 0
+     - +7.9
+     - 0
+     - DRC passed
+     - 4,594
+     - 034-top-power-with-partitions.rst
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with
 flat timing on release 1.1's build, and runs/023-views-with-ocv.rst corrects

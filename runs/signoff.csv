@@ -24,7 +24,7 @@ lrx_top,exceptions,22
 lrx_top,hold_slack_ns,0.007926
 lrx_top,max_delays_ns,4.4445
 lrx_top,period_ns,0.8889
-lrx_top,power_mw,57.3156
+lrx_top,power_mw,120.553
 lrx_top,setup_slack_ns,0.019345
 lrx_top,synth_cells,25330
 lrx_top,timed_endpoints,31723

@@ -45,9 +45,14 @@ project's clock report passes at every corner and mode on its layouts
 (`lclk` insertion 536.1 ps and skew 50.6 ps at SS). Release 1.6 is not
 signed off: the partition's whole sign-off fails setup by 2.6 ps on one
 capture bit, the slew limit on 57 scan-enable pins and its power goal
-(15.81 mW against 15.62), and the top's fails 4 of its 24 gate-level runs (all from one random start) and `levels`, which needs a passing partition run. Its figures
-come from one build of the sources of 3b69b1d in a build folder copied from
-release 1.5's, not from a clean `make signoff`.
+(15.81 mW against 15.62), and the top's fails 4 of its 24 gate-level runs
+(all from one random start), `levels`, which needs a passing partition run,
+and its power goal (120.55 mW against 119.2, with the four partitions
+counted). Its figures come from one build of the sources of 3b69b1d in a
+build folder copied from release 1.5's (runs/033), and the same figures
+again from a build of a1363dd in an empty build folder (runs/034), which
+also gave the top's power with the partitions counted; neither is a clean
+`make signoff`.
 
 ![The routed top of release 1.6: four link partitions along the south edge,
 each link's column of logic and four SRAMs in the strip above them, the
@@ -130,7 +135,9 @@ Figures come from runs/033: one build of each level from the sources of
 3b69b1d (RTL of 734b31e), the whole sign-off of each level with the bench of
 3b69b1d (without `sod_fill`, which e0c5fc7 added), and the project's clock
 report on the top's flow extraction and the partition's sign-off
-extraction. The other project scripts were not run on these layouts. The top
+extraction. The top's power with its four partitions counted comes from
+runs/034, whose build of a1363dd gave every other recorded figure of both
+levels unchanged. The top
 is timed on the partition's views, and every figure that passes through an
 SRAM is an estimate, because the SRAM has a typical-only view.
 
@@ -147,9 +154,9 @@ SRAM is an estimate, because the SRAM has a typical-only view.
 | Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 50.6 / 67.1 / 61.5 / 25.7 ps | clock report |
 | lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | 57.1 and 54.6 ps at SS | clock report |
 | Divided clocks' lag at the partition pins, SS | 85 to 117 ps | 91.7 to 107.9 ps | clock report |
-| Power at the workload (TT) | 15.62 mW partition, 119.2 mW top | 15.81 mW (fails), top 57.32 mW recorded without the partitions, about 120.6 mW with four at 15.81 mW (estimate, above the goal) | sign-off `power` |
+| Power at the workload (TT) | 15.62 mW partition, 119.2 mW top | 15.81 mW (fails), top 120.55 mW with the four partitions (fails; estimate, SRAMs from a typical-only view) | sign-off `power`, runs/034 |
 | DRC, LVS, equivalence | clean | pass at both levels | sign-off |
-| Whole sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (slack, electrical, goals), top SIGNOFF FAIL with 27 passed (gatesim, levels) | sign-off |
+| Whole sign-off | SIGNOFF PASS | partition SIGNOFF OPEN with 25 passed (slack, electrical, goals open), top SIGNOFF OPEN with 26 passed (gatesim, levels, goals open) | sign-off, runs/034 |
 
 ## Targets and results of release 1.5
 
@@ -392,15 +399,17 @@ Open (`tb/pending`):
   pins at SS (0.349 ns against 0.32, one `BUFx2` driving them all) and its
   power goal (15.81 mW against 15.62 mW). No ECO was run, because any
   change to the partition's views calls for a new layout of the top.
-- Release 1.6's top (runs/033) passes 27 checks of its whole sign-off, slack
+- Release 1.6's top (runs/034) passes 26 checks of its whole sign-off, slack
   (+19.3 ps setup at SS, +7.9 ps hold at FF) and electrical included, and
   fails `gatesim` (4 of 24 runs on the final netlist fail from the third
   random start: `phy_train` one `lclk` cycle off after an `lclk_d4` edge,
-  and PERR counts off by a word; not diagnosed) and `levels` (no passing
-  partition run). Its recorded `power_mw` of 57.32 mW leaves the four
-  partitions out, because `levels` counts a partition's power only from a
-  passing run of its own; with four partitions at 15.81 mW the sum is about
-  120.6 mW against the 119.2 mW goal (estimate).
+  and PERR counts off by a word; not diagnosed by a run, with a likely
+  cause read from `rtl/top_reset.sv`: `hold_count` has no reset and is
+  cleared only out of reset, so a start at 4 under a reset from time 0
+  never holds the column dividers), `levels` (the partition's run says
+  OPEN, not PASS) and its power goal: 120.55 mW against 119.2 mW, the four
+  partitions counted at 15.81 mW each from the partition's run (SRAMs from
+  a typical-only view: estimate). runs/signoff.csv holds that figure.
 - No clean `make signoff` of release 1.5 or 1.6 has run; the figures come
   from one build of each level.
 - Not run on release 1.6's layouts: flat timing, `make view-flat`, `make
