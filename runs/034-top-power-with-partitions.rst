@@ -63,3 +63,54 @@ Verdicts
 The top's ``record`` was not compared in this run, since ``--record``
 wrote it. ``gatesim`` failed the same four runs from the third random
 start as runs/033 (20 of 24).
+
+The record check
+----------------
+
+A run of the top with ``--only power,goals,record`` after the commit of the
+new figure (own output folder) compared it:
+
+::
+
+    PASS  record       2 of 2 items passed, 0 s
+    figures: power_mw=120.55
+
+Its ``goals`` check erred on the figures that only the checks left out
+measure (bench, size), as a partial run does, and failed ``power_mw`` on
+its pending row.
+
+The other steps of ``make signoff``
+-----------------------------------
+
+Each step ran on its own on the same build, after the two sign-off runs
+(``make <step>``); ``make signoff`` did not run as one command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``clock-report``, sign-off's extraction of both levels
+     - PASS at SS, TT and FF in both modes; at SS ``lclk`` insertion
+       536.1 ps and skew 50.6 ps, ``lclk_d2`` 591.5 / 67.1 ps, ``lclk_d4``
+       586.5 / 61.5 ps, ``rxclk`` insertion at most 209.7 ps and skew at
+       most 25.7 ps, lags 91.7 to 107.9 ps, pairs 57.1 and 54.6 ps
+   * - ``flat-timing``
+     - PASS; func setup +26.9 ps at SS (``u_link3/u_csr/u_hold_gate/u_icg``
+       enable), hold +7.5 ps at FF; ``phy<n>_rxd`` setup +41.6 ps at SS
+       (``cap_data[45]``), hold +18.6 ps at FF
+   * - ``fourstate``, ``clkphase``, ``clkrace``
+     - 73 of 73, 618 of 618, 30 of 30
+   * - ``scan-final``
+     - 16 of 16 partition chains, 80 of 80 top chains
+   * - ``level-report``
+     - PASS; SLVT 20.2% of the partition's cells and 17.4% of the top's,
+       IR drop 0.391% and 1.523%
+   * - ``handoff``
+     - 26 files listed in its manifest
+   * - ``level-report-test``
+     - 7 of 7
+
+Flat timing gives ``phy_rxd[45]`` +41.6 ps of setup at SS from the top's
+ports, where the partition's own sign-off, on its input budget, gives
+-2.6 ps; the two were not reconciled here.

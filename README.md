@@ -131,13 +131,15 @@ gate, and `make release-picture-test` holds it to that on small DEFs.
 
 ## Targets and results of release 1.6
 
-Figures come from runs/033: one build of each level from the sources of
-3b69b1d (RTL of 734b31e), the whole sign-off of each level with the bench of
-3b69b1d (without `sod_fill`, which e0c5fc7 added), and the project's clock
-report on the top's flow extraction and the partition's sign-off
-extraction. The top's power with its four partitions counted comes from
-runs/034, whose build of a1363dd gave every other recorded figure of both
-levels unchanged. The top
+Figures come from runs/033 (one build of each level from the sources of
+3b69b1d, RTL of 734b31e, signed off with the bench of 3b69b1d, without
+`sod_fill`) and runs/034 (both levels built again from a1363dd, same RTL,
+in an empty build folder, which gave every recorded figure of runs/033 but
+the top's power, and then the whole sign-off of each level with the bench
+of a1363dd and the other steps of `make signoff`, each run on its own: the
+clock report and flat timing on sign-off's extraction of both levels,
+`fourstate`, `clkphase`, `clkrace`, `scan-final`, `level-report`, `handoff`
+and `level-report-test`). The top
 is timed on the partition's views, and every figure that passes through an
 SRAM is an estimate, because the SRAM has a typical-only view.
 
@@ -150,12 +152,17 @@ SRAM is an estimate, because the SRAM has a typical-only view.
 | Cells | about 24,000 a partition, 25,000 at the top | 24,722 partition, synthesized | sign-off |
 | Setup / hold, both modes, every corner | 0 | partition -2.6 ps (fails, `phy_rxd[45]` at SS) / +6.5 ps, top +19.3 / +7.9 ps | sign-off |
 | Slew, capacitance, fanout | within Liberty and the SDC | partition fails (57 scan-enable pins at 0.349 ns against 0.32 at SS), top passes | sign-off `electrical` |
-| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 536.1 / 591.5 / 586.5 ps; rxclk 209.4 ps against 350 | clock report |
+| Clock insertion at SS, lclk / lclk_d2 / lclk_d4 | 595 / 714 / 714 ps | 536.1 / 591.5 / 586.5 ps; rxclk 209.7 ps against 350 | clock report, runs/034 |
 | Clock skew at SS, lclk / lclk_d2 / lclk_d4 / rxclk | 100 / 100 / 100 / 80 ps | 50.6 / 67.1 / 61.5 / 25.7 ps | clock report |
 | lclk against lclk_d2 and lclk_d4 at flops that exchange data | 100 ps | 57.1 and 54.6 ps at SS | clock report |
 | Divided clocks' lag at the partition pins, SS | 85 to 117 ps | 91.7 to 107.9 ps | clock report |
 | Power at the workload (TT) | 15.62 mW partition, 119.2 mW top | 15.81 mW (fails), top 120.55 mW with the four partitions (fails; estimate, SRAMs from a typical-only view) | sign-off `power`, runs/034 |
 | DRC, LVS, equivalence | clean | pass at both levels | sign-off |
+| Flat timing, func | 0 | setup +26.9 ps at SS (`u_link3/u_csr/u_hold_gate` enable), hold +7.5 ps at FF; `phy<n>_rxd` setup +41.6 ps at SS, hold +18.6 ps at FF from the top's ports | `make flat-timing`, runs/034 |
+| SLVT share | at most 32% of cells | 20.2% partition, 17.4% top | `make level-report`, runs/034 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.39%, 1.52% (estimate at the top) | sign-off `ir`, runs/034 |
+| Scan chains | every chain shifts | 16 partition and 80 top chains | `make scan-final`, runs/034 |
+| Clock phases and reset, RTL | all pass | `clkphase` 618 of 618, `fourstate` 73 of 73, `clkrace` 30 of 30 | runs/034 |
 | Whole sign-off | SIGNOFF PASS | partition SIGNOFF OPEN with 25 passed (slack, electrical, goals open), top SIGNOFF OPEN with 26 passed (gatesim, levels, goals open) | sign-off, runs/034 |
 
 ## Targets and results of release 1.5
@@ -410,13 +417,15 @@ Open (`tb/pending`):
   OPEN, not PASS) and its power goal: 120.55 mW against 119.2 mW, the four
   partitions counted at 15.81 mW each from the partition's run (SRAMs from
   a typical-only view: estimate). runs/signoff.csv holds that figure.
-- No clean `make signoff` of release 1.5 or 1.6 has run; the figures come
-  from one build of each level.
-- Not run on release 1.6's layouts: flat timing, `make view-flat`, `make
-  scan-final`, `make level-report`, `make handoff`, `make clkphase-netlist`,
-  `make bench-depths`, the DRC seeds 2 to 4 and `make power-breakdown`. The
-  release 1.5 figures of these scripts in the tables below are release
-  1.5's.
+- No clean `make signoff` of release 1.5 or 1.6 has run as one command.
+  runs/034 ran each of its steps on a build of a1363dd from an empty build
+  folder, the top's whole sign-off with `--record` and 8 jobs; every step
+  ran to its end, and the sign-off verdicts are OPEN on the rows of
+  `tb/pending`.
+- Not run on release 1.6's layouts: `make view-flat`, `make
+  clkphase-netlist`, `make bench-depths`, the DRC seeds 2 to 4 and `make
+  power-breakdown`, so the top's power is not split by unit. The release
+  1.5 figures of these scripts in the tables below are release 1.5's.
 
 Weaknesses:
 
