@@ -144,11 +144,11 @@ FF), and so does ``electrical``::
   see could order a crossing differently. That is suspected and was not
   confirmed.
 - ``levels`` fails because the partition's run failed.
-- The recorded ``power_mw`` of 57.32 mW leaves the four partitions out,
-  because a partition's power counts only from a passing run of its own, so
-  the top's power goal passed on a figure without them. With four
-  partitions at 15.81 mW the sum is about 120.6 mW against the 119.2 mW goal
-  (estimate).
+- The recorded ``power_mw`` of 57.32 mW is the top's own cells and SRAMs
+  alone: this run did not count the four partitions, so the top's power
+  goal passed on a figure without them. runs/034 counts them at 15.81 mW
+  each and gives 120.55 mW against the 119.2 mW goal (estimate), which is
+  the figure runs/signoff.csv holds.
 - Mutants: all 30 of 30, control 18 of 20 with the same two survivors as
   release 1.5 (``top_rxbuf.sv:170``, ``link_dbi.sv:158``). Coverage 99.8%
   and 97.9%.
