@@ -9,7 +9,9 @@ CASES=tests/cases/equiv
 # Bounded depth in solver steps, two for each lclk cycle
 DEPTH=${EQUIV_DEPTH:-32}
 
-# Set to 0 to leave out the unbounded proofs, which take about 13 minutes side by side
+# Set to 0 to leave out the unbounded proofs. The gear's took 1,790 s on its
+# own on a 15-core 2.0 GHz machine, and ran out of 1,800 s beside other runs,
+# so each run gets 3,600 s; a run that ends without a verdict fails.
 PROVE=${EQUIV_PROVE:-1}
 
 mkdir -p "$WORK"
@@ -47,7 +49,7 @@ run_case() {
 mode $mode
 $depth
 multiclock on
-timeout 1800
+timeout 3600
 
 [engines]
 $engine
