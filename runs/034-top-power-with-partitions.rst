@@ -114,3 +114,25 @@ Each step ran on its own on the same build, after the two sign-off runs
 Flat timing gives ``phy_rxd[45]`` +41.6 ps of setup at SS from the top's
 ports, where the partition's own sign-off, on its input budget, gives
 -2.6 ps; the two were not reconciled here.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff`` was started as one command from a clone of 24bdb6c (the
+same design sources as a1363dd for both levels) in an empty build folder,
+on a 15-core 2.0 GHz machine. Its first step built the partition from synthesis (the capture
+ECO printed the same window as above) and ran its whole sign-off:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN lrx_link (not signed off): 25 passed; open: slack, electrical, goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its record check held every recorded figure of the partition to
+``runs/signoff.csv`` (``power_mw`` 15.809, setup -2.6 ps at SS, hold
++6.5 ps, 24,722 cells), and each open check failed only on its row of
+``tb/pending``. The partition took 1 h 42 min to ``link-final`` on this
+machine and its sign-off 25 min. The run was stopped at the start of its
+second step, the top's layout (about 2.5 h on an earlier machine), so the
+top's sign-off, flat timing, the clock report and the later steps did not
+run in it.

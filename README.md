@@ -277,7 +277,10 @@ Closed for release 1.6 (runs/033), on the layouts of 3b69b1d (RTL of
 - `make equiv` passes 8 of 8 with the marker-slot rule taken into the gear's
   reference as an intended change, and CI passed 14 of 14 steps at 6a4e0c0
   from a fresh clone with an empty HOME (1,534 s), `clkphase`, `fourstate`
-  and `clkrace` on the new RTL among them.
+  and `clkrace` on the new RTL among them. CI passed 14 of 14 again at
+  c42edd9 on a 15-core 2.0 GHz machine (1,983 s), where the gear's unbounded
+  proof took 1,709 s beside the other lanes; each equivalence run has 3,600 s
+  before it fails as undecided.
 
 Closed for release 1.5 (runs/032), on the layouts of ffbc921 (RTL of
 a43eecd), signed off with the bench of 2ba3258:
@@ -421,7 +424,10 @@ Open (`tb/pending`):
   runs/034 ran each of its steps on a build of a1363dd from an empty build
   folder, the top's whole sign-off with `--record` and 8 jobs; every step
   ran to its end, and the sign-off verdicts are OPEN on the rows of
-  `tb/pending`.
+  `tb/pending`. `make signoff` started as one command from 24bdb6c in an
+  empty build folder ran its first step to the partition's SIGNOFF OPEN
+  (25 passed, record 17 of 17) and was stopped in the top's layout, so its
+  later steps did not run (runs/034).
 - Not run on release 1.6's layouts: `make view-flat`, `make
   clkphase-netlist`, `make bench-depths`, the DRC seeds 2 to 4 and `make
   power-breakdown`, so the top's power is not split by unit. The release
