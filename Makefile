@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export PROJECT_ROOT := $(CURDIR)
 
-.PHONY: all test model bench bench-link bench-top bench-depths mutants clkrace clkphase clkphase-netlist fourstate equiv check-floorplan early-link early-top clock-report flat-timing \
+.PHONY: all test model bench bench-link bench-top bench-depths mutants clkrace powerup clkphase clkphase-netlist fourstate equiv check-floorplan early-link early-top clock-report flat-timing \
         view-flat view-flat-test pin-slews \
         scan-final scan-final-link scan-final-top level-report level-report-test power-breakdown power-breakdown-test spare-list-test \
         power-estimate power-estimate-test release-picture release-picture-test release-1.2 signoff clean
@@ -38,6 +38,10 @@ mutants:
 # the gates, against the RTL's divider
 clkrace:
 	bash tests/clkrace/run.sh
+
+# the powerup test from deposited and random power-up states of the divider
+powerup:
+	bash tests/powerup/run.sh
 
 # clock-phase simulation on RTL
 clkphase:

@@ -578,7 +578,9 @@ cycles.
 
 ``lrst_n`` alone
   The divider is held for 4 ``lclk`` cycles and then runs, so the divided
-  clocks run for the rest of the reset. Within 24 ``lclk`` cycles of the
+  clocks run for the rest of the reset. With ``lrst_n`` asserted from
+  power-up, all four ``sw<n>_clk`` run in one phase from the fifth ``lclk``
+  rising edge on, whatever the registers' power-up values. Within 24 ``lclk`` cycles of the
   fall, ``sw<n>_valid`` is 0, ``sw<n>_flush`` is 1, ``phy<n>_train`` is 0 and
   the sequencers are idle. After release the resets come off on ``lclk_d4``
   boundaries in the order ``lclk_d4`` logic, ``lclk_d2`` logic, then the

@@ -217,7 +217,13 @@ it a clock mux (``lrx_clkmux``) selects ``lclk`` while ``test_mode`` is high,
 and its select comes straight from the ``test_mode`` pin. One hold register in
 the reset controller holds all four dividers while ``test_mode`` is high and
 for the first 4 ``lclk`` cycles of an ``lrst_n`` reset, and releases them on
-the same ``lclk`` edge, so the four columns run in one phase. The divider flops,
+the same ``lclk`` edge, so the four columns run in one phase. For the rest of
+the reset it also holds them for one cycle in every four, in the cycle before
+an ``lclk_d4`` edge. A divider in phase returns to 0 on that edge anyway, so
+the pulse changes nothing once the columns are in phase. It brings the four
+dividers and the reset controller's phase count into one phase when
+``lrst_n`` is asserted from power-up, where the hold's counter has no first
+cycle to count from and may start in its final state. The divider flops,
 the hold register and the reset synchronizer ahead of it are not scanned, so a
 scan load can never start or hold a divider. Each divided clock is one SDC clock, generated on the four mux
 outputs. Column 0's divider also clocks the west end (ring node, reset

@@ -26,7 +26,18 @@ module top_reset (
   // never start or stop the divider. The divider is held for the first four
   // cycles of each reset and in test mode, then runs so that the divided
   // domains see clock edges while their resets are asserted.
+  //
+  // A reset that is asserted from power-up has no first cycle to count from,
+  // and hold_count may power up at 4. So for as long as the reset lasts,
+  // hold_q also rises for one cycle in every four, in the cycle in which
+  // phase_q is 3. A divider in phase with phase_q goes to 0 on the next edge
+  // whether it is held or not, so the pulse leaves it as it is; a divider or
+  // phase_q that powered up in another phase is set in phase by it. With the
+  // reset asserted from power-up, the four dividers and phase_q are in one
+  // phase from the fifth lclk edge on, whatever their power-up values.
   logic [2:0] hold_count;
+  logic [1:0] phase_q;
+  logic       align_next;
 
   always_ff @(posedge lclk) begin
     if (rst_sync_n) begin
@@ -36,8 +47,10 @@ module top_reset (
     end
   end
 
+  assign align_next = ~hold_q & (phase_q == 2'd2);
+
   always_ff @(posedge lclk) begin
-    hold_q <= test_mode | (~rst_sync_n & (hold_count != 3'd4));
+    hold_q <= test_mode | (~rst_sync_n & ((hold_count != 3'd4) | align_next));
   end
 
   // Count the divider phase
@@ -45,7 +58,6 @@ module top_reset (
   // edge is an lclk_d4 edge, so phase_q is 0 before every lclk_d4 edge. The
   // divided-clock flops take the lclk value from before a shared edge, so the
   // lclk flops that they read change only on edges that are not shared.
-  logic [1:0] phase_q;
   logic       d2_edge_next;
   logic       d4_edge_next;
 

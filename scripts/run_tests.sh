@@ -5,10 +5,11 @@
 # another, and no two lanes share a build folder:
 #   link     the partition's flow through placement and the checks on it
 #            (build/lrx_link, build/signoff_early/lrx_link)
-#   top      the top's synthesis and early sign-off, then the sign-off bench
-#            and the bench with the gates' clock order
+#   top      the top's synthesis and early sign-off, then the sign-off bench,
+#            the bench with the gates' clock order and the powerup test
 #            (build/lrx_top/synth, build/signoff_early/lrx_top,
-#            build/ci/top_bench, build/ci/link_bench, build/ci/clkrace)
+#            build/ci/top_bench, build/ci/link_bench, build/ci/clkrace,
+#            build/ci/powerup)
 #   mutants  mutants and coverage (build/ci/top_mutants)
 #   sim      the model's tests, the clock-phase and four-state simulations,
 #            the equivalence checks and the view against flat comparison on
@@ -78,6 +79,8 @@ top_lane() {
     step bench_link signoff_step $ci/link_bench "$top_jobs" signoff/lrx_link.toml --only lock,design,bench
     # the bench with the divider's clocks in the gates' order
     step clkrace env CLKRACE_DIR=$ci/clkrace CLKRACE_JOBS="$top_jobs" bash tests/clkrace/run.sh
+    # the powerup test from deposited and random power-up states
+    step powerup env POWERUP_DIR=$ci/powerup POWERUP_JOBS="$top_jobs" bash tests/powerup/run.sh
 }
 
 mutant_lane() {
@@ -108,7 +111,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in model bench_top bench_link clkrace mutants clkphase fourstate equiv view_flat_test link_flow link_floorplan scan_link early_link early_top; do
+for name in model bench_top bench_link clkrace powerup mutants clkphase fourstate equiv view_flat_test link_flow link_floorplan scan_link early_link early_top; do
     if [[ $(cat "$ci/$name.status" 2>/dev/null) == pass ]]; then
         passed=$((passed + 1))
     else

@@ -116,12 +116,13 @@ reason = "scan_en is held low in the functional mode, so no flop takes data from
 # (train_delay), stops with a parity error in every word, a marker word of
 # the SOD step on exactly 11 and on 10 lanes, pairs of links that differ
 # only in their early lane, a pair whose rxclk stops just as its lanes lock
-# (ebuf_lock), and a start of data that reads as a marker, followed by a C3
-# data word in a fill slot (sod_fill).
+# (ebuf_lock), a start of data that reads as a marker, followed by a C3
+# data word in a fill slot (sod_fill), and every reset asserted from power-up
+# with the four sw_clk compared at each lclk edge (powerup).
 [[extra_bench]]
 top = "lrx_tb"
 files = ["tb/lrx_tb_pkg.sv", "tb/tb_far_end.sv", "tb/tb_switch.sv", "tb/tb_score.sv", "tb/tb_ring_host.sv", "tb/lrx_tb.sv"]
-plusargs = ["+test=test_mode +seed=13", "+test=reset_all +seed=21", "+test=reset_all +seed=22", "+test=meet_seq +seed=14", "+test=meet_count +seed=15", "+test=meet_reset +seed=16", "+test=release_phase +seed=23", "+test=credit_loop +seed=24", "+test=stall_phase +seed=25", "+test=sod_reset +seed=26", "+test=train_data +seed=27", "+test=sod_miss +seed=28", "+test=train_delay +seed=29", "+test=mark_vote +seed=31", "+test=stop_beat +seed=32", "+test=settle_lane +seed=33", "+test=ebuf_lock +seed=34", "+test=sod_fill +seed=35"]
+plusargs = ["+test=test_mode +seed=13", "+test=reset_all +seed=21", "+test=reset_all +seed=22", "+test=meet_seq +seed=14", "+test=meet_count +seed=15", "+test=meet_reset +seed=16", "+test=release_phase +seed=23", "+test=credit_loop +seed=24", "+test=stall_phase +seed=25", "+test=sod_reset +seed=26", "+test=train_data +seed=27", "+test=sod_miss +seed=28", "+test=train_delay +seed=29", "+test=mark_vote +seed=31", "+test=stop_beat +seed=32", "+test=settle_lane +seed=33", "+test=ebuf_lock +seed=34", "+test=sod_fill +seed=35", "+test=powerup +seed=36"]
 timescale = "1ns/1ps"
 
 # Release 1.3 power at the bench's workload, partitions and SRAMs included,

@@ -2913,6 +2913,134 @@ module lrx_tb;
     end
   endtask
 
+  // power-up with every reset asserted
+
+  localparam int POWERUP_LRST_CYCLES = 230;
+  localparam int POWERUP_RING_CYCLES = 22;
+  localparam int PHASE_WATCH_EDGE = 25;
+
+  // Compare every column's sw_clk with sw0_clk just after each lclk edge.
+  // Only the first difference on a link is reported, since a column out of
+  // phase differs at every other edge.
+  logic phase_watch = 1'b0;
+  int   phase_checks = 0;
+  int   phase_misses [LINKS] = '{default: 0};
+
+  always @(lclk) begin
+    if (phase_watch) begin
+      #0.05;
+      phase_checks++;
+      for (int link = 1; link < LINKS; link++) begin
+        if (sw_clk[link] !== sw_clk[0]) begin
+          if (phase_misses[link] == 0) begin
+            report_error($sformatf("link %0d: sw_clk is %b with sw0_clk %b just after lclk %s", link, sw_clk[link], sw_clk[0], lclk ? "rose" : "fell"));
+          end
+          phase_misses[link]++;
+        end
+      end
+    end
+  end
+
+  // Count the D edges of a release on the link's own sw_clk. Each must be
+  // the same edge as on sw0_clk, and sw_flush must fall after D11. The
+  // columns differ by at most 3 lclk cycles, so sw0_clk has given its D12
+  // four cycles after the link's own.
+  task automatic check_own_release(int link);
+    real start;
+    real own_edges [12];
+    int  fall;
+    fall = 0;
+    wait_lclk(4);
+    start = $realtime;
+    #0.05;
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      @(posedge sw_clk[link]);
+      own_edges[edge_number - 1] = $realtime;
+      #0.05;
+      if (fall == 0 && sw_flush[link] === 1'b0) begin
+        fall = edge_number;
+      end
+    end
+    wait_lclk(4);
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      if (magnitude(own_edges[edge_number - 1] - d4_edge_after(start, edge_number)) > 0.01) begin
+        report_error($sformatf("link %0d: D%0d of the lrst_n release at %0.3f ns on its sw_clk, at %0.3f ns on sw0_clk", link, edge_number, own_edges[edge_number - 1], d4_edge_after(start, edge_number)));
+        break;
+      end
+    end
+    if (fall == 0) begin
+      report_error($sformatf("link %0d: sw_flush still high after D12 of its own sw_clk", link));
+    end else if (fall != 11) begin
+      report_error($sformatf("link %0d: sw_flush fell after D%0d of its own sw_clk, expected after D11", link, fall));
+    end
+  endtask
+
+  // All resets are low from time zero, as the ports are declared. lrst_n
+  // stays low past its minimum, the PHY resets come off around its release,
+  // and every link then trains by itself and carries data.
+  task automatic run_powerup();
+    real released;
+    real rise;
+    real fall;
+
+    note("all resets asserted from power-up");
+    new_session(ALL_LINKS);
+    fork
+      begin
+        wait_lclk(PHASE_WATCH_EDGE - 1);
+        @(negedge lclk);
+        #0.1;
+        phase_watch = 1'b1;
+      end
+      begin
+        repeat (POWERUP_RING_CYCLES) begin
+          @(posedge ring_clk);
+        end
+        #0.1;
+        ring_rst_n = 1'b1;
+      end
+      begin
+        wait_lclk(POWERUP_LRST_CYCLES - 4);
+        for (int link = 0; link < LINKS; link++) begin
+          #0.1;
+          phy_rst_n[link] = 1'b1;
+          wait_lclk(2);
+        end
+      end
+      begin
+        wait_lclk(POWERUP_LRST_CYCLES);
+        #0.1;
+        lrst_n = 1'b1;
+        released = $realtime;
+        note("lrst_n released");
+        fork
+          check_own_release(1);
+          check_own_release(2);
+          check_own_release(3);
+        join
+      end
+    join
+
+    // Check phy_train against sw0_clk through the first training
+    for (int link = 0; link < LINKS; link++) begin
+      wait_train_edge(link, 1'b1, released, 2000.0, rise);
+      wait_train_edge(link, 1'b0, rise, 4000.0, fall);
+    end
+    wait_running(ALL_LINKS, 8, 4000.0);
+    note("all links running");
+    for (int link = 0; link < LINKS; link++) begin
+      expect_running(link);
+      expect_first_attempt(link);
+      expect_lane_off(link);
+    end
+
+    phase_watch = 1'b0;
+    if (lrst_releases != 1) begin
+      report_error($sformatf("bench: %0d lrst_n releases checked, expected 1", lrst_releases));
+    end
+    note($sformatf("sw_clk compared at %0d lclk edges from edge %0d, differed at %0d, %0d and %0d on links 1 to 3", phase_checks, PHASE_WATCH_EDGE, phase_misses[1], phase_misses[2], phase_misses[3]));
+  endtask
+
   // credit loop
 
   // Return every credit on the 16th sw_clk edge after its transfer, the
@@ -4002,6 +4130,7 @@ module lrx_tb;
       "sod_miss": run_sod_miss();
       "train_delay": run_train_delay();
       "sod_fill": run_sod_fill();
+      "powerup": run_powerup();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
