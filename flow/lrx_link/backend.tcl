@@ -5,6 +5,7 @@
 # delay at SS. With RVT buffers the tree reached the latest lclk register
 # 285 ps after the pin, and lclk missed its insertion target from the top.
 set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
 set clock_wire_layer M5
 set spine_tap_buffer BUFx6f_ASAP7_75t_R
 set spine_branches 4
@@ -53,5 +54,17 @@ set match_family {
   HB3xp67_ASAP7_75t_SL 2.0
   HB4xp67_ASAP7_75t_SL 2.6
 }
-# hold kept at FF when the routed capture bits are centred (ps)
+# hold kept at FF when the routed capture bits are centred, and setup kept at
+# SS when they are trimmed after the reroute (ps)
 set eco_hold_floor 15
+set eco_setup_floor 1
+
+# Slew repair on the routed partition: nets of at least eco_slew_fanout pins
+# whose slowest pin comes within 10% of the kit's 320 ps limit get the next
+# size of their driver (ps)
+set eco_slew_fanout 8
+set eco_slew_limit 288
+set eco_slew_sizes {
+  BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+  INV {1 2 3 4 5 6 8 11 13}
+}

@@ -2,7 +2,7 @@
 
 TOP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_BUILD    := $(TOP_ROOT)/build/lrx_top
-TOP_THREADS  := 4
+TOP_THREADS  := 8
 TOP_SCRIPTS  := $(TOP_ROOT)/flow/scripts
 TOP_SETTINGS := $(TOP_ROOT)/flow/lrx_top/settings.tcl
 TOP_RERUN    := $(PYTHON_EXE) $(TOP_SCRIPTS)/rerun.py
@@ -140,13 +140,13 @@ top-groute: top-cts-hold
 top-groute-hold: top-groute
 	$(call top_backend_stage,groute_hold,$(TOP_BUILD)/groute/groute.odb)
 
-# detailed routing runs at 8 threads, the rest at 4
+# detailed routing and the ECO rounds run at 12 threads, the rest at 8
 top-route: top-groute-hold
 	@mkdir -p $(TOP_BUILD)/route
 	@$(TOP_RERUN) --stage top-route --stamp $(TOP_BUILD)/route/inputs.sha256 \
 	  --output $(TOP_BUILD)/route/route.odb \
 	  --input "$(TOP_BUILD)/groute_hold/groute_hold.odb $(TOP_COMMON) $(TOP_BACKEND) $(TOP_SCRIPTS)/top_route.tcl" \
-	  -- $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	  -- $(subst -threads $(TOP_THREADS),-threads 12,$(TOP_BACKEND_OPENROAD)) \
 	    -log $(TOP_BUILD)/route/route.log $(TOP_SCRIPTS)/top_route.tcl
 
 # clock trim, hold and slew ECO on the routed top in three rounds: endpoint
@@ -169,13 +169,13 @@ top-eco: top-route
 	  --input "$(TOP_BUILD)/route/route.odb $(TOP_COMMON) $(TOP_BACKEND) $(TOP_SHIFT_SDC) \
 	           $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_eco_scan.tcl" \
 	  -- bash -c '$(call TOP_ECO_SCAN,route) && \
-	            ECO_ROUND=0 $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	            ECO_ROUND=0 $(subst -threads $(TOP_THREADS),-threads 12,$(TOP_BACKEND_OPENROAD)) \
 	              -log $(TOP_BUILD)/eco/eco_round0.log $(TOP_SCRIPTS)/top_eco.tcl && \
 	            $(call TOP_ECO_SCAN,eco_lag) && \
-	            ECO_ROUND=1 $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	            ECO_ROUND=1 $(subst -threads $(TOP_THREADS),-threads 12,$(TOP_BACKEND_OPENROAD)) \
 	              -log $(TOP_BUILD)/eco/eco_round1.log $(TOP_SCRIPTS)/top_eco.tcl && \
 	            $(call TOP_ECO_SCAN,eco_first) && \
-	            ECO_ROUND=2 $(subst -threads $(TOP_THREADS),-threads 8,$(TOP_BACKEND_OPENROAD)) \
+	            ECO_ROUND=2 $(subst -threads $(TOP_THREADS),-threads 12,$(TOP_BACKEND_OPENROAD)) \
 	              -log $(TOP_BUILD)/eco/eco_round2.log $(TOP_SCRIPTS)/top_eco.tcl && \
 	            $(call TOP_ECO_SCAN,eco)'
 

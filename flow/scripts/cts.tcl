@@ -138,6 +138,28 @@ foreach net $gates {
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -apply_ndr none
+
+# Swap the leaf buffers for a smaller cell. A leaf drives one cluster of
+# registers and gates within a few microns, which a 12x buffer drives no
+# faster than a 6x one at the slow corner, for about twice the energy.
+set leaf_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $clock_buffer || ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set leaf 1
+  foreach iterm [input_loads [[$inst findITerm Y] getNet]] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set leaf 0
+      break
+    }
+  }
+  if { $leaf } {
+    $inst swapMaster [$db findMaster $clock_leaf_buffer]
+    incr leaf_buffers
+  }
+}
+puts "cts: $leaf_buffers leaf buffers swapped to $clock_leaf_buffer"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -50,6 +50,73 @@ puts [format "eco: routed capture window, worst setup %.1f ps at SS, worst hold 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
+# Upsize the drivers of nets over the slew margin on the extracted parasitics.
+# The functional constraints hold scan_en and test_mode constant, so the timer
+# gives their nets no slew, and the estimates of the earlier repairs read a
+# 57-pin scan enable net at its buffer 20% under what extraction gives
+# (runs/033). Sign-off judges the slew of those nets in every mode, so the
+# case analysis is lifted for this step.
+unset_case_analysis [get_ports {scan_en test_mode}]
+proc net_slew { net } {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins [$iterm getName /]]
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+set upsized 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < $eco_slew_fanout } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUF|INV)x(\w+?)_(ASAP7_75t_\w+)$} $master -> kind size suffix] } {
+    continue
+  }
+  # Leave the clock trees and fixed cells to their own stages.
+  if { [string match clkbuf* [$inst getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
+    continue
+  }
+  set slew [net_slew $net]
+  set sizes [dict get $eco_slew_sizes $kind]
+  set first $master
+  while { $slew > $eco_slew_limit } {
+    set index [lsearch -exact $sizes $size]
+    if { $index < 0 || $index == [llength $sizes] - 1 } {
+      puts [format "eco: %s drives %s at %.1f ps of slew and has no larger size" [$inst getName] [$net getName] $slew]
+      break
+    }
+    set size [lindex $sizes [expr { $index + 1 }]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster ${kind}x${size}_$suffix]
+    $inst setDoNotTouch $kept
+    set slew [net_slew $net]
+  }
+  set master [[$inst getMaster] getName]
+  if { $master ne $first } {
+    incr upsized
+    puts [format "eco: %s %s to %s, %d pins, %.1f ps of slew after" [$inst getName] $first $master \
+      [llength [$net getITerms]] $slew]
+  }
+}
+puts "eco: $upsized drivers upsized for slew"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Take hold buffers out of paths that come within eco_setup_target of setup
 # at SS, one at a time and the slowest first, while the worst hold through
 # each at FF keeps at least eco_hold_keep. Hold repair before routing works
@@ -302,10 +369,89 @@ puts "eco: $markers router markers"
 if { $markers > 0 } {
   fail "$markers detailed routing markers after the ECO, see $eco_dir/drc.rpt"
 }
-write_stage eco
 
 # Report the window again on the new routes
 extract_routed $eco_dir/eco.spef $constrain
+lassign [report_window $eco_dir/window_eco.txt] worst_setup worst_hold
+puts [format "eco: capture window after the reroute, worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
+  $worst_setup $worst_hold]
+
+# Trim the capture bits that the reroute moved out of their window by the
+# threshold voltage of the cells on their data path. A cell of another Vt has
+# the same footprint and pins, so the routes and parasitics stay as they are.
+proc data_cells { name } {
+  global block
+  set cells {}
+  set net [[[$block findInst $name] findITerm D] getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+proc vt_twin { master step } {
+  set order {R L SL}
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt] } {
+    return ""
+  }
+  set index [expr { [lsearch -exact $order $vt] + $step }]
+  if { $index < 0 || $index >= [llength $order] } {
+    return ""
+  }
+  return $base[lindex $order $index]
+}
+set trimmed 0
+foreach name [dict keys $capture_flops] {
+  set setup [data_slack $name max]
+  set hold [data_slack $name min]
+  if { $setup >= $eco_setup_floor && $hold >= $eco_hold_floor } {
+    continue
+  }
+  set step [expr { $setup < $eco_setup_floor ? 1 : -1 }]
+  set changed 1
+  while { $changed && ($setup < $eco_setup_floor || $hold < $eco_hold_floor) } {
+    set changed 0
+    foreach inst [data_cells $name] {
+      set master [[$inst getMaster] getName]
+      set twin [vt_twin $master $step]
+      if { $twin eq "" } {
+        continue
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set new_setup [data_slack $name max]
+      set new_hold [data_slack $name min]
+      set better [expr { $step > 0 ? $new_setup > $setup && $new_hold >= min($hold, $eco_hold_floor) \
+                                   : $new_hold > $hold && $new_setup >= min($setup, $eco_setup_floor) }]
+      if { !$better } {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch $kept
+        continue
+      }
+      $inst setDoNotTouch $kept
+      puts [format "eco: %s %s to %s for %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        [$inst getName] $master $twin $name $setup $new_setup $hold $new_hold]
+      set setup $new_setup
+      set hold $new_hold
+      set changed 1
+      incr trimmed
+      break
+    }
+  }
+}
+puts "eco: $trimmed cells of the capture paths swapped to another threshold voltage"
+write_stage eco
+
+# Report the window on the final cells
 lassign [report_window $eco_dir/window_eco.txt] worst_setup worst_hold
 puts [format "eco: capture window after the ECO, worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
   $worst_setup $worst_hold]
