@@ -9,7 +9,7 @@ export PROJECT_ROOT := $(CURDIR)
 .PHONY: all test model bench bench-link bench-top bench-depths mutants clkrace powerup clkphase clkphase-netlist fourstate equiv check-floorplan early-link early-top clock-report flat-timing \
         view-flat view-flat-test pin-slews \
         scan-final scan-final-link scan-final-top level-report level-report-test power-breakdown power-breakdown-test spare-list-test \
-        power-estimate power-estimate-test release-picture release-picture-test release-1.2 signoff clean
+        power-estimate power-estimate-test release-picture release-picture-test release-1.2 drc-seeds signoff clean
 
 all: test
 
@@ -195,12 +195,22 @@ release-picture-test:
 	TOP_DEF=$(RELEASE_PICTURE_TOP) LINK_DEF=$(RELEASE_PICTURE_LINK) LINK_LEF=$(TOP_LINK_BACKEND)/lrx_link.lef \
 	  bash tests/cases/release_picture/run.sh
 
+# sign-off's DRC of both final layouts with other draws of its sampled points
+DRC_SEEDS ?= 2 3 4
+drc-seeds: link-final $(RELEASE_TOP_STAGE)
+	for seed in $(DRC_SEEDS); do \
+	  for level in lrx_link lrx_top; do \
+	    signoff run signoff/$$level.toml --only drc --seed $$seed --out build/signoff_only/drc_$${level}_$$seed \
+	      -j $(JOBS) || exit 1; \
+	  done; \
+	done
+
 # Whole sign-off of both levels, and the project's own checks on the final
 # layouts. Every step runs, and the target fails if any did.
 signoff:
 	@failed=""; \
-	for step in link-signoff top-signoff flat-timing clock-report fourstate clkphase clkrace scan-final level-report handoff \
-	            level-report-test; do \
+	for step in link-signoff top-signoff flat-timing clock-report view-flat fourstate clkphase clkphase-netlist clkrace \
+	            powerup equiv bench-depths scan-final level-report handoff level-report-test drc-seeds; do \
 	  echo "=== signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -45,7 +45,7 @@ define link_stage
 endef
 
 .PHONY: link-synth link-floorplan link-pins link-taps link-pdn link-scan link-gplace link-scan-stitch link-place link-abstract link-ci link-check scan-sim-link \
-        link-spares link-cts link-groute link-route link-final link-views link-signoff
+        link-spares link-cts link-groute link-route link-eco link-trim link-final link-views link-signoff
 
 link-synth:
 	@mkdir -p $(LINK_BUILD)/synth
@@ -119,18 +119,22 @@ link-route: link-groute
 link-eco: link-route
 	$(call link_stage,eco,$(LINK_BUILD)/route/route.odb $(LINK_ROUTE_SCRIPTS))
 
+# capture flops under the setup floor swapped to a faster Vt on the routed partition
+link-trim: link-eco
+	$(call link_stage,trim,$(LINK_BUILD)/eco/eco.odb $(LINK_BUILD)/eco/eco.spef $(LINK_ROUTE_SCRIPTS))
+
 # fill, netlist, DEF, SPEF, GDS and picture
 LINK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LINK_LEFS     := $(LINK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(LINK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LINK_GDS      := $(foreach vt,R L SL,$(LINK_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-link-final: link-eco
+link-final: link-trim
 	@mkdir -p $(LINK_BUILD)/final
 	@$(LINK_RERUN) --stage link-final --stamp $(LINK_BUILD)/final/inputs.sha256 \
 	  --output $(LINK_BUILD)/final/6_final.odb --output $(LINK_BUILD)/final/6_final.gds \
 	  --output $(LINK_BUILD)/final/layout.png \
-	  --input "$(LINK_BUILD)/eco/eco.odb $(LINK_ROUTE_SCRIPTS) $(LINK_SETTINGS) $(LINK_SCRIPTS)/common.tcl \
+	  --input "$(LINK_BUILD)/trim/trim.odb $(LINK_ROUTE_SCRIPTS) $(LINK_SETTINGS) $(LINK_SCRIPTS)/common.tcl \
 	           $(LINK_SCRIPTS)/final.tcl $(LINK_SCRIPTS)/layout_image.py" \
 	  -- sh -c 'rm -f $(LINK_BUILD)/final/6_final.gds && \
 	            $(LINK_OPENROAD) -log $(LINK_BUILD)/final/final.log $(LINK_SCRIPTS)/final.tcl && \

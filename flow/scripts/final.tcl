@@ -7,7 +7,7 @@ source [file dirname [info script]]/stage_summary.tcl
 source [file dirname [info script]]/extract.tcl
 source [file dirname [info script]]/finish.tcl
 read_libraries {slow fast}
-read_stage eco
+read_stage trim
 set final_dir $build_dir/final
 file mkdir $final_dir
 
