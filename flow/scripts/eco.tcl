@@ -370,88 +370,17 @@ if { $markers > 0 } {
   fail "$markers detailed routing markers after the ECO, see $eco_dir/drc.rpt"
 }
 
+# Save the routes before extraction, which drops the router's patches, with
+# the nets that share an instance's name renamed as extraction renames them
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename [$net getName]_net
+  }
+}
+write_stage eco
+
 # Report the window again on the new routes
 extract_routed $eco_dir/eco.spef $constrain
 lassign [report_window $eco_dir/window_eco.txt] worst_setup worst_hold
 puts [format "eco: capture window after the reroute, worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
-  $worst_setup $worst_hold]
-
-# Trim the capture bits that the reroute moved out of their window by the
-# threshold voltage of the cells on their data path. A cell of another Vt has
-# the same footprint and pins, so the routes and parasitics stay as they are.
-proc data_cells { name } {
-  global block
-  set cells {}
-  set net [[[$block findInst $name] findITerm D] getNet]
-  while { $net ne "NULL" } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
-      break
-    }
-    lappend cells $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return $cells
-}
-proc vt_twin { master step } {
-  set order {R L SL}
-  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt] } {
-    return ""
-  }
-  set index [expr { [lsearch -exact $order $vt] + $step }]
-  if { $index < 0 || $index >= [llength $order] } {
-    return ""
-  }
-  return $base[lindex $order $index]
-}
-set trimmed 0
-foreach name [dict keys $capture_flops] {
-  set setup [data_slack $name max]
-  set hold [data_slack $name min]
-  if { $setup >= $eco_setup_floor && $hold >= $eco_hold_floor } {
-    continue
-  }
-  set step [expr { $setup < $eco_setup_floor ? 1 : -1 }]
-  set changed 1
-  while { $changed && ($setup < $eco_setup_floor || $hold < $eco_hold_floor) } {
-    set changed 0
-    foreach inst [data_cells $name] {
-      set master [[$inst getMaster] getName]
-      set twin [vt_twin $master $step]
-      if { $twin eq "" } {
-        continue
-      }
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster [[ord::get_db] findMaster $twin]
-      set new_setup [data_slack $name max]
-      set new_hold [data_slack $name min]
-      set better [expr { $step > 0 ? $new_setup > $setup && $new_hold >= min($hold, $eco_hold_floor) \
-                                   : $new_hold > $hold && $new_setup >= min($setup, $eco_setup_floor) }]
-      if { !$better } {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setDoNotTouch $kept
-        continue
-      }
-      $inst setDoNotTouch $kept
-      puts [format "eco: %s %s to %s for %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-        [$inst getName] $master $twin $name $setup $new_setup $hold $new_hold]
-      set setup $new_setup
-      set hold $new_hold
-      set changed 1
-      incr trimmed
-      break
-    }
-  }
-}
-puts "eco: $trimmed cells of the capture paths swapped to another threshold voltage"
-write_stage eco
-
-# Report the window on the final cells
-lassign [report_window $eco_dir/window_eco.txt] worst_setup worst_hold
-puts [format "eco: capture window after the ECO, worst setup %.1f ps at SS, worst hold %.1f ps at FF" \
   $worst_setup $worst_hold]

@@ -37,10 +37,72 @@ proc vt_twin { master step } {
   return $base[lindex $order $index]
 }
 
+# Trim the capture bits that the ECO's reroute moved out of their window by
+# the Vt of the BUF and HB cells on their data path, one cell at a time,
+# keeping only swaps that help
+proc data_cells { name } {
+  global block
+  set cells {}
+  set net [[[$block findInst $name] findITerm D] getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+set trimmed 0
+foreach name [dict keys $capture_flops] {
+  set setup [data_slack $name max]
+  set hold [data_slack $name min]
+  if { $setup >= $eco_setup_floor && $hold >= $eco_hold_floor } {
+    continue
+  }
+  set step [expr { $setup < $eco_setup_floor ? 1 : -1 }]
+  set changed 1
+  while { $changed && ($setup < $eco_setup_floor || $hold < $eco_hold_floor) } {
+    set changed 0
+    foreach inst [data_cells $name] {
+      set master [[$inst getMaster] getName]
+      set twin [vt_twin $master $step]
+      if { $twin eq "" } {
+        continue
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set new_setup [data_slack $name max]
+      set new_hold [data_slack $name min]
+      set better [expr { $step > 0 ? $new_setup > $setup && $new_hold >= min($hold, $eco_hold_floor) \
+                                   : $new_hold > $hold && $new_setup >= min($setup, $eco_setup_floor) }]
+      if { !$better } {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch $kept
+        continue
+      }
+      $inst setDoNotTouch $kept
+      puts [format "trim: %s %s to %s for %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        [$inst getName] $master $twin $name $setup $new_setup $hold $new_hold]
+      set setup $new_setup
+      set hold $new_hold
+      set changed 1
+      incr trimmed
+      break
+    }
+  }
+}
+puts "trim: $trimmed cells of the capture paths swapped to another Vt"
+
 # Swap the capture flops still under the setup floor at SS to a faster Vt,
-# which has a shorter setup time, while hold at FF keeps the floor. The ECO
-# stage trims only the cells ahead of D, so a bit whose delay cells are all
-# SLVT stays short of setup after the reroute.
+# which has a shorter setup time, while hold at FF keeps the floor. The
+# cells ahead of D may all be SLVT already.
 set swapped 0
 set short 0
 foreach name [dict keys $capture_flops] {
