@@ -1,19 +1,19 @@
 name,figure,value
 lrx_link,bench_latency_cycles,20
 lrx_link,bench_rx_bits_per_cycle,512
-lrx_link,cell_area_um2,4771.45
+lrx_link,cell_area_um2,4712.66
 lrx_link,core_area_um2,7120.43
 lrx_link,die_area_um2,7512.93
 lrx_link,excepted_endpoints,916
 lrx_link,exceptions,18
-lrx_link,hold_slack_ns,0.006494
+lrx_link,hold_slack_ns,0.006377
 lrx_link,max_delays_ns,0.8889
 lrx_link,period_ns,0.8889
-lrx_link,power_mw,15.8093
-lrx_link,setup_slack_ns,-0.002588
+lrx_link,power_mw,14.4147
+lrx_link,setup_slack_ns,0.001008
 lrx_link,synth_cells,24722
 lrx_link,timed_endpoints,26440
-lrx_link,wire_length_um,180013
+lrx_link,wire_length_um,177233
 lrx_top,bench_latency_cycles,20
 lrx_top,bench_rx_bits_per_cycle,512
 lrx_top,cell_area_um2,4593.92
