@@ -530,6 +530,26 @@ routed partition's row comes from sign-off's own extraction.
      - DRC passed
      - 4,594
      - 034-top-power-with-partitions.rst
+   * - release 1.7, RTL of 803fc56, from an empty build folder
+     - lrx_link
+     - GDS, whole sign-off with --record: SIGNOFF PASS with 27 checks (14.415 mW), DRC also with seeds 2, 3 and 4
+     - +1.0
+     - 0
+     - +6.4
+     - 0
+     - DRC passed
+     - 4,713
+     - 035-release-1.7.rst
+   * - release 1.7, RTL of 803fc56, on the partition above
+     - lrx_top
+     - GDS, whole sign-off stopped after 27 min with 25 checks passed and gatesim 24 of 24 runs (its pending row to remove); drc, mutants, levels and goals not ended
+     - +18.7 (flow, SS)
+     - 0
+     - not run
+     - 0
+     - not ended
+     - 38,571 (flow)
+     - 035-release-1.7.rst
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.
 runs/019-view-against-flat.rst compares the partition's timing views with
 flat timing on release 1.1's build, and runs/023-views-with-ocv.rst corrects
