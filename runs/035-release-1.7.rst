@@ -152,7 +152,7 @@ standard cells. The top's ECO added 96 hold buffers (16 scan chain heads at
 
 The top's whole sign-off (``signoff run signoff/lrx_top.toml --out
 build/signoff/lrx_top -j 14 --record``, after the partition's run) was
-stopped after 27 minutes, at the end of the session's time, with ``drc``,
+stopped after 36 minutes, at the end of the session's time, with
 ``mutants``, ``levels``, ``goals`` and ``record`` still running or
 not begun. The checks that had ended::
 
@@ -169,6 +169,7 @@ not begun. The checks that had ended::
     PASS  lvs          7 of 7 items passed, 994 s
     PASS  ir           2 of 2 items passed, 1049 s
     PASS  clocks       16 of 16 items passed, 1634 s
+    PASS  drc          3 of 3 items passed, 2117 s
 
 with lock, placement, size, grid, structure, design, macros, equiv,
 parasitics, corners, rtl, exceptions, constrained and sdc passed as well. Every
@@ -195,7 +196,7 @@ cell utilization 66.2%, IR drop 0.326%.
 Not run
 -------
 
-- The end of the top's whole sign-off (``drc``, ``mutants``,
+- The end of the top's whole sign-off (``mutants``,
   ``levels``, ``goals``, ``record``), and so its verdict.
 - ``make flat-timing``, ``make clock-report``, ``make view-flat``, ``make
   clkphase-netlist``, the top's half of ``make level-report``, ``make

@@ -542,12 +542,12 @@ routed partition's row comes from sign-off's own extraction.
      - 035-release-1.7.rst
    * - release 1.7, RTL of 803fc56, on the partition above
      - lrx_top
-     - GDS, whole sign-off stopped after 27 min with 25 checks passed and gatesim 24 of 24 runs (its pending row to remove); drc, mutants, levels and goals not ended
+     - GDS, whole sign-off stopped after 36 min with 26 checks passed, DRC included, and gatesim 24 of 24 runs (its pending row to remove); mutants, levels and goals not ended
      - +18.7 (flow, SS)
      - 0
      - not run
      - 0
-     - not ended
+     - DRC passed
      - 38,571 (flow)
      - 035-release-1.7.rst
 Bench and mutant runs are recorded in 003-bench-skew.rst and 004-mutants.rst.

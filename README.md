@@ -111,7 +111,7 @@ typical-only view.
 | Clock insertion, skew and divided-clock lag | the clock report's limits | not run | | `make clock-report` |
 | Static IR drop | 1.0% and 2.0% | 0.33% | pass | sign-off `ir` |
 | Power at the workload (TT) | at most 15.62 mW, and 119.2 mW with the partitions counted | 14.415 mW | not finished (`power` passed, `goals` not reached) | sign-off `power` |
-| DRC, LVS, routing, equivalence, crossings | clean | pass; DRC also with seeds 2, 3 and 4 | LVS, routing, equivalence, crossings pass; DRC not finished | sign-off, `make drc-seeds` |
+| DRC, LVS, routing, equivalence, crossings | clean | pass; DRC also with seeds 2, 3 and 4 | pass | sign-off, `make drc-seeds` |
 | Scan chains | every chain shifts | 16 of 16 | 80 of 80 | `make scan-final` |
 | Clock phases and reset on RTL | every check passes | | `clkphase` 618 of 618, `fourstate` 73 of 73, `clkrace` 31 of 31 | `make clkphase`, `fourstate`, `clkrace` |
 | Clock phases on the final netlists | every check passes | not run | | `make clkphase-netlist` |
@@ -149,10 +149,10 @@ Open (`tb/pending`):
 
 - The top of release 1.7 is not signed off. Its layout reached GDS (`make top-final`,
   runs/035), and its whole sign-off (`signoff run signoff/lrx_top.toml -j 14
-  --record`) was stopped after 27 minutes, before `drc`, `mutants`,
-  `levels`, `goals` and `record` had ended. By then 25 checks had passed,
-  `slack`, `electrical`, `power`, `ir`, `lvs`, `routing`, `clocks` and
-  `crossings` among them. `gatesim` ran all 24 gate-level runs on the final
+  --record`) was stopped after 36 minutes, before `mutants`,
+  `levels`, `goals` and `record` had ended. By then 26 checks had passed,
+  `slack`, `electrical`, `power`, `ir`, `drc`, `lvs`, `routing`, `clocks`
+  and `crossings` among them. `gatesim` ran all 24 gate-level runs on the final
   and synthesized netlists from every random start without a failure, and
   failed only because its `tb/pending` row had nothing under it. That row is
   removed. The next whole run must end in SIGNOFF PASS before release 1.7
